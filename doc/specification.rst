@@ -1,0 +1,295 @@
+TBU specification
+=================
+
+The temporal buffer and tile-refresh unit (TBU) sits between the transform
+block and the entropy coder of our LCEVC broadcast encoder. For every 4x4
+transform unit (TU) of the enhancement layer it decides whether to code the
+residual on its own (intra) or against the temporal buffer (temporal), and for
+every 32x32 tile whether to refresh the buffer. It sends the chosen levels and
+two run-length streams to the entropy coder and writes the new buffer back to
+an external frame store.
+
+The unit is four copies of one hardened partition, ``tbu_slice``, around a
+spine in the top level, ``tbu``. Each slice owns one vertical band of tiles.
+The spine distributes ingress, exchanges tiles with the frame store, merges the
+outputs, codes the refresh flags and holds the AHB-Lite registers. The kit is
+ASAP7 and the core clock is 1.475 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+Ports, registers, formats and the arithmetic are in the interface
+specification (TBU interface). This document explains how the unit is built
+and why it has the sizes it has.
+
+Numbers
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - core period
+     - 677.97 ps
+     - 1 / 1.475 GHz; the constraints use 677.9 ps
+   * - tile
+     - 1024 coefficients, 64 TUs, 128 beats
+     - 32 x 32 coefficients, 8 coefficients a beat
+   * - required throughput
+     - 36.10 G coefficients/s
+     - 48 channels x 60 pictures/s x 12,240 tiles x 1024; a 2160p 4:2:0
+       picture is 120 x 68 luma and 2 x 60 x 34 chroma tiles once padded to
+       whole tiles
+   * - lane peak
+     - 47.2 G coefficients/s
+     - 4 slices x 8 lanes x 1.475 G, one coefficient per lane per cycle
+   * - tile budget per slice
+     - 167 cycles
+     - 1.475 G / (35.25 M tiles/s / 4); a tile needs 128 cycles, so a slice
+       may lose 23% of its cycles to stalls
+   * - frame-store traffic
+     - 578 Gbit/s each way
+     - 36.10 G x 16 bits, against 755 Gbit/s for a 512-bit line a cycle
+       (77% load on each bus)
+   * - buffer slots
+     - 6 tiles a slice
+     - six 256x64 SRAMs, 98,304 bits, of 16,384-bit tiles
+   * - level staging
+     - 4 tiles a slice for each candidate
+     - four 256x128 SRAMs, 131,072 bits, of 128 rows of 128 bits
+   * - refresh latency
+     - at most 16 cycles
+     - 14 cycles nominal, 2 for buffer-pair collisions on the last beats
+
+Slice
+-----
+
+A slice evaluates one tile at a time. Every cycle it takes one beat of eight
+coefficients, reads the eight old buffer coefficients of the same row, forms
+the temporal residual, and quantizes and dequantizes both candidates in each of
+its eight lanes. Distortion and rate are summed per TU and per tile. After the
+tile's last beat the slice chooses each TU's candidate and whether to refresh
+the tile, and then writes the tile back: the chosen levels go to the entropy
+coder and the rebuilt buffer rows to the frame store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - ingress
+     - ``slice_ingress``
+     - input register and skid buffer, beat counting and framing checks,
+       header decode, prefetch hints, level-slot allocation
+   * - buffer control
+     - ``slice_bufctl``
+     - six tile slots, fetch requests, per-pair arbiter, stale-tile stall
+   * - buffer read
+     - ``slice_bufsub``
+     - old buffer row of each beat from the slot's pair
+   * - lanes
+     - ``slice_qlane`` x 8
+     - temporal residual, quantizer and dequantizer for both candidates,
+       distortion and rate
+   * - cost
+     - ``slice_cost``
+     - lane sums, TU costs, per-TU choice, tile sums
+   * - decision
+     - ``slice_decide``
+     - tile refresh, decision entries, refresh-flag output
+   * - writeback
+     - ``slice_writeback``
+     - level banks, rebuilt buffer rows, level output
+   * - temporal-signal coder
+     - ``slice_tsr_rlc``
+     - run-length segments of the TU bits and the run-state ring
+   * - wrappers
+     - ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``sync_2ff``,
+       ``sync_3ff``, ``reset_sync``
+     - macros and special cells
+
+Buffer slots and pairs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The six 256x64 SRAMs form three pairs, each 128 bits wide, one buffer row an
+access. Together they hold six tile slots of 128 rows. A tile goes through
+its slot in a fixed order: fetch (rows arrive from the frame store), evaluation
+(one read a beat), writeback (a second read of the rows of temporal TUs) and
+the wait for the frame store to accept the tile's last written line. Only then
+is the slot free. Six slots cover the tile under evaluation, the next two being
+fetched, the one being written back, the one waiting for its last line to land
+and one spare for a fetch that is issued early.
+
+Every access moves one row, and a tile needs up to three per beat, so the three
+pairs are busy every cycle at full rate. We spread each tile over all three
+pairs: row ``r`` of slot ``s`` has address ``a = 128s + r``, which lives in pair
+``a mod 3`` at SRAM row ``a div 3``. Each stream (fetch, evaluation, writeback)
+steps through the pairs in turn. Two streams that meet on one pair are resolved
+by a fixed priority, fetch first, evaluation second and writeback last, and the
+loser moves to the next pair one cycle later, after which the two no longer
+meet. With the first plan (tile ``k`` in pair ``k mod 3``) an all-temporal
+workload locks evaluation of one tile against the writeback of another on the
+same pair, and each tile then takes 256 cycles. The Murphi model of the slot
+pipeline (see `Protocol models`_) checks the spread mapping.
+
+The fetch is served first because the rows arrive from the spine's two-line
+buffer at one a cycle and cannot wait. A losing evaluation read stalls ingress
+for one cycle. A losing writeback read waits.
+
+Prefetch. Each tile's header names the next two tiles of its port, so the fetch
+of tile ``k+2`` starts when tile ``k`` starts. At 128 cycles a tile the fetch
+then ends before its own evaluation whenever the frame store answers within
+about 128 cycles, which covers the 8 to 64 cycles that the unit must tolerate.
+A tile that was not hinted (the first after a reset) is fetched when its first
+beat arrives, and evaluation waits for each row.
+
+Stale tiles. A fetch of tile ``T`` waits while any slot of the slice holds
+``T``, from its fetch until the frame store has accepted its last written line.
+The window starts at the fetch, not at the evaluation, because a channel of a
+single tile can be hinted for its next picture while the current one is still
+being fetched.
+
+Level banks
+~~~~~~~~~~~
+
+The four 256x128 SRAMs are an intra bank and a temporal bank of two SRAMs
+each. Each bank holds the levels of four tiles, eight 16-bit fields a row.
+Row ``r`` of a tile is stored in SRAM ``r mod 2`` of the bank, at SRAM row
+``64 * slot + r div 2``. Evaluation writes one row a cycle to both banks, so it
+uses SRAM ``r mod 2`` of each. Writeback reads one row a cycle from the chosen
+bank on the other parity. When a stall brings the two to the same parity the
+writeback waits one cycle, after which the parities differ again.
+
+Pipeline
+~~~~~~~~
+
+The planned stage map from the ingress handshake of a beat to the refresh flag
+of its tile is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Stage
+   * - 1
+     - input register; SRAM read issued from the beat counter
+   * - 1
+     - SRAM data registered with the beat's coefficients
+   * - 11
+     - temporal residual, quantize, dequantize, distortion and rate, lane
+       sums, TU and tile accumulation, decision
+   * - 1
+     - refresh-flag output register
+
+That is 14 cycles, which leaves two cycles for the pair collisions that the
+last beats of a tile can meet before the 16-cycle limit.
+
+Run-state ring
+~~~~~~~~~~~~~~
+
+The temporal-signal surface of a picture runs band by band across each tile
+step, so a run can start in one slice and end in another. The slices pass a
+token around a ring, 0 to 1 to 2 to 3 and back to 0. It carries the open run
+(symbol and length) and the position of the slice that receives it. A slice
+prepares its tile's TU bits after the decision, merges the incoming run when
+the token arrives, passes the token on and emits its closed runs. Every slice
+emits exactly one segment and one refresh entry for every tile step, an EMPTY
+word where no run closed or its band had a skip marker, so the output merge and
+the refresh-flag coder never wait on a slice with nothing to say. The slice at
+position 3 closes the picture's final run. The spine injects the first token
+into slice 0 after each core reset.
+
+Spine
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - ingress distribution
+     - ``tbu_ingress``
+     - pipelines each port to its slice, aligns the ports after a core reset,
+       reads the tile's parameter set and sends it with beat 0, forced
+       refresh per channel
+   * - frame-store exchange
+     - ``tbu_fs_exchange``
+     - line requests, two-line buffer per slice, write packing, landed
+       reports, read tags
+   * - refresh-flag coder
+     - ``tbu_rfr_rlc``
+     - run-length coding of the four slices' refresh flags in surface order
+   * - output merge
+     - ``tbu_out_merge``
+     - level streams to the notch, temporal-signal segments in ring order
+   * - registers
+     - ``tbu_regs``, ``tbu_ahb_bridge``
+     - AHB-Lite slave, clock-domain crossing, control, status, counters and
+       the parameter table
+
+Frame-store exchange. A fetch becomes 32 line reads. Each slice may have one
+line requested every four cycles, and the slices share the request port round
+robin. A two-line buffer per slice unpacks lines into rows at one a cycle.
+With a credit for every outstanding line, 64 cycles of latency would need 18
+lines a slice, more flops than the whole spine, so we pace the requests
+instead. ``fs_rd_ready`` drops only while the line at the head belongs to a
+slice whose buffer is full. Writes are packed four rows to a line per slice and
+interleaved round robin onto the write port. When a tile's last line is
+accepted, the slice is told, which frees its slot.
+
+Parameter table. Each of the 48 channels has two parameter sets of seven
+fields, 96 bits a set, 9,216 flops in all. The picture parity in the header
+selects the set, so software writes the next picture's set while the current
+picture runs, and every tile of a picture uses one set. The four ingress ports
+share one read port, since each needs one read per 128-cycle tile.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Shift
+     - Drives
+   * - ``clk_core``
+     - ``clk_core``
+     - 677.9 ps
+     - 10 ns
+     - slices and spine
+   * - ``hclk``
+     - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - the AHB side of the register bridge
+
+The modes are ``func`` and ``shift`` (scan shift at 100 MHz with ``scan_en``
+and ``test_mode`` high). Scan is full. The scan flops of ASAP7 have no
+asynchronous reset, so functional flops use a synchronous reset or none, and
+every clock gate takes the reset into its enable so that gated flops see it.
+
+Both resets reach ``clk_core`` logic through ``reset_sync``, which synchronizes
+both edges, because an asynchronous assertion reaching synchronous-reset flops
+in a running domain can make them metastable. ``test_mode`` bypasses it. The
+spine sends the synchronized core reset to the slices through two pipeline
+flops, so it knows the cycle that each slice leaves reset.
+
+The register bridge is the only crossing. The AHB slave hands each access to
+the core domain by a request toggle through a three-flop synchronizer, with
+address and data held stable and not reset. The core end answers with an
+acknowledge toggle through a two-flop synchronizer into ``hclk``. Both ends are
+reset by ``hresetn`` alone, the AHB end directly (``hresetn`` is synchronous to
+``hclk``) and the core end through its reset synchronizer, whose two flops
+beat the request's three. A core reset therefore never loses or repeats an
+access. While the core domain is in reset, its end acknowledges each request
+at once with an error bit, and the access ends with ERROR.
+
+Protocol models
+---------------
+
+The slot and frame-store exchange protocol was model-checked in Murphi before
+``slice_bufctl`` was written. The models, what they check and what they leave
+out are described in the protocol model notes (TBU protocol models).
