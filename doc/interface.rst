@@ -51,12 +51,15 @@ Both clocks must run while their reset is asserted.
 alone clears the four slices, the spine's data paths, tile slots, the
 run-state ring, the output merge and both run-length coders, STATUS and the
 counters. It does not clear CTRL, the parameter table, the frame-store read
-epoch or either end of the register handshake. From the cycle ``rst_core_n``
-is low until the synchronized release has reached every unit, no core port
-accepts or offers a transfer: ``ing_ready``, ``fs_rd_ready``,
-``fs_rdreq_valid``, ``fs_wr_valid`` and every ``ec_*_valid`` are 0. An AHB
-access that reaches the core side during this time ends with an ERROR
-response and has no effect. The first beat offered in the first cycle that
+epoch or either end of the register handshake. ``rst_core_n`` passes through
+a two-flop synchronizer first, so the unit sees it two ``clk_core`` edges
+late. From the third edge after ``rst_core_n`` is sampled low until the
+synchronized release has reached every unit, no core port accepts or offers a
+transfer: ``ing_ready``, ``fs_rd_ready``, ``fs_rdreq_valid``, ``fs_wr_valid``
+and every ``ec_*_valid`` are 0. A transfer in the two cycles before that is
+completed normally. An AHB access that reaches the core side while the
+synchronized reset is asserted ends with an ERROR response and has no
+effect. The first beat offered in the first cycle that
 ``ing_ready`` is 1 again is taken normally.
 
 ``hresetn`` must stay low for at least 2 ``hclk`` cycles and 8 ``clk_core``

@@ -1,0 +1,37 @@
+# tbu_slice, scan shift mode (ps, fF)
+
+set period 10000
+
+# clk_core
+create_clock -name clk_core -period $period [get_ports clk_core]
+set_clock_uncertainty -setup 20 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so their own delays get a 10% derate in place of the 5%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x*]
+
+# Test controls
+# Shift with every clock gate open and the reset synchronizers bypassed.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# Port budgets
+# The tester and the top share the shift period as at the top pins: 30% on each side.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set port_budget [expr {0.3 * $period}]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_input_delay {*}$outside -max $port_budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $port_budget $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had taken no part in
+it and who had only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. A second review of the
+plan added the cases D1 to D5. The table keeps each failing case, its
+severity, what we changed (or why nothing), and the test or run that covers
+it. Bench runs are named ``bench:RUN`` for the top bench (``tb/tbu_tb.sv``)
+and ``slice:RUN`` for the slice bench (``tb/tbu_slice_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a one-tile prefetch at 8 lanes and 64 cycles of read latency,
+       the second half of tile k's rows lands while tile k is being
+       evaluated from the same slot, so one pair owes 144 accesses in 72
+       cycles and a tile takes 164 cycles (78% of peak).
+     - high
+     - Headers hint the next two tiles, so the fetch of k+2 starts with tile
+       k. The fetch has priority at the pair arbiter, then evaluation, then
+       writeback. See D1 for the pair mapping.
+     - Murphi slot pipeline model; ``bench:workload`` (``coef_gps``)
+   * - R2
+     - Level banks split by tile parity: tile k's writeback and tile k+2's
+       evaluation use the same single-port SRAM for eight cycles a tile, and
+       more with output backpressure.
+     - medium
+     - Rows interleave across the two SRAMs of a bank; writeback reads the
+       other parity with a one-row skid.
+     - ``bench:backpressure``, ``slice:backpressure``
+   * - R3
+     - A credit for every outstanding line at 64 cycles of latency needs 18
+       lines a slice, 36,864 flops in all, more than the spine.
+     - medium
+     - Requests paced at one line per four cycles per slice, a two-line
+       buffer per slice, ``fs_rd_ready`` low only while the head line's slice
+       is full.
+     - spine cell count at first synthesis (``runs/``); ``bench:latency_jump``
+   * - R4
+     - "Nearest 70,000 cells" could pick 6 lanes (35.4 G, below the goal), and
+       at 7 lanes the gearbox cycle breaks a 16-cycle latency split.
+     - high
+     - ``LANES`` is 7 or 8 only; the latency split is 14 cycles nominal.
+     - cell counts per ``LANES`` in ``runs/``; ``slice:*`` print
+       ``refresh_latency_cycles``
+   * - R5
+     - A still picture closes no run at step 0, and unequal horizontal bands
+       leave slices with no tile at some steps, so the merge waits forever.
+     - high
+     - Vertical bands, skip markers, exactly one segment and one refresh
+       entry a slice a step (EMPTY where nothing closes), picture end closed
+       by the slice at position 3.
+     - ``bench:all_temporal``, ``bench:unequal_bands``, ``slice:all_temporal``
+   * - R6
+     - A core reset clears the core end of the register handshake while a
+       write is in flight, so the write is lost but ends OKAY, or an ERROR
+       write is done later; ``hresetn`` alone makes a phantom access.
+     - high
+     - Both ends of the handshake are reset by ``hresetn`` only; the core end
+       answers with an error bit while the core is in reset; minimum reset
+       lengths stated.
+     - ``bench:reset_crossing``
+   * - R7
+     - A core reset with 64 lines outstanding: the first tile after reset takes
+       the old lines as its own, and a cut writeback leaves a half-new tile.
+     - high
+     - Read tags carry an epoch, stale lines are dropped, ingress discards
+       until a tile's first beat, ``ec_lvl_last`` delimits tiles, forced
+       refresh after a core reset (see D2).
+     - ``bench:core_reset``, ``slice:reset``
+   * - R8
+     - A parameter write during a picture lets the rest of the picture use the
+       next picture's step.
+     - medium
+     - Two parameter sets per channel, selected by picture parity; SET_FREE
+       status.
+     - ``bench:param_switch``
+   * - R9
+     - The SRAM pins lie on one long edge, 588 um in all, which a 150 x 140 um
+       slice cannot face to logic; rotating them runs their M4 stripes along
+       the M5 straps.
+     - high
+     - Unrotated macros in columns with pin edges facing logic; outline derived
+       from that arrangement.
+     - first placed slice (``runs/``); the floorplan-rules script in CI
+   * - R10
+     - ``cells = 140000`` lets a slice of 150,000 cells pass the size check,
+       though the machine cannot sign it off.
+     - medium
+     - None: the locked count is a ceiling. The working target of 70,000 sets
+       ``LANES``.
+     - cell counts at first synthesis (``runs/``)
+   * - R11
+     - A 1.5% top share of the IR drop is out of reach at 3.9 W/mm2 with
+       point feeds 40 um apart.
+     - high
+     - Split 1% slice and 2% top; pad-sized feed points on M9 at most 35 um
+       apart per rail; M6/M7 straps over the slices for about 110 mA a rail.
+     - ``ir`` at the first routed slice and top (``runs/``)
+   * - R12
+     - A clock gate without the reset in its enable keeps its flops' power-up
+       state through a synchronous reset; a one-tile band can be fetched again
+       before the window that starts at evaluation; ``rfr_`` had no ready.
+     - medium
+     - Clock gates take the reset into their enable; the stale window starts
+       at the fetch; ``rfr_`` has valid and ready, and ingress stops before the
+       refresh-flag queue fills.
+     - four-state reset simulation; ``bench:one_tile``, ``slice:one_tile``
+   * - R13
+     - The throughput goal left out the padding of edge tiles (2160 and 1080
+       are not multiples of 32).
+     - medium
+     - The goal is 36.10 G coefficients/s on 12,240 padded tiles a picture.
+     - ``bench:workload`` (``coef_gps``)
+   * - D1
+     - All TUs temporal, input always valid, 64 cycles of latency: with tile k
+       in pair k mod 3, evaluation of tile 4 and writeback of tile 1 start
+       together on pair 1 and alternate for 128 cycles each, and every tile
+       then takes 256 cycles (23.6 G).
+     - high
+     - Each tile is spread over all three pairs (address 128 slot + row, pair
+       address mod 3, row address div 3), so the three streams fall on
+       different pairs.
+     - Murphi slot pipeline model; ``slice:all_temporal`` and
+       ``bench:workload`` measure the tile rate
+   * - D2
+     - A core reset in picture 7 while half of tile T is written: picture 8
+       starts and the forced refresh ends, but T is fetched half new and
+       coded against it, and the decoder's picture stays wrong.
+     - high
+     - Force refresh for every port and channel until the second
+       first-of-picture entry after the reset, so the picture in progress and
+       the first whole picture after the reset are refreshed in every band.
+       Counting per port keeps the result independent of port skew.
+     - ``bench:core_reset``
+   * - D3
+     - After a core reset port 0 restarts at step 100 and port 1, cut in the
+       middle of step 100, at step 101; the ring, merge and refresh coder then
+       combine bands of different steps forever.
+     - high
+     - A 6-bit step number in every header; after a core reset each port
+       discards tiles until all four show the same step.
+     - ``bench:core_reset``
+   * - D4
+     - ``hresetn`` rises and the master issues a NONSEQ write in the first
+       ``hclk`` cycle; a slave held by its release synchronizer misses the
+       address phase, and the write disappears with OKAY.
+     - medium
+     - ``hresetn`` is synchronous to ``hclk`` (AHB-Lite), and the AHB slave is
+       reset by it directly; only the core end uses a synchronizer.
+     - ``bench:hreset``, with a fabric model that drives ``ahb_hready``
+   * - D5
+     - ``hresetn`` falls in the setup window of a core edge; an asynchronously
+       asserted reset reaches synchronous-reset flops of the running core
+       domain and can leave a register half written.
+     - medium
+     - Both edges of both resets are synchronized into ``clk_core``; the
+       request toggle has three synchronizer flops, so the reset arrives
+       first; held address and data are not reset.
+     - sign-off ``crossings`` (reset scheme); ``bench:reset_crossing``

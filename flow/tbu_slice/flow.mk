@@ -1,0 +1,65 @@
+# Slice flow through placement, from the repository root
+
+ifndef SYNTH_CMD
+include tools/tools.mk
+endif
+
+FLOW_HOME ?= /opt/orfs/flow
+SLICE_THREADS ?= 8
+SLICE_DIR ?= build/tbu_slice
+SLICE_CONFIG = flow/tbu_slice/config.mk
+SLICE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+SLICE_LIB_DIR = $(SLICE_PLATFORM)/lib/NLDM
+SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tbu_slice.json"))["files"]))')
+
+# Slow-corner libraries for synthesis; the macros' views, in ns, come after the cells' views, in ps
+SLICE_SYNTH_LIBS = $(foreach flavour,LVT SLVT, \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz) \
+  $(SLICE_LIB_DIR)/fakeram_256x64.lib $(SLICE_LIB_DIR)/fakeram_256x128.lib
+
+# Cells that layout must not add. The platform sets this list itself, so it goes on make's command line.
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+SLICE_STAGES = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SLICE_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(SLICE_DIR) \
+  RESULTS_DIR=$(SLICE_DIR) LOG_DIR=$(SLICE_DIR)/logs REPORTS_DIR=$(SLICE_DIR)/reports \
+  OBJECTS_DIR=$(SLICE_DIR)/objects NUM_CORES=$(SLICE_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+  DONT_USE_CELLS="$(SLICE_DONT_USE)" \
+  -o $(SLICE_DIR)/1_2_yosys.v -o $(SLICE_DIR)/1_2_yosys.sdc
+
+SLICE_TO_DEF = ODB_FILE=$(SLICE_DIR)/$(1).odb DEF_FILE=$(SLICE_DIR)/$(1).def \
+  $(PNR_CMD) $(FLOW_HOME)/scripts/write_def.tcl > $(SLICE_DIR)/logs/$(1)_def.log 2>&1
+
+SLICE_UTILIZATION = SLICE_DIR=$(SLICE_DIR) SLICE_STAGE=$(1) \
+  $(PNR_CMD) flow/tbu_slice/report_utilization.tcl > $(SLICE_DIR)/reports/$(1)_utilization.rpt 2>&1
+
+.PHONY: synth-slice floorplan-slice place-slice
+synth-slice floorplan-slice place-slice: NUM_CORES = $(SLICE_THREADS)
+
+synth-slice: $(SLICE_DIR)/1_2_yosys.v
+
+$(SLICE_DIR)/1_2_yosys.v: $(SLICE_RTL) constraints/tbu_slice_func.sdc $(SYNTH_SCRIPT)
+	mkdir -p $(SLICE_DIR)/logs $(SLICE_DIR)/reports
+	SYNTH_TOP=tbu_slice SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC=constraints/tbu_slice_func.sdc \
+	  SYNTH_LIBS="$(SLICE_SYNTH_LIBS)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SLICE_DIR)/reports \
+	  SYNTH_EFFORT=medium NUM_CORES=$(SLICE_THREADS) TMPDIR=/tmp \
+	  $(SYNTH_CMD) > $(SLICE_DIR)/logs/1_2_synth.log 2>&1
+	cp constraints/tbu_slice_func.sdc $(SLICE_DIR)/1_2_yosys.sdc
+
+floorplan-slice: $(SLICE_DIR)/1_2_yosys.v
+	$(SLICE_STAGES) floorplan
+	$(call SLICE_TO_DEF,2_floorplan)
+	$(call SLICE_UTILIZATION,2_floorplan)
+
+place-slice: floorplan-slice
+	$(SLICE_STAGES) place
+	$(call SLICE_TO_DEF,3_place)
+	$(call SLICE_UTILIZATION,3_place)
+	SLICE_DIR=$(SLICE_DIR) SLICE_SLOW_LIBS="$(SLICE_SYNTH_LIBS)" FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_CMD) flow/tbu_slice/report_place.tcl > $(SLICE_DIR)/reports/3_place_timing.rpt 2>&1
+	SLICE_DIR=$(SLICE_DIR) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(VIEW_CMD) flow/tbu_slice/image.tcl > $(SLICE_DIR)/logs/3_place_image.log 2>&1
