@@ -3,6 +3,7 @@
   "files": [
     "rtl/sram_256x64.sv",
     "rtl/sram_256x128.sv",
+    "rtl/clock_gate.sv",
     "rtl/slice_ingress.sv",
     "rtl/slice_bufctl.sv",
     "rtl/slice_bufsub.sv",
@@ -32,10 +33,25 @@
       "tb/tbu_slice_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 30,
+    "data": [
+      "tests/cases/slice_basic_0",
+      "tests/cases/slice_all_temporal_3",
+      "tests/cases/slice_unequal_bands_3"
+    ],
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+case=basic +band=0 +seed=1",
+      "+case=all_temporal +band=3 +seed=2",
+      "+case=unequal_bands +band=3 +seed=3",
+      "+test=one_tile +position=3 +seed=4",
+      "+test=random +latency=8 +position=0 +seed=5",
+      "+test=random +latency=64 +position=1 +seed=6",
+      "+test=backpressure +latency=jump +position=2 +seed=7",
+      "+test=malformed +position=1 +seed=8",
+      "+test=reset_mid +latency=64 +position=0 +seed=9",
+      "+test=reset_min +position=2 +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=unequal_bands +seed=11",
+      "+test=all_temporal +position=2 +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,21 @@
+// Reset level synchronizer, bypassed in test mode
+module reset_sync (
+  input  logic clk,
+  input  logic reset_in_n,
+  input  logic test_mode,
+  output logic reset_out_n
+);
+
+  // Both edges go through the two flops, because every functional flop
+  // downstream has a synchronous reset and needs a clean level.
+  logic meta_n;
+  logic stable_n;
+
+  always_ff @(posedge clk) begin
+    meta_n   <= reset_in_n;
+    stable_n <= meta_n;
+  end
+
+  assign reset_out_n = test_mode ? reset_in_n : stable_n;
+
+endmodule

@@ -1,0 +1,358 @@
+// Frame-store exchange: line reads for tile fetches, row unpacking, write packing
+//
+// A slice's fetch becomes 32 line requests, one every four cycles at most,
+// and the four slices share the request port round robin. Returned lines
+// enter one input register and move on into the two-line buffer of the slice
+// named by the tag, which sends the slice one row a cycle. The input ready is
+// registered and predicts whether the register will be free, so it drops only
+// while the line in the register waits for a full buffer. Rebuilt rows are
+// packed four to a line and the slices share the write port round robin.
+module tbu_fs_exchange (
+  input  logic           clk,
+  input  logic           reset_n,
+  input  logic           hreset_n,
+  input  logic           port_enable,
+
+  input  logic [3:0]     fetch_valid,
+  output logic [3:0]     fetch_ready,
+  input  logic [79:0]    fetch_tile,
+
+  output logic [3:0]     row_valid,
+  output logic [511:0]   row_data,
+
+  input  logic [3:0]     write_valid,
+  output logic [3:0]     write_ready,
+  input  logic [511:0]   write_data,
+  input  logic [79:0]    write_tile,
+  input  logic [3:0]     write_last,
+  output logic [3:0]     landed,
+
+  output logic           fs_rdreq_valid,
+  input  logic           fs_rdreq_ready,
+  output logic [24:0]    fs_rdreq_addr,
+  output logic [5:0]     fs_rdreq_tag,
+
+  input  logic           fs_rd_valid,
+  output logic           fs_rd_ready,
+  input  logic [5:0]     fs_rd_tag,
+  input  logic [511:0]   fs_rd_data,
+
+  output logic           fs_wr_valid,
+  input  logic           fs_wr_ready,
+  output logic [24:0]    fs_wr_addr,
+  output logic           fs_wr_last,
+  output logic [511:0]   fs_wr_data
+);
+
+  localparam int SLICES = 4;
+
+  // Read epoch, advanced at the end of every core reset
+  logic [3:0] epoch;
+  logic       reset_seen_n;
+
+  always_ff @(posedge clk) begin
+    reset_seen_n <= reset_n;
+    if (!hreset_n) begin
+      epoch <= 4'd0;
+    end else if (reset_n && !reset_seen_n) begin
+      epoch <= epoch + 4'd1;
+    end
+  end
+
+  // Fetch engines
+  logic        fetch_active [SLICES];
+  logic [19:0] fetch_number [SLICES];
+  logic [4:0]  fetch_line   [SLICES];
+  logic [1:0]  fetch_pace   [SLICES];
+  logic [3:0]  line_request;
+  logic [3:0]  line_grant;
+  logic [1:0]  read_next;
+  logic        request_ready;
+  logic [1:0]  line_slice;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      line_request[s] = fetch_active[s] & (fetch_pace[s] == 2'd0);
+      fetch_ready[s]  = ~fetch_active[s];
+    end
+  end
+
+  always_comb begin
+    logic found;
+    logic [1:0] index;
+    line_grant = 4'd0;
+    line_slice = 2'd0;
+    found = 1'b0;
+    for (int i = 0; i < SLICES; i++) begin
+      index = read_next + 2'(i);
+      if (!found && line_request[index] && request_ready) begin
+        line_grant[index] = 1'b1;
+        line_slice = index;
+        found = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!reset_n) begin
+        fetch_active[s] <= 1'b0;
+        fetch_pace[s]   <= 2'd0;
+      end else begin
+        if (line_grant[s]) begin
+          fetch_pace[s] <= 2'd3;
+        end else if (fetch_pace[s] != 2'd0) begin
+          fetch_pace[s] <= fetch_pace[s] - 2'd1;
+        end
+        if (fetch_valid[s] && !fetch_active[s]) begin
+          fetch_active[s] <= 1'b1;
+        end else if (line_grant[s] && fetch_line[s] == 5'd31) begin
+          fetch_active[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (fetch_valid[s] && !fetch_active[s]) begin
+        fetch_number[s] <= fetch_tile[20*s +: 20];
+        fetch_line[s]   <= 5'd0;
+      end else if (line_grant[s]) begin
+        fetch_line[s] <= fetch_line[s] + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_next <= 2'd0;
+    end else if (|line_grant) begin
+      read_next <= line_slice + 2'd1;
+    end
+  end
+
+  tbu_skid #(.WIDTH(31)) u_request_stage (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .in_enable  (1'b1),
+    .out_enable (port_enable),
+    .in_valid   (|line_grant),
+    .in_ready   (request_ready),
+    .in_data    ({epoch, line_slice, fetch_number[line_slice], fetch_line[line_slice]}),
+    .out_valid  (fs_rdreq_valid),
+    .out_ready  (fs_rdreq_ready),
+    .out_data   ({fs_rdreq_tag, fs_rdreq_addr})
+  );
+
+  // Returned line register
+  logic         line_valid;
+  logic [5:0]   line_tag;
+  logic [511:0] line_data;
+  logic         line_ready;
+  logic         line_take;
+  logic         line_stale;
+  logic         line_move;
+  logic [1:0]   line_owner;
+
+  // Two-line buffer per slice
+  logic [511:0] buffer_data  [SLICES][2];
+  logic [1:0]   buffer_count [SLICES];
+  logic         buffer_write [SLICES];
+  logic         buffer_read  [SLICES];
+  logic [1:0]   row_index    [SLICES];
+  logic         line_done    [SLICES];
+  logic         room         [SLICES];
+  logic [1:0]   count_next   [SLICES];
+  logic [1:0]   index_next   [SLICES];
+  logic         room_next    [SLICES];
+
+  assign line_take  = fs_rd_valid & line_ready;
+  assign line_stale = line_tag[5:2] != epoch;
+  assign line_owner = line_tag[1:0];
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      line_done[s] = (buffer_count[s] != 2'd0) & (row_index[s] == 2'd3);
+      room[s]      = (buffer_count[s] != 2'd2) | line_done[s];
+    end
+  end
+
+  assign line_move = line_valid & (line_stale | room[line_owner]);
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      buffer_write[s] = line_move & ~line_stale & (line_owner == 2'(s));
+      buffer_read[s]  = line_done[s];
+      count_next[s]   = buffer_count[s] + 2'(buffer_write[s]) - 2'(buffer_read[s]);
+      index_next[s]   = (buffer_count[s] != 2'd0) ? row_index[s] + 2'd1 : row_index[s];
+      room_next[s]    = (count_next[s] != 2'd2) | (index_next[s] == 2'd3);
+    end
+  end
+
+  // Ready for the next cycle: the register is free then, or its line can
+  // move. Both cases are formed from flops, and the port's valid and tag
+  // only pick between them, because they arrive late from the far agent.
+  logic ready_if_taken;
+  logic ready_if_kept;
+
+  assign ready_if_taken = (fs_rd_tag[5:2] != epoch) | room_next[fs_rd_tag[1:0]];
+  assign ready_if_kept  = ~line_valid | line_move | ~line_stale & room_next[line_owner];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      line_valid <= 1'b0;
+      line_ready <= 1'b0;
+    end else begin
+      line_valid <= line_take | (line_valid & ~line_move);
+      line_ready <= port_enable & (line_take ? ready_if_taken : ready_if_kept);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_take) begin
+      line_tag  <= fs_rd_tag;
+      line_data <= fs_rd_data;
+    end
+  end
+
+  // Line buffers and row unpacking
+  logic         write_pointer [SLICES];
+  logic         read_pointer  [SLICES];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!reset_n) begin
+        buffer_count[s]  <= 2'd0;
+        row_index[s]     <= 2'd0;
+        write_pointer[s] <= 1'b0;
+        read_pointer[s]  <= 1'b0;
+      end else begin
+        buffer_count[s] <= count_next[s];
+        row_index[s]    <= index_next[s];
+        if (buffer_write[s]) begin
+          write_pointer[s] <= ~write_pointer[s];
+        end
+        if (buffer_read[s]) begin
+          read_pointer[s] <= ~read_pointer[s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (buffer_write[s]) begin
+        buffer_data[s][write_pointer[s]] <= line_data;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      row_valid[s]           = buffer_count[s] != 2'd0;
+      row_data[128*s +: 128] = buffer_data[s][read_pointer[s]][128*row_index[s] +: 128];
+    end
+  end
+
+  // Write packing: three rows held, the fourth completes the line
+  logic [383:0] pack_rows  [SLICES];
+  logic [6:0]   pack_count [SLICES];
+  logic [3:0]   write_request;
+  logic [3:0]   write_grant;
+  logic [1:0]   write_next;
+  logic [1:0]   write_slice;
+  logic         write_stage_ready;
+  logic [539:0] write_line [SLICES];
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      write_request[s] = write_valid[s] & (pack_count[s][1:0] == 2'd3);
+      write_line[s]    = {2'(s), write_last[s], write_tile[20*s +: 20], pack_count[s][6:2],
+                          write_data[128*s +: 128], pack_rows[s]};
+    end
+  end
+
+  always_comb begin
+    logic found;
+    logic [1:0] index;
+    write_grant = 4'd0;
+    write_slice = 2'd0;
+    found = 1'b0;
+    for (int i = 0; i < SLICES; i++) begin
+      index = write_next + 2'(i);
+      if (!found && write_request[index] && write_stage_ready) begin
+        write_grant[index] = 1'b1;
+        write_slice = index;
+        found = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      write_ready[s] = (pack_count[s][1:0] != 2'd3) | write_grant[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_next <= 2'd0;
+    end else if (|write_grant) begin
+      write_next <= write_slice + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!reset_n) begin
+        pack_count[s] <= 7'd0;
+      end else if (write_valid[s] && write_ready[s]) begin
+        pack_count[s] <= write_last[s] ? 7'd0 : pack_count[s] + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (write_valid[s] && pack_count[s][1:0] != 2'd3) begin
+        pack_rows[s][128*pack_count[s][1:0] +: 128] <= write_data[128*s +: 128];
+      end
+    end
+  end
+
+  logic [1:0] written_slice;
+  logic       written_last;
+
+  tbu_skid #(.WIDTH(540)) u_write_stage (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .in_enable  (1'b1),
+    .out_enable (port_enable),
+    .in_valid   (|write_grant),
+    .in_ready   (write_stage_ready),
+    .in_data    (write_line[write_slice]),
+    .out_valid  (fs_wr_valid),
+    .out_ready  (fs_wr_ready),
+    .out_data   ({written_slice, written_last, fs_wr_addr, fs_wr_data})
+  );
+
+  assign fs_wr_last = written_last;
+
+  // Landed reports on the handshake of a tile's last line
+  logic [3:0] landed_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      landed_q <= 4'd0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        landed_q[s] <= fs_wr_valid & fs_wr_ready & written_last & (written_slice == 2'(s));
+      end
+    end
+  end
+
+  assign landed      = landed_q;
+  assign fs_rd_ready = line_ready;
+
+endmodule
