@@ -57,6 +57,10 @@ if {[info exists ::env(SYNTH_STAGES)]} {
 }
 synthesize -effort $::env(SYNTH_EFFORT) {*}$synth_options
 
+if {[info exists ::env(SYNTH_HINTS)]} {
+  write_hints $::env(SYNTH_HINTS)
+}
+
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_stat.txt
 report_estimate -path_count 4 > $reports/synth_estimate.txt
