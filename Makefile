@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/tbu_slice/flow.mk
 -include flow/tbu/flow.mk
 include model/murphi/model.mk
+include tools/equiv.mk
 
 .PHONY: cases model-test lock ci signoff
 

@@ -5,9 +5,7 @@
 // in the same cycle. Buses that run the length of the spine (frame-store rows
 // and the run-state links that cross it) get a pipeline stage on the way; every
 // slice port is registered inside the slice as well.
-module tbu #(
-  parameter int LANES = 8
-) (
+module tbu (
   input  logic           clk_core,
   input  logic           rst_core_n,
   input  logic           hclk,
@@ -407,7 +405,7 @@ module tbu #(
 
   // Slices
   for (genvar s = 0; s < 4; s++) begin : gen_slice
-    tbu_slice #(.LANES(LANES)) u_slice (
+    tbu_slice u_slice (
       .clk_core        (clk_core),
       .rst_core_n      (slice_reset_n[s]),
       .ing_valid       (slice_ing_valid[s]),

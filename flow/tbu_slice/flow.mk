@@ -47,6 +47,7 @@ $(SLICE_DIR)/1_2_yosys.v: $(SLICE_RTL) constraints/tbu_slice_func.sdc $(SYNTH_SC
 	SYNTH_TOP=tbu_slice SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC=constraints/tbu_slice_func.sdc \
 	  SYNTH_LIBS="$(SLICE_SYNTH_LIBS)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SLICE_DIR)/reports \
 	  SYNTH_EFFORT=medium NUM_CORES=$(SLICE_THREADS) TMPDIR=/tmp \
+	  SYNTH_STAGES=$(SLICE_DIR)/1_2_hints SYNTH_HINTS=$(SLICE_DIR)/1_2_hints \
 	  $(SYNTH_CMD) > $(SLICE_DIR)/logs/1_2_synth.log 2>&1
 	cp constraints/tbu_slice_func.sdc $(SLICE_DIR)/1_2_yosys.sdc
 
