@@ -3,7 +3,6 @@
   "files": [
     "rtl/sram_256x64.sv",
     "rtl/sram_256x128.sv",
-    "rtl/clock_gate.sv",
     "rtl/slice_ingress.sv",
     "rtl/slice_bufctl.sv",
     "rtl/slice_bufsub.sv",

@@ -104,8 +104,8 @@ coder and the rebuilt buffer rows to the frame store.
      - ``slice_tsr_rlc``
      - run-length segments of the TU bits and the run-state ring
    * - wrappers
-     - ``sram_256x64``, ``sram_256x128``, ``clock_gate``, ``sync_2ff``,
-       ``sync_3ff``, ``reset_sync``
+     - ``sram_256x64``, ``sram_256x128``, ``sync_2ff``, ``sync_3ff``,
+       ``reset_sync``
      - macros and special cells
 
 Buffer slots and pairs
@@ -268,8 +268,12 @@ Clocks, resets and modes
 
 The modes are ``func`` and ``shift`` (scan shift at 100 MHz with ``scan_en``
 and ``test_mode`` high). Scan is full. The scan flops of ASAP7 have no
-asynchronous reset, so functional flops use a synchronous reset or none, and
-every clock gate takes the reset into its enable so that gated flops see it.
+asynchronous reset, so functional flops use a synchronous reset or none.
+Clock gates (the kit's ICG with its test enable on ``scan_en``) are inserted
+by synthesis on every register enable of 16 bits or more, and the RTL
+instantiates none. Because synthesis derives the gate's enable from the
+register's next-state logic, a synchronous reset is part of the enable, and
+gated flops see their reset.
 
 Both resets reach ``clk_core`` logic through ``reset_sync``, which synchronizes
 both edges, because an asynchronous assertion reaching synchronous-reset flops

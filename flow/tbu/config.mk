@@ -1,0 +1,55 @@
+# tbu top on ASAP7, by stage of the flow
+
+export DESIGN_NAME = tbu
+export DESIGN_NICKNAME = tbu
+export PLATFORM = asap7
+
+# Libraries and corners
+# The four slices are hardened blocks, read as the abstract and the per-corner timing views
+# written from the slice's placed database. The spine holds no SRAM of its own.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+SLICE_VIEWS ?= build/tbu_slice/views
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/tbu_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/tbu_slice_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_fast.lib
+
+# Constraints
+export SDC_FILE = constraints/tbu_func.sdc
+
+# Floorplan
+# A polygon die: the rectangle of 492.912 x 352.08 um less the notch at the southeast corner
+# (x from 369.684, y up to 105.57). The core keeps 1.08 um (four rows) inside every edge.
+# floorplan.tcl derives these sizes.
+export DIE_AREA = 0 0 369.684 0 369.684 105.57 492.912 105.57 492.912 352.08 0 352.08
+export CORE_AREA = 1.08 1.08 368.604 1.08 368.604 106.65 491.832 106.65 491.832 351.0 1.08 351.0
+export FOOTPRINT_TCL = flow/tbu/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/tbu/post_floorplan.tcl
+export TOP_SLICE_CHANNEL = 10.8
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+
+# Power grid
+export PDN_TCL = flow/tbu/pdn.tcl
+
+# Routing layers
+# M6 and M7 run over the slices; M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+# The spine fills under a third of the rows that the slices leave, so the placer's target
+# density is set near the 62% of the design rather than at the spread-out average.
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# Reports
+export PRE_FINAL_REPORT_TCL = flow/tbu/layer_rc.tcl

@@ -1,0 +1,113 @@
+# Top flow through placement, from the repository root, with the slice as a hardened block
+
+ifndef SYNTH_CMD
+include tools/tools.mk
+endif
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_THREADS ?= 4
+TOP_DIR ?= build/tbu
+TOP_CONFIG = flow/tbu/config.mk
+TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
+TOP_LIB_DIR = $(TOP_PLATFORM)/lib/NLDM
+
+# Slice views, written from the slice's placed database, or its floorplan until it is placed
+SLICE_DIR ?= build/tbu_slice
+SLICE_VIEWS ?= $(SLICE_DIR)/views
+SLICE_VIEW_DB ?= $(firstword $(wildcard $(SLICE_DIR)/3_place.odb) $(SLICE_DIR)/2_floorplan.odb)
+
+# The spine's RTL: the top's files less the slice's, whose place the slice views take
+TOP_SYNTH_FILES ?= $(shell python3 -c 'import json; slice = json.load(open("designs/tbu_slice.json"))["files"]; \
+  print(" ".join(f for f in json.load(open("designs/tbu.json"))["files"] if f not in slice))')
+
+# Cell libraries of one corner (SS, TT or FF) in the flavours that the flow uses
+top_cell_libs = $(foreach flavour,LVT SLVT, \
+  $(TOP_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_$(1)_nldm_211120.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_$(1)_nldm_211120.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib \
+  $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz)
+SLICE_MACRO_LIBS = $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_LIB_DIR)/fakeram_256x128.lib
+
+# Slow corner for synthesis, with the slice's own view
+TOP_SYNTH_LIBS = $(call top_cell_libs,SS) $(SLICE_VIEWS)/tbu_slice_slow.lib
+
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+TOP_STAGES = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_DIR) \
+  RESULTS_DIR=$(TOP_DIR) LOG_DIR=$(TOP_DIR)/logs REPORTS_DIR=$(TOP_DIR)/reports \
+  OBJECTS_DIR=$(TOP_DIR)/objects NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+  SLICE_VIEWS=$(SLICE_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  -o $(TOP_DIR)/1_2_yosys.v -o $(TOP_DIR)/1_2_yosys.sdc
+
+TOP_TO_DEF = ODB_FILE=$(TOP_DIR)/$(1).odb DEF_FILE=$(TOP_DIR)/$(1).def \
+  $(PNR_CMD) $(FLOW_HOME)/scripts/write_def.tcl > $(TOP_DIR)/logs/$(1)_def.log 2>&1
+
+.PHONY: slice-views synth-top floorplan-top place-top power-sources check-floorplan check-floorplan-top check-floorplan-slice
+slice-views synth-top floorplan-top place-top power-sources check-floorplan-top check-floorplan-slice: NUM_CORES = $(TOP_THREADS)
+
+# Slice views
+# Each corner is written in a session of its own, from the slice's constraints without
+# set_driving_cell.
+slice-views: $(SLICE_VIEWS)/tbu_slice.lef
+
+$(SLICE_VIEWS)/tbu_slice.lef: $(SLICE_VIEW_DB) constraints/tbu_slice_func.sdc flow/tbu/slice_views.tcl
+	mkdir -p $(SLICE_VIEWS)
+	grep -v '^set_driving_cell' constraints/tbu_slice_func.sdc > $(SLICE_VIEWS)/tbu_slice_views.sdc
+	FLOW_HOME=$(FLOW_HOME) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(SLICE_VIEWS)/tbu_slice_views.sdc \
+	  VIEW_CORNER=fast VIEW_LIBS="$(call top_cell_libs,FF) $(SLICE_MACRO_LIBS)" \
+	  $(PNR_CMD) flow/tbu/slice_views.tcl > $(SLICE_VIEWS)/fast.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(SLICE_VIEWS)/tbu_slice_views.sdc \
+	  VIEW_CORNER=typical VIEW_LIBS="$(call top_cell_libs,TT) $(SLICE_MACRO_LIBS)" \
+	  $(PNR_CMD) flow/tbu/slice_views.tcl > $(SLICE_VIEWS)/typical.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(SLICE_VIEWS)/tbu_slice_views.sdc \
+	  VIEW_CORNER=slow VIEW_LIBS="$(call top_cell_libs,SS) $(SLICE_MACRO_LIBS)" \
+	  $(PNR_CMD) flow/tbu/slice_views.tcl > $(SLICE_VIEWS)/slow.log 2>&1
+
+# Synthesis of the spine, the slices as black boxes with their slow view
+synth-top: $(TOP_DIR)/1_2_yosys.v
+
+$(TOP_DIR)/1_2_yosys.v: $(TOP_SYNTH_FILES) constraints/tbu_func.sdc $(SYNTH_SCRIPT) $(SLICE_VIEWS)/tbu_slice.lef
+	mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	SYNTH_TOP=tbu SYNTH_FILES="$(TOP_SYNTH_FILES)" SYNTH_SDC=constraints/tbu_func.sdc \
+	  SYNTH_LIBS="$(TOP_SYNTH_LIBS)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_DIR)/reports \
+	  SYNTH_EFFORT=medium NUM_CORES=$(TOP_THREADS) TMPDIR=/tmp \
+	  $(SYNTH_CMD) > $(TOP_DIR)/logs/1_2_synth.log 2>&1
+	cp constraints/tbu_func.sdc $(TOP_DIR)/1_2_yosys.sdc
+
+# The stages take the netlist as given, so a newer netlist must clear the database read from it.
+floorplan-top: $(TOP_DIR)/1_2_yosys.v
+	if [ $(TOP_DIR)/1_synth.odb -ot $(TOP_DIR)/1_2_yosys.v ]; then rm -f $(TOP_DIR)/1_synth.odb; fi
+	$(TOP_STAGES) floorplan
+	$(call TOP_TO_DEF,2_floorplan)
+
+place-top: floorplan-top
+	$(TOP_STAGES) place
+	$(call TOP_TO_DEF,3_place)
+	TOP_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) TOP_SLOW_LIBS="$(TOP_SYNTH_LIBS)" FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_CMD) flow/tbu/report_place.tcl > $(TOP_DIR)/reports/3_place_timing.rpt 2>&1
+	TOP_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(VIEW_CMD) flow/tbu/image.tcl > $(TOP_DIR)/logs/3_place_image.log 2>&1
+
+# Sign-off's feed points on the M9 straps, written from the power grid of the floorplan
+power-sources:
+	TOP_DB=$(TOP_DIR)/2_floorplan.odb POWER_SOURCES=signoff/tbu_power.toml \
+	  $(PNR_CMD) flow/tbu/power_sources.tcl > $(TOP_DIR)/logs/power_sources.log 2>&1
+
+# Floorplan rules on the placed design of each level
+CHECK_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_PLATFORM)/lef/fakeram_256x64.lef \
+  $(TOP_PLATFORM)/lef/fakeram_256x128.lef
+CHECK_TOP_DEF ?= $(TOP_DIR)/3_place.def
+CHECK_SLICE_DEF ?= $(SLICE_DIR)/3_place.def
+
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+check-floorplan-top:
+	CHECK_LEVEL=tbu CHECK_DEF=$(CHECK_TOP_DEF) CHECK_LEFS="$(CHECK_LEFS) $(SLICE_VIEWS)/tbu_slice.lef" \
+	  CHECK_CONFIG=$(TOP_CONFIG) $(PNR_CMD) scripts/check_floorplan.tcl
+
+check-floorplan-slice:
+	CHECK_LEVEL=tbu_slice CHECK_DEF=$(CHECK_SLICE_DEF) CHECK_LEFS="$(CHECK_LEFS)" \
+	  CHECK_CONFIG=$(SLICE_CONFIG) $(PNR_CMD) scripts/check_floorplan.tcl

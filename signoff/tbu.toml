@@ -1,0 +1,95 @@
+# Top level: the spine and four hardened slices
+
+include = ["signoff/tbu.limits.toml", "signoff/tbu_power.toml"]
+design = "designs/tbu.json"
+
+[files]
+synth = "build/tbu/1_2_yosys.v"
+def = "build/tbu/6_final.def"
+gds = "build/tbu/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# The slice's views are written from its own layout, one corner a session.
+[[macro]]
+name = "tbu_slice"
+lef = "build/tbu_slice/views/tbu_slice.lef"
+gds = "build/tbu_slice/6_final.gds"
+lib = { slow = "build/tbu_slice/views/tbu_slice_slow.lib", typical = "build/tbu_slice/views/tbu_slice_typical.lib", fast = "build/tbu_slice/views/tbu_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tbu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tbu_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the spine's chains are stitched after placement; the RTL ties the spine's scan_out low"
+
+# Resets
+# Both resets are released through reset_sync in clk_core. test_mode bypasses the synchronizers,
+# so the shift mode has its own entry.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode selects the raw reset around its synchronizer while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "outside pin, asserted asynchronously and released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_hreset_sync.meta_n"]
+modes = ["func"]
+reason = "synchronous to hclk only; enters clk_core through u_hreset_sync"
+
+# Register bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.request_toggle"]
+stages = 3
+reason = "request toggle into clk_core through sync_3ff, one stage more than the hresetn synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.acknowledge_toggle"]
+reason = "acknowledge toggle into hclk through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.held_address", "u_ahb_bridge.held_write", "u_ahb_bridge.held_wdata"]
+reason = "held stable from the request toggle until the acknowledge; read in clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.response_data", "u_ahb_bridge.response_error"]
+reason = "written in clk_core before the acknowledge toggles; read in hclk only after the synchronized acknowledge"
+
+# Ports that the limits name in shift mode only. The functional constraints keep the scan ports
+# at 30% of the core period and hresetn at 50% of the hclk period, as the AHB bus.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_pct = [0, 50]

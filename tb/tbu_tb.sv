@@ -1,0 +1,2114 @@
+// Self-checking testbench of the TBU top level
+`timescale 1ns / 1ps
+
+module tbu_tb;
+
+  // Sizes
+  localparam int TILE_ROWS = 128;
+  localparam int TILE_LINES = 32;
+  localparam int TILE_TUS = 64;
+  localparam int MAX_PORT_BEATS = 4096;
+  localparam int MAX_WORDS = 2048;
+  localparam int MAX_LINES = 2048;
+  localparam int MAX_PARAMS = 256;
+  localparam logic [31:0] ID_VALUE = 32'h54425501;
+  localparam int CORE_RESET_CYCLES = 16;
+
+  // Edges after rst_core_n falls at which a port may still complete a
+  // transfer: the edge that samples it low and the two after it, while the
+  // reset passes its synchronizer. From the third edge after the sampling
+  // edge every port must be quiet.
+  localparam int RESET_ASSERT_CYCLES = 3;
+
+  // Register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_SET_FREE0 = 16'h0010;
+  localparam logic [15:0] ADDR_SET_FREE1 = 16'h0014;
+  localparam logic [15:0] ADDR_CUR_PARITY0 = 16'h0018;
+  localparam logic [15:0] ADDR_CUR_PARITY1 = 16'h001C;
+  localparam logic [15:0] ADDR_TILES = 16'h0020;
+  localparam logic [15:0] ADDR_REFRESHES = 16'h0030;
+  localparam logic [15:0] ADDR_FRAME_ERRORS = 16'h0040;
+
+  // AHB access outcome
+  localparam int AHB_PENDING = 0;
+  localparam int AHB_OKAY = 1;
+  localparam int AHB_ERROR = 2;
+  localparam int AHB_DROPPED = 3;
+
+  // Clocks
+  real period_ns;
+  real hclk_period_ns = 2.0;
+  logic clk_core = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.6779;
+    /* verilator lint_off ZERODLY */
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    /* verilator lint_on ZERODLY */
+  end
+
+  // The fabric clock starts at an odd offset so that its edges walk across
+  // the core clock's.
+  initial begin
+    #0.137;
+    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+  end
+
+  // DUT ports
+  logic           rst_core_n = 1'b0;
+  logic           hresetn = 1'b0;
+  logic [3:0]     ing_valid = '0;
+  logic [3:0]     ing_ready;
+  logic [639:0]   ing_data = '0;
+  logic [3:0]     ec_lvl_valid;
+  logic [3:0]     ec_lvl_ready = '0;
+  logic [3:0]     ec_lvl_last;
+  logic [447:0]   ec_lvl_data;
+  logic           ec_tsr_valid;
+  logic           ec_tsr_ready = 1'b0;
+  logic [31:0]    ec_tsr_data;
+  logic           ec_rfr_valid;
+  logic           ec_rfr_ready = 1'b0;
+  logic [31:0]    ec_rfr_data;
+  logic           fs_rdreq_valid;
+  logic           fs_rdreq_ready = 1'b0;
+  logic [24:0]    fs_rdreq_addr;
+  logic [5:0]     fs_rdreq_tag;
+  logic           fs_rd_valid = 1'b0;
+  logic           fs_rd_ready;
+  logic [5:0]     fs_rd_tag = '0;
+  logic [511:0]   fs_rd_data = '0;
+  logic           fs_wr_valid;
+  logic           fs_wr_ready = 1'b0;
+  logic [24:0]    fs_wr_addr;
+  logic           fs_wr_last;
+  logic [511:0]   fs_wr_data;
+  logic           ahb_hsel = 1'b0;
+  logic [15:0]    ahb_haddr = '0;
+  logic [1:0]     ahb_htrans = '0;
+  logic           ahb_hwrite = 1'b0;
+  logic [2:0]     ahb_hsize = 3'd2;
+  logic [2:0]     ahb_hburst = '0;
+  logic [3:0]     ahb_hprot = 4'b0011;
+  logic [31:0]    ahb_hwdata = '0;
+  logic           ahb_hready;
+  logic           ahb_hreadyout;
+  logic [31:0]    ahb_hrdata;
+  logic           ahb_hresp;
+  logic           scan_en = 1'b0;
+  logic           test_mode = 1'b0;
+  logic [36:0]    scan_in = '0;
+  logic [36:0]    scan_out;
+
+  tbu dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .ing_valid      (ing_valid),
+    .ing_ready      (ing_ready),
+    .ing_data       (ing_data),
+    .ec_lvl_valid   (ec_lvl_valid),
+    .ec_lvl_ready   (ec_lvl_ready),
+    .ec_lvl_last    (ec_lvl_last),
+    .ec_lvl_data    (ec_lvl_data),
+    .ec_tsr_valid   (ec_tsr_valid),
+    .ec_tsr_ready   (ec_tsr_ready),
+    .ec_tsr_data    (ec_tsr_data),
+    .ec_rfr_valid   (ec_rfr_valid),
+    .ec_rfr_ready   (ec_rfr_ready),
+    .ec_rfr_data    (ec_rfr_data),
+    .fs_rdreq_valid (fs_rdreq_valid),
+    .fs_rdreq_ready (fs_rdreq_ready),
+    .fs_rdreq_addr  (fs_rdreq_addr),
+    .fs_rdreq_tag   (fs_rdreq_tag),
+    .fs_rd_valid    (fs_rd_valid),
+    .fs_rd_ready    (fs_rd_ready),
+    .fs_rd_tag      (fs_rd_tag),
+    .fs_rd_data     (fs_rd_data),
+    .fs_wr_valid    (fs_wr_valid),
+    .fs_wr_ready    (fs_wr_ready),
+    .fs_wr_addr     (fs_wr_addr),
+    .fs_wr_last     (fs_wr_last),
+    .fs_wr_data     (fs_wr_data),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hburst     (ahb_hburst),
+    .ahb_hprot      (ahb_hprot),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hresp      (ahb_hresp),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  string case_name;
+  string latency_mode;
+  int    seed;
+  int    stall_pct;
+  int    ing_gap_pct;
+  int    ahb_filler_pct;
+  longint max_cycles;
+
+  // Random numbers (own generator, so every simulator gives the same stream)
+  longint unsigned rng_state;
+
+  function automatic int unsigned rnd();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[31:0];
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return pick(0, 99) < percent;
+  endfunction
+
+  // Errors
+  longint cycle = 0;
+  int error_count = 0;
+  int error_display = 30;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= error_display)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Small helpers
+  function automatic int signed sext16(logic [15:0] value);
+    return int'($signed(value));
+  endfunction
+
+  function automatic int msb_index(longint value);
+    int index = 0;
+    for (int i = 0; i < 14; i++)
+      if (value >> i != 0)
+        index = i;
+    return index;
+  endfunction
+
+  function automatic bit step_behind(logic [5:0] step, logic [5:0] target);
+    logic [5:0] difference = step - target;
+    return difference[5];
+  endfunction
+
+  // Parameter table shadow, updated when a write ends OKAY
+  logic [15:0] param_shadow [48][2][7];
+  bit          ctrl_shadow;
+
+  function automatic int field_width(int field);
+    case (field)
+      0, 2: return 12;
+      4: return 8;
+      default: return 16;
+    endcase
+  endfunction
+
+  function automatic bit param_mapped(logic [15:0] addr, output int channel, output int set, output int field);
+    int offset;
+    channel = 0;
+    set = 0;
+    field = 0;
+    if (addr < 16'h1000 || addr >= 16'h2000 || addr[1:0] != 0)
+      return 0;
+    offset = int'(addr) - 'h1000;
+    channel = offset / 'h40;
+    set = (offset / 'h20) % 2;
+    field = (offset / 4) % 8;
+    return channel < 48 && field < 7;
+  endfunction
+
+  function automatic logic [15:0] param_address(int channel, int set, int field);
+    return 16'(32'h1000 + 32'h40 * channel + 32'h20 * set + 4 * field);
+  endfunction
+
+  // Tile parameters {qstep, qrecip, rounding, lambda, bias}
+  function automatic logic [67:0] tile_param(int channel, int parity, int plane);
+    logic [15:0] qstep;
+    logic [15:0] qrecip;
+    if (channel >= 48)
+      return '0;
+    qstep = plane == 0 ? param_shadow[channel][parity][0] : param_shadow[channel][parity][2];
+    qrecip = plane == 0 ? param_shadow[channel][parity][1] : param_shadow[channel][parity][3];
+    return {qstep[11:0], qrecip, param_shadow[channel][parity][4][7:0],
+            param_shadow[channel][parity][5], param_shadow[channel][parity][6]};
+  endfunction
+
+  // Frame store: the real memory and the scoreboard's expected contents
+  logic [511:0] store [int];
+  logic [511:0] expected_store [int];
+  bit           tile_known [int];
+  int           tile_band [int];
+
+  // Expected outputs
+  logic [112:0] expect_lvl [4][$];
+  logic [537:0] expect_wr [4][$];
+  logic [31:0]  expect_tsr [$];
+  logic [31:0]  expect_rfr [$];
+
+  typedef struct packed {
+    logic [63:0] ts;
+    logic        refresh;
+    logic        skip;
+    logic        fop;
+    logic        lop;
+  } step_record_t;
+
+  step_record_t step_queue [4][$];
+  int ring_band;
+  int ring_symbol;
+  int ring_length;
+  int rfr_symbol;
+  int rfr_length;
+
+  // Model counters since the last core reset
+  int model_tiles [4];
+  int model_refreshes [4];
+  int model_frame_errors [4];
+  int force_count [4][48];
+  bit last_force [4];
+  bit model_aligned;
+  int port_parity [4][48];
+  bit port_seen [4][48];
+  int current_parity [48];
+  int entries_done [4];
+  int forced_tiles;
+  int kept_tiles;
+
+  // Case files
+  bit           file_mode;
+  logic [31:0]  meta [32];
+  logic [159:0] ing_file [4 * MAX_PORT_BEATS];
+  logic [111:0] lvl_file [4 * MAX_PORT_BEATS];
+  logic [31:0]  tsr_file [MAX_WORDS];
+  logic [31:0]  rfr_file [MAX_WORDS];
+  logic [47:0]  params_file [MAX_PARAMS];
+  logic [543:0] fs_file [MAX_LINES];
+  int file_lvl_index [4];
+  int file_tsr_index;
+  int file_rfr_index;
+
+  // Run-length words
+  function automatic logic [31:0] run_word(int symbol, int length);
+    return {2'b00, 1'(symbol), 9'd0, 20'(length)};
+  endfunction
+
+  function automatic int sat16(int value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return value;
+  endfunction
+
+  // Per-port entry being framed by the slice
+  logic [127:0] entry_rows [4][TILE_ROWS];
+  logic [31:0]  entry_sb0 [4];
+  logic [31:0]  entry_sb1 [4];
+  logic [67:0]  entry_param [4];
+  int           frame_count [4];
+
+  // Spine alignment after a core reset
+  typedef enum int { SEEK, HEAD, DROP, PASS } spine_mode_t;
+  spine_mode_t  spine_mode [4];
+  logic [227:0] spine_held [4];
+  int           drop_left [4];
+  logic [227:0] align_buffer [4][$];
+  bit           first_known [4];
+  logic [5:0]   first_step [4];
+  bit           first_head [4];
+  logic [5:0]   common_step;
+
+  // Traffic sources
+  logic [159:0] source [4][$];
+  int           source_next [4];
+  int           source_limit [4];
+  longint       beat_cycle [4][$];
+
+  // Frame-store responses
+  typedef struct packed {
+    longint       due;
+    logic [31:0]  generation;
+    logic [5:0]   tag;
+    logic [511:0] data;
+  } response_t;
+
+  response_t responses [$];
+  longint    last_due;
+  int        latency_phase;
+  int        reset_generation;
+  int        stale_delivered;
+  bit        epoch_valid;
+  logic [3:0] epoch_expected;
+  logic [3:0] epoch_seen = '0;
+  int        epoch_hold;
+
+  function automatic int next_latency();
+    if (latency_mode == "fixed64")
+      return 64;
+    if (latency_mode == "fixed8")
+      return 8;
+    latency_phase--;
+    if (latency_phase <= 0)
+      latency_phase = pick(8, 80);
+    if (chance(15))
+      return pick(8, 64);
+    return (latency_phase % 2) == 0 ? 8 : 64;
+  endfunction
+
+  // Reset control and monitors
+  int  core_reset_count = 0;
+  int  reset_low_cycles = 0;
+  bit  judging = 0;
+  int  hreset_count = 0;
+  bit  core_reset_active = 0;
+  bit  strict_reset_check = 0;
+  int  unknown_tiles = 0;
+  bit  activity;
+  longint idle_cycles = 0;
+  longint stall_cycles = 0;
+  int  outstanding_reads = 0;
+
+  // Output handshake bookkeeping
+  bit           lvl_hold [4];
+  logic [112:0] lvl_prev [4];
+  bit           tsr_hold;
+  logic [31:0]  tsr_prev;
+  bit           rfr_hold;
+  logic [31:0]  rfr_prev;
+  bit           wr_hold;
+  logic [537:0] wr_prev;
+  bit           rdreq_hold;
+  logic [30:0]  rdreq_prev;
+
+  // Throughput window
+  longint window_start;
+  longint window_end;
+  longint window_beats;
+  bit     measuring;
+
+  // AHB master and fabric
+  typedef struct packed {
+    logic        tbu;
+    logic [1:0]  trans;
+    logic        write;
+    logic [2:0]  size;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    logic [31:0] id;
+  } ahb_request_t;
+
+  ahb_request_t ahb_queue [$];
+  int           ahb_status [int];
+  logic [31:0]  ahb_rdata [int];
+  int           ahb_next_id = 1;
+  ahb_request_t addr_request;
+  ahb_request_t data_request;
+  bit           addr_busy;
+  bit           data_busy;
+  int           data_cycles;
+  bit           error_first;
+  logic [1:0]   data_owner = 2'd0;
+  logic         other_ready = 1'b1;
+
+  function automatic void drive_address(ahb_request_t request);
+    ahb_hsel <= request.tbu;
+    ahb_haddr <= request.addr;
+    ahb_htrans <= request.trans;
+    ahb_hwrite <= request.write;
+    ahb_hsize <= request.size;
+    ahb_hburst <= 3'(pick(0, 1));
+    ahb_hprot <= 4'(rnd());
+  endfunction
+
+  function automatic void drive_idle();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_haddr <= 16'(rnd());
+    ahb_hwrite <= 1'(rnd());
+  endfunction
+
+  function automatic ahb_request_t filler_request();
+    ahb_request_t request;
+    request.tbu = chance(50);
+    request.trans = request.tbu ? 2'b00 : 2'b10;
+    request.write = 1'(rnd());
+    request.size = 3'd2;
+    request.addr = 16'(rnd()) & 16'hfffc;
+    request.wdata = rnd();
+    request.id = 0;
+    return request;
+  endfunction
+
+  function automatic void complete_data(ahb_request_t request);
+    int channel;
+    int set;
+    int field;
+    int status = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+    if (request.tbu) begin
+      if (request.trans[1] == 1'b0 && (data_cycles != 0 || ahb_hresp))
+        fail($sformatf("IDLE transfer to the TBU took %0d wait cycles, response %0d", data_cycles, ahb_hresp));
+      if (ahb_hresp && !error_first)
+        fail($sformatf("ERROR response to %04x was not two cycles long", request.addr));
+    end
+    if (request.id != 0) begin
+      ahb_status[int'(request.id)] = status;
+      ahb_rdata[int'(request.id)] = ahb_hrdata;
+      if (status == AHB_OKAY && request.write && request.tbu) begin
+        if (request.addr == ADDR_CTRL)
+          ctrl_shadow = request.wdata[0];
+        if (param_mapped(request.addr, channel, set, field))
+          param_shadow[channel][set][field] = request.wdata[15:0] & 16'((1 << field_width(field)) - 1);
+      end
+    end
+  endfunction
+
+
+  // Resets at their minimum lengths
+  function automatic int hreset_min_cycles();
+    int by_core = int'($ceil(8.0 * period_ns / hclk_period_ns));
+    return by_core > 2 ? by_core : 2;
+  endfunction
+
+  // Parameter sets of generated traffic
+  function automatic logic [15:0] recip(int qstep);
+    int value = 65536 / qstep;
+    return value > 65535 ? 16'hffff : 16'(value);
+  endfunction
+
+  // Generated traffic
+  typedef struct packed {
+    logic        skip;
+    logic [5:0]  channel;
+    logic [1:0]  plane;
+    logic        parity;
+    logic        fop;
+    logic        lop;
+    logic        forced;
+    logic [19:0] tile;
+    logic [5:0]  step;
+    logic [7:0]  still;
+    logic [1:0]  malform;
+  } gen_entry_t;
+
+  gen_entry_t gen_list [4][$];
+  int         gen_step = 0;
+  logic [15:0] previous_coef [int];
+  int         picture_start [4][$];
+
+  // Beats of the entry being generated
+  logic [159:0] built [$];
+  int           repeated_entry [4];
+
+  // Waiting for traffic to drain
+  function automatic bit expectations_empty();
+    for (int s = 0; s < 4; s++)
+      if (expect_lvl[s].size() > 0 || expect_wr[s].size() > 0 || step_queue[s].size() > 0)
+        return 0;
+    return expect_tsr.size() == 0 && expect_rfr.size() == 0;
+  endfunction
+
+  function automatic bit sources_done();
+    for (int s = 0; s < 4; s++)
+      if (source_next[s] < source[s].size())
+        return 0;
+    return 1;
+  endfunction
+
+  // Outcomes of the reset sweep by reset and status
+  int sweep_outcomes [3][4];
+
+  // Scoreboard, traffic and tests
+  class Bench;
+
+    function void push_tsr(logic [31:0] word);
+      expect_tsr.push_back(word);
+    endfunction
+
+    // One slice's segment, given the open run from the band before it
+    function void ring_entry(step_record_t record, int band);
+      int first;
+      int last_start;
+      logic [23:0] bits;
+      int count;
+      if (!record.skip) begin
+        if (ring_length == 0)
+          ring_symbol = int'(record.ts[0]);
+        first = -1;
+        for (int i = 0; i < TILE_TUS; i++) begin
+          if (int'(record.ts[i]) != ring_symbol) begin
+            first = i;
+            break;
+          end
+        end
+        if (first < 0) begin
+          ring_length += TILE_TUS;
+        end else begin
+          push_tsr(run_word(ring_symbol, ring_length + first));
+          last_start = first;
+          for (int i = TILE_TUS - 1; i > first; i--) begin
+            if (record.ts[i] != record.ts[i - 1]) begin
+              last_start = i;
+              break;
+            end
+          end
+          for (int start = first; start < last_start; start += 24) begin
+            count = last_start - start < 24 ? last_start - start : 24;
+            bits = '0;
+            for (int i = 0; i < count; i++)
+              bits[i] = record.ts[start + i];
+            push_tsr({2'b01, 1'b0, 5'(count), bits});
+          end
+          ring_symbol = int'(record.ts[last_start]);
+          ring_length = TILE_TUS - last_start;
+        end
+      end
+      if (band == 3 && record.lop) begin
+        if (ring_length > 0)
+          push_tsr(run_word(ring_symbol, ring_length));
+        ring_length = 0;
+        ring_symbol = 0;
+      end
+    endfunction
+
+    function void rfr_flag(int flag);
+      if (rfr_length > 0 && flag != rfr_symbol) begin
+        expect_rfr.push_back(run_word(rfr_symbol, rfr_length));
+        rfr_length = 0;
+      end
+      rfr_symbol = flag;
+      rfr_length++;
+    endfunction
+
+    // Entries leave the slices in ring order, band 0 to 3 of each step
+    function void advance_ring();
+      step_record_t record;
+      while (step_queue[ring_band].size() > 0) begin
+        record = step_queue[ring_band].pop_front();
+        ring_entry(record, ring_band);
+        if (!record.skip)
+          rfr_flag(int'(record.refresh));
+        if (ring_band == 3 && record.lop && rfr_length > 0) begin
+          expect_rfr.push_back(run_word(rfr_symbol, rfr_length));
+          rfr_length = 0;
+        end
+        ring_band = (ring_band + 1) % 4;
+      end
+    endfunction
+
+    // Quantizer of one residual
+    function void quantize(input int residual, input logic [67:0] param,
+                                     output int level, output int dequantized,
+                                     output longint distortion, output int rate);
+      longint magnitude;
+      longint m;
+      longint d;
+      longint error;
+      int qstep = int'(param[67:56]);
+      int qrecip = int'(param[55:40]);
+      int rounding = int'(param[39:32]);
+      magnitude = residual < 0 ? -longint'(residual) : longint'(residual);
+      m = (magnitude * qrecip + (longint'(rounding) << 8)) >> 16;
+      if (m > 8191)
+        m = 8191;
+      d = m * qstep;
+      if (d > 32767)
+        d = 32767;
+      level = residual < 0 ? -int'(m) : int'(m);
+      dequantized = residual < 0 ? -int'(d) : int'(d);
+      error = magnitude - d;
+      distortion = error * error;
+      rate = m == 0 ? 0 : 2 * msb_index(m) + 2;
+    endfunction
+
+    // Evaluate one complete tile of port s and queue everything it must produce
+    function void evaluate_tile(int s, bit force_spine);
+      int channel = int'(entry_sb0[s][25:20]);
+      int tile = int'(entry_sb0[s][19:0]);
+      bit header_forced = entry_sb1[s][26];
+      logic [67:0] param = entry_param[s];
+      int lambda = int'(param[31:16]);
+      longint bias = longint'(param[15:0]);
+      logic [127:0] old_rows [TILE_ROWS];
+      logic [127:0] level_i [TILE_ROWS];
+      logic [127:0] level_t [TILE_ROWS];
+      logic [127:0] new_i [TILE_ROWS];
+      logic [127:0] new_t [TILE_ROWS];
+      longint j_intra [TILE_TUS];
+      longint j_temporal [TILE_TUS];
+      longint j_ref = 0;
+      longint j_keep = 0;
+      logic [63:0] ts = '0;
+      bit refresh;
+      bit known;
+      step_record_t record;
+      logic [111:0] level_beat;
+      logic [127:0] row;
+      logic [511:0] line;
+
+      known = tile_known.exists(tile) && tile_known[tile];
+      for (int r = 0; r < TILE_ROWS; r++) begin
+        if (known)
+          old_rows[r] = expected_store[tile * TILE_LINES + r / 4][128 * (r % 4) +: 128];
+        else
+          old_rows[r] = '0;
+      end
+
+      for (int tu = 0; tu < TILE_TUS; tu++) begin
+        longint dist_i = 0;
+        longint dist_t = 0;
+        int rate_i = 0;
+        int rate_t = 0;
+        for (int k = 0; k < 16; k++) begin
+          int r = 2 * tu + k / 8;
+          int j = k % 8;
+          int c = sext16(entry_rows[s][r][16 * j +: 16]);
+          int b = sext16(old_rows[r][16 * j +: 16]);
+          int q;
+          int dq;
+          longint dd;
+          int rr;
+          quantize(c, param, q, dq, dd, rr);
+          level_i[r][16 * j +: 16] = 16'(q);
+          new_i[r][16 * j +: 16] = 16'(dq);
+          dist_i += dd;
+          rate_i += rr;
+          quantize(sat16(c - b), param, q, dq, dd, rr);
+          level_t[r][16 * j +: 16] = 16'(q);
+          new_t[r][16 * j +: 16] = 16'(sat16(b + dq));
+          dist_t += dd;
+          rate_t += rr;
+        end
+        j_intra[tu] = dist_i + longint'(lambda) * rate_i;
+        j_temporal[tu] = dist_t + longint'(lambda) * rate_t;
+        ts[tu] = j_temporal[tu] < j_intra[tu];
+        j_ref += j_intra[tu];
+        j_keep += j_intra[tu] < j_temporal[tu] ? j_intra[tu] : j_temporal[tu];
+      end
+
+      refresh = header_forced || force_spine || (j_ref - j_keep <= (bias << 8));
+      if (refresh) begin
+        ts = '0;
+        forced_tiles++;
+      end else begin
+        kept_tiles++;
+      end
+
+      // An unrefreshed tile needs the old buffer, which a core reset may have cut
+      if (!known && !refresh)
+        fail($sformatf("port %0d tile %05x is coded against a buffer that is not known (not refreshed after a core reset)", s, tile));
+      if (!known && !(header_forced || force_spine))
+        fail($sformatf("port %0d tile %05x with an unknown buffer was not forced to refresh", s, tile));
+
+      for (int r = 0; r < TILE_ROWS; r++) begin
+        bit temporal = ts[r / 2];
+        for (int j = 0; j < 8; j++)
+          level_beat[14 * j +: 14] = temporal ? level_t[r][16 * j +: 14] : level_i[r][16 * j +: 14];
+        expect_lvl[s].push_back({r == TILE_ROWS - 1, level_beat});
+        row = temporal ? new_t[r] : new_i[r];
+        if (r % 4 == 0)
+          line = '0;
+        line[128 * (r % 4) +: 128] = row;
+        if (r % 4 == 3) begin
+          expect_wr[s].push_back({r == TILE_ROWS - 1, 25'(tile * TILE_LINES + r / 4), line});
+          expected_store[tile * TILE_LINES + r / 4] = line;
+        end
+      end
+      tile_known[tile] = 1;
+      tile_band[tile] = s;
+
+      model_tiles[s]++;
+      if (refresh)
+        model_refreshes[s]++;
+      record.ts = ts;
+      record.refresh = refresh;
+      record.skip = 0;
+      record.fop = entry_sb1[s][28];
+      record.lop = entry_sb1[s][27];
+      step_queue[s].push_back(record);
+      advance_ring();
+      entries_done[s]++;
+      if (channel >= 48)
+        fail($sformatf("port %0d tile with channel %0d", s, channel));
+    endfunction
+
+    // Force counter per port and channel after a core reset
+    function bit spine_force(int s, int channel, bit first_of_picture);
+      if (first_of_picture && force_count[s][channel] < 2)
+        force_count[s][channel]++;
+      last_force[s] = force_count[s][channel] < 2;
+      return last_force[s];
+    endfunction
+
+    function void note_header(int s, int channel, int parity);
+      if (channel >= 48)
+        return;
+      port_parity[s][channel] = parity;
+      port_seen[s][channel] = 1;
+      current_parity[channel] = parity;
+    endfunction
+
+    // Slice framing of one beat that the spine passed on
+    function void slice_beat(int s, logic [159:0] beat, logic [67:0] param);
+      logic [31:0] sb = beat[159:128];
+      step_record_t record;
+      bit force_spine;
+      if (frame_count[s] == 0) begin
+        if (!sb[31]) begin
+          model_frame_errors[s]++;
+          return;
+        end
+        if (sb[29]) begin
+          note_header(s, int'(sb[25:20]), int'(sb[28]));
+          force_spine = spine_force(s, int'(sb[25:20]), sb[19]);
+          record.ts = '0;
+          record.refresh = 0;
+          record.skip = 1;
+          record.fop = sb[19];
+          record.lop = sb[18];
+          step_queue[s].push_back(record);
+          advance_ring();
+          entries_done[s]++;
+          return;
+        end
+        note_header(s, int'(sb[25:20]), int'(sb[28]));
+        entry_sb0[s] = sb;
+        entry_param[s] = param;
+        entry_rows[s][0] = beat[127:0];
+        frame_count[s] = 1;
+        return;
+      end
+
+      if (sb[31] || (frame_count[s] != TILE_ROWS - 1 && sb[30]) || (frame_count[s] == TILE_ROWS - 1 && !sb[30]))
+        model_frame_errors[s]++;
+      entry_rows[s][frame_count[s]] = beat[127:0];
+      if (frame_count[s] == 1)
+        entry_sb1[s] = sb;
+      frame_count[s]++;
+      if (frame_count[s] == TILE_ROWS) begin
+        frame_count[s] = 0;
+        force_spine = spine_force(s, int'(entry_sb0[s][25:20]), entry_sb1[s][28]);
+        evaluate_tile(s, force_spine);
+      end
+    endfunction
+
+    function void spine_beat(int s, logic [227:0] taken);
+      logic [159:0] beat = taken[159:0];
+      logic [31:0] sb = beat[159:128];
+      case (spine_mode[s])
+        SEEK: begin
+          if (!sb[31])
+            return;
+          if (sb[29]) begin
+            if (!step_behind(sb[5:0], common_step)) begin
+              spine_mode[s] = PASS;
+              slice_beat(s, beat, taken[227:160]);
+            end
+            return;
+          end
+          spine_held[s] = taken;
+          spine_mode[s] = HEAD;
+        end
+        HEAD: begin
+          if (step_behind(sb[25:20], common_step)) begin
+            drop_left[s] = TILE_ROWS - 2;
+            spine_mode[s] = DROP;
+          end else begin
+            spine_mode[s] = PASS;
+            slice_beat(s, spine_held[s][159:0], spine_held[s][227:160]);
+            slice_beat(s, beat, taken[227:160]);
+          end
+        end
+        DROP: begin
+          drop_left[s]--;
+          if (drop_left[s] == 0)
+            spine_mode[s] = SEEK;
+        end
+        default: slice_beat(s, beat, taken[227:160]);
+      endcase
+    endfunction
+
+    // Every beat taken at a port goes here, with the parameters it would read
+    function void take_beat(int s, logic [159:0] beat);
+      logic [31:0] sb = beat[159:128];
+      logic [67:0] param = '0;
+      logic [227:0] taken;
+      if (sb[31])
+        param = tile_param(int'(sb[25:20]), int'(sb[28]), int'(sb[27:26]));
+      taken = {param, beat};
+      if (model_aligned) begin
+        spine_beat(s, taken);
+        return;
+      end
+
+      align_buffer[s].push_back(taken);
+      if (!first_known[s]) begin
+        if (!first_head[s] && sb[31] && sb[29]) begin
+          first_step[s] = sb[5:0];
+          first_known[s] = 1;
+        end else if (first_head[s]) begin
+          first_step[s] = sb[25:20];
+          first_known[s] = 1;
+        end else if (sb[31]) begin
+          first_head[s] = 1;
+        end
+      end
+      if (first_known[0] && first_known[1] && first_known[2] && first_known[3]) begin
+        common_step = first_step[0];
+        for (int p = 1; p < 4; p++)
+          if (step_behind(common_step, first_step[p]))
+            common_step = first_step[p];
+        model_aligned = 1;
+        for (int p = 0; p < 4; p++) begin
+          while (align_buffer[p].size() > 0)
+            spine_beat(p, align_buffer[p].pop_front());
+        end
+      end
+    endfunction
+
+    function void model_core_reset();
+      for (int s = 0; s < 4; s++) begin
+        foreach (expect_wr[s][i]) begin
+          if (tile_known[int'(expect_wr[s][i][536:512]) / TILE_LINES])
+            unknown_tiles++;
+          tile_known[int'(expect_wr[s][i][536:512]) / TILE_LINES] = 0;
+        end
+        expect_lvl[s].delete();
+        expect_wr[s].delete();
+        step_queue[s].delete();
+        align_buffer[s].delete();
+        model_tiles[s] = 0;
+        model_refreshes[s] = 0;
+        model_frame_errors[s] = 0;
+        last_force[s] = 0;
+        frame_count[s] = 0;
+        spine_mode[s] = SEEK;
+        first_known[s] = 0;
+        first_head[s] = 0;
+        for (int ch = 0; ch < 48; ch++) begin
+          force_count[s][ch] = 0;
+          port_parity[s][ch] = 0;
+          port_seen[s][ch] = 0;
+        end
+      end
+      for (int ch = 0; ch < 48; ch++)
+        current_parity[ch] = 0;
+      expect_tsr.delete();
+      expect_rfr.delete();
+      ring_band = 0;
+      ring_symbol = 0;
+      ring_length = 0;
+      rfr_symbol = 0;
+      rfr_length = 0;
+      model_aligned = 0;
+      file_mode = 0;
+      reset_generation++;
+    endfunction
+
+    // Register access tasks (called at the falling hclk edge)
+    task ahb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                              input logic [2:0] size, output int status, output logic [31:0] rdata);
+      ahb_request_t request;
+      int id = ahb_next_id;
+      ahb_next_id++;
+      request.tbu = 1'b1;
+      request.trans = 2'b10;
+      request.write = write;
+      request.size = size;
+      request.addr = addr;
+      request.wdata = wdata;
+      request.id = id;
+      ahb_status[id] = AHB_PENDING;
+      ahb_queue.push_back(request);
+      while (ahb_status[id] == AHB_PENDING)
+        @(negedge hclk);
+      status = ahb_status[id];
+      rdata = ahb_rdata[id];
+      ahb_status.delete(id);
+      ahb_rdata.delete(id);
+    endtask
+
+    task reg_write(input logic [15:0] addr, input logic [31:0] data);
+      int status;
+      logic [31:0] unused;
+      ahb_access(1, addr, data, 3'd2, status, unused);
+      if (status != AHB_OKAY)
+        fail($sformatf("write of %08x to %04x ended with status %0d", data, addr, status));
+    endtask
+
+    task reg_read(input logic [15:0] addr, output logic [31:0] data);
+      int status;
+      ahb_access(0, addr, 32'd0, 3'd2, status, data);
+      if (status != AHB_OKAY)
+        fail($sformatf("read of %04x ended with status %0d", addr, status));
+    endtask
+
+    task reg_expect(input logic [15:0] addr, input logic [31:0] expected, input string what);
+      logic [31:0] data;
+      reg_read(addr, data);
+      if (data !== expected)
+        fail($sformatf("%s (%04x): expected %08x, got %08x", what, addr, expected, data));
+    endtask
+
+    task core_cycles(int count);
+      repeat (count) @(negedge clk_core);
+    endtask
+
+    task hclk_cycles(int count);
+      repeat (count) @(negedge hclk);
+    endtask
+
+    task assert_core_reset(int length);
+      @(negedge clk_core);
+      core_reset_count = length;
+    endtask
+
+    task assert_hreset(int length);
+      @(negedge hclk);
+      hreset_count = length;
+      ctrl_shadow = 0;
+      epoch_valid = 0;
+      epoch_hold = 40;
+    endtask
+
+    task wait_core_reset_done();
+      while (core_reset_count > 0 || !rst_core_n)
+        @(negedge clk_core);
+    endtask
+
+    task wait_hreset_done();
+      while (hreset_count > 0 || !hresetn)
+        @(negedge hclk);
+    endtask
+
+    task power_up(int core_length, int hreset_length);
+      fork
+        begin
+          @(negedge hclk);
+          hreset_count = hreset_length;
+        end
+        begin
+          @(negedge clk_core);
+          core_reset_count = core_length;
+        end
+      join
+      wait_hreset_done();
+      wait_core_reset_done();
+      core_cycles(8);
+      strict_reset_check = 1;
+      judging = 1;
+    endtask
+
+    task write_param_set(int channel, int set, int qstep_y, int qstep_c, int rounding, int lambda, int bias);
+      reg_write(param_address(channel, set, 0), qstep_y);
+      reg_write(param_address(channel, set, 1), {16'd0, recip(qstep_y)});
+      reg_write(param_address(channel, set, 2), qstep_c);
+      reg_write(param_address(channel, set, 3), {16'd0, recip(qstep_c)});
+      reg_write(param_address(channel, set, 4), rounding);
+      reg_write(param_address(channel, set, 5), lambda);
+      reg_write(param_address(channel, set, 6), bias);
+    endtask
+
+    task write_random_set(int channel, int set);
+      write_param_set(channel, set, pick(10, 48), pick(12, 60), pick(40, 160), pick(12, 60), pick(150, 600));
+    endtask
+
+    function void gen_picture(int channel, int parity, int plane, int base_tile,
+                                        int steps, int skips_band3, int still, int forced_step);
+      gen_entry_t entry;
+      for (int s = 0; s < 4; s++)
+        picture_start[s].push_back(gen_list[s].size());
+      for (int k = 0; k < steps; k++) begin
+        for (int s = 0; s < 4; s++) begin
+          entry = '0;
+          entry.channel = 6'(channel);
+          entry.plane = 2'(plane);
+          entry.parity = 1'(parity);
+          entry.fop = k == 0;
+          entry.lop = k == steps - 1;
+          entry.step = 6'(gen_step);
+          entry.still = 8'(still);
+          entry.skip = s == 3 && k >= steps - skips_band3;
+          entry.tile = 20'(base_tile + 256 * s + k);
+          entry.forced = k == forced_step && s == 1;
+          gen_list[s].push_back(entry);
+        end
+        gen_step++;
+      end
+    endfunction
+
+    function void fresh_tu(output logic [15:0] values [16]);
+      int scales [7] = '{3, 12, 40, 40, 120, 400, 1500};
+      int scale = scales[pick(0, 6)];
+      int value;
+      if (chance(2)) begin
+        int extremes [4] = '{32767, -32768, 9000, -9000};
+        value = extremes[pick(0, 3)];
+        for (int k = 0; k < 16; k++)
+          values[k] = 16'(value);
+        return;
+      end
+      for (int k = 0; k < 16; k++) begin
+        value = (pick(-scale, scale) + pick(-scale, scale) + pick(-scale, scale)) / 2;
+        values[k] = 16'(sat16(value));
+      end
+      value = pick(200, 2000);
+      values[0] = 16'(chance(50) ? value : -value);
+    endfunction
+
+    function void tile_content(input int tile, input int still, output logic [127:0] rows [TILE_ROWS]);
+      logic [15:0] values [16];
+      int noise;
+      for (int tu = 0; tu < TILE_TUS; tu++) begin
+        if (previous_coef.exists(tile * 1024 + tu * 16) && chance(still)) begin
+          noise = pick(0, 3);
+          for (int k = 0; k < 16; k++)
+            values[k] = 16'(sat16(sext16(previous_coef[tile * 1024 + tu * 16 + k]) + pick(-noise, noise)));
+        end else begin
+          fresh_tu(values);
+        end
+        for (int k = 0; k < 16; k++) begin
+          previous_coef[tile * 1024 + tu * 16 + k] = values[k];
+          rows[2 * tu + k / 8][16 * (k % 8) +: 16] = values[k];
+        end
+      end
+    endfunction
+
+    function void init_tile_buffer(int tile);
+      logic [511:0] line;
+      for (int l = 0; l < TILE_LINES; l++) begin
+        for (int k = 0; k < 32; k++)
+          line[16 * k +: 16] = chance(2) ? (chance(50) ? 16'h7fff : 16'h8000) : 16'(pick(-3000, 3000));
+        store[tile * TILE_LINES + l] = line;
+        expected_store[tile * TILE_LINES + l] = line;
+      end
+      tile_known[tile] = 1;
+    endfunction
+
+    function void build_entry(int s, int index);
+      logic [127:0] rows [TILE_ROWS];
+      logic [31:0] sb;
+      int later [2];
+      int found = 0;
+      gen_entry_t entry = gen_list[s][index];
+      built.delete();
+      if (entry.skip) begin
+        sb = {3'b111, entry.parity, entry.plane, entry.channel, entry.fop, entry.lop, 12'd0, entry.step};
+        built.push_back({sb, 128'd0});
+        return;
+      end
+      later[0] = -1;
+      later[1] = -1;
+      for (int j = index + 1; j < gen_list[s].size() && found < 2; j++) begin
+        if (!gen_list[s][j].skip) begin
+          later[found] = int'(gen_list[s][j].tile);
+          found++;
+        end
+      end
+      if (!store.exists(int'(entry.tile) * TILE_LINES))
+        init_tile_buffer(int'(entry.tile));
+      tile_content(int'(entry.tile), int'(entry.still), rows);
+      for (int r = 0; r < TILE_ROWS; r++) begin
+        case (r)
+          0: sb = {3'b100, entry.parity, entry.plane, entry.channel, entry.tile};
+          1: sb = {2'b00, later[0] >= 0, entry.fop, entry.lop, entry.forced, entry.step, later[0] >= 0 ? 20'(later[0]) : 20'd0};
+          2: sb = {2'b00, later[1] >= 0, 9'd0, later[1] >= 0 ? 20'(later[1]) : 20'd0};
+          TILE_ROWS - 1: sb = {2'b01, 30'd0};
+          default: sb = {2'b00, 30'(rnd())};
+        endcase
+        if (entry.malform == 2'd2 && r == 50)
+          sb[31] = 1'b1;
+        if (entry.malform == 2'd2 && r == 70)
+          sb[30] = 1'b1;
+        built.push_back({sb, rows[r]});
+      end
+    endfunction
+
+    // Malformed entries: 1 is followed by three beats without first, 2 has
+    // first on beat 50 and last on beat 70, and 3 stops after 100 beats, after
+    // which the next tile is sent twice.
+    function void emit_port(int s);
+      repeated_entry[s] = -1;
+      for (int i = 0; i < gen_list[s].size(); i++) begin
+        if (i != repeated_entry[s])
+          build_entry(s, i);
+        for (int k = 0; k < built.size(); k++) begin
+          if (gen_list[s][i].malform == 2'd3 && k == 100)
+            break;
+          source[s].push_back(built[k]);
+        end
+        if (gen_list[s][i].malform == 2'd1) begin
+          for (int k = 0; k < 3; k++)
+            source[s].push_back({2'b00, 30'(rnd()), 32'(rnd()), 32'(rnd()), 32'(rnd()), 32'(rnd())});
+        end
+        if (gen_list[s][i].malform == 2'd3 && i + 1 < gen_list[s].size()) begin
+          build_entry(s, i + 1);
+          foreach (built[k])
+            source[s].push_back(built[k]);
+          repeated_entry[s] = i + 1;
+        end
+      end
+    endfunction
+
+    function void emit_all();
+      for (int s = 0; s < 4; s++)
+        emit_port(s);
+    endfunction
+
+    task wait_drain(int limit, string what);
+      int waited = 0;
+      int quiet = 0;
+      while (quiet < 300) begin
+        @(negedge clk_core);
+        waited++;
+        if (sources_done() && expectations_empty() && responses.size() == 0 && idle_cycles > 0)
+          quiet++;
+        else
+          quiet = 0;
+        if (waited > limit) begin
+          fail($sformatf("%s did not drain in %0d cycles: beats left %0d %0d %0d %0d, levels left %0d %0d %0d %0d, lines left %0d %0d %0d %0d, tsr %0d, rfr %0d",
+                         what, limit,
+                         source[0].size() - source_next[0], source[1].size() - source_next[1],
+                         source[2].size() - source_next[2], source[3].size() - source_next[3],
+                         expect_lvl[0].size(), expect_lvl[1].size(), expect_lvl[2].size(), expect_lvl[3].size(),
+                         expect_wr[0].size(), expect_wr[1].size(), expect_wr[2].size(), expect_wr[3].size(),
+                         expect_tsr.size(), expect_rfr.size()));
+          finish_run();
+        end
+      end
+    endtask
+
+    // Counters and status against the model, with the traffic at rest
+    task check_counters(string what);
+      logic [31:0] status;
+      logic [31:0] free0;
+      logic [31:0] free1;
+      logic [31:0] parity0;
+      logic [31:0] parity1;
+      bit free;
+      for (int s = 0; s < 4; s++) begin
+        reg_expect(ADDR_TILES + 16'(4 * s), model_tiles[s], $sformatf("%s TILES%0d", what, s));
+        reg_expect(ADDR_REFRESHES + 16'(4 * s), model_refreshes[s], $sformatf("%s REFRESHES%0d", what, s));
+        reg_expect(ADDR_FRAME_ERRORS + 16'(4 * s), model_frame_errors[s], $sformatf("%s FRAME_ERRORS%0d", what, s));
+      end
+      reg_expect(ADDR_STATUS, {30'd0, last_force[0] | last_force[1] | last_force[2] | last_force[3], model_aligned},
+                 $sformatf("%s STATUS", what));
+      free0 = '0;
+      free1 = '0;
+      parity0 = '0;
+      parity1 = '0;
+      for (int ch = 0; ch < 48; ch++) begin
+        free = 1;
+        for (int s = 0; s < 4; s++)
+          if (port_seen[s][ch] && port_parity[s][ch] != current_parity[ch])
+            free = 0;
+        if (ch < 32) begin
+          free0[ch] = free;
+          parity0[ch] = 1'(current_parity[ch]);
+        end else begin
+          free1[ch - 32] = free;
+          parity1[ch - 32] = 1'(current_parity[ch]);
+        end
+      end
+      reg_expect(ADDR_SET_FREE0, free0, $sformatf("%s SET_FREE0", what));
+      reg_expect(ADDR_SET_FREE1, free1, $sformatf("%s SET_FREE1", what));
+      reg_expect(ADDR_CUR_PARITY0, parity0, $sformatf("%s CUR_PARITY0", what));
+      reg_expect(ADDR_CUR_PARITY1, parity1, $sformatf("%s CUR_PARITY1", what));
+    endtask
+
+    function void clear_sources();
+      for (int s = 0; s < 4; s++) begin
+        source[s].delete();
+        source_next[s] = 0;
+        source_limit[s] = 1 << 30;
+        gen_list[s].delete();
+        picture_start[s].delete();
+        beat_cycle[s].delete();
+      end
+    endfunction
+
+    // Directed case from tests/cases
+    task load_case(string name);
+      string folder = {"tests/cases/", name, "/"};
+      for (int i = 0; i < 32; i++)
+        meta[i] = '0;
+      $readmemh({folder, "meta.hex"}, meta);
+      for (int s = 0; s < 4; s++) begin
+        $readmemh({folder, $sformatf("ing%0d.hex", s)}, ing_file, s * MAX_PORT_BEATS);
+        $readmemh({folder, $sformatf("lvl%0d.hex", s)}, lvl_file, s * MAX_PORT_BEATS);
+      end
+      $readmemh({folder, "tsr.hex"}, tsr_file);
+      $readmemh({folder, "rfr.hex"}, rfr_file);
+      $readmemh({folder, "params.hex"}, params_file);
+      $readmemh({folder, "fs_init.hex"}, fs_file);
+      if (meta[0] == 0 || meta[10] == 0 || meta[11] == 0)
+        fail($sformatf("case %s: meta.hex is missing or empty", name));
+      for (int i = 0; i < int'(meta[11]); i++) begin
+        store[int'(fs_file[i][536:512])] = fs_file[i][511:0];
+        expected_store[int'(fs_file[i][536:512])] = fs_file[i][511:0];
+        tile_known[int'(fs_file[i][536:512]) / TILE_LINES] = 1;
+      end
+    endtask
+
+    task run_case(string name, int limit);
+      logic [31:0] counts [8];
+      load_case(name);
+      for (int i = 0; i < int'(meta[10]); i++)
+        reg_write(params_file[i][47:32], params_file[i][31:0]);
+      reg_write(ADDR_CTRL, 32'd1);
+      file_mode = 1;
+      for (int s = 0; s < 4; s++) begin
+        file_lvl_index[s] = 0;
+        for (int i = 0; i < int'(meta[s]); i++)
+          source[s].push_back(ing_file[s * MAX_PORT_BEATS + i]);
+      end
+      file_tsr_index = 0;
+      file_rfr_index = 0;
+      wait_drain(limit, name);
+
+      // Everything in the case files was seen, and the frame store holds fs_final
+      for (int s = 0; s < 4; s++)
+        if (file_lvl_index[s] != int'(meta[4 + s]))
+          fail($sformatf("case %s slice %0d: %0d level beats, the case file has %0d", name, s, file_lvl_index[s], meta[4 + s]));
+      if (file_tsr_index != int'(meta[8]))
+        fail($sformatf("case %s: %0d tsr words, the case file has %0d", name, file_tsr_index, meta[8]));
+      if (file_rfr_index != int'(meta[9]))
+        fail($sformatf("case %s: %0d rfr words, the case file has %0d", name, file_rfr_index, meta[9]));
+      $readmemh({"tests/cases/", name, "/fs_final.hex"}, fs_file);
+      for (int i = 0; i < int'(meta[12]); i++)
+        if (!store.exists(int'(fs_file[i][536:512])) || store[int'(fs_file[i][536:512])] != fs_file[i][511:0])
+          fail($sformatf("case %s: frame-store line %07x differs from fs_final", name, fs_file[i][536:512]));
+      for (int s = 0; s < 4; s++) begin
+        if (model_tiles[s] != int'(meta[13 + s]) || model_refreshes[s] != int'(meta[17 + s]))
+          fail($sformatf("case %s slice %0d: model counts %0d tiles %0d refreshes, case file %0d and %0d",
+                         name, s, model_tiles[s], model_refreshes[s], meta[13 + s], meta[17 + s]));
+      end
+      check_counters(name);
+      $display("case %s: %0d tiles (%0d refreshed, %0d kept), %0d tsr and %0d rfr words checked",
+               name, model_tiles[0] + model_tiles[1] + model_tiles[2] + model_tiles[3],
+               forced_tiles, kept_tiles, file_tsr_index, file_rfr_index);
+    endtask
+
+    // Throughput of the sustained workload
+    task measure_workload();
+      longint start_cycle = 0;
+      longint end_cycle = 0;
+      real gps;
+      while (!(beat_cycle[0].size() > 2 * TILE_ROWS && beat_cycle[1].size() > 2 * TILE_ROWS
+               && beat_cycle[2].size() > 2 * TILE_ROWS && beat_cycle[3].size() > 2 * TILE_ROWS))
+        @(negedge clk_core);
+      start_cycle = cycle;
+      window_start = start_cycle;
+      window_end = 1 << 60;
+      window_beats = 0;
+      measuring = 1;
+      while (sources_done() == 0 && source_next[0] < source[0].size() && source_next[1] < source[1].size()
+             && source_next[2] < source[2].size() && source_next[3] < source[3].size())
+        @(negedge clk_core);
+      end_cycle = cycle;
+      measuring = 0;
+      gps = 8.0 * real'(window_beats) / (real'(end_cycle - start_cycle) * period_ns);
+      $display("workload window: cycles %0d to %0d, %0d beats on four ports", start_cycle, end_cycle, window_beats);
+      $display("FIGURE coef_gps %.2f", gps);
+    endtask
+
+    // Tests
+    task test_workload();
+      latency_mode = "fixed64";
+      stall_pct = 0;
+      ing_gap_pct = 0;
+      power_up(20, 4);
+      fork
+        run_case("workload", 40000);
+        measure_workload();
+      join
+    endtask
+
+    task test_case();
+      power_up(20, 4);
+      run_case(case_name, 60000);
+    endtask
+
+    // Wait until port s has taken a number of beats
+    task wait_beats(int s, int target);
+      int waited = 0;
+      while (source_next[s] < target) begin
+        @(negedge clk_core);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("port %0d stopped at beat %0d before beat %0d", s, source_next[s], target));
+          finish_run();
+        end
+      end
+    endtask
+
+    // Parameter switch: each picture's set is written while the previous picture runs
+    task test_params();
+      int pictures = 6;
+      int start_beat [4];
+      int end_beat [4];
+      logic [31:0] data;
+      power_up(20, 4);
+      write_random_set(6, 0);
+      write_random_set(33, 1);
+      reg_write(ADDR_CTRL, 32'd1);
+      for (int p = 0; p < pictures; p++) begin
+        gen_picture(6, p % 2, 0, 'h41000, 2, 0, 60, -1);
+        gen_picture(33, (p + 1) % 2, 1, 'h42000, 1, 1, 60, -1);
+      end
+      emit_all();
+
+      for (int s = 0; s < 4; s++)
+        source_limit[s] = 0;
+      for (int p = 0; p < pictures; p++) begin
+        for (int s = 0; s < 4; s++) begin
+          start_beat[s] = entry_beat(s, picture_start[s][2 * p]);
+          end_beat[s] = p + 1 < pictures ? entry_beat(s, picture_start[s][2 * p + 2]) : source[s].size();
+        end
+
+        // Port 3 is held before the new picture while the others run into it,
+        // so the previous set of channel 6 is still in use on one port.
+        for (int s = 0; s < 3; s++)
+          source_limit[s] = start_beat[s] + 200;
+        if (p > 0) begin
+          for (int s = 0; s < 3; s++)
+            wait_beats(s, start_beat[s] + 200);
+          core_cycles(40);
+          reg_read(ADDR_SET_FREE0, data);
+          if (data[6] != 1'b0)
+            fail($sformatf("picture %0d: SET_FREE0 bit 6 is 1 while port 3 is still on the previous picture", p));
+          reg_read(ADDR_CUR_PARITY0, data);
+          if (data[6] != 1'(p % 2))
+            fail($sformatf("picture %0d: CUR_PARITY0 bit 6 is %0d, expected %0d", p, data[6], p % 2));
+        end
+        source_limit[3] = start_beat[3] + 200;
+        wait_beats(3, start_beat[3] + 200);
+        core_cycles(40);
+        reg_read(ADDR_SET_FREE0, data);
+        if (data[6] != 1'b1)
+          fail($sformatf("picture %0d: SET_FREE0 bit 6 is 0 after every port has started the picture", p));
+        reg_read(ADDR_SET_FREE1, data);
+        if (data[1] != 1'b1)
+          fail($sformatf("picture %0d: SET_FREE1 bit 1 is 0 after every port has started the picture", p));
+        reg_read(ADDR_STATUS, data);
+        if (data != {30'd0, p == 0, 1'b1})
+          fail($sformatf("picture %0d: STATUS is %08x, expected aligned and force_any %0d", p, data, p == 0));
+
+        // The sets of the next pictures go into the free sets while this one runs
+        for (int s = 0; s < 4; s++)
+          source_limit[s] = end_beat[s];
+        if (p + 1 < pictures) begin
+          write_random_set(6, (p + 1) % 2);
+          write_random_set(33, p % 2);
+        end
+        for (int s = 0; s < 4; s++)
+          wait_beats(s, end_beat[s]);
+      end
+      wait_drain(40000, "parameter switch");
+      check_counters("parameter switch");
+      $display("parameter switch: %0d pictures, %0d refreshed and %0d kept tiles", pictures, forced_tiles, kept_tiles);
+    endtask
+
+    function int entry_beat(int s, int entry_index);
+      int beats = 0;
+      for (int i = 0; i < entry_index; i++)
+        beats += gen_list[s][i].skip ? 1 : TILE_ROWS;
+      return beats;
+    endfunction
+
+    // Core reset in mid-traffic, the ports at different steps
+    task test_core_reset();
+      int step_seven [4];
+      int outstanding;
+      int partial;
+      bit fired = 0;
+      latency_mode = "fixed64";
+      power_up(20, 4);
+      write_random_set(5, 0);
+      write_random_set(5, 1);
+      reg_write(ADDR_CTRL, 32'd1);
+      for (int p = 0; p < 6; p++)
+        gen_picture(5, p % 2, 0, 'h05000, 3, 0, 70, -1);
+      emit_all();
+      for (int s = 0; s < 4; s++)
+        step_seven[s] = entry_beat(s, 7);
+
+      // Port 0 stops after step 6, the others run into step 7
+      source_limit[0] = step_seven[0];
+      while (!fired) begin
+        @(negedge clk_core);
+        partial = 0;
+        for (int s = 0; s < 4; s++)
+          if (expect_wr[s].size() % TILE_LINES != 0)
+            partial = 1;
+        outstanding = outstanding_reads;
+        if (source_next[1] >= step_seven[1] + 40 && partial != 0 && outstanding >= 48 && source_next[0] == step_seven[0])
+          fired = 1;
+        else if (source_next[1] >= step_seven[1] + 120) begin
+          fail($sformatf("reset condition not reached: %0d lines outstanding, partial write %0d", outstanding, partial));
+          fired = 1;
+        end
+      end
+      $display("core reset at cycle %0d: port 0 at beat %0d, port 1 at beat %0d of step 7, %0d lines outstanding",
+               cycle, source_next[0], source_next[1] - step_seven[1], outstanding);
+      assert_core_reset(CORE_RESET_CYCLES + 4);
+      core_cycles(8);
+      source_limit[0] = 1 << 30;
+
+      // The first beat offered after the reset is taken in the first cycle that ing_ready is 1
+      @(negedge clk_core);
+      while (!ing_ready[0])
+        @(negedge clk_core);
+      if (!ing_valid[0])
+        fail("port 0 had no beat waiting when ing_ready rose after the reset");
+      wait_drain(40000, "core reset");
+      if (stale_delivered == 0)
+        fail("no line requested before the reset was returned after it");
+      check_counters("after core reset");
+      $display("core reset: %0d tiles cut before their writeback ended, %0d stale lines returned and dropped, aligned at step %0d, %0d refreshed and %0d kept tiles",
+               unknown_tiles, stale_delivered, common_step, forced_tiles, kept_tiles);
+    endtask
+
+    // AHB reset alone in mid-traffic, and a write in the first cycle after it
+    task test_ahb_reset();
+      int status;
+      logic [31:0] data;
+      ahb_request_t request;
+      ahb_filler_pct = 20;
+      power_up(20, 4);
+      write_random_set(9, 0);
+      write_random_set(9, 1);
+      reg_write(ADDR_CTRL, 32'd1);
+      for (int p = 0; p < 4; p++)
+        gen_picture(9, p % 2, 0, 'h09000, 2, 0, 70, -1);
+      emit_all();
+      while (source_next[2] < entry_beat(2, 3) + 50)
+        @(negedge clk_core);
+
+      // A read in flight when hresetn is asserted is dropped
+      fork
+        ahb_access(0, ADDR_TILES, 32'd0, 3'd2, status, data);
+        begin
+          hclk_cycles(3);
+          @(negedge hclk);
+          // the write is queued before the release, so its address phase
+          // is on the bus in the first cycle that hresetn is high
+          request.tbu = 1'b1;
+          request.trans = 2'b10;
+          request.write = 1'b1;
+          request.size = 3'd2;
+          request.addr = ADDR_CTRL;
+          request.wdata = 32'd1;
+          request.id = 32'(ahb_next_id);
+          ahb_status[ahb_next_id] = AHB_PENDING;
+          ahb_next_id++;
+          hreset_count = hreset_min_cycles();
+          $display("hresetn asserted at cycle %0d with %0d lines outstanding", cycle, outstanding_reads);
+          ctrl_shadow = 0;
+          epoch_valid = 0;
+          epoch_hold = 60;
+          ahb_queue.push_back(request);
+        end
+      join
+      if (status != AHB_DROPPED && status != AHB_OKAY)
+        fail($sformatf("read in flight at hresetn ended with status %0d", status));
+      while (ahb_status[int'(request.id)] == AHB_PENDING)
+        @(negedge hclk);
+      if (ahb_status[int'(request.id)] != AHB_OKAY)
+        fail($sformatf("write in the first cycle after hresetn ended with status %0d", ahb_status[int'(request.id)]));
+      reg_expect(ADDR_CTRL, 32'd1, "CTRL written in the first cycle after hresetn");
+
+      // hresetn alone clears the read epoch
+      epoch_expected = '0;
+      epoch_valid = 1;
+      wait_drain(40000, "AHB reset");
+      check_counters("after AHB reset");
+    endtask
+
+    task sweep_access(int reset_kind, bit write, int offset);
+      int status;
+      logic [31:0] data;
+      logic [15:0] addr = param_address(47, 1, 5);
+      logic [31:0] old_value = {16'd0, param_shadow[47][1][5]};
+      logic [31:0] new_value = {16'd0, 16'(rnd())};
+      int hreset_length = hreset_min_cycles();
+      fork
+        begin
+          if (offset < 0)
+            core_cycles(-offset);
+          @(negedge hclk);
+          if (write)
+            ahb_access(1, addr, new_value, 3'd2, status, data);
+          else
+            ahb_access(0, ADDR_ID, 32'd0, 3'd2, status, data);
+        end
+        begin
+          if (offset > 0)
+            core_cycles(offset);
+          @(negedge clk_core);
+          if (reset_kind != 1)
+            core_reset_count = CORE_RESET_CYCLES;
+          if (reset_kind != 0) begin
+            @(negedge hclk);
+            hreset_count = hreset_length;
+            ctrl_shadow = 0;
+            epoch_valid = 0;
+          end
+        end
+      join
+      wait_core_reset_done();
+      wait_hreset_done();
+      core_cycles(10);
+
+      if (reset_kind == 0 && status == AHB_DROPPED)
+        fail($sformatf("core reset alone dropped an access (offset %0d)", offset));
+      if (!write && status == AHB_OKAY && data != ID_VALUE)
+        fail($sformatf("read of ID across a reset returned %08x (offset %0d)", data, offset));
+
+      // A write is performed exactly when it ended OKAY
+      if (write) begin
+        reg_read(addr, data);
+        if (status == AHB_OKAY && data != new_value)
+          fail($sformatf("write ended OKAY but was not performed (reset %0d offset %0d): read %08x", reset_kind, offset, data));
+        if (status == AHB_ERROR && data != old_value)
+          fail($sformatf("write ended ERROR but was performed (reset %0d offset %0d)", reset_kind, offset));
+        if (status == AHB_DROPPED && data != old_value && data != new_value)
+          fail($sformatf("dropped write left %08x (reset %0d offset %0d)", data, reset_kind, offset));
+        if (status != AHB_ERROR)
+          param_shadow[47][1][5] = data[15:0];
+      end
+
+      // No access is repeated later
+      new_value = {16'd0, 16'(rnd())};
+      reg_write(addr, new_value);
+      reg_expect(addr, new_value, "value written after a reset");
+      core_cycles(30);
+      reg_expect(addr, new_value, "value written after a reset, read again");
+      sweep_outcomes[reset_kind][status]++;
+    endtask
+
+    task test_reset_sweep();
+      int core_length_cycles;
+      latency_mode = "jump";
+      power_up(CORE_RESET_CYCLES, hreset_min_cycles());
+      reg_write(param_address(47, 1, 5), 32'h1234);
+
+      // Core reset alone, then hresetn alone, then both, across a write and a read
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = -24; offset <= 30; offset += (kind == 0 ? 1 : 2)) begin
+          sweep_access(kind, 1, offset);
+          sweep_access(kind, 0, offset);
+        end
+      end
+      $display("reset sweep outcomes (OKAY, ERROR, dropped): core %0d %0d %0d, hresetn %0d %0d %0d, both %0d %0d %0d",
+               sweep_outcomes[0][1], sweep_outcomes[0][2], sweep_outcomes[0][3],
+               sweep_outcomes[1][1], sweep_outcomes[1][2], sweep_outcomes[1][3],
+               sweep_outcomes[2][1], sweep_outcomes[2][2], sweep_outcomes[2][3]);
+      if (sweep_outcomes[0][2] == 0 || sweep_outcomes[0][1] == 0)
+        fail("the core reset sweep never gave both OKAY and ERROR");
+
+      // Both resets at their minimum lengths in mid-traffic
+      write_random_set(21, 0);
+      write_random_set(21, 1);
+      reg_write(ADDR_CTRL, 32'd1);
+      for (int p = 0; p < 5; p++)
+        gen_picture(21, p % 2, 2, 'h21000, 2, 1, 70, -1);
+      emit_all();
+      while (source_next[0] < entry_beat(0, 3) + 77)
+        @(negedge clk_core);
+      fork
+        begin
+          @(negedge clk_core);
+          core_reset_count = CORE_RESET_CYCLES;
+        end
+        assert_hreset(hreset_min_cycles());
+      join
+      wait_hreset_done();
+      reg_write(ADDR_CTRL, 32'd1);
+      wait_drain(40000, "both resets");
+      check_counters("after both resets");
+    endtask
+
+    // Malformed ingress and register traffic during tiles
+    task test_malformed();
+      int status;
+      logic [31:0] data;
+      logic [31:0] previous [12];
+      logic [31:0] value;
+      int rounds = 0;
+      ahb_filler_pct = 25;
+      power_up(20, 4);
+      write_random_set(14, 0);
+      write_random_set(14, 1);
+      reg_write(ADDR_CTRL, 32'd1);
+      for (int p = 0; p < 3; p++)
+        gen_picture(14, p % 2, 0, 'h14000, 3, 0, 60, p == 1 ? 1 : -1);
+      gen_list[1][2].malform = 2'd1;
+      gen_list[2][4].malform = 2'd2;
+      gen_list[3][4].malform = 2'd3;
+      emit_all();
+      for (int i = 0; i < 12; i++)
+        previous[i] = '0;
+      reg_write(param_address(40, 0, 5), 32'h2c6b);
+
+      // Register traffic while the tiles run
+      while (!sources_done()) begin
+        for (int i = 0; i < 12; i++) begin
+          reg_read(ADDR_TILES + 16'(4 * i), data);
+          if (data < previous[i])
+            fail($sformatf("counter %04x went back from %0d to %0d", ADDR_TILES + 16'(4 * i), previous[i], data));
+          if (data > model_counter(i))
+            fail($sformatf("counter %04x reads %0d, ahead of the %0d taken so far", ADDR_TILES + 16'(4 * i), data, model_counter(i)));
+          previous[i] = data;
+        end
+        value = rnd() & 32'hffff;
+        reg_write(param_address(40, rounds % 2, rounds % 7), value);
+        reg_expect(param_address(40, rounds % 2, rounds % 7), value & ((1 << field_width(rounds % 7)) - 1), "parameter of an unused channel");
+        reg_expect(ADDR_ID, ID_VALUE, "ID");
+        reg_expect(16'h0100, 32'd0, "unmapped word");
+        reg_expect(param_address(40, 0, 7), 32'd0, "parameter field 7");
+        reg_expect(16'h1000 + 16'h40 * 50, 32'd0, "channel 50");
+
+        // Byte, halfword and misaligned accesses end with ERROR and change nothing
+        ahb_access(1, param_address(40, 0, 5) + 16'(rounds % 4), 32'hffffffff, 3'(rounds % 2), status, data);
+        if (status != AHB_ERROR)
+          fail($sformatf("narrow write to %04x ended with status %0d", param_address(40, 0, 5) + 16'(rounds % 4), status));
+        ahb_access(0, ADDR_ID + 16'd2, 32'd0, 3'd2, status, data);
+        if (status != AHB_ERROR)
+          fail($sformatf("misaligned read ended with status %0d", status));
+        reg_expect(param_address(40, 0, 5), {16'd0, param_shadow[40][0][5]}, "parameter after a narrow write");
+        rounds++;
+      end
+
+      wait_drain(40000, "malformed ingress");
+      check_counters("malformed ingress");
+      $display("malformed ingress: frame errors %0d %0d %0d %0d, %0d rounds of register traffic",
+               model_frame_errors[0], model_frame_errors[1], model_frame_errors[2], model_frame_errors[3], rounds);
+    endtask
+
+    function int model_counter(int index);
+      if (index < 4)
+        return model_tiles[index];
+      if (index < 8)
+        return model_refreshes[index - 4];
+      return model_frame_errors[index - 8];
+    endfunction
+
+    // CTRL.enable toggled in mid-tile
+    task test_enable_toggle();
+      wait_beats(0, 200);
+      for (int k = 0; k < 3; k++) begin
+        core_cycles(pick(100, 300));
+        reg_write(ADDR_CTRL, 32'd0);
+        core_cycles(4);
+        repeat (60) begin
+          @(negedge clk_core);
+          if (ing_ready != 0)
+            fail("ing_ready is 1 while CTRL.enable is 0");
+        end
+        reg_write(ADDR_CTRL, 32'd1);
+      end
+    endtask
+
+  endclass
+
+  Bench bench = new;
+
+  // Core clock side: ingress, entropy-coder sinks and the frame store
+  always @(posedge clk_core) begin
+    logic [159:0] beat;
+    logic [111:0] level_data;
+    logic [112:0] expected_level;
+    logic [537:0] expected_write;
+    int match;
+    response_t response;
+
+    cycle = cycle + 1;
+    activity = 0;
+
+    if (max_cycles > 0 && cycle > max_cycles) begin
+      fail($sformatf("watchdog: %0d cycles", cycle));
+      finish_run();
+    end
+
+    // Core reset
+    if (core_reset_count > 0) begin
+      rst_core_n <= 1'b0;
+      core_reset_count--;
+    end else begin
+      rst_core_n <= 1'b1;
+    end
+
+    reset_low_cycles = rst_core_n ? 0 : reset_low_cycles + 1;
+    if (reset_low_cycles > RESET_ASSERT_CYCLES && !core_reset_active) begin
+      core_reset_active = 1;
+      bench.model_core_reset();
+    end
+    if (rst_core_n && core_reset_active) begin
+      core_reset_active = 0;
+      if (epoch_valid)
+        epoch_expected = epoch_expected + 1;
+    end
+
+    // No port takes or offers a transfer while rst_core_n is low
+    if (reset_low_cycles > RESET_ASSERT_CYCLES && strict_reset_check) begin
+      if (ing_ready != 0 || fs_rd_ready || fs_rdreq_valid || fs_wr_valid || ec_lvl_valid != 0 || ec_tsr_valid || ec_rfr_valid)
+        fail($sformatf("transfer offered during core reset: ing_ready %b fs_rd_ready %b fs_rdreq_valid %b fs_wr_valid %b ec_lvl_valid %b ec_tsr_valid %b ec_rfr_valid %b",
+                       ing_ready, fs_rd_ready, fs_rdreq_valid, fs_wr_valid, ec_lvl_valid, ec_tsr_valid, ec_rfr_valid));
+    end
+
+    // Ingress ports
+    for (int s = 0; s < 4; s++) begin
+      if (ing_valid[s] && ing_ready[s]) begin
+        beat = ing_data[160 * s +: 160];
+        bench.take_beat(s, beat);
+        source_next[s]++;
+        beat_cycle[s].push_back(cycle);
+        activity = 1;
+        if (measuring && cycle > window_start && cycle <= window_end)
+          window_beats++;
+      end
+      if (ing_valid[s] && !ing_ready[s]) begin
+        ing_valid[s] <= 1'b1;
+      end else if (source_next[s] < source[s].size() && source_next[s] < source_limit[s] && !chance(ing_gap_pct)) begin
+        ing_valid[s] <= 1'b1;
+        ing_data[160 * s +: 160] <= source[s][source_next[s]];
+      end else begin
+        ing_valid[s] <= 1'b0;
+      end
+    end
+
+    // Level streams
+    for (int s = 0; s < 4; s++) begin
+      level_data = ec_lvl_data[112 * s +: 112];
+      if (rst_core_n && judging && lvl_hold[s] && (!ec_lvl_valid[s] || {ec_lvl_last[s], level_data} != lvl_prev[s]))
+        fail($sformatf("slice %0d level beat changed or dropped before its handshake", s));
+      lvl_hold[s] = ec_lvl_valid[s] && !ec_lvl_ready[s];
+      lvl_prev[s] = {ec_lvl_last[s], level_data};
+      if (ec_lvl_valid[s] && ec_lvl_ready[s] && judging) begin
+        activity = 1;
+        if (expect_lvl[s].size() == 0) begin
+          fail($sformatf("slice %0d unexpected level beat %028x", s, level_data));
+        end else begin
+          expected_level = expect_lvl[s].pop_front();
+          if (expected_level != {ec_lvl_last[s], level_data})
+            fail($sformatf("slice %0d level beat: expected last %0d %028x, got last %0d %028x",
+                           s, expected_level[112], expected_level[111:0], ec_lvl_last[s], level_data));
+        end
+        if (file_mode) begin
+          if (file_lvl_index[s] >= int'(meta[4 + s]))
+            fail($sformatf("slice %0d more level beats than the case file holds", s));
+          else if (lvl_file[s * MAX_PORT_BEATS + file_lvl_index[s]] != level_data
+                   || ec_lvl_last[s] != (file_lvl_index[s] % TILE_ROWS == TILE_ROWS - 1))
+            fail($sformatf("slice %0d level beat %0d differs from the case file: expected %028x, got %028x",
+                           s, file_lvl_index[s], lvl_file[s * MAX_PORT_BEATS + file_lvl_index[s]], level_data));
+          file_lvl_index[s]++;
+        end
+      end
+      ec_lvl_ready[s] <= !chance(stall_pct);
+    end
+
+    // Temporal-signal words
+    if (rst_core_n && judging && tsr_hold && (!ec_tsr_valid || ec_tsr_data != tsr_prev))
+      fail("tsr word changed or dropped before its handshake");
+    tsr_hold = ec_tsr_valid && !ec_tsr_ready;
+    tsr_prev = ec_tsr_data;
+    if (ec_tsr_valid && ec_tsr_ready && judging) begin
+      activity = 1;
+      if (expect_tsr.size() == 0)
+        fail($sformatf("unexpected tsr word %08x", ec_tsr_data));
+      else if (expect_tsr[0] != ec_tsr_data)
+        fail($sformatf("tsr word: expected %08x, got %08x", expect_tsr[0], ec_tsr_data));
+      if (expect_tsr.size() > 0)
+        void'(expect_tsr.pop_front());
+      if (file_mode) begin
+        if (file_tsr_index >= int'(meta[8]) || tsr_file[file_tsr_index] != ec_tsr_data)
+          fail($sformatf("tsr word %0d differs from the case file", file_tsr_index));
+        file_tsr_index++;
+      end
+    end
+    ec_tsr_ready <= !chance(stall_pct);
+
+    // Refresh-flag words
+    if (rst_core_n && judging && rfr_hold && (!ec_rfr_valid || ec_rfr_data != rfr_prev))
+      fail("rfr word changed or dropped before its handshake");
+    rfr_hold = ec_rfr_valid && !ec_rfr_ready;
+    rfr_prev = ec_rfr_data;
+    if (ec_rfr_valid && ec_rfr_ready && judging) begin
+      activity = 1;
+      if (expect_rfr.size() == 0)
+        fail($sformatf("unexpected rfr word %08x", ec_rfr_data));
+      else if (expect_rfr[0] != ec_rfr_data)
+        fail($sformatf("rfr word: expected %08x, got %08x", expect_rfr[0], ec_rfr_data));
+      if (expect_rfr.size() > 0)
+        void'(expect_rfr.pop_front());
+      if (file_mode) begin
+        if (file_rfr_index >= int'(meta[9]) || rfr_file[file_rfr_index] != ec_rfr_data)
+          fail($sformatf("rfr word %0d differs from the case file", file_rfr_index));
+        file_rfr_index++;
+      end
+    end
+    ec_rfr_ready <= !chance(stall_pct);
+
+    // Frame-store writes
+    if (rst_core_n && judging && wr_hold && (!fs_wr_valid || {fs_wr_last, fs_wr_addr, fs_wr_data} != wr_prev))
+      fail("frame-store write changed or dropped before its handshake");
+    wr_hold = fs_wr_valid && !fs_wr_ready;
+    wr_prev = {fs_wr_last, fs_wr_addr, fs_wr_data};
+    if (fs_wr_valid && fs_wr_ready && judging) begin
+      activity = 1;
+      store[int'(fs_wr_addr)] = fs_wr_data;
+      match = -1;
+      for (int s = 0; s < 4; s++)
+        if (match < 0 && expect_wr[s].size() > 0 && expect_wr[s][0][536:512] == fs_wr_addr)
+          match = s;
+      if (match < 0) begin
+        fail($sformatf("unexpected frame-store write to line %07x", fs_wr_addr));
+      end else begin
+        expected_write = expect_wr[match].pop_front();
+        if (expected_write[511:0] != fs_wr_data)
+          fail($sformatf("frame-store line %07x (slice %0d): data differs from the arithmetic", fs_wr_addr, match));
+        if (expected_write[537] != fs_wr_last)
+          fail($sformatf("frame-store line %07x: last %0d, expected %0d", fs_wr_addr, fs_wr_last, expected_write[537]));
+      end
+    end
+    fs_wr_ready <= !chance(stall_pct);
+
+    // Frame-store read requests, answered in order after 8 to 64 cycles
+    if (rst_core_n && judging && rdreq_hold && (!fs_rdreq_valid || {fs_rdreq_tag, fs_rdreq_addr} != rdreq_prev))
+      fail("frame-store read request changed or dropped before its handshake");
+    rdreq_hold = fs_rdreq_valid && !fs_rdreq_ready;
+    rdreq_prev = {fs_rdreq_tag, fs_rdreq_addr};
+    if (fs_rdreq_valid && fs_rdreq_ready && judging) begin
+      activity = 1;
+      response.due = cycle + longint'(next_latency());
+      if (response.due <= last_due)
+        response.due = last_due + 1;
+      last_due = response.due;
+      response.generation = reset_generation;
+      response.tag = fs_rdreq_tag;
+      response.data = store.exists(int'(fs_rdreq_addr)) ? store[int'(fs_rdreq_addr)] : {16{7'd0, fs_rdreq_addr}};
+      responses.push_back(response);
+      outstanding_reads++;
+      if (fs_rdreq_tag[5:2] != epoch_seen)
+        $display("cycle %0d: read tag epoch %0d after %0d, %0d lines outstanding", cycle, fs_rdreq_tag[5:2], epoch_seen, outstanding_reads - 1);
+      epoch_seen = fs_rdreq_tag[5:2];
+      if (epoch_hold > 0) begin
+        // the epoch is settling after an AHB reset
+      end else if (!epoch_valid) begin
+        epoch_valid = 1;
+        epoch_expected = fs_rdreq_tag[5:2];
+      end else if (fs_rdreq_tag[5:2] != epoch_expected) begin
+        fail($sformatf("read tag epoch %0d, expected %0d", fs_rdreq_tag[5:2], epoch_expected));
+      end
+      if (tile_band.exists(int'(fs_rdreq_addr) / TILE_LINES) && tile_band[int'(fs_rdreq_addr) / TILE_LINES] != int'(fs_rdreq_tag[1:0]))
+        fail($sformatf("read of line %07x tagged slice %0d, but its tile is in band %0d",
+                       fs_rdreq_addr, fs_rdreq_tag[1:0], tile_band[int'(fs_rdreq_addr) / TILE_LINES]));
+    end
+    if (epoch_hold > 0)
+      epoch_hold--;
+    fs_rdreq_ready <= !chance(stall_pct / 2);
+
+    if (fs_rd_valid && fs_rd_ready && responses.size() > 0) begin
+      activity = 1;
+      response = responses.pop_front();
+      outstanding_reads--;
+      if (response.generation != reset_generation)
+        stale_delivered++;
+    end
+    if (responses.size() > 0 && responses[0].due <= cycle + 1) begin
+      fs_rd_valid <= 1'b1;
+      fs_rd_tag <= responses[0].tag;
+      fs_rd_data <= responses[0].data;
+    end else begin
+      fs_rd_valid <= 1'b0;
+    end
+
+    // Progress
+    if (activity) begin
+      idle_cycles = 0;
+      stall_cycles = 0;
+    end else begin
+      idle_cycles++;
+      if (!sources_done() || !expectations_empty() || responses.size() > 0)
+        stall_cycles++;
+    end
+    if (stall_cycles > 20000) begin
+      fail("no transfer on any port for 20000 cycles");
+      finish_run();
+    end
+  end
+
+  // The fabric gives HREADY from the slave of the current data phase, and
+  // is high when no slave has one (as after a reset).
+  assign ahb_hready = data_owner == 2'd1 ? ahb_hreadyout : data_owner == 2'd2 ? other_ready : 1'b1;
+
+  // AHB master
+  always @(posedge hclk) begin
+    bit releasing;
+    bit reset_coming;
+
+    reset_coming = hreset_count > 0;
+    if (hreset_count > 0) begin
+      hresetn <= 1'b0;
+      hreset_count--;
+    end else begin
+      hresetn <= 1'b1;
+    end
+    releasing = !reset_coming;
+
+    if (!hresetn) begin
+      if (addr_busy && addr_request.id != 0)
+        ahb_status[int'(addr_request.id)] = AHB_DROPPED;
+      if (data_busy && data_request.id != 0)
+        ahb_status[int'(data_request.id)] = AHB_DROPPED;
+      addr_busy = 0;
+      data_busy = 0;
+      error_first = 0;
+      data_owner <= 2'd0;
+      other_ready <= 1'b1;
+      if (releasing && ahb_queue.size() > 0) begin
+        addr_request = ahb_queue.pop_front();
+        addr_busy = 1;
+        drive_address(addr_request);
+      end else begin
+        drive_idle();
+      end
+    end else if (ahb_hready) begin
+      if (data_busy)
+        complete_data(data_request);
+      if (addr_busy) begin
+        data_request = addr_request;
+        data_busy = 1;
+        data_cycles = 0;
+        error_first = 0;
+        data_owner <= addr_request.tbu ? 2'd1 : 2'd2;
+        ahb_hwdata <= addr_request.wdata;
+      end else begin
+        data_busy = 0;
+        data_owner <= 2'd0;
+      end
+      if (reset_coming) begin
+        addr_busy = 0;
+        drive_idle();
+      end else if (ahb_queue.size() > 0) begin
+        addr_request = ahb_queue.pop_front();
+        addr_busy = 1;
+        drive_address(addr_request);
+      end else if (chance(ahb_filler_pct)) begin
+        addr_request = filler_request();
+        addr_busy = 1;
+        drive_address(addr_request);
+      end else begin
+        addr_busy = 0;
+        drive_idle();
+      end
+      other_ready <= chance(60);
+    end else begin
+      if (data_busy) begin
+        data_cycles++;
+        if (data_owner == 2'd1) begin
+          if (error_first)
+            fail($sformatf("ERROR response to %04x held HREADYOUT low for a second cycle", data_request.addr));
+          error_first = ahb_hresp;
+        end
+        if (data_cycles > 400) begin
+          fail($sformatf("AHB access to %04x did not end within 400 cycles", data_request.addr));
+          finish_run();
+        end
+      end
+      other_ready <= chance(60);
+    end
+  end
+
+  // Main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "basic";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("latency=%s", latency_mode))
+      latency_mode = "jump";
+    if (!$value$plusargs("show=%d", error_display))
+      error_display = 30;
+    if (!$value$plusargs("stall_pct=%d", stall_pct))
+      stall_pct = 0;
+    ing_gap_pct = stall_pct > 0 ? 5 : 0;
+    forced_tiles = 0;
+    kept_tiles = 0;
+    latency_phase = 0;
+    window_beats = 0;
+    measuring = 0;
+    addr_busy = 0;
+    data_busy = 0;
+    error_first = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int outcome = 0; outcome < 4; outcome++)
+        sweep_outcomes[kind][outcome] = 0;
+    ahb_filler_pct = 0;
+    max_cycles = 200000;
+    rng_state = 64'h9e3779b97f4a7c15 ^ longint'(seed);
+    for (int i = 0; i < 4; i++)
+      void'(rnd());
+    for (int ch = 0; ch < 48; ch++)
+      for (int set = 0; set < 2; set++)
+        for (int field = 0; field < 7; field++)
+          param_shadow[ch][set][field] = '0;
+    bench.clear_sources();
+    bench.model_core_reset();
+    reset_generation = 0;
+    last_due = 0;
+    epoch_valid = 0;
+    epoch_hold = 0;
+
+    case (test_name)
+      "workload": bench.test_workload();
+      "case": bench.test_case();
+      "params": bench.test_params();
+      "core_reset": bench.test_core_reset();
+      "ahb_reset": bench.test_ahb_reset();
+      "reset_sweep": bench.test_reset_sweep();
+      "malformed": begin
+        fork
+          bench.test_malformed();
+          bench.test_enable_toggle();
+        join
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
