@@ -63,9 +63,16 @@ effect. The first beat offered in the first cycle that
 ``ing_ready`` is 1 again is taken normally.
 
 ``hresetn`` must stay low for at least 2 ``hclk`` cycles and 8 ``clk_core``
-cycles. It resets the AHB slave, both ends of the register handshake, CTRL
-and the read epoch. An access in flight when ``hresetn`` is asserted is
-dropped. A NONSEQ transfer in the first ``hclk`` cycle after ``hresetn``
+cycles. It resets the AHB slave, both ends of the register handshake and
+CTRL, so the ingress ports stop taking beats until software sets
+CTRL.enable again. Tiles already taken complete. An access in flight when
+``hresetn`` is asserted is dropped. ``hresetn`` alone does not touch the
+frame-store read epoch or any tile in flight.
+
+Both resets asserted together form a unit reset, which also clears the read
+epoch. A unit reset is allowed only while no frame-store read is outstanding,
+as at power-up or after the frame store itself has been reset, because lines
+requested before it could otherwise carry the new epoch. A NONSEQ transfer in the first ``hclk`` cycle after ``hresetn``
 rises is taken normally, because the slave is reset by ``hresetn`` directly
 and is not held by a release synchronizer.
 
@@ -284,8 +291,10 @@ never the case for more than a few cycles in normal operation.
 Each slice asks for at most one line every four cycles, and the four slices
 share the request port round robin. The epoch in the tag advances by one at
 the end of every core reset, and a returned line whose epoch differs from the
-current one is accepted and dropped. Four bits cover 15 core resets while old
-requests are still outstanding.
+current one is accepted and dropped. A core reset lasts at least 16 cycles,
+so sixteen of them take more than 256 cycles, longer than any read can stay
+outstanding, and the four-bit epoch never meets an old line with the same
+value.
 
 Stale tiles. The unit never reads a tile that it has not finished writing: a
 fetch of tile ``T`` waits while any buffer slot of that slice holds ``T``, from
