@@ -1,0 +1,59 @@
+Runs
+====
+
+One row a run of the flow, newest last. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and 20 ps of setup uncertainty against
+677.9 ps, with ideal clocks until a clock tree exists. Area is standard-cell
+area without fill. A record of each run that decided something is beside
+this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - slice-1
+     - tbu_slice
+     - working tree before ``174676b``
+     - placement
+     - -149.1
+     - -74.5
+     - +10.5
+     - not routed
+     - not routed
+     - 53,665 (synthesis)
+     - 18,974
+   * - slice-2
+     - tbu_slice
+     - ``174676b``
+     - placement
+     - -94.5
+     - -9.8
+     - +10.5
+     - not routed
+     - not routed
+     - 56,507 (synthesis), 60,037 placed
+     - 9,097 placed cells, 63.7% of rows
+   * - top-1
+     - tbu
+     - working tree after ``174676b``, LANES override removed
+     - placement
+     - -64.7
+     - -2.3
+     - +6.6
+     - not routed
+     - not routed
+     - 60,343 spine (synthesis)
+     - 32.6% of the top's rows
+
+Records: ``sizing.rst`` (first synthesis and the choice of LANES),
+``slice-2.rst`` (slice placement timing).
