@@ -291,6 +291,147 @@ beat the request's three. A core reset therefore never loses or repeats an
 access. While the core domain is in reset, its end acknowledges each request
 at once with an error bit, and the access ends with ERROR.
 
+Floorplan
+---------
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The slice is 170.10 x 159.84 um (27,189 um2), with its core 1.08 um inside
+the die. Its ten SRAMs stand unrotated (R0 or MY), so their M4 supply stripes
+cross the slice's M5 straps, in columns that hang from the top edge of the
+core with their pin edges facing logic. Each SRAM has all its signal pins on
+one long edge, 588 um of pin edge for the ten, which no arrangement along the
+slice's outline could face to logic, so the columns stand inside the slice.
+
+The three buffer pairs stand on the west side as two columns of three 256x64
+SRAMs, the two SRAMs of a pair side by side and facing each other across a
+24 um channel that holds the buffer read and writeback logic. The four
+256x128 SRAMs of the level banks stand east of them as two facing pairs, each
+pair around a lane channel of 17.8 um. Below the columns is the open block of
+rows where the lanes, cost and decision logic sit, and below that the pins.
+
+All 758 signal pins lie on the bottom edge, which faces the spine in every
+placement, on M5 tracks between the supply straps, grouped by interface in
+data-flow order (ingress and fetch on the left, writeback and outputs on the
+right) with ``clk_core`` at the middle of the edge.
+
+The outline comes from the SRAM columns and the first synthesis. The ten
+SRAMs take 9,831 um2. The first synthesis gave 53,665 cells (run slice-1),
+about 9,100 um2 once the flops are scan flops, which at 62% needs about
+14,700 um2 of rows. The SRAM columns set the width (two buffer columns with
+their channel, then four level columns with two lane channels) and the
+deepest column (three 256x64 SRAMs, 126 um) sets how far the columns reach
+down, so 159.84 um of height leaves a full-width block of rows below them.
+The placed slice of run slice-2 fills 63.7% of its rows.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is a polygon die: a rectangle of 492.912 x 352.08 um (1.40:1) with the southeast
+corner cut away for the entropy coder. The cut is a quarter of the width by 30% of the height
+(123.228 x 105.57 um). The layout tools take the polygon as it is, so the notch holds no rows,
+cells, pins or supply wires, and no blockage is needed there.
+
+The four slices form a 2x2 block in the west three quarters. Each slice keeps the outline of its
+own floorplan (170.10 x 159.84 um), and its ports all lie on the edge that faces the spine, with
+``clk_core`` at the middle of that edge.
+
+======  ==========  ===========  ========================
+slice   quadrant    orientation  lower-left corner (um)
+======  ==========  ===========  ========================
+0       northwest   R0           1.08, 191.16
+1       northeast   MY           181.98, 191.16
+2       southeast   R180         181.98, 1.08
+3       southwest   MX           1.08, 1.08
+======  ==========  ===========  ========================
+
+Deriving the die
+^^^^^^^^^^^^^^^^
+
+We start from the slices, because they take two thirds of the die. Two slice columns with a
+10.8 um channel between them, flush with the west edge of the core (1.08 um inside the die),
+end at x = 352.08 um. East of slice 2 the rows must reach 14 um past its 2 um halo before the
+notch, so that they get taps, which puts the notch edge at 369.16 um or more. That edge is three
+quarters of the width, so the die is at least 492.2 um wide, and 1.4:1 makes it 351.6 um high.
+The two slice rows take 2 x 159.84 + 2 x 1.08 = 321.84 um of that, which leaves a spine strip of
+about 30 um. Snapped to the row and site grids this gives 492.912 x 352.08 um and a spine strip
+of 30.24 um (112 rows).
+
+The spine then fits easily. At first synthesis it has 10,336 um2 of cells, or 12,132 um2 once
+its 24,629 flops are scan flops, so at 62% it needs about 19,600 um2 of rows. The core less the
+slices, their halos and the two channels leaves 44,300 um2. The slices and the shape of the
+die set its size, and the spine takes about a third of the rows: the strip between the slice
+pairs, the 16 um strip east of the slices and the upper part of the east column. The rest of
+the east column is meant for decap cells.
+
+Channels and strips
+^^^^^^^^^^^^^^^^^^^
+
+The channels between slices 0 and 1 and between slices 3 and 2 are 10.8 um wide, within the
+12 um limit. Rows there would be under 14 um wide and get no taps, so both channels carry a hard
+placement blockage and no rows at all. They still carry the AHB wires and the supply straps.
+The slices sit flush with the west, north and south core edges, so no strip of rows is left
+along those edges. The strip between slice 2 and the notch is 14.5 um of rows.
+
+Placement of the spine
+^^^^^^^^^^^^^^^^^^^^^^
+
+The placer is free but for one region. The AHB side of the register bridge (the 70 flops of
+``u_ahb_bridge`` on ``hclk``) stays in the spine strip right above the AHB pins, within 10 um
+either side of the channel between slices 3 and 2. The core end of the handshake and the
+register block (about 9,800 flops, most of them the parameter table) do not fit there, and the
+placer puts them in the east column, where the held address and data cross to them under the
+crossing's one-period bound. With the whole bridge in the region, the core end sat 240 um from
+the register decode and that path missed by 49 ps. We also tried holding the table to a region
+in the middle of the east column, but only its flops can be named, and with its read mux left
+outside the region the read path missed by 381 ps instead of about 100 ps, so it stays free.
+
+Data flows west to east: the ingress pipelines run along the strip from the west pins, and the
+exchange sits below the frame-store pins at the top of the east column.
+
+Pins
+^^^^
+
+Pins alternate between two layers, one every 0.064 um along the edge, so pins on one layer
+stand at least two tracks apart.
+
+================================  =============================  ======  =======
+interface                         edge                           layers  pins
+================================  =============================  ======  =======
+``ing_``, ``clk_core``, resets,   west, about the spine axis     M4, M6  724
+test controls, 40 scan ports
+``fs_``                           north, above the east column   M5, M7  1,093
+``ec_lvl_``                       notch, north edge              M5, M7  460
+``ec_tsr_``, ``ec_rfr_``          notch, west edge, at the top   M4, M6  68
+``ahb_``, ``hclk``, ``hresetn``,  south, in the mouth of the     M5, M7  101
+``scan_*[36]``                    channel between slices 3, 2
+================================  =============================  ======  =======
+
+Power grid
+^^^^^^^^^^
+
+The spine has M1/M2 rails and M5 straps like the slice. M6 and M7 straps run over the whole
+core, slices included, and M8 and M9 straps of 1.6 um form the mesh. Each slice draws about
+110 mA per rail, which enters it where the top's M6 straps (pairs every 5.4 um, 0.288 um wide)
+cross its own M5 straps, about 900 crossings per rail per slice. M7 straps of 0.544 um (pairs
+every 10.8 um) feed the M6 straps, so no M6 current runs more than 5.4 um. M8 pairs repeat every
+21.6 um and M9 pairs every 16.2 um. At 0.4 ohm a square, an M6 strap drops about 0.4 mV between
+its M7 feeds and an M7 strap about 2 mV between M8 straps, against the top's share of 2% (14 mV
+at 0.7 V). The mesh itself is judged by the drop analysis once the top is routed. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to
+M9 vias 0.114 um, since the default pitches break the V6 spacing rule and the GDS check.
+
+Sign-off feeds the grid at bumps on the M9 straps. A bump stands over every M9 strap pair every
+16.2 um, VDD and VSS in turn, so the bumps of one rail are 22.9 um apart diagonally and 32.4 um
+apart along a row. Each bump is taken as a 16 um pad that feeds its rail's strap at three points.
+The points are generated from the floorplan into ``signoff/tbu_power.toml``.
+
+Layers
+^^^^^^
+
+Signals at the top route on M2 to M7 and use M6 and M7 over the slices, whose abstracts block
+M1 to M5. M8 and M9 carry only the supply mesh.
+
 Protocol models
 ---------------
 
