@@ -191,11 +191,18 @@ module tbu (
     .current_parity   (current_parity)
   );
 
-  // Frame-store exchange
+  // Frame-store exchange. Its slice side and the bus stages to each slice
+  // take the slice's own reset, and its read epoch is cleared only when both
+  // resets are asserted together.
+  logic unit_reset_n;
+
+  assign unit_reset_n = hreset_core_n | core_reset_sync_n;
+
   tbu_fs_exchange u_fs_exchange (
     .clk            (clk_core),
     .reset_n        (spine_reset_n),
-    .hreset_n       (hreset_core_n),
+    .slice_reset_n  (slice_reset_n),
+    .unit_reset_n   (unit_reset_n),
     .port_enable    (port_enable),
     .fetch_valid    (exchange_fetch_valid),
     .fetch_ready    (exchange_fetch_ready),
@@ -231,7 +238,7 @@ module tbu (
 
     tbu_skid #(.WIDTH(20)) u_fetch_stage (
       .clk        (clk_core),
-      .reset_n    (spine_reset_n),
+      .reset_n    (slice_reset_n[s]),
       .in_enable  (1'b1),
       .out_enable (1'b1),
       .in_valid   (slice_fetch_valid[s]),
@@ -244,7 +251,7 @@ module tbu (
 
     tbu_skid #(.WIDTH(149)) u_write_stage (
       .clk        (clk_core),
-      .reset_n    (spine_reset_n),
+      .reset_n    (slice_reset_n[s]),
       .in_enable  (1'b1),
       .out_enable (1'b1),
       .in_valid   (slice_write_valid[s]),
@@ -256,7 +263,7 @@ module tbu (
     );
 
     always_ff @(posedge clk_core) begin
-      if (!spine_reset_n) begin
+      if (!slice_reset_n[s]) begin
         row_valid_q <= 1'b0;
         landed_q    <= 1'b0;
       end else begin

@@ -6,11 +6,14 @@
 // named by the tag, which sends the slice one row a cycle. The input ready is
 // registered and predicts whether the register will be free, so it drops only
 // while the line in the register waits for a full buffer. Rebuilt rows are
-// packed four to a line and the slices share the write port round robin.
+// packed four to a line and the slices share the write port round robin. The
+// per-slice parts are reset with the slices, and the read epoch advances when
+// that reset is released, so both ends of each link restart together.
 module tbu_fs_exchange (
   input  logic           clk,
   input  logic           reset_n,
-  input  logic           hreset_n,
+  input  logic [3:0]     slice_reset_n,
+  input  logic           unit_reset_n,
   input  logic           port_enable,
 
   input  logic [3:0]     fetch_valid,
@@ -46,15 +49,21 @@ module tbu_fs_exchange (
 
   localparam int SLICES = 4;
 
-  // Read epoch, advanced at the end of every core reset
+  // Read epoch, cleared by a unit reset and advanced when the slices leave reset
   logic [3:0] epoch;
-  logic       reset_seen_n;
+  logic       slices_running;
+  logic       slices_running_q;
+
+  assign slices_running = &slice_reset_n;
 
   always_ff @(posedge clk) begin
-    reset_seen_n <= reset_n;
-    if (!hreset_n) begin
+    slices_running_q <= slices_running;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unit_reset_n) begin
       epoch <= 4'd0;
-    end else if (reset_n && !reset_seen_n) begin
+    end else if (slices_running && !slices_running_q) begin
       epoch <= epoch + 4'd1;
     end
   end
@@ -95,7 +104,7 @@ module tbu_fs_exchange (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (!reset_n) begin
+      if (!slice_reset_n[s]) begin
         fetch_active[s] <= 1'b0;
         fetch_pace[s]   <= 2'd0;
       end else begin
@@ -222,7 +231,7 @@ module tbu_fs_exchange (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (!reset_n) begin
+      if (!slice_reset_n[s]) begin
         buffer_count[s]  <= 2'd0;
         row_index[s]     <= 2'd0;
         write_pointer[s] <= 1'b0;
@@ -305,7 +314,7 @@ module tbu_fs_exchange (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (!reset_n) begin
+      if (!slice_reset_n[s]) begin
         pack_count[s] <= 7'd0;
       end else if (write_valid[s] && write_ready[s]) begin
         pack_count[s] <= write_last[s] ? 7'd0 : pack_count[s] + 7'd1;
@@ -343,10 +352,10 @@ module tbu_fs_exchange (
   logic [3:0] landed_q;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      landed_q <= 4'd0;
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!slice_reset_n[s]) begin
+        landed_q[s] <= 1'b0;
+      end else begin
         landed_q[s] <= fs_wr_valid & fs_wr_ready & written_last & (written_slice == 2'(s));
       end
     end

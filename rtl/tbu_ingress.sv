@@ -6,7 +6,7 @@
 // until all four ports show the same step, dropping whole tiles on the ports
 // that are behind. A header (beat 0 or skip marker) wins one cycle of the
 // shared parameter read port by round robin, and its parameter set arrives
-// two cycles after the grant. A tile's beat 0 leaves with the set once beat 1
+// three cycles after the grant. A tile's beat 0 leaves with the set once beat 1
 // is in the buffer, because the forced-refresh count needs beat 1's
 // first_of_picture.
 module tbu_ingress (
@@ -95,13 +95,35 @@ module tbu_ingress (
     end
   end
 
-  // Step alignment across the four ports
+  // Step alignment across the four ports, from registered steps. A port that
+  // knows its step in WAIT keeps its head and step until it aligns or falls
+  // behind, and both clear the register, so a set known_q always matches the
+  // port's present step.
+  logic       known_q [PORTS];
+  logic [5:0] step_q  [PORTS];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < PORTS; s++) begin
+      if (!reset_n) begin
+        known_q[s] <= 1'b0;
+      end else begin
+        known_q[s] <= step_known[s] & ~align_now & ~behind[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < PORTS; s++) begin
+      step_q[s] <= step[s];
+    end
+  end
+
   always_comb begin
     all_known = 1'b1;
     all_equal = 1'b1;
     for (int s = 0; s < PORTS; s++) begin
-      all_known = all_known & step_known[s];
-      all_equal = all_equal & (step[s] == step[0]);
+      all_known = all_known & known_q[s];
+      all_equal = all_equal & (step_q[s] == step_q[0]);
     end
   end
 
@@ -113,7 +135,7 @@ module tbu_ingress (
       behind[s] = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
         logic [5:0] ahead;
-        ahead = step[p] - step[s];
+        ahead = step_q[p] - step_q[s];
         if (p != s && ahead != 6'd0 && (ahead[5] == 1'b0 || ahead == 6'd32)) begin
           behind[s] = 1'b1;
         end
@@ -130,11 +152,13 @@ module tbu_ingress (
     end
   end
 
-  // Parameter read pipeline: grant, table index, table data
+  // Parameter read pipeline: grant, table index, entry select, table data
   logic       read_valid_1;
   logic [1:0] read_port_1;
   logic       read_valid_2;
   logic [1:0] read_port_2;
+  logic       read_valid_3;
+  logic [1:0] read_port_3;
   logic [1:0] rr_next;
 
   always_comb begin
@@ -246,20 +270,23 @@ module tbu_ingress (
     end
   end
 
-  // Read pipeline, valid with the table index and with its data
+  // Read pipeline, valid with the table index, the entry select and the data
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_valid_1 <= 1'b0;
       read_valid_2 <= 1'b0;
+      read_valid_3 <= 1'b0;
     end else begin
       read_valid_1 <= grant_any;
       read_valid_2 <= read_valid_1;
+      read_valid_3 <= read_valid_2;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_port_1  <= grant_port;
-    read_port_2  <= read_port_1;
+    read_port_1 <= grant_port;
+    read_port_2 <= read_port_1;
+    read_port_3 <= read_port_2;
   end
 
   // Per-port buffers and output registers
@@ -278,7 +305,7 @@ module tbu_ingress (
 
     assign port_data = ing_data[160*s +: 160];
     assign take      = ing_valid[s] & input_ready[s];
-    assign landing[s] = read_valid_2 & (read_port_2 == 2'(s));
+    assign landing[s] = read_valid_3 & (read_port_3 == 2'(s));
 
     // Pop: forwarded in RUN, dropped while seeking or when behind
     always_comb begin

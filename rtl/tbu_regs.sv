@@ -4,7 +4,8 @@
 // offered and acknowledged one cycle later, except a parameter table read,
 // which takes the shared read port from ingress. The AHB read marks the port
 // busy one cycle ahead, so ingress grants no header in that cycle and the AHB
-// index has the table to itself in the next one.
+// index has the table to itself in the next one. A table read takes three
+// cycles: index, entry select, data.
 module tbu_regs (
   input  logic          clk,
   input  logic          hreset_n,
@@ -88,24 +89,30 @@ module tbu_regs (
   end
 
   // Shared read port
-  logic        ahb_request_q;
-  logic        ahb_select_q;
-  logic        read_select_q;
-  logic [6:0]  read_index_q;
-  logic        ahb_done_q;
-  logic [6:0]  ahb_index_q;
-  logic [2:0]  ahb_field_q;
-  logic [95:0] read_data_q;
+  logic                ahb_request_q;
+  logic                ahb_select_q;
+  logic                ahb_entry_q;
+  logic                ahb_done_q;
+  logic [6:0]          ahb_index_q;
+  logic [2:0]          ahb_field_q;
+  logic                read_select_q;
+  logic [6:0]          read_index_q;
+  logic                entry_valid_q;
+  logic [ENTRIES-1:0]  entry_select_q;
+  logic [95:0]         entry_value;
+  logic [95:0]         read_data_q;
 
   always_ff @(posedge clk) begin
     if (!hreset_n) begin
       ahb_request_q <= 1'b0;
       ahb_select_q  <= 1'b0;
+      ahb_entry_q   <= 1'b0;
       ahb_done_q    <= 1'b0;
     end else begin
       ahb_request_q <= access_valid & ~access_write & table_mapped;
       ahb_select_q  <= ahb_request_q;
-      ahb_done_q    <= ahb_select_q;
+      ahb_entry_q   <= ahb_select_q;
+      ahb_done_q    <= ahb_entry_q;
     end
   end
 
@@ -116,44 +123,68 @@ module tbu_regs (
     end
   end
 
-  // The index is registered ahead of the table so that its decode drives
-  // the whole table from a flop
+  // Index stage
   always_ff @(posedge clk) begin
     read_select_q <= ahb_request_q | table_read_valid;
     read_index_q  <= ahb_request_q ? ahb_index_q : table_read_index;
   end
 
+  // Entry select stage. The index is decoded into one flop per entry, so the
+  // wide select of the 96-entry table starts from flops. Indices 96 to 127
+  // select nothing and read 0.
+  always_ff @(posedge clk) begin
+    entry_valid_q <= read_select_q;
+  end
+
   always_ff @(posedge clk) begin
     if (read_select_q) begin
-      if (read_index_q < 7'(ENTRIES)) begin
-        read_data_q <= table_q[read_index_q];
-      end else begin
-        read_data_q <= '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_select_q[e] <= read_index_q == 7'(e);
       end
     end
   end
 
-  // Counters
-  logic [31:0] tiles_q         [4];
-  logic [31:0] refreshes_q     [4];
-  logic [31:0] frame_errors_q  [4];
+  // Data stage
+  always_comb begin
+    entry_value = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_value = entry_value | (table_q[e] & {96{entry_select_q[e]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
+    if (entry_valid_q) begin
+      read_data_q <= entry_value;
+    end
+  end
+
+  // Counters, tiles 0 to 3, refreshes 4 to 7 and frame errors 8 to 11, each
+  // in two 16-bit halves. The upper half steps with the wrap of the lower
+  // half, which a registered all-ones flag gives a cycle ahead, so no carry
+  // runs through all 32 bits.
+  localparam int COUNTERS = 12;
+
+  logic [COUNTERS-1:0] count_step;
+  logic [COUNTERS-1:0] count_full;
+  logic [15:0]         count_low  [COUNTERS];
+  logic [15:0]         count_high [COUNTERS];
+
+  assign count_step = {frame_error, refresh_delivered, tile_delivered};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < COUNTERS; k++) begin
       if (!reset_n) begin
-        tiles_q[s]        <= '0;
-        refreshes_q[s]    <= '0;
-        frame_errors_q[s] <= '0;
+        count_low[k]  <= '0;
+        count_high[k] <= '0;
+        count_full[k] <= 1'b0;
       end else begin
-        if (tile_delivered[s]) begin
-          tiles_q[s] <= tiles_q[s] + 32'd1;
+        if (count_step[k]) begin
+          count_low[k] <= count_low[k] + 16'd1;
+          if (count_full[k]) begin
+            count_high[k] <= count_high[k] + 16'd1;
+          end
         end
-        if (refresh_delivered[s]) begin
-          refreshes_q[s] <= refreshes_q[s] + 32'd1;
-        end
-        if (frame_error[s]) begin
-          frame_errors_q[s] <= frame_errors_q[s] + 32'd1;
-        end
+        count_full[k] <= count_step[k] ? count_low[k] == 16'hFFFE : count_low[k] == 16'hFFFF;
       end
     end
   end
@@ -174,18 +205,18 @@ module tbu_regs (
         14'h0005: register_value = {16'd0, set_free[47:32]};
         14'h0006: register_value = current_parity[31:0];
         14'h0007: register_value = {16'd0, current_parity[47:32]};
-        14'h0008: register_value = tiles_q[0];
-        14'h0009: register_value = tiles_q[1];
-        14'h000A: register_value = tiles_q[2];
-        14'h000B: register_value = tiles_q[3];
-        14'h000C: register_value = refreshes_q[0];
-        14'h000D: register_value = refreshes_q[1];
-        14'h000E: register_value = refreshes_q[2];
-        14'h000F: register_value = refreshes_q[3];
-        14'h0010: register_value = frame_errors_q[0];
-        14'h0011: register_value = frame_errors_q[1];
-        14'h0012: register_value = frame_errors_q[2];
-        14'h0013: register_value = frame_errors_q[3];
+        14'h0008: register_value = {count_high[0], count_low[0]};
+        14'h0009: register_value = {count_high[1], count_low[1]};
+        14'h000A: register_value = {count_high[2], count_low[2]};
+        14'h000B: register_value = {count_high[3], count_low[3]};
+        14'h000C: register_value = {count_high[4], count_low[4]};
+        14'h000D: register_value = {count_high[5], count_low[5]};
+        14'h000E: register_value = {count_high[6], count_low[6]};
+        14'h000F: register_value = {count_high[7], count_low[7]};
+        14'h0010: register_value = {count_high[8], count_low[8]};
+        14'h0011: register_value = {count_high[9], count_low[9]};
+        14'h0012: register_value = {count_high[10], count_low[10]};
+        14'h0013: register_value = {count_high[11], count_low[11]};
         default:  register_value = '0;
       endcase
     end

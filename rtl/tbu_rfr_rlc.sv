@@ -1,10 +1,11 @@
 // Refresh-flag run-length coder
 //
 // Takes one refresh entry a cycle from slices 0, 1, 2 and 3 in turn, which is
-// the surface order, and extends or closes the open run with each tile's flag.
-// Skip entries carry no flag. After slice 3's entry of a picture's last step
-// the open run is closed; when that entry also changed the flag, the closing
-// word goes out one cycle after the word that the change closed.
+// the surface order, through an entry register, and extends or closes the
+// open run with each tile's flag. Skip entries carry no flag. After slice 3's
+// entry of a picture's last step the open run is closed by a word that goes
+// out in the next cycle, from the registered run, so no incremented length
+// reaches the output stage.
 module tbu_rfr_rlc (
   input  logic          clk,
   input  logic          reset_n,
@@ -60,38 +61,67 @@ module tbu_rfr_rlc (
     end
   end
 
-  // Coder state
+  // Entry stage: the entry of the slice whose turn it is, registered so that
+  // the coder starts from flops
   logic [1:0]  turn;
+  logic        current_valid;
+  logic        current_flag;
+  logic        current_skip;
+  logic        current_end;
+  logic        load;
+  logic        consume;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]  head;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign head = entry_data[turn];
+  assign load = entry_valid[turn] & (~current_valid | consume);
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      entry_ready[s] = load & (turn == 2'(s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      turn          <= 2'd0;
+      current_valid <= 1'b0;
+    end else if (load) begin
+      turn          <= turn + 2'd1;
+      current_valid <= 1'b1;
+    end else if (consume) begin
+      current_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      current_flag <= head[0];
+      current_skip <= head[1];
+      current_end  <= head[2] & (turn == 2'd3);
+    end
+  end
+
+  // Coder state
   logic        symbol;
   logic [19:0] length;
   logic        close_pending;
   logic        stage_ready;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0]  head;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        consume;
-  logic        flag;
-  logic        skip;
-  logic        picture_end;
   logic        change;
   logic        symbol_next;
   logic [19:0] length_next;
   logic        word_valid;
   logic [31:0] word;
 
-  assign head        = entry_data[turn];
-  assign flag        = head[0];
-  assign skip        = head[1];
-  assign picture_end = head[2] & (turn == 2'd3);
-  assign consume     = stage_ready & ~close_pending & entry_valid[turn];
-  assign change      = ~skip & (length != 20'd0) & ((flag != symbol) | (length == LENGTH_MAX));
+  assign consume = stage_ready & ~close_pending & current_valid;
+  assign change  = ~current_skip & (length != 20'd0) & ((current_flag != symbol) | (length == LENGTH_MAX));
 
   always_comb begin
     symbol_next = symbol;
     length_next = length;
-    if (!skip) begin
-      symbol_next = flag;
+    if (!current_skip) begin
+      symbol_next = current_flag;
       length_next = change ? 20'd1 : length + 20'd1;
     end
   end
@@ -99,22 +129,16 @@ module tbu_rfr_rlc (
   // One word a cycle: a changed flag first, the picture-end close after it
   always_comb begin
     word_valid = 1'b0;
-    word       = '0;
+    word       = {2'b00, symbol, 9'd0, length};
     if (close_pending) begin
       word_valid = stage_ready;
-      word       = {2'b00, symbol, 9'd0, length};
     end else if (consume && change) begin
       word_valid = 1'b1;
-      word       = {2'b00, symbol, 9'd0, length};
-    end else if (consume && picture_end && length_next != 20'd0) begin
-      word_valid = 1'b1;
-      word       = {2'b00, symbol_next, 9'd0, length_next};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      turn          <= 2'd0;
       symbol        <= 1'b0;
       length        <= 20'd0;
       close_pending <= 1'b0;
@@ -124,22 +148,9 @@ module tbu_rfr_rlc (
         close_pending <= 1'b0;
       end
     end else if (consume) begin
-      turn   <= turn + 2'd1;
-      symbol <= symbol_next;
-      if (picture_end && change) begin
-        length        <= length_next;
-        close_pending <= 1'b1;
-      end else if (picture_end) begin
-        length <= 20'd0;
-      end else begin
-        length <= length_next;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      entry_ready[s] = consume & (turn == 2'(s));
+      symbol        <= symbol_next;
+      length        <= length_next;
+      close_pending <= current_end & (~current_skip | (length != 20'd0));
     end
   end
 
