@@ -15,6 +15,7 @@ include flow/tbu_slice/flow.mk
 -include flow/tbu/flow.mk
 include model/murphi/model.mk
 include tools/equiv.mk
+include scripts/checks.mk
 
 .PHONY: cases model-test lock ci signoff
 

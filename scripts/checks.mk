@@ -1,0 +1,81 @@
+# The project's own checks beside sign-off, from the repository root
+
+ifndef SIM_CMD
+include tools/tools.mk
+endif
+
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_DIR ?= build/checks
+CHECKS_THREADS ?= 2
+CHECK_SLICE_DIR ?= build/tbu_slice
+CHECK_TOP_DIR ?= build/tbu
+
+# Views of the kit, the SRAMs and the slice
+CHECK_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CHECK_CELL_LEFS = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CHECK_SRAM_LEFS = $(CHECK_LEF_DIR)/fakeram_256x64.lef $(CHECK_LEF_DIR)/fakeram_256x128.lef
+CHECK_SLICE_LEF = $(CHECK_SLICE_DIR)/views/tbu_slice.lef
+CHECK_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_PHYSICAL_CELLS = TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*
+
+# Layouts that the checks read
+SLVT_SLICE_DESIGN ?= $(CHECK_SLICE_DIR)/6_final.def
+SLVT_TOP_DESIGN ?= $(CHECK_TOP_DIR)/6_final.def
+HOLD_SLICE_FINAL ?= $(CHECK_SLICE_DIR)/6_final.def
+HOLD_SLICE_BEFORE ?= $(CHECK_SLICE_DIR)/3_place.def
+HOLD_TOP_FINAL ?= $(CHECK_TOP_DIR)/6_final.def
+HOLD_TOP_BEFORE ?= $(CHECK_TOP_DIR)/3_place.def
+UTILIZATION_SLICE_DESIGN ?= $(CHECK_SLICE_DIR)/2_floorplan.def
+SCAN_SLICE_LAYOUT ?= $(CHECK_SLICE_DIR)/6_final.odb
+SCAN_SLICE_CHAINS ?= $(CHECK_SLICE_DIR)/scan_chains.txt
+
+.PHONY: checks reset-x reset-x-slice reset-x-top slvt-share slvt-share-slice slvt-share-top \
+  hold-buffer-area hold-buffer-area-slice hold-buffer-area-top slice-utilization scan-shift-slice
+
+checks: reset-x slvt-share hold-buffer-area slice-utilization scan-shift-slice
+
+# Four-state reset check
+reset-x: reset-x-slice reset-x-top
+
+reset-x-slice:
+	$(PYTHON) scripts/reset_x.py tbu_slice --sim "$(SIM_CMD)" --work $(CHECKS_DIR)/reset_x
+
+reset-x-top:
+	$(PYTHON) scripts/reset_x.py tbu --sim "$(SIM_CMD)" --work $(CHECKS_DIR)/reset_x
+
+# Vt mix
+slvt-share: slvt-share-slice slvt-share-top
+
+slvt-share-slice:
+	$(PYTHON) scripts/slvt_share.py $(SLVT_SLICE_DESIGN)
+
+slvt-share-top:
+	$(PYTHON) scripts/slvt_share.py $(SLVT_TOP_DESIGN)
+
+# Hold buffers against cell area, each level on its own
+hold-buffer-area: hold-buffer-area-slice hold-buffer-area-top
+
+hold-buffer-area-slice:
+	$(PYTHON) scripts/hold_buffer_area.py $(HOLD_SLICE_FINAL) $(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS) \
+	  --before $(HOLD_SLICE_BEFORE)
+
+hold-buffer-area-top:
+	$(PYTHON) scripts/hold_buffer_area.py $(HOLD_TOP_FINAL) $(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS) \
+	  $(CHECK_SLICE_LEF) --before $(HOLD_TOP_BEFORE)
+
+# Slice utilization at the floorplan
+slice-utilization:
+	$(PYTHON) scripts/slice_utilization.py $(UTILIZATION_SLICE_DESIGN) $(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS) \
+	  --config flow/tbu_slice/config.mk
+
+# Scan shift through the slice's chains
+scan-shift-slice: NUM_CORES = $(CHECKS_THREADS)
+scan-shift-slice:
+	mkdir -p $(CHECKS_DIR)/scan_shift/tbu_slice
+	NETLIST_LAYOUT=$(SCAN_SLICE_LAYOUT) NETLIST_LEFS="$(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS)" \
+	  NETLIST_PHYSICAL_CELLS="$(CHECK_PHYSICAL_CELLS)" NETLIST_FILE=$(CHECKS_DIR)/scan_shift/tbu_slice/netlist.v \
+	  $(PNR_CMD) scripts/write_netlist.tcl > $(CHECKS_DIR)/scan_shift/tbu_slice/netlist.log 2>&1
+	$(PYTHON) scripts/scan_shift.py $(CHECKS_DIR)/scan_shift/tbu_slice/netlist.v --sim "$(SIM_CMD)" \
+	  --cell-models $(CHECK_CELL_MODELS) --chains $(SCAN_SLICE_CHAINS) --work $(CHECKS_DIR)/scan_shift
