@@ -64,3 +64,63 @@ place-slice: floorplan-slice
 	  $(PNR_CMD) flow/tbu_slice/report_place.tcl > $(SLICE_DIR)/reports/3_place_timing.rpt 2>&1
 	SLICE_DIR=$(SLICE_DIR) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  $(VIEW_CMD) flow/tbu_slice/image.tcl > $(SLICE_DIR)/logs/3_place_image.log 2>&1
+
+# Clock tree, routing and finishing
+# Each target runs its stages anew, since the stock flow does not see changes to the hooks.
+.PHONY: cts-slice grt-slice route-slice final-slice gds-slice views-slice report-slice
+cts-slice grt-slice route-slice final-slice gds-slice views-slice report-slice: NUM_CORES = $(SLICE_THREADS)
+
+cts-slice: place-slice
+	rm -f $(SLICE_DIR)/4_*.odb $(SLICE_DIR)/4_*.sdc
+	$(SLICE_STAGES) cts
+	$(call SLICE_TO_DEF,4_cts)
+
+grt-slice: cts-slice
+	rm -f $(SLICE_DIR)/5_*.odb $(SLICE_DIR)/5_*.sdc
+	$(SLICE_STAGES) grt
+
+route-slice: grt-slice
+	$(SLICE_STAGES) route
+	$(call SLICE_TO_DEF,5_route)
+
+final-slice: route-slice
+	rm -f $(SLICE_DIR)/6_*
+	$(SLICE_STAGES) finish
+
+gds-slice: final-slice
+
+# Cell libraries of one corner (SS, TT or FF) in the flavours that the flow uses, macros last
+slice_corner_libs = $(foreach flavour,LVT SLVT, \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_$(1)_nldm_211120.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_$(1)_nldm_211120.lib.gz \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib \
+  $(SLICE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz) \
+  $(SLICE_LIB_DIR)/fakeram_256x64.lib $(SLICE_LIB_DIR)/fakeram_256x128.lib
+
+# Views of the routed slice: the abstract and one Liberty view a corner, each in its own session,
+# from the constraints without set_driving_cell
+SLICE_FINAL_VIEWS = $(SLICE_DIR)/views
+SLICE_VIEW_RUN = FLOW_HOME=$(FLOW_HOME) SLICE_DIR=$(SLICE_DIR) SLICE_VIEWS_DIR=$(SLICE_FINAL_VIEWS) \
+  VIEW_SDC=$(SLICE_FINAL_VIEWS)/tbu_slice_views.sdc
+
+views-slice:
+	mkdir -p $(SLICE_FINAL_VIEWS)
+	grep -v '^set_driving_cell' constraints/tbu_slice_func.sdc > $(SLICE_FINAL_VIEWS)/tbu_slice_views.sdc
+	$(SLICE_VIEW_RUN) VIEW_CORNER=fast VIEW_LIBS="$(call slice_corner_libs,FF)" \
+	  $(PNR_CMD) flow/tbu_slice/views.tcl > $(SLICE_FINAL_VIEWS)/fast.log 2>&1
+	$(SLICE_VIEW_RUN) VIEW_CORNER=typical VIEW_LIBS="$(call slice_corner_libs,TT)" \
+	  $(PNR_CMD) flow/tbu_slice/views.tcl > $(SLICE_FINAL_VIEWS)/typical.log 2>&1
+	$(SLICE_VIEW_RUN) VIEW_CORNER=slow VIEW_LIBS="$(call slice_corner_libs,SS)" \
+	  $(PNR_CMD) flow/tbu_slice/views.tcl > $(SLICE_FINAL_VIEWS)/slow.log 2>&1
+
+# Clock tree, slack and cell mix of a stage (SLICE_STAGE, default the final one) at both corners
+SLICE_STAGE ?= 6_final
+SLICE_REPORT_RUN = FLOW_HOME=$(FLOW_HOME) SLICE_DIR=$(SLICE_DIR) SLICE_STAGE=$(SLICE_STAGE) \
+  SLICE_SDC=constraints/tbu_slice_func.sdc
+
+report-slice:
+	$(SLICE_REPORT_RUN) SLICE_CORNER=slow SLICE_CORNER_LIBS="$(call slice_corner_libs,SS)" \
+	  $(PNR_CMD) flow/tbu_slice/report_backend.tcl > $(SLICE_DIR)/reports/$(SLICE_STAGE)_backend_slow.rpt 2>&1
+	$(SLICE_REPORT_RUN) SLICE_CORNER=fast SLICE_CORNER_LIBS="$(call slice_corner_libs,FF)" \
+	  $(PNR_CMD) flow/tbu_slice/report_backend.tcl > $(SLICE_DIR)/reports/$(SLICE_STAGE)_backend_fast.rpt 2>&1

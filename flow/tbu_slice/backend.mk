@@ -1,0 +1,18 @@
+# tbu_slice after placement: scan stitching, clock tree, routing, finishing
+
+# Scan chains
+# The pins are placed with the floorplan, so this hook places once itself before it stitches.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/tbu_slice/scan_stitch.tcl
+
+# Clock tree
+# Timing repair runs in the hook, once the constraints have been read again against the built tree.
+export SLICE_SDC = constraints/tbu_slice_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/tbu_slice/cts.tcl
+export POST_CTS_TCL = flow/tbu_slice/post_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# Timing repair
+# Hold inside a block can read 4 to 6 ps worse in flat timing across the levels than alone, so the
+# slice keeps 6 ps of hold in hand (ps, as the ASAP7 libraries).
+export HOLD_SLACK_MARGIN = 6

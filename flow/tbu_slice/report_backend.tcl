@@ -1,0 +1,94 @@
+# Clock tree, slack and cell mix of one stage of the slice at one corner
+
+set corner $::env(SLICE_CORNER)
+set stage $::env(SLICE_STAGE)
+foreach lib $::env(SLICE_CORNER_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(SLICE_DIR)/$stage.odb
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+if {$stage eq "6_final" && [file exists $::env(SLICE_DIR)/6_final.spef]} {
+  read_spef $::env(SLICE_DIR)/6_final.spef
+  puts "parasitics: extracted (6_final.spef)"
+} elseif {$stage eq "6_final"} {
+  error "no 6_final.spef"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  puts "parasitics: placement estimate"
+}
+puts "corner: $corner"
+
+# Slack
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+
+# Clock arrival at flops and SRAMs
+# The early and late arrivals of the rising edge at every register clock pin, each taken midway.
+set block [ord::get_db_block]
+set flop_times {}
+set sram_times {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set pin_name [$inst getName]/clk
+  } elseif {[string match SDFH* [$master getName]]} {
+    set pin_name [$inst getName]/CLK
+  } else {
+    continue
+  }
+  with_output_to_variable text [list report_arrival -digits 3 [get_pins $pin_name]]
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at $pin_name"
+  }
+  set time [expr {($early + $late) / 2.0}]
+  if {[$master isBlock]} {
+    lappend sram_times $time
+  } else {
+    lappend flop_times $time
+  }
+}
+proc summary {label times} {
+  set sorted [lsort -real $times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "%-6s %5d pins  min %6.1f  mean %6.1f  max %6.1f ps  spread %5.1f ps" $label \
+    [llength $times] [lindex $sorted 0] $mean [lindex $sorted end] \
+    [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
+summary flops $flop_times
+summary srams $sram_times
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+
+# Cell mix
+# Hold repair names its buffers hold<N>, and nothing else takes that name.
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set cell_area 0.0
+set hold_area 0.0
+set cells 0
+set hold_cells 0
+set fast_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  set area [expr {[$master getWidth] / $dbu * [$master getHeight] / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+  if {[string match *_SL $name]} {
+    incr fast_cells
+  }
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_cells
+  }
+}
+puts [format "cells      %d, %.1f um2" $cells $cell_area]
+puts [format "hold cells %d, %.1f um2, %.2f%% of cell area" $hold_cells $hold_area \
+  [expr {100.0 * $hold_area / $cell_area}]]
+puts [format "SLVT cells %d, %.1f%% of cells" $fast_cells [expr {100.0 * $fast_cells / $cells}]]
