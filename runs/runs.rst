@@ -54,6 +54,51 @@ this table.
      - not routed
      - 60,343 spine (synthesis)
      - 32.6% of the top's rows
+   * - slice-be-4
+     - tbu_slice
+     - working tree after ``ecd7e1b``
+     - clock tree, hold margin 10 ps
+     - -1.5
+     - -0.004
+     - +6.5
+     - not routed
+     - not routed
+     - 3,947 hold cells (3.3% of area)
+     - 19,081 at placement
+   * - slice-be-7
+     - tbu_slice
+     - working tree after ``ecd7e1b``
+     - clock tree, hold margin 6 ps
+     - -3.4
+     - -0.012
+     - +5.2
+     - not routed
+     - not routed
+     - 3,063 hold cells (2.6%), SLVT 24.5%
+     - 19,275
+   * - slice-be-8
+     - tbu_slice
+     - same as slice-be-7
+     - global route
+     - -283.3
+     - 
+     - -8.8 (fast, estimate)
+     - 21,094
+     - not routed
+     - hold cells 5.1%, SLVT 22.3%
+     - 19,989 (75%)
+   * - slice-be-9
+     - tbu_slice
+     - same as slice-be-7
+     - detailed route, stopped after 10 rounds
+     - 
+     - 
+     - 
+     - 
+     - 18,572
+     - 
+     - 
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
-``slice-2.rst`` (slice placement timing).
+``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
+first attempt to route the slice).
