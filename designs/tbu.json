@@ -61,16 +61,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=case +case=basic +stall_pct=30",
-      "+test=case +case=param_switch",
-      "+test=case +case=all_temporal",
-      "+test=case +case=unequal_bands +stall_pct=10",
-      "+test=case +case=one_tile_channel",
-      "+test=params +seed=7",
-      "+test=core_reset +seed=8",
-      "+test=ahb_reset +seed=9",
-      "+test=reset_sweep +seed=10",
-      "+test=malformed +seed=11"
+      "+test=backpressure",
+      "+test=latency_jump",
+      "+test=all_temporal",
+      "+test=unequal_bands",
+      "+test=one_tile",
+      "+test=param_switch",
+      "+test=core_reset",
+      "+test=fetch_reset",
+      "+test=reset_crossing",
+      "+test=hreset",
+      "+test=malformed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,8 +6,8 @@ it and who had only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second review of the
 plan added the cases D1 to D5. The table keeps each failing case, its
 severity, what we changed (or why nothing), and the test or run that covers
-it. Bench runs are named ``bench:RUN`` for the top bench (``tb/tbu_tb.sv``)
-and ``slice:RUN`` for the slice bench (``tb/tbu_slice_tb.sv``).
+it. ``bench:NAME`` is the top bench's run ``+test=NAME`` (``tb/tbu_tb.sv``);
+slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ and ``slice:RUN`` for the slice bench (``tb/tbu_slice_tb.sv``).
      - medium
      - Rows interleave across the two SRAMs of a bank; writeback reads the
        other parity with a one-row skid.
-     - ``bench:backpressure``, ``slice:backpressure``
+     - ``bench:backpressure``; slice bench run ``test=backpressure``
    * - R3
      - A credit for every outstanding line at 64 cycles of latency needs 18
        lines a slice, 36,864 flops in all, more than the spine.
@@ -43,14 +43,15 @@ and ``slice:RUN`` for the slice bench (``tb/tbu_slice_tb.sv``).
      - Requests paced at one line per four cycles per slice, a two-line
        buffer per slice, ``fs_rd_ready`` low only while the head line's slice
        is full.
-     - spine cell count at first synthesis (``runs/``); ``bench:latency_jump``
+     - spine cell count at first synthesis (``runs/sizing.rst``);
+       ``bench:latency_jump``
    * - R4
      - "Nearest 70,000 cells" could pick 6 lanes (35.4 G, below the goal), and
        at 7 lanes the gearbox cycle breaks a 16-cycle latency split.
      - high
      - ``LANES`` is 7 or 8 only; the latency split is 14 cycles nominal.
-     - cell counts per ``LANES`` in ``runs/``; ``slice:*`` print
-       ``refresh_latency_cycles``
+     - cell counts per ``LANES`` in ``runs/sizing.rst``; every slice bench
+       run asserts the 16-cycle bound and prints ``refresh_latency_cycles``
    * - R5
      - A still picture closes no run at step 0, and unequal horizontal bands
        leave slices with no tile at some steps, so the merge waits forever.
@@ -58,7 +59,8 @@ and ``slice:RUN`` for the slice bench (``tb/tbu_slice_tb.sv``).
      - Vertical bands, skip markers, exactly one segment and one refresh
        entry a slice a step (EMPTY where nothing closes), picture end closed
        by the slice at position 3.
-     - ``bench:all_temporal``, ``bench:unequal_bands``, ``slice:all_temporal``
+     - ``bench:all_temporal``, ``bench:unequal_bands``; slice bench runs
+       ``case=all_temporal`` and ``test=unequal_bands``
    * - R6
      - A core reset clears the core end of the register handshake while a
        write is in flight, so the write is lost but ends OKAY, or an ERROR
@@ -75,7 +77,8 @@ and ``slice:RUN`` for the slice bench (``tb/tbu_slice_tb.sv``).
      - Read tags carry an epoch, stale lines are dropped, ingress discards
        until a tile's first beat, ``ec_lvl_last`` delimits tiles, forced
        refresh after a core reset (see D2).
-     - ``bench:core_reset``, ``slice:reset``
+     - ``bench:core_reset``, ``bench:fetch_reset``; slice bench run
+       ``test=reset_mid``
    * - R8
      - A parameter write during a picture lets the rest of the picture use the
        next picture's step.
@@ -90,21 +93,23 @@ and ``slice:RUN`` for the slice bench (``tb/tbu_slice_tb.sv``).
      - high
      - Unrotated macros in columns with pin edges facing logic; outline derived
        from that arrangement.
-     - first placed slice (``runs/``); the floorplan-rules script in CI
+     - placed slice (``runs/slice-2.rst``), first routing attempt
+       (``runs/slice-route-1.rst``); ``scripts/check_floorplan.tcl`` in CI
    * - R10
      - ``cells = 140000`` lets a slice of 150,000 cells pass the size check,
        though the machine cannot sign it off.
      - medium
      - None: the locked count is a ceiling. The working target of 70,000 sets
        ``LANES``.
-     - cell counts at first synthesis (``runs/``)
+     - cell counts at first synthesis (``runs/sizing.rst``)
    * - R11
      - A 1.5% top share of the IR drop is out of reach at 3.9 W/mm2 with
        point feeds 40 um apart.
      - high
      - Split 1% slice and 2% top; pad-sized feed points on M9 at most 35 um
        apart per rail; M6/M7 straps over the slices for about 110 mA a rail.
-     - ``ir`` at the first routed slice and top (``runs/``)
+     - ``ir`` at the first routed slice and top: not run yet, since neither
+       level is routed
    * - R12
      - A clock gate without the reset in its enable keeps its flops' power-up
        state through a synchronous reset; a one-tile band can be fetched again
@@ -113,7 +118,8 @@ and ``slice:RUN`` for the slice bench (``tb/tbu_slice_tb.sv``).
      - Clock gates take the reset into their enable; the stale window starts
        at the fetch; ``rfr_`` has valid and ready, and ingress stops before the
        refresh-flag queue fills.
-     - four-state reset simulation; ``bench:one_tile``, ``slice:one_tile``
+     - four-state reset check (``make reset-x``); ``bench:one_tile``; slice
+       bench run ``test=one_tile``
    * - R13
      - The throughput goal left out the padding of edge tiles (2160 and 1080
        are not multiples of 32).
@@ -129,8 +135,8 @@ and ``slice:RUN`` for the slice bench (``tb/tbu_slice_tb.sv``).
      - Each tile is spread over all three pairs (address 128 slot + row, pair
        address mod 3, row address div 3), so the three streams fall on
        different pairs.
-     - Murphi slot pipeline model; ``slice:all_temporal`` and
-       ``bench:workload`` measure the tile rate
+     - Murphi slot pipeline model; ``bench:all_temporal`` bounds every
+       tile's level output to its 167-cycle budget; ``bench:workload``
    * - D2
      - A core reset in picture 7 while half of tile T is written: picture 8
        starts and the forced refresh ends, but T is fetched half new and
@@ -140,7 +146,8 @@ and ``slice:RUN`` for the slice bench (``tb/tbu_slice_tb.sv``).
        first-of-picture entry after the reset, so the picture in progress and
        the first whole picture after the reset are refreshed in every band.
        Counting per port keeps the result independent of port skew.
-     - ``bench:core_reset``
+     - ``bench:core_reset`` (a first-of-picture tile discarded while
+       aligning must not count)
    * - D3
      - After a core reset port 0 restarts at step 100 and port 1, cut in the
        middle of step 100, at step 101; the ring, merge and refresh coder then
@@ -166,3 +173,26 @@ and ``slice:RUN`` for the slice bench (``tb/tbu_slice_tb.sv``).
        request toggle has three synchronizer flops, so the reset arrives
        first; held address and data are not reset.
      - sign-off ``crossings`` (reset scheme); ``bench:reset_crossing``
+   * - M1
+     - (protocol model) The exchange leaves reset before a slice still in its
+       old state, accepts that slice's fetch on the new epoch, and delivers
+       rows to a slice with no fetch outstanding.
+     - high
+     - The exchange's slice side takes the slices' delayed reset, and the
+       epoch advances at its release.
+     - Murphi message model (``make model-faults``:
+       ``messages_reset_skew``); ``bench:fetch_reset`` cannot reach it at the
+       minimum reset length, so only the model covers it
+   * - M2
+     - (protocol model) Tiles discarded while the ports align after a reset
+       advance the forced refresh, so a channel leaves it one picture early.
+     - high
+     - Only entries passed to a slice count.
+     - Murphi message model (``messages_force_on_discard``);
+       ``bench:core_reset``
+   * - B1
+     - (top bench) ``hresetn`` alone cleared the read epoch, so lines that the
+       core still waited for were dropped and the unit stalled.
+     - high
+     - ``hresetn`` alone keeps the epoch; only a unit reset clears it.
+     - ``bench:hreset``

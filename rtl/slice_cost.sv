@@ -19,10 +19,11 @@
 //   5      7     error magnitude (lanes); TU rate difference
 //   6      8     error square by parts (lanes); lambda x rate, two parts
 //   7      9     distortion difference (lanes); rate cost difference
-//   8      10    lane and TU sums in carry-save form
-//   9      11    J_I - J_T of the TU and its sign
-//   10     12    TU choice, gain against bias << 8
-//   11     13    decision entry, dec_ (slice_decide)
+//   8      10    lane sums and TU rate cost in carry-save form
+//   9      11    TU sum of both beats in carry-save form
+//   10     12    J_I - J_T of the TU and its sign
+//   11     13    TU choice and gain against bias << 8, into the decision
+//                entry dec_ (slice_decide)
 //   rfr    14    refresh-flag output register (slice_decide)
 module slice_cost #(
   parameter int LANES = 8
@@ -69,7 +70,7 @@ module slice_cost #(
   // Control pipeline
   logic [10:1] beat;
   logic [10:1] marker;
-  logic [6:0]  row [1:9];
+  logic [6:0]  row [1:10];
   logic [4:1]  first;
   logic [10:1] last;
   logic [10:1] entry_force;
@@ -98,7 +99,6 @@ module slice_cost #(
   // tile's first beat gets there. No newer tile can reach stage 1 meanwhile,
   // because a tile is 128 beats long.
   logic [7:0]  rounding_1;
-  logic [7:0]  rounding_2;
   logic [11:0] qstep_1;
   logic [15:0] lambda_1;
   logic [15:0] lambda_5;
@@ -124,9 +124,7 @@ module slice_cost #(
         if (stage <= 4) begin
           first[stage] <= first[stage-1];
         end
-        if (stage <= 9) begin
-          row[stage] <= row[stage-1];
-        end
+        row[stage] <= row[stage-1];
         last[stage] <= last[stage-1];
         entry_force[stage] <= entry_force[stage-1];
         entry_fop[stage] <= entry_fop[stage-1];
@@ -143,9 +141,6 @@ module slice_cost #(
       bias_1 <= ev_param[67:52];
       force_1 <= ev_param[68];
       lslot_1 <= ev_lslot;
-    end
-    if (beat[1] & first[1]) begin
-      rounding_2 <= rounding_1;
     end
     if (beat[3] & first[3]) begin
       lslot_4 <= lslot_1;
@@ -165,18 +160,23 @@ module slice_cost #(
   assign lane_load = {beat[6:1], ev_beat};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    // One copy of each multiplier parameter a lane, and of the reciprocal a
-    // candidate, keeps the fanout into the multipliers short.
+    // Each lane keeps its own copies of the multiplier parameters, with one
+    // reciprocal and one step for each candidate, to keep their fanout short.
     logic [15:0] qrecip_1 [2];
-    logic [11:0] qstep_3;
+    logic [7:0]  rounding_2;
+    logic [11:0] qstep_3 [2];
 
     always_ff @(posedge clk_core) begin
       if (ev_tile_start) begin
         qrecip_1[0] <= ev_param[27:12];
         qrecip_1[1] <= ev_param[27:12];
       end
+      if (beat[1] & first[1]) begin
+        rounding_2 <= rounding_1;
+      end
       if (beat[2] & first[2]) begin
-        qstep_3 <= qstep_1;
+        qstep_3[0] <= qstep_1;
+        qstep_3[1] <= qstep_1;
       end
     end
 
@@ -188,7 +188,8 @@ module slice_cost #(
       .qrecip_intra   (qrecip_1[0]),
       .qrecip_temporal (qrecip_1[1]),
       .rounding       (rounding_2),
-      .qstep          (qstep_3),
+      .qstep_intra    (qstep_3[0]),
+      .qstep_temporal (qstep_3[1]),
       .level_intra    (level_intra[lane]),
       .level_temporal (level_temporal[lane]),
       .rate_diff      (rate_diff[lane]),
@@ -247,8 +248,7 @@ module slice_cost #(
   end
 
   // Stage 8: lane sums in carry-save form
-  // On the odd beat the even beat's pair, still in this register, and the
-  // rate cost join the lane terms, so the pair holds the TU's J_I - J_T.
+  // The rate cost joins the lane terms on the odd beat.
   // One row of full adders: {carry, sum} of three operands
   function automatic logic [2*SUM_WIDTH-1:0] compress(
     input logic [SUM_WIDTH-1:0] a,
@@ -263,21 +263,16 @@ module slice_cost #(
   logic [SUM_WIDTH-1:0] partial_sum_8;
   logic [SUM_WIDTH-1:0] partial_carry_8;
   logic [SUM_WIDTH-1:0] lane_term [LANES];
-  logic [SUM_WIDTH-1:0] held_sum;
-  logic [SUM_WIDTH-1:0] held_carry;
   logic [SUM_WIDTH-1:0] rate_term;
   logic [SUM_WIDTH-1:0] level1 [6];
   logic [SUM_WIDTH-1:0] level2 [4];
-  logic [SUM_WIDTH-1:0] level3 [4];
+  logic [SUM_WIDTH-1:0] level3 [2];
   logic [SUM_WIDTH-1:0] level4 [2];
-  logic [SUM_WIDTH-1:0] level5 [2];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_term[lane] = SUM_WIDTH'(dist_diff[lane]);
     end
-    held_sum = row[7][0] ? partial_sum_8 : '0;
-    held_carry = row[7][0] ? partial_carry_8 : '0;
     rate_term = row[7][0] ? SUM_WIDTH'(rate_cost_7) : '0;
 
     {level1[1], level1[0]} = compress(lane_term[0], lane_term[1], lane_term[2]);
@@ -288,58 +283,94 @@ module slice_cost #(
     {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
 
     {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
-    {level3[3], level3[2]} = compress(level2[3], held_sum, held_carry);
 
-    {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
-
-    {level5[1], level5[0]} = compress(level4[0], level4[1], level3[3]);
+    {level4[1], level4[0]} = compress(level3[0], level3[1], level2[3]);
   end
 
   always_ff @(posedge clk_core) begin
     if (beat[7]) begin
-      partial_sum_8 <= level5[0];
-      partial_carry_8 <= level5[1];
+      partial_sum_8 <= level4[0];
+      partial_carry_8 <= level4[1];
     end
   end
 
-  // Stage 9: J_I - J_T of the TU and its sign
-  logic signed [SUM_WIDTH-1:0] cost_diff;
-  logic signed [SUM_WIDTH-1:0] cost_diff_9;
-  logic                        temporal_better_9;
+  // Stage 9: TU sum of both beats in carry-save form
+  // The even beat's pair waits in the held registers while the odd beat
+  // passes stage 8.
+  logic [SUM_WIDTH-1:0] held_sum_9;
+  logic [SUM_WIDTH-1:0] held_carry_9;
+  logic [SUM_WIDTH-1:0] tu_sum_9;
+  logic [SUM_WIDTH-1:0] tu_carry_9;
+  logic [SUM_WIDTH-1:0] join1 [2];
+  logic [SUM_WIDTH-1:0] join2 [2];
 
-  assign cost_diff = $signed(partial_sum_8 + partial_carry_8);
+  always_comb begin
+    {join1[1], join1[0]} = compress(partial_sum_8, partial_carry_8, held_sum_9);
+    {join2[1], join2[0]} = compress(join1[0], join1[1], held_carry_9);
+  end
 
   always_ff @(posedge clk_core) begin
-    if (beat[8] & row[8][0]) begin
-      cost_diff_9 <= cost_diff;
-      temporal_better_9 <= cost_diff > 0;
+    if (beat[8]) begin
+      if (row[8][0]) begin
+        tu_sum_9 <= join2[0];
+        tu_carry_9 <= join2[1];
+      end else begin
+        held_sum_9 <= partial_sum_8;
+        held_carry_9 <= partial_carry_8;
+      end
     end
   end
 
-  // Stage 10: TU choice and gain against the bias
+  // Stage 10: J_I - J_T of the TU and its sign
+  logic signed [SUM_WIDTH-1:0] cost_diff;
+  logic signed [SUM_WIDTH-1:0] cost_diff_10;
+  logic                        temporal_better_10;
+  logic                        first_tu_10;
+
+  assign cost_diff = $signed(tu_sum_9 + tu_carry_9);
+
+  always_ff @(posedge clk_core) begin
+    if (beat[9] & row[9][0]) begin
+      cost_diff_10 <= cost_diff;
+      temporal_better_10 <= cost_diff > 0;
+      first_tu_10 <= row[9][6:1] == 6'd0;
+    end
+  end
+
+  // Stage 11: TU choice and gain against the bias
   // The headroom starts at bias << 8 and loses every positive J_I - J_T.
   // Once a TU exceeds it, the gain is above the bias for the rest of the
-  // tile, so the headroom itself stays within 24 bits.
+  // tile, so the headroom itself stays within 24 bits. The tile's last TU
+  // goes straight into the decision entry, so the results below are the
+  // next values of these registers, not their outputs.
   logic        tu_update;
-  logic        tile_tu0;
+  logic [5:0]  tu_index;
   logic [23:0] headroom_in;
   logic        gain_above_in;
   logic        exceeds;
-  logic [23:0] headroom_10;
-  logic        gain_above_10;
-  logic [63:0] ts_10;
+  logic        gain_above_next;
+  logic [63:0] ts_next;
+  logic [23:0] headroom;
+  logic        gain_above;
+  logic [63:0] ts;
 
-  assign tu_update = beat[9] & row[9][0];
-  assign tile_tu0 = row[9][6:1] == 6'd0;
-  assign headroom_in = tile_tu0 ? {bias_1, 8'd0} : headroom_10;
-  assign gain_above_in = tile_tu0 ? 1'b0 : gain_above_10;
-  assign exceeds = cost_diff_9 > $signed({13'd0, headroom_in});
+  assign tu_update = beat[10] & row[10][0];
+  assign tu_index = row[10][6:1];
+  assign headroom_in = first_tu_10 ? {bias_1, 8'd0} : headroom;
+  assign gain_above_in = first_tu_10 ? 1'b0 : gain_above;
+  assign exceeds = cost_diff_10 > $signed({13'd0, headroom_in});
+  assign gain_above_next = gain_above_in | exceeds;
+
+  always_comb begin
+    ts_next = ts;
+    ts_next[tu_index] = temporal_better_10;
+  end
 
   always_ff @(posedge clk_core) begin
     if (tu_update) begin
-      gain_above_10 <= gain_above_in | exceeds;
-      headroom_10 <= temporal_better_9 ? headroom_in - cost_diff_9[23:0] : headroom_in;
-      ts_10[row[9][6:1]] <= temporal_better_9;
+      gain_above <= gain_above_next;
+      headroom <= temporal_better_10 ? headroom_in - cost_diff_10[23:0] : headroom_in;
+      ts <= ts_next;
     end
   end
 
@@ -349,7 +380,7 @@ module slice_cost #(
   assign cost_force = entry_force[10];
   assign cost_fop = entry_fop[10];
   assign cost_lop = entry_lop[10];
-  assign cost_gain_above = gain_above_10;
-  assign cost_ts = ts_10;
+  assign cost_gain_above = gain_above_next;
+  assign cost_ts = ts_next;
 
 endmodule

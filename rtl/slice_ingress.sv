@@ -56,7 +56,6 @@ module slice_ingress (
   output logic [1:0]   ctx_lslot,
   output logic [11:0]  ctx_qstep,
   output logic         ctx_skip,
-  output logic         ctx_fop,
   output logic         ctx_lop,
   input  logic         ctx_pop
 );
@@ -245,12 +244,12 @@ module slice_ingress (
   // Context FIFO, pushed at a tile's beat 1 or at a skip marker
   localparam int CTX_DEPTH = 8;
 
-  logic [39:0] ctx_entry [CTX_DEPTH];
+  logic [38:0] ctx_entry [CTX_DEPTH];
   logic [2:0]  ctx_wptr;
   logic [2:0]  ctx_rptr;
   logic [3:0]  ctx_count;
   logic        ctx_push;
-  logic [39:0] ctx_data;
+  logic [38:0] ctx_data;
   logic        ctx_take;
 
   assign ctx_space = ctx_count != 4'(CTX_DEPTH);
@@ -259,9 +258,9 @@ module slice_ingress (
 
   always_comb begin
     if (skip_issue)
-      ctx_data = {20'd0, 3'd0, 2'd0, head_param[11:0], 1'b1, head_sb[19], head_sb[18]};
+      ctx_data = {20'd0, 3'd0, 2'd0, head_param[11:0], 1'b1, head_sb[18]};
     else
-      ctx_data = {tile_number, tile_bslot, tile_lslot, tile_param[11:0], 1'b0, head_sb[28], head_sb[27]};
+      ctx_data = {tile_number, tile_bslot, tile_lslot, tile_param[11:0], 1'b0, head_sb[27]};
   end
 
   always_ff @(posedge clk) begin
@@ -282,6 +281,6 @@ module slice_ingress (
   end
 
   assign ctx_valid = ctx_count != 4'd0;
-  assign {ctx_tile, ctx_bslot, ctx_lslot, ctx_qstep, ctx_skip, ctx_fop, ctx_lop} = ctx_entry[ctx_rptr];
+  assign {ctx_tile, ctx_bslot, ctx_lslot, ctx_qstep, ctx_skip, ctx_lop} = ctx_entry[ctx_rptr];
 
 endmodule

@@ -11,7 +11,8 @@ module slice_qlane (
   input  logic [15:0]        qrecip_intra,
   input  logic [15:0]        qrecip_temporal,
   input  logic [7:0]         rounding,
-  input  logic [11:0]        qstep,
+  input  logic [11:0]        qstep_intra,
+  input  logic [11:0]        qstep_temporal,
   output logic [13:0]        level_intra,
   output logic [13:0]        level_temporal,
   output logic signed [5:0]  rate_diff,
@@ -21,46 +22,55 @@ module slice_qlane (
   localparam int INTRA = 0;
   localparam int TEMPORAL = 1;
 
-  function automatic logic [4:0] rate_of(input logic [12:0] magnitude);
-    rate_of = 5'd0;
+  // floor(log2(magnitude)) + 1, or 0 for 0, so the rate is twice this value
+  function automatic logic [3:0] bit_length(input logic [12:0] magnitude);
+    logic [12:0] above;
+    logic [12:0] leading;
+    above[12] = 1'b0;
+    for (int bit_index = 11; bit_index >= 0; bit_index--) begin
+      above[bit_index] = above[bit_index + 1] | magnitude[bit_index + 1];
+    end
+    leading = magnitude & ~above;
+    bit_length = 4'd0;
     for (int bit_index = 0; bit_index < 13; bit_index++) begin
-      if (magnitude[bit_index]) begin
-        rate_of = 5'(2 * bit_index + 2);
-      end
+      bit_length = bit_length | (leading[bit_index] ? 4'(bit_index + 1) : 4'd0);
     end
   endfunction
 
   // Stage 1: residual magnitudes
-  // Both differences and the saturation test are separate adders, so the
-  // temporal magnitude is two selects behind them. b + ~c is b - c - 1, so
-  // where c < b it reaches 32768 exactly when b - c exceeds 32768.
+  // c - b and b - c are separate adders, so the temporal magnitude is one
+  // select behind them. Where c < b, b - c fits 16 bits and saturates to
+  // 32768 exactly when its bit 15 is set.
   logic [16:0] diff_up;
   logic [15:0] diff_down;
-  logic [15:0] diff_down_less;
   logic [15:0] coef_negated;
   logic [15:0] magnitude_in [2];
 
   assign diff_up = {coef[15], coef} - {old[15], old};
   assign diff_down = old - coef;
-  assign diff_down_less = old + ~coef;
   assign coef_negated = 16'd0 - coef;
 
   always_comb begin
     magnitude_in[INTRA] = coef[15] ? coef_negated : coef;
     if (diff_up[16]) begin
-      magnitude_in[TEMPORAL] = (diff_down_less >= 16'd32768) ? 16'd32768 : diff_down;
+      magnitude_in[TEMPORAL] = diff_down[15] ? 16'd32768 : diff_down;
     end else begin
       magnitude_in[TEMPORAL] = diff_up[15] ? 16'd32767 : diff_up[15:0];
     end
   end
 
+  // Each magnitude bit meets every reciprocal bit, so the high-byte product
+  // reads a copy of the register and each copy drives half the load.
   logic [15:0] magnitude_1 [2];
+  logic [15:0] magnitude_copy_1 [2];
   logic [1:0]  negative_1;
 
   always_ff @(posedge clk_core) begin
     if (stage_load[1]) begin
       magnitude_1[INTRA] <= magnitude_in[INTRA];
       magnitude_1[TEMPORAL] <= magnitude_in[TEMPORAL];
+      magnitude_copy_1[INTRA] <= magnitude_in[INTRA];
+      magnitude_copy_1[TEMPORAL] <= magnitude_in[TEMPORAL];
       negative_1[INTRA] <= coef[15];
       negative_1[TEMPORAL] <= diff_up[16];
     end
@@ -77,7 +87,7 @@ module slice_qlane (
 
   always_comb begin
     for (int candidate = 0; candidate < 2; candidate++) begin
-      recip_high[candidate] = magnitude_1[candidate] * qrecip[candidate][15:8];
+      recip_high[candidate] = magnitude_copy_1[candidate] * qrecip[candidate][15:8];
       recip_low[candidate] = magnitude_1[candidate] * qrecip[candidate][7:0];
     end
   end
@@ -107,7 +117,9 @@ module slice_qlane (
     end
   end
 
+  // The high dequantizer product and the rate read a copy of the level.
   logic [12:0] level_magnitude_3 [2];
+  logic [12:0] level_copy_3 [2];
   logic [15:0] magnitude_3 [2];
   logic [1:0]  negative_3;
 
@@ -115,6 +127,7 @@ module slice_qlane (
     if (stage_load[3]) begin
       for (int candidate = 0; candidate < 2; candidate++) begin
         level_magnitude_3[candidate] <= (quotient[candidate][15:13] != 3'd0) ? 13'd8191 : quotient[candidate][12:0];
+        level_copy_3[candidate] <= (quotient[candidate][15:13] != 3'd0) ? 13'd8191 : quotient[candidate][12:0];
         magnitude_3[candidate] <= magnitude_2[candidate];
       end
       negative_3 <= negative_2;
@@ -122,18 +135,24 @@ module slice_qlane (
   end
 
   // Stage 4: signed levels, rates, dequantizer partial products
+  logic [11:0] qstep [2];
+  logic [4:0]  length_diff_4;
   logic [18:0] dequant_low_4 [2];
   logic [18:0] dequant_high_4 [2];
   logic [15:0] magnitude_4 [2];
+
+  assign qstep[INTRA] = qstep_intra;
+  assign qstep[TEMPORAL] = qstep_temporal;
+  assign rate_diff = $signed({length_diff_4, 1'b0});
 
   always_ff @(posedge clk_core) begin
     if (stage_load[4]) begin
       level_intra <= negative_3[INTRA] ? 14'd0 - {1'b0, level_magnitude_3[INTRA]} : {1'b0, level_magnitude_3[INTRA]};
       level_temporal <= negative_3[TEMPORAL] ? 14'd0 - {1'b0, level_magnitude_3[TEMPORAL]} : {1'b0, level_magnitude_3[TEMPORAL]};
-      rate_diff <= $signed({1'b0, rate_of(level_magnitude_3[INTRA])}) - $signed({1'b0, rate_of(level_magnitude_3[TEMPORAL])});
+      length_diff_4 <= {1'b0, bit_length(level_copy_3[INTRA])} - {1'b0, bit_length(level_copy_3[TEMPORAL])};
       for (int candidate = 0; candidate < 2; candidate++) begin
-        dequant_low_4[candidate] <= 19'(level_magnitude_3[candidate] * qstep[5:0]);
-        dequant_high_4[candidate] <= 19'(level_magnitude_3[candidate] * qstep[11:6]);
+        dequant_low_4[candidate] <= 19'(level_magnitude_3[candidate] * qstep[candidate][5:0]);
+        dequant_high_4[candidate] <= 19'(level_copy_3[candidate] * qstep[candidate][11:6]);
         magnitude_4[candidate] <= magnitude_3[candidate];
       end
     end
@@ -162,12 +181,16 @@ module slice_qlane (
     end
   end
 
+  // The cross product of the square reads a copy of the error.
   logic [15:0] error_5 [2];
+  logic [15:0] error_copy_5 [2];
 
   always_ff @(posedge clk_core) begin
     if (stage_load[5]) begin
       error_5[INTRA] <= error_in[INTRA];
       error_5[TEMPORAL] <= error_in[TEMPORAL];
+      error_copy_5[INTRA] <= error_in[INTRA];
+      error_copy_5[TEMPORAL] <= error_in[TEMPORAL];
     end
   end
 
@@ -181,7 +204,7 @@ module slice_qlane (
     if (stage_load[6]) begin
       for (int candidate = 0; candidate < 2; candidate++) begin
         square_high_6[candidate] <= 13'(error_5[candidate][15:9] * error_5[candidate][15:9]);
-        square_cross_6[candidate] <= 15'(error_5[candidate][15:9] * error_5[candidate][8:0]);
+        square_cross_6[candidate] <= 15'(error_copy_5[candidate][15:9] * error_copy_5[candidate][8:0]);
         square_low_6[candidate] <= error_5[candidate][8:0] * error_5[candidate][8:0];
       end
     end

@@ -25,22 +25,35 @@ module slice_tsr_rlc (
 );
 
   // First set bit, as {found, index}
+  // Both searches mark the one bit that no other set bit precedes and then OR
+  // its index together, which keeps them shallow where a loop of priority
+  // selects would chain 64 cells.
   function automatic logic [6:0] first_set(input logic [63:0] bits);
-    first_set = '0;
-    for (int i = 63; i >= 0; i--) begin
-      if (bits[i]) begin
-        first_set = {1'b1, 6'(i)};
-      end
+    logic [63:0] below;
+    logic [63:0] lowest;
+    below[0] = 1'b0;
+    for (int i = 1; i < 64; i++) begin
+      below[i] = below[i - 1] | bits[i - 1];
+    end
+    lowest = bits & ~below;
+    first_set = {|bits, 6'd0};
+    for (int i = 0; i < 64; i++) begin
+      first_set[5:0] = first_set[5:0] | (lowest[i] ? 6'(i) : 6'd0);
     end
   endfunction
 
   // Last set bit index, 0 when none
   function automatic logic [5:0] last_set(input logic [63:0] bits);
-    last_set = '0;
+    logic [63:0] above;
+    logic [63:0] highest;
+    above[63] = 1'b0;
+    for (int i = 62; i >= 0; i--) begin
+      above[i] = above[i + 1] | bits[i + 1];
+    end
+    highest = bits & ~above;
+    last_set = 6'd0;
     for (int i = 0; i < 64; i++) begin
-      if (bits[i]) begin
-        last_set = 6'(i);
-      end
+      last_set = last_set | (highest[i] ? 6'(i) : 6'd0);
     end
   endfunction
 
@@ -262,6 +275,13 @@ module slice_tsr_rlc (
   always_ff @(posedge clk_core) begin
     if (send) begin
       tsr_data <= word;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      tsr_last <= 1'b0;
+    end else if (send) begin
       tsr_last <= word_last;
     end
   end

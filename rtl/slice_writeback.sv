@@ -506,13 +506,26 @@ module slice_writeback (
     if (!lvl_valid || lvl_ready) begin
       if (lvl_skid_valid) begin
         lvl_data <= lvl_skid_data;
-        lvl_last <= lvl_skid_last;
       end else if (rebuild_move) begin
         lvl_data <= rebuild_levels;
-        lvl_last <= rebuild_last;
       end
     end else if (rebuild_move) begin
       lvl_skid_data <= rebuild_levels;
+    end
+  end
+
+  // The last flag is a control output, so it leaves reset known.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      lvl_last <= 1'b0;
+      lvl_skid_last <= 1'b0;
+    end else if (!lvl_valid || lvl_ready) begin
+      if (lvl_skid_valid) begin
+        lvl_last <= lvl_skid_last;
+      end else if (rebuild_move) begin
+        lvl_last <= rebuild_last;
+      end
+    end else if (rebuild_move) begin
       lvl_skid_last <= rebuild_last;
     end
   end
@@ -539,15 +552,27 @@ module slice_writeback (
       if (fsl_skid_valid) begin
         fsl_wr_data <= fsl_skid_data;
         fsl_wr_tile <= fsl_skid_tile;
-        fsl_wr_last <= fsl_skid_last;
       end else if (rebuild_move) begin
         fsl_wr_data <= new_row;
         fsl_wr_tile <= new_tile;
-        fsl_wr_last <= rebuild_last;
       end
     end else if (rebuild_move) begin
       fsl_skid_data <= new_row;
       fsl_skid_tile <= new_tile;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      fsl_wr_last <= 1'b0;
+      fsl_skid_last <= 1'b0;
+    end else if (!fsl_wr_valid || fsl_wr_ready) begin
+      if (fsl_skid_valid) begin
+        fsl_wr_last <= fsl_skid_last;
+      end else if (rebuild_move) begin
+        fsl_wr_last <= rebuild_last;
+      end
+    end else if (rebuild_move) begin
       fsl_skid_last <= rebuild_last;
     end
   end

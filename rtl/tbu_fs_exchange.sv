@@ -333,7 +333,7 @@ module tbu_fs_exchange (
   logic [1:0] written_slice;
   logic       written_last;
 
-  tbu_skid #(.WIDTH(540)) u_write_stage (
+  tbu_skid #(.WIDTH(540), .FLAGS(3)) u_write_stage (
     .clk        (clk),
     .reset_n    (reset_n),
     .in_enable  (1'b1),

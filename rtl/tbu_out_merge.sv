@@ -28,7 +28,7 @@ module tbu_out_merge (
 
   // Level streams
   for (genvar s = 0; s < 4; s++) begin : gen_level
-    tbu_skid #(.WIDTH(113)) u_stage (
+    tbu_skid #(.WIDTH(113), .FLAGS(1)) u_stage (
       .clk        (clk),
       .reset_n    (reset_n),
       .in_enable  (1'b1),

@@ -1,6 +1,10 @@
 // Two-entry pipeline stage with registered valid, data and ready
+//
+// The top FLAGS bits of the data are control flags (a last bit, say), which
+// are reset so that the port shows them known from reset on.
 module tbu_skid #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter int FLAGS = 0
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -36,9 +40,21 @@ module tbu_skid #(
     end
   end
 
+  localparam int DATA = WIDTH - FLAGS;
+
   always_ff @(posedge clk) begin
     if (main_free) begin
-      main_data <= spare_valid ? spare_data : in_data;
+      main_data[DATA-1:0] <= spare_valid ? spare_data[DATA-1:0] : in_data[DATA-1:0];
+    end
+  end
+
+  if (FLAGS > 0) begin : gen_flags
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        main_data[WIDTH-1:DATA] <= '0;
+      end else if (main_free) begin
+        main_data[WIDTH-1:DATA] <= spare_valid ? spare_data[WIDTH-1:DATA] : in_data[WIDTH-1:DATA];
+      end
     end
   end
 

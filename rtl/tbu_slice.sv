@@ -130,7 +130,6 @@ module tbu_slice #(
   logic [1:0]   ctx_lslot;
   logic [11:0]  ctx_qstep;
   logic         ctx_skip;
-  logic         ctx_fop;
   logic         ctx_lop;
   logic         ctx_pop;
   logic         wb_req;
@@ -184,7 +183,6 @@ module tbu_slice #(
     .ctx_lslot        (ctx_lslot),
     .ctx_qstep        (ctx_qstep),
     .ctx_skip         (ctx_skip),
-    .ctx_fop          (ctx_fop),
     .ctx_lop          (ctx_lop),
     .ctx_pop          (ctx_pop)
   );

@@ -14,6 +14,16 @@ module tbu_tb;
   localparam logic [31:0] ID_VALUE = 32'h54425501;
   localparam int CORE_RESET_CYCLES = 16;
 
+  // Tile budget of a slice in cycles (128 beats and 23% for stalls)
+  localparam int TILE_BUDGET = 167;
+
+  // Required throughput in G coefficients/s
+  localparam real REQUIRED_GPS = 36.10;
+
+  // Longest run of fs_rd_ready low under a waiting line that we accept as
+  // "a few cycles": a full buffer frees a line after its four rows
+  localparam int RD_LOW_LIMIT = 8;
+
   // Edges after rst_core_n falls at which a port may still complete a
   // transfer: the edge that samples it low and the two after it, while the
   // reset passes its synchronizer. From the third edge after the sampling
@@ -304,6 +314,13 @@ module tbu_tb;
   int entries_done [4];
   int forced_tiles;
   int kept_tiles;
+  int normal_tiles [4];
+
+  // First-of-picture entries that the alignment discarded, per port and
+  // channel. They must not count towards the forced refresh, and a tile
+  // whose force depends on that is counted in discard_sensitive.
+  int discarded_fop [4][48];
+  int discard_sensitive;
 
   // Case files
   bit           file_mode;
@@ -371,7 +388,25 @@ module tbu_tb;
   bit        epoch_valid;
   logic [3:0] epoch_expected;
   logic [3:0] epoch_seen = '0;
-  int        epoch_hold;
+  bit        rdreq_pause = 0;
+
+  // Tiles that each slice has been told of (header or hint) since the last
+  // core reset. A read request for any other tile would bring rows to a
+  // slice that has no fetch for them.
+  bit        announced [4][int];
+
+  // Read-data port: lines of the current epoch taken per slice, the slice
+  // of the last one, and how long fs_rd_ready stays low under a waiting line
+  longint    rd_line_cycle [4][$];
+  int        rd_last_slice = -1;
+  int        rd_low_run = 0;
+  int        rd_low_max = 0;
+  int        core_high_cycles = 0;
+
+  // Slice 0 line requests, for timing a core reset against its fetches
+  int        mark_line = -1;
+  int        mark_count = 0;
+  int        read_requests = 0;
 
   function automatic int next_latency();
     if (latency_mode == "fixed64")
@@ -392,12 +427,19 @@ module tbu_tb;
   bit  judging = 0;
   int  hreset_count = 0;
   bit  core_reset_active = 0;
+  bit  released_from_reset = 0;
   bit  strict_reset_check = 0;
   int  unknown_tiles = 0;
   bit  activity;
   longint idle_cycles = 0;
   longint stall_cycles = 0;
   int  outstanding_reads = 0;
+
+  // After hresetn, CTRL.enable is 0 and the ports take nothing until
+  // software sets it again. We allow the reset 6 core cycles to get there.
+  localparam int HRESET_STOP_CYCLES = 6;
+  int  hreset_low_edges = 0;
+  bit  ingress_stopped = 0;
 
   // Output handshake bookkeeping
   bit           lvl_hold [4];
@@ -410,6 +452,17 @@ module tbu_tb;
   logic [537:0] wr_prev;
   bit           rdreq_hold;
   logic [30:0]  rdreq_prev;
+
+  // Level beats of each tile, with output ready held high
+  bit     lvl_span_check = 0;
+  longint lvl_tile_start [4];
+  longint lvl_previous [4];
+  int     lvl_span_max = 0;
+  int     lvl_gap_max = 0;
+  int     lvl_spans = 0;
+
+  // Refresh-flag output held off
+  bit     rfr_blocked = 0;
 
   // Throughput window
   longint window_start;
@@ -652,7 +705,7 @@ module tbu_tb;
     endfunction
 
     // Evaluate one complete tile of port s and queue everything it must produce
-    function void evaluate_tile(int s, bit force_spine);
+    function void evaluate_tile(int s, bit force_spine, bit force_with_discards);
       int channel = int'(entry_sb0[s][25:20]);
       int tile = int'(entry_sb0[s][19:0]);
       bit header_forced = entry_sb1[s][26];
@@ -670,6 +723,7 @@ module tbu_tb;
       longint j_keep = 0;
       logic [63:0] ts = '0;
       bit refresh;
+      bit by_cost;
       bit known;
       step_record_t record;
       logic [111:0] level_beat;
@@ -716,7 +770,12 @@ module tbu_tb;
         j_keep += j_intra[tu] < j_temporal[tu] ? j_intra[tu] : j_temporal[tu];
       end
 
-      refresh = header_forced || force_spine || (j_ref - j_keep <= (bias << 8));
+      by_cost = j_ref - j_keep <= (bias << 8);
+      refresh = header_forced || force_spine || by_cost;
+      if (force_spine && !force_with_discards && !header_forced && !by_cost)
+        discard_sensitive++;
+      if (!force_spine && !header_forced)
+        normal_tiles[s]++;
       if (refresh) begin
         ts = '0;
         forced_tiles++;
@@ -770,6 +829,16 @@ module tbu_tb;
       return last_force[s];
     endfunction
 
+    // The same force if discarded first-of-picture entries had counted
+    function bit force_with_discards(int s, int channel);
+      return force_count[s][channel] + discarded_fop[s][channel] < 2;
+    endfunction
+
+    function void note_discard(int s, int channel, bit first_of_picture);
+      if (first_of_picture && channel < 48)
+        discarded_fop[s][channel]++;
+    endfunction
+
     function void note_header(int s, int channel, int parity);
       if (channel >= 48)
         return;
@@ -802,6 +871,7 @@ module tbu_tb;
           return;
         end
         note_header(s, int'(sb[25:20]), int'(sb[28]));
+        announced[s][int'(sb[19:0])] = 1;
         entry_sb0[s] = sb;
         entry_param[s] = param;
         entry_rows[s][0] = beat[127:0];
@@ -814,11 +884,13 @@ module tbu_tb;
       entry_rows[s][frame_count[s]] = beat[127:0];
       if (frame_count[s] == 1)
         entry_sb1[s] = sb;
+      if (frame_count[s] <= 2 && sb[29])
+        announced[s][int'(sb[19:0])] = 1;
       frame_count[s]++;
       if (frame_count[s] == TILE_ROWS) begin
         frame_count[s] = 0;
         force_spine = spine_force(s, int'(entry_sb0[s][25:20]), entry_sb1[s][28]);
-        evaluate_tile(s, force_spine);
+        evaluate_tile(s, force_spine, force_with_discards(s, int'(entry_sb0[s][25:20])));
       end
     endfunction
 
@@ -833,6 +905,8 @@ module tbu_tb;
             if (!step_behind(sb[5:0], common_step)) begin
               spine_mode[s] = PASS;
               slice_beat(s, beat, taken[227:160]);
+            end else begin
+              note_discard(s, int'(sb[25:20]), sb[19]);
             end
             return;
           end
@@ -841,6 +915,7 @@ module tbu_tb;
         end
         HEAD: begin
           if (step_behind(sb[25:20], common_step)) begin
+            note_discard(s, int'(spine_held[s][153:148]), sb[28]);
             drop_left[s] = TILE_ROWS - 2;
             spine_mode[s] = DROP;
           end else begin
@@ -917,10 +992,16 @@ module tbu_tb;
         first_head[s] = 0;
         for (int ch = 0; ch < 48; ch++) begin
           force_count[s][ch] = 0;
+          discarded_fop[s][ch] = 0;
           port_parity[s][ch] = 0;
           port_seen[s][ch] = 0;
         end
+        announced[s].delete();
+        normal_tiles[s] = 0;
+        rd_line_cycle[s].delete();
+        lvl_tile_start[s] = -1;
       end
+      rd_last_slice = -1;
       for (int ch = 0; ch < 48; ch++)
         current_parity[ch] = 0;
       expect_tsr.delete();
@@ -949,6 +1030,8 @@ module tbu_tb;
       request.wdata = wdata;
       request.id = id;
       ahb_status[id] = AHB_PENDING;
+      if (write && addr == ADDR_CTRL)
+        ingress_stopped = 0;
       ahb_queue.push_back(request);
       while (ahb_status[id] == AHB_PENDING)
         @(negedge hclk);
@@ -997,8 +1080,6 @@ module tbu_tb;
       @(negedge hclk);
       hreset_count = length;
       ctrl_shadow = 0;
-      epoch_valid = 0;
-      epoch_hold = 40;
     endtask
 
     task wait_core_reset_done();
@@ -1061,6 +1142,28 @@ module tbu_tb;
           entry.skip = s == 3 && k >= steps - skips_band3;
           entry.tile = 20'(base_tile + 256 * s + k);
           entry.forced = k == forced_step && s == 1;
+          gen_list[s].push_back(entry);
+        end
+        gen_step++;
+      end
+    endfunction
+
+    // Pictures with tiles in band 0 alone and skip markers in the others
+    function void gen_band0_picture(int channel, int parity, int base_tile, int steps, int still);
+      gen_entry_t entry;
+      for (int s = 0; s < 4; s++)
+        picture_start[s].push_back(gen_list[s].size());
+      for (int k = 0; k < steps; k++) begin
+        for (int s = 0; s < 4; s++) begin
+          entry = '0;
+          entry.channel = 6'(channel);
+          entry.parity = 1'(parity);
+          entry.fop = k == 0;
+          entry.lop = k == steps - 1;
+          entry.step = 6'(gen_step);
+          entry.still = 8'(still);
+          entry.skip = s != 0;
+          entry.tile = 20'(base_tile + k);
           gen_list[s].push_back(entry);
         end
         gen_step++;
@@ -1314,13 +1417,14 @@ module tbu_tb;
                          name, s, model_tiles[s], model_refreshes[s], meta[13 + s], meta[17 + s]));
       end
       check_counters(name);
+      file_mode = 0;
       $display("case %s: %0d tiles (%0d refreshed, %0d kept), %0d tsr and %0d rfr words checked",
                name, model_tiles[0] + model_tiles[1] + model_tiles[2] + model_tiles[3],
                forced_tiles, kept_tiles, file_tsr_index, file_rfr_index);
     endtask
 
-    // Throughput of the sustained workload
-    task measure_workload();
+    // Throughput of the sustained workload, against the required 36.10 G
+    task measure_workload(string figure);
       longint start_cycle = 0;
       longint end_cycle = 0;
       real gps;
@@ -1338,8 +1442,17 @@ module tbu_tb;
       end_cycle = cycle;
       measuring = 0;
       gps = 8.0 * real'(window_beats) / (real'(end_cycle - start_cycle) * period_ns);
-      $display("workload window: cycles %0d to %0d, %0d beats on four ports", start_cycle, end_cycle, window_beats);
-      $display("FIGURE coef_gps %.2f", gps);
+      $display("%s window: cycles %0d to %0d, %0d beats on four ports", figure, start_cycle, end_cycle, window_beats);
+      $display("FIGURE %s %.2f", figure, gps);
+      if (gps < REQUIRED_GPS)
+        fail($sformatf("%s is %.2f G coefficients/s, below the required %.2f", figure, gps, REQUIRED_GPS));
+    endtask
+
+    task core_reset_between_cases();
+      assert_core_reset(CORE_RESET_CYCLES);
+      wait_core_reset_done();
+      core_cycles(8);
+      clear_sources();
     endtask
 
     // Tests
@@ -1350,13 +1463,88 @@ module tbu_tb;
       power_up(20, 4);
       fork
         run_case("workload", 40000);
-        measure_workload();
+        measure_workload("coef_gps");
       join
     endtask
 
-    task test_case();
+    task test_case(string name);
       power_up(20, 4);
-      run_case(case_name, 60000);
+      run_case(name, 60000);
+    endtask
+
+    // The workload at 8 cycles of read latency, then with the latency
+    // jumping between 8 and 64
+    task test_latency_jump();
+      latency_mode = "fixed8";
+      power_up(20, 4);
+      fork
+        run_case("workload", 40000);
+        measure_workload("coef_gps_latency8");
+      join
+      core_reset_between_cases();
+      latency_mode = "jump";
+      fork
+        run_case("workload", 40000);
+        measure_workload("coef_gps_latency_jump");
+      join
+      $display("latency jump: fs_rd_ready low for at most %0d cycles in a row under the workload", rd_low_max);
+
+      // Band 0 alone, so that a latency drop returns its lines back to back
+      core_reset_between_cases();
+      write_random_set(30, 0);
+      write_random_set(30, 1);
+      for (int p = 0; p < 6; p++)
+        gen_band0_picture(30, p % 2, 'h30000, 6, 80);
+      emit_all();
+      wait_drain(60000, "band 0 alone");
+      check_counters("band 0 alone");
+      $display("latency jump: fs_rd_ready low for at most %0d cycles in a row with band 0 alone", rd_low_max);
+    endtask
+
+    // Every TU temporal with beats and rows valid every cycle and the
+    // outputs always ready: writeback must keep pace with evaluation
+    task test_all_temporal();
+      latency_mode = "fixed8";
+      lvl_span_check = 1;
+      power_up(20, 4);
+      run_case("all_temporal", 60000);
+      if (lvl_spans != 32)
+        fail($sformatf("all temporal: %0d tiles timed, expected 32", lvl_spans));
+      $display("all temporal: longest tile %0d cycles of level beats, longest gap %0d cycles, budget %0d",
+               lvl_span_max, lvl_gap_max, TILE_BUDGET);
+    endtask
+
+    // One-tile channel from the case, then one-tile channels on every port
+    // with the refresh-flag output held off until the ports stop
+    task test_one_tile();
+      int taken [4];
+      int stopped = 0;
+      power_up(20, 4);
+      run_case("one_tile_channel", 60000);
+      clear_sources();
+      write_random_set(44, 0);
+      write_random_set(44, 1);
+      for (int p = 0; p < 30; p++)
+        gen_picture(44, p % 2, 0, 'h44000, 1, 0, 85, -1);
+      emit_all();
+      wait_beats(0, 3 * TILE_ROWS);
+      rfr_blocked = 1;
+      for (int k = 0; k < 6000; k++) begin
+        @(negedge clk_core);
+        if (k == 5000)
+          for (int s = 0; s < 4; s++)
+            taken[s] = source_next[s];
+      end
+      for (int s = 0; s < 4; s++)
+        if (source_next[s] == taken[s] && source_next[s] < source[s].size())
+          stopped++;
+      if (stopped != 4)
+        fail($sformatf("with ec_rfr_ready held low, only %0d ports stopped taking beats", stopped));
+      $display("refresh flags held off for 6000 cycles: ports stopped after %0d %0d %0d %0d beats",
+               source_next[0], source_next[1], source_next[2], source_next[3]);
+      rfr_blocked = 0;
+      wait_drain(60000, "one-tile channels");
+      check_counters("one-tile channels");
     endtask
 
     // Wait until port s has taken a number of beats
@@ -1372,16 +1560,18 @@ module tbu_tb;
       end
     endtask
 
-    // Parameter switch: each picture's set is written while the previous picture runs
-    task test_params();
+    // Parameter switch: the case, then each picture's set written while the
+    // previous picture runs
+    task test_param_switch();
       int pictures = 6;
       int start_beat [4];
       int end_beat [4];
       logic [31:0] data;
       power_up(20, 4);
+      run_case("param_switch", 60000);
+      clear_sources();
       write_random_set(6, 0);
       write_random_set(33, 1);
-      reg_write(ADDR_CTRL, 32'd1);
       for (int p = 0; p < pictures; p++) begin
         gen_picture(6, p % 2, 0, 'h41000, 2, 0, 60, -1);
         gen_picture(33, (p + 1) % 2, 1, 'h42000, 1, 1, 60, -1);
@@ -1446,25 +1636,29 @@ module tbu_tb;
       return beats;
     endfunction
 
-    // Core reset in mid-traffic, the ports at different steps
+    // Core reset in mid-traffic with the ports at different steps. Port 0
+    // stops before step 6, the first of picture 2, and the others run into
+    // it, so after the reset port 0 must discard that first-of-picture tile
+    // while aligning, and it must not count towards the forced refresh.
     task test_core_reset();
-      int step_seven [4];
+      int step_six [4];
       int outstanding;
       int partial;
       bit fired = 0;
       latency_mode = "fixed64";
       power_up(20, 4);
-      write_random_set(5, 0);
-      write_random_set(5, 1);
+
+      // A small refresh bias, so that tiles are kept unless they are forced
+      write_param_set(5, 0, pick(16, 40), pick(16, 48), pick(60, 120), pick(20, 50), pick(10, 40));
+      write_param_set(5, 1, pick(16, 40), pick(16, 48), pick(60, 120), pick(20, 50), pick(10, 40));
       reg_write(ADDR_CTRL, 32'd1);
       for (int p = 0; p < 6; p++)
         gen_picture(5, p % 2, 0, 'h05000, 3, 0, 70, -1);
       emit_all();
       for (int s = 0; s < 4; s++)
-        step_seven[s] = entry_beat(s, 7);
+        step_six[s] = entry_beat(s, 6);
 
-      // Port 0 stops after step 6, the others run into step 7
-      source_limit[0] = step_seven[0];
+      source_limit[0] = step_six[0];
       while (!fired) begin
         @(negedge clk_core);
         partial = 0;
@@ -1472,15 +1666,15 @@ module tbu_tb;
           if (expect_wr[s].size() % TILE_LINES != 0)
             partial = 1;
         outstanding = outstanding_reads;
-        if (source_next[1] >= step_seven[1] + 40 && partial != 0 && outstanding >= 48 && source_next[0] == step_seven[0])
+        if (source_next[1] >= step_six[1] + 40 && partial != 0 && outstanding >= 48 && source_next[0] == step_six[0])
           fired = 1;
-        else if (source_next[1] >= step_seven[1] + 120) begin
+        else if (source_next[1] >= step_six[1] + 120) begin
           fail($sformatf("reset condition not reached: %0d lines outstanding, partial write %0d", outstanding, partial));
           fired = 1;
         end
       end
-      $display("core reset at cycle %0d: port 0 at beat %0d, port 1 at beat %0d of step 7, %0d lines outstanding",
-               cycle, source_next[0], source_next[1] - step_seven[1], outstanding);
+      $display("core reset at cycle %0d: port 0 at beat %0d, port 1 at beat %0d of step 6, %0d lines outstanding",
+               cycle, source_next[0], source_next[1] - step_six[1], outstanding);
       assert_core_reset(CORE_RESET_CYCLES + 4);
       core_cycles(8);
       source_limit[0] = 1 << 30;
@@ -1494,17 +1688,107 @@ module tbu_tb;
       wait_drain(40000, "core reset");
       if (stale_delivered == 0)
         fail("no line requested before the reset was returned after it");
+      if (common_step != 6'd7)
+        fail($sformatf("the ports aligned at step %0d, the case needs step 7", common_step));
+      if (discarded_fop[0][5] != 1)
+        fail($sformatf("port 0 discarded %0d first-of-picture tiles while aligning, the case needs 1", discarded_fop[0][5]));
+      if (discard_sensitive == 0)
+        fail("no tile would have been coded differently had the discarded tile counted towards the forced refresh");
       check_counters("after core reset");
-      $display("core reset: %0d tiles cut before their writeback ended, %0d stale lines returned and dropped, aligned at step %0d, %0d refreshed and %0d kept tiles",
-               unknown_tiles, stale_delivered, common_step, forced_tiles, kept_tiles);
+      $display("core reset: %0d tiles cut before their writeback ended, %0d stale lines returned and dropped, aligned at step %0d",
+               unknown_tiles, stale_delivered, common_step);
+      $display("core reset: %0d tiles forced only because the discarded first-of-picture tile did not count, %0d refreshed and %0d kept tiles",
+               discard_sensitive, forced_tiles, kept_tiles);
     endtask
 
-    // AHB reset alone in mid-traffic, and a write in the first cycle after it
-    task test_ahb_reset();
+    // Core resets timed against slice 0's fetches, so that each reaches the
+    // slice while its next fetch waits at the exchange or is being taken, at
+    // 12 offsets and at 8 and 64 cycles of latency. After each reset the
+    // ports are held until any line request of a fetch from before the reset
+    // would have shown, and traffic then runs until every port has coded
+    // tiles against the buffer again.
+    task test_fetch_reset();
+      int rounds = 24;
+      int channels = 5;
+      int offset;
+      int waited;
+      bit ready_all;
+      int stale_at_start;
+      latency_mode = "fixed8";
+      power_up(20, 4);
+      for (int ch = 0; ch < channels; ch++) begin
+        write_random_set(16 + ch, 0);
+        write_random_set(16 + ch, 1);
+      end
+      reg_write(ADDR_CTRL, 32'd1);
+      for (int p = 0; p < channels * 2 * rounds + 20; p++)
+        gen_picture(16 + p % channels, (p / channels) % 2, 0, 'h16000 + 'h1000 * (p % channels), 1, 0, 90, -1);
+      emit_all();
+      stale_at_start = stale_delivered;
+
+      for (int round = 0; round < rounds; round++) begin
+        latency_mode = round % 2 == 0 ? "fixed8" : "fixed64";
+        offset = round / 2;
+
+        // Tiles coded against the buffer on every port since the last reset
+        waited = 0;
+        ready_all = 0;
+        while (!ready_all) begin
+          @(negedge clk_core);
+          ready_all = 1;
+          for (int s = 0; s < 4; s++)
+            if (normal_tiles[s] < 2)
+              ready_all = 0;
+          waited++;
+          if (waited > 20000) begin
+            fail($sformatf("round %0d: ports did not code tiles against the buffer after the reset: %0d %0d %0d %0d",
+                           round, normal_tiles[0], normal_tiles[1], normal_tiles[2], normal_tiles[3]));
+            finish_run();
+          end
+        end
+
+        // Line 28 of a slice 0 fetch is requested about 12 cycles before its
+        // last line, after which the exchange takes the next fetch
+        mark_line = 28;
+        mark_count = 0;
+        while (mark_count == 0)
+          @(negedge clk_core);
+        mark_line = -1;
+        core_cycles(offset);
+        assert_core_reset(CORE_RESET_CYCLES);
+        for (int s = 0; s < 4; s++)
+          source_limit[s] = 0;
+        wait_core_reset_done();
+        core_cycles(160);
+        for (int s = 0; s < 4; s++)
+          source_limit[s] = 1 << 30;
+      end
+
+      wait_drain(60000, "fetch reset");
+      if (stale_delivered == stale_at_start)
+        fail("no line requested before a reset was returned after it");
+      check_counters("after the fetch resets");
+      $display("fetch reset: %0d core resets against slice 0 fetches, %0d stale lines dropped, %0d refreshed and %0d kept tiles",
+               rounds, stale_delivered - stale_at_start, forced_tiles, kept_tiles);
+    endtask
+
+    // hresetn alone in mid-traffic with lines outstanding and a tile half
+    // taken: the epoch stays, the tiles taken complete and the ports stay
+    // stopped until CTRL.enable is written again. A NONSEQ write in the
+    // first hclk cycle after the release must be taken.
+    task test_hreset();
       int status;
       logic [31:0] data;
       ahb_request_t request;
+      logic [3:0] epoch_before;
+      int outstanding_at;
+      int half_taken;
+      int requests_before;
+      int taken_at [4];
+      int waited;
+      logic [31:0] param_value;
       ahb_filler_pct = 20;
+      latency_mode = "fixed64";
       power_up(20, 4);
       write_random_set(9, 0);
       write_random_set(9, 1);
@@ -1514,6 +1798,7 @@ module tbu_tb;
       emit_all();
       while (source_next[2] < entry_beat(2, 3) + 50)
         @(negedge clk_core);
+      param_value = {20'd0, 12'(rnd())};
 
       // A read in flight when hresetn is asserted is dropped
       fork
@@ -1527,16 +1812,22 @@ module tbu_tb;
           request.trans = 2'b10;
           request.write = 1'b1;
           request.size = 3'd2;
-          request.addr = ADDR_CTRL;
-          request.wdata = 32'd1;
+          request.addr = param_address(40, 1, 2);
+          request.wdata = param_value;
           request.id = 32'(ahb_next_id);
           ahb_status[ahb_next_id] = AHB_PENDING;
           ahb_next_id++;
           hreset_count = hreset_min_cycles();
-          $display("hresetn asserted at cycle %0d with %0d lines outstanding", cycle, outstanding_reads);
           ctrl_shadow = 0;
-          epoch_valid = 0;
-          epoch_hold = 60;
+          epoch_before = epoch_expected;
+          outstanding_at = outstanding_reads;
+          half_taken = 0;
+          for (int s = 0; s < 4; s++)
+            if (frame_count[s] != 0)
+              half_taken++;
+          requests_before = read_requests;
+          $display("hresetn asserted at cycle %0d with %0d lines outstanding and %0d ports inside a tile",
+                   cycle, outstanding_at, half_taken);
           ahb_queue.push_back(request);
         end
       join
@@ -1546,13 +1837,41 @@ module tbu_tb;
         @(negedge hclk);
       if (ahb_status[int'(request.id)] != AHB_OKAY)
         fail($sformatf("write in the first cycle after hresetn ended with status %0d", ahb_status[int'(request.id)]));
-      reg_expect(ADDR_CTRL, 32'd1, "CTRL written in the first cycle after hresetn");
+      reg_expect(param_address(40, 1, 2), param_value, "parameter written in the first cycle after hresetn");
+      if (outstanding_at == 0 || half_taken == 0)
+        fail($sformatf("hresetn case not reached: %0d lines outstanding, %0d ports inside a tile", outstanding_at, half_taken));
 
-      // hresetn alone clears the read epoch
-      epoch_expected = '0;
-      epoch_valid = 1;
-      wait_drain(40000, "AHB reset");
-      check_counters("after AHB reset");
+      // Tiles already taken complete while the ports stay stopped
+      for (int s = 0; s < 4; s++)
+        taken_at[s] = source_next[s];
+      waited = 0;
+      while (!expectations_empty() || responses.size() > 0) begin
+        @(negedge clk_core);
+        waited++;
+        if (waited > 6000) begin
+          fail($sformatf("tiles taken before hresetn did not complete: levels left %0d %0d %0d %0d, lines left %0d %0d %0d %0d, tsr %0d, rfr %0d",
+                         expect_lvl[0].size(), expect_lvl[1].size(), expect_lvl[2].size(), expect_lvl[3].size(),
+                         expect_wr[0].size(), expect_wr[1].size(), expect_wr[2].size(), expect_wr[3].size(),
+                         expect_tsr.size(), expect_rfr.size()));
+          break;
+        end
+      end
+      core_cycles(300);
+      for (int s = 0; s < 4; s++)
+        if (source_next[s] != taken_at[s])
+          fail($sformatf("port %0d took %0d beats while CTRL.enable was 0", s, source_next[s] - taken_at[s]));
+      reg_expect(ADDR_CTRL, 32'd0, "CTRL after hresetn");
+      check_counters("ports stopped after hresetn");
+
+      // The ports resume where they stopped once enable is set
+      reg_write(ADDR_CTRL, 32'd1);
+      wait_drain(40000, "hresetn");
+      check_counters("after hresetn");
+      if (read_requests == requests_before)
+        fail("no read request after hresetn, so its epoch was not seen");
+      $display("hresetn: %0d read requests after it kept epoch %0d, %0d tiles in all, %0d refreshed and %0d kept",
+               read_requests - requests_before, epoch_before, model_tiles[0] + model_tiles[1] + model_tiles[2] + model_tiles[3],
+               forced_tiles, kept_tiles);
     endtask
 
     task sweep_access(int reset_kind, bit write, int offset);
@@ -1582,7 +1901,6 @@ module tbu_tb;
             @(negedge hclk);
             hreset_count = hreset_length;
             ctrl_shadow = 0;
-            epoch_valid = 0;
           end
         end
       join
@@ -1617,8 +1935,9 @@ module tbu_tb;
       sweep_outcomes[reset_kind][status]++;
     endtask
 
-    task test_reset_sweep();
-      int core_length_cycles;
+    // Register accesses across each kind of reset, then a unit reset in
+    // mid-traffic with the frame store holding no read
+    task test_reset_crossing();
       latency_mode = "jump";
       power_up(CORE_RESET_CYCLES, hreset_min_cycles());
       reg_write(param_address(47, 1, 5), 32'h1234);
@@ -1637,7 +1956,9 @@ module tbu_tb;
       if (sweep_outcomes[0][2] == 0 || sweep_outcomes[0][1] == 0)
         fail("the core reset sweep never gave both OKAY and ERROR");
 
-      // Both resets at their minimum lengths in mid-traffic
+      // Both resets at their minimum lengths in mid-traffic. A unit reset is
+      // allowed only with no read outstanding, so the frame store stops
+      // taking requests and returns what it holds first.
       write_random_set(21, 0);
       write_random_set(21, 1);
       reg_write(ADDR_CTRL, 32'd1);
@@ -1646,6 +1967,10 @@ module tbu_tb;
       emit_all();
       while (source_next[0] < entry_beat(0, 3) + 77)
         @(negedge clk_core);
+      rdreq_pause = 1;
+      while (responses.size() > 0)
+        @(negedge clk_core);
+      $display("unit reset at cycle %0d with port 0 at beat %0d", cycle, source_next[0]);
       fork
         begin
           @(negedge clk_core);
@@ -1653,6 +1978,8 @@ module tbu_tb;
         end
         assert_hreset(hreset_min_cycles());
       join
+      wait_core_reset_done();
+      rdreq_pause = 0;
       wait_hreset_done();
       reg_write(ADDR_CTRL, 32'd1);
       wait_drain(40000, "both resets");
@@ -1751,6 +2078,8 @@ module tbu_tb;
     logic [112:0] expected_level;
     logic [537:0] expected_write;
     int match;
+    bit full;
+    longint span;
     response_t response;
 
     cycle = cycle + 1;
@@ -1769,7 +2098,19 @@ module tbu_tb;
       rst_core_n <= 1'b1;
     end
 
+    if (rst_core_n && reset_low_cycles > RESET_ASSERT_CYCLES)
+      released_from_reset = 1;
+    else if (!rst_core_n)
+      released_from_reset = 0;
     reset_low_cycles = rst_core_n ? 0 : reset_low_cycles + 1;
+    core_high_cycles = rst_core_n ? core_high_cycles + 1 : 0;
+
+    // A unit reset clears the read epoch, and the end of the core reset
+    // then advances it
+    if (!rst_core_n && !hresetn) begin
+      epoch_expected = '0;
+      epoch_valid = 1;
+    end
     if (reset_low_cycles > RESET_ASSERT_CYCLES && !core_reset_active) begin
       core_reset_active = 1;
       bench.model_core_reset();
@@ -1780,8 +2121,18 @@ module tbu_tb;
         epoch_expected = epoch_expected + 1;
     end
 
-    // No port takes or offers a transfer while rst_core_n is low
-    if (reset_low_cycles > RESET_ASSERT_CYCLES && strict_reset_check) begin
+    // hresetn stops the ingress ports until CTRL.enable is written again
+    hreset_low_edges = hresetn ? 0 : hreset_low_edges + 1;
+    if (hreset_low_edges == HRESET_STOP_CYCLES && judging)
+      ingress_stopped = 1;
+    if (ingress_stopped && ing_ready != 0)
+      fail($sformatf("ing_ready is %b after hresetn, before CTRL.enable was written again", ing_ready));
+
+    // No port takes or offers a transfer from the third edge after
+    // rst_core_n is sampled low until the release has passed the same two
+    // synchronizer edges
+    if (strict_reset_check && (reset_low_cycles > RESET_ASSERT_CYCLES
+                               || released_from_reset && core_high_cycles <= RESET_ASSERT_CYCLES)) begin
       if (ing_ready != 0 || fs_rd_ready || fs_rdreq_valid || fs_wr_valid || ec_lvl_valid != 0 || ec_tsr_valid || ec_rfr_valid)
         fail($sformatf("transfer offered during core reset: ing_ready %b fs_rd_ready %b fs_rdreq_valid %b fs_wr_valid %b ec_lvl_valid %b ec_tsr_valid %b ec_rfr_valid %b",
                        ing_ready, fs_rd_ready, fs_rdreq_valid, fs_wr_valid, ec_lvl_valid, ec_tsr_valid, ec_rfr_valid));
@@ -1838,6 +2189,28 @@ module tbu_tb;
       ec_lvl_ready[s] <= !chance(stall_pct);
     end
 
+    // Level beats of one tile come out within the slice's tile budget
+    for (int s = 0; s < 4; s++) begin
+      if (ec_lvl_valid[s] && ec_lvl_ready[s] && judging && lvl_span_check) begin
+        if (lvl_tile_start[s] < 0) begin
+          lvl_tile_start[s] = cycle;
+        end else if (int'(cycle - lvl_previous[s]) > lvl_gap_max) begin
+          lvl_gap_max = int'(cycle - lvl_previous[s]);
+        end
+        lvl_previous[s] = cycle;
+        if (ec_lvl_last[s]) begin
+          span = cycle - lvl_tile_start[s] + 1;
+          if (int'(span) > lvl_span_max)
+            lvl_span_max = int'(span);
+          if (int'(span) > TILE_BUDGET)
+            fail($sformatf("slice %0d: a tile's level beats took %0d cycles with ready held high, budget %0d",
+                           s, span, TILE_BUDGET));
+          lvl_spans++;
+          lvl_tile_start[s] = -1;
+        end
+      end
+    end
+
     // Temporal-signal words
     if (rst_core_n && judging && tsr_hold && (!ec_tsr_valid || ec_tsr_data != tsr_prev))
       fail("tsr word changed or dropped before its handshake");
@@ -1878,7 +2251,7 @@ module tbu_tb;
         file_rfr_index++;
       end
     end
-    ec_rfr_ready <= !chance(stall_pct);
+    ec_rfr_ready <= rfr_blocked ? 1'b0 : !chance(stall_pct);
 
     // Frame-store writes
     if (rst_core_n && judging && wr_hold && (!fs_wr_valid || {fs_wr_last, fs_wr_addr, fs_wr_data} != wr_prev))
@@ -1923,28 +2296,59 @@ module tbu_tb;
       if (fs_rdreq_tag[5:2] != epoch_seen)
         $display("cycle %0d: read tag epoch %0d after %0d, %0d lines outstanding", cycle, fs_rdreq_tag[5:2], epoch_seen, outstanding_reads - 1);
       epoch_seen = fs_rdreq_tag[5:2];
-      if (epoch_hold > 0) begin
-        // the epoch is settling after an AHB reset
-      end else if (!epoch_valid) begin
-        epoch_valid = 1;
-        epoch_expected = fs_rdreq_tag[5:2];
-      end else if (fs_rdreq_tag[5:2] != epoch_expected) begin
+      if (!epoch_valid)
+        fail($sformatf("read tag epoch %0d before any unit reset", fs_rdreq_tag[5:2]));
+      else if (fs_rdreq_tag[5:2] != epoch_expected)
         fail($sformatf("read tag epoch %0d, expected %0d", fs_rdreq_tag[5:2], epoch_expected));
-      end
+      if (reset_low_cycles == 0 && !announced[fs_rdreq_tag[1:0]].exists(int'(fs_rdreq_addr) / TILE_LINES))
+        fail($sformatf("read of line %07x for slice %0d, which has not been given tile %05x since the core reset",
+                       fs_rdreq_addr, fs_rdreq_tag[1:0], int'(fs_rdreq_addr) / TILE_LINES));
+      read_requests++;
+      if (fs_rdreq_tag[1:0] == 2'd0 && int'(fs_rdreq_addr[4:0]) == mark_line)
+        mark_count++;
       if (tile_band.exists(int'(fs_rdreq_addr) / TILE_LINES) && tile_band[int'(fs_rdreq_addr) / TILE_LINES] != int'(fs_rdreq_tag[1:0]))
         fail($sformatf("read of line %07x tagged slice %0d, but its tile is in band %0d",
                        fs_rdreq_addr, fs_rdreq_tag[1:0], tile_band[int'(fs_rdreq_addr) / TILE_LINES]));
     end
-    if (epoch_hold > 0)
-      epoch_hold--;
-    fs_rdreq_ready <= !chance(stall_pct / 2);
+    fs_rdreq_ready <= !rdreq_pause && !chance(stall_pct / 2);
+
+    // fs_rd_ready may be low only while the line at the head belongs to a
+    // slice whose two-line buffer is full. The head is the last line taken,
+    // if it is still waiting, or else the line offered. A full buffer
+    // drains a line in four cycles, so its lines were all taken in the last
+    // 16 cycles: three with the last line waiting, or two under the offered one.
+    if (fs_rd_valid && !fs_rd_ready && core_high_cycles > 20 && judging) begin
+      rd_low_run++;
+      if (rd_low_run > rd_low_max)
+        rd_low_max = rd_low_run;
+      for (int s = 0; s < 4; s++)
+        while (rd_line_cycle[s].size() > 0 && rd_line_cycle[s][0] <= cycle - 16)
+          void'(rd_line_cycle[s].pop_front());
+      full = rd_line_cycle[fs_rd_tag[1:0]].size() >= 2;
+      if (rd_last_slice >= 0 && rd_line_cycle[rd_last_slice].size() >= 3)
+        full = 1;
+      if (!full)
+        fail($sformatf("fs_rd_ready is low under line tag %02x, but neither it nor the last line taken (slice %0d) has a full buffer",
+                       fs_rd_tag, rd_last_slice));
+      if (rd_low_run > RD_LOW_LIMIT)
+        fail($sformatf("fs_rd_ready low for %0d cycles in a row under a waiting line", rd_low_run));
+    end else begin
+      rd_low_run = 0;
+    end
 
     if (fs_rd_valid && fs_rd_ready && responses.size() > 0) begin
       activity = 1;
       response = responses.pop_front();
       outstanding_reads--;
+      rd_last_slice = -1;
       if (response.generation != reset_generation)
         stale_delivered++;
+      else if (fs_rd_tag[5:2] == epoch_expected) begin
+        rd_line_cycle[fs_rd_tag[1:0]].push_back(cycle);
+        if (rd_line_cycle[fs_rd_tag[1:0]].size() > 4)
+          void'(rd_line_cycle[fs_rd_tag[1:0]].pop_front());
+        rd_last_slice = int'(fs_rd_tag[1:0]);
+      end
     end
     if (responses.size() > 0 && responses[0].due <= cycle + 1) begin
       fs_rd_valid <= 1'b1;
@@ -2053,21 +2457,45 @@ module tbu_tb;
 
   // Main
   initial begin
+    int default_seed;
+    int default_stall;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("case=%s", case_name))
       case_name = "basic";
+
+    // Each run has its own seed and output stalls unless they are given
+    default_stall = 0;
+    case (test_name)
+      "backpressure": begin
+        default_seed = 2;
+        default_stall = 30;
+      end
+      "latency_jump": default_seed = 3;
+      "unequal_bands": begin
+        default_seed = 5;
+        default_stall = 10;
+      end
+      "param_switch": default_seed = 7;
+      "core_reset": default_seed = 8;
+      "hreset": default_seed = 9;
+      "reset_crossing": default_seed = 10;
+      "malformed": default_seed = 11;
+      "fetch_reset": default_seed = 12;
+      default: default_seed = 1;
+    endcase
     if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+      seed = default_seed;
     if (!$value$plusargs("latency=%s", latency_mode))
       latency_mode = "jump";
     if (!$value$plusargs("show=%d", error_display))
       error_display = 30;
     if (!$value$plusargs("stall_pct=%d", stall_pct))
-      stall_pct = 0;
+      stall_pct = default_stall;
     ing_gap_pct = stall_pct > 0 ? 5 : 0;
     forced_tiles = 0;
     kept_tiles = 0;
+    discard_sensitive = 0;
     latency_phase = 0;
     window_beats = 0;
     measuring = 0;
@@ -2091,21 +2519,26 @@ module tbu_tb;
     reset_generation = 0;
     last_due = 0;
     epoch_valid = 0;
-    epoch_hold = 0;
 
     case (test_name)
       "workload": bench.test_workload();
-      "case": bench.test_case();
-      "params": bench.test_params();
+      "backpressure": bench.test_case("basic");
+      "latency_jump": bench.test_latency_jump();
+      "all_temporal": bench.test_all_temporal();
+      "unequal_bands": bench.test_case("unequal_bands");
+      "one_tile": bench.test_one_tile();
+      "param_switch": bench.test_param_switch();
       "core_reset": bench.test_core_reset();
-      "ahb_reset": bench.test_ahb_reset();
-      "reset_sweep": bench.test_reset_sweep();
+      "fetch_reset": bench.test_fetch_reset();
+      "reset_crossing": bench.test_reset_crossing();
+      "hreset": bench.test_hreset();
       "malformed": begin
         fork
           bench.test_malformed();
           bench.test_enable_toggle();
         join
       end
+      "case": bench.test_case(case_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
