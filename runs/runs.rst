@@ -98,7 +98,18 @@ this table.
      - 18,572
      - 
      - 
+   * - slice-3
+     - tbu_slice
+     - ``68650c4`` less its reset of the last flags
+     - placement with setup repair
+     - -11.8
+     - -0.28
+     - not measured
+     - not routed
+     - not routed
+     - 69,507 (synthesis), 71,567 placed, SLVT 11.9%
+     - 69.6% of rows
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
-first attempt to route the slice).
+first attempt to route the slice), ``slice-3.rst`` (lane timing cuts).
