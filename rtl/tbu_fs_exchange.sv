@@ -322,10 +322,14 @@ module tbu_fs_exchange (
     end
   end
 
+  // Each held row has its own enable. With a variable-base part-select on
+  // the array element, one synthesis front end lost rows 1 and 2.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (write_valid[s] && pack_count[s][1:0] != 2'd3) begin
-        pack_rows[s][128*pack_count[s][1:0] +: 128] <= write_data[128*s +: 128];
+      for (int r = 0; r < 3; r++) begin
+        if (write_valid[s] && pack_count[s][1:0] == 2'(r)) begin
+          pack_rows[s][128*r +: 128] <= write_data[128*s +: 128];
+        end
       end
     end
   end

@@ -20,11 +20,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_fast.lib
 export SDC_FILE = constraints/tbu_func.sdc
 
 # Floorplan
-# A polygon die: the rectangle of 492.912 x 352.08 um less the notch at the southeast corner
-# (x from 369.684, y up to 105.57). The core keeps 1.08 um (four rows) inside every edge.
+# A polygon die: the rectangle of 553.392 x 395.28 um less the notch at the southeast corner
+# (x from 415.044, y up to 118.53). The core keeps 1.08 um (four rows) inside every edge.
 # floorplan.tcl derives these sizes.
-export DIE_AREA = 0 0 369.684 0 369.684 105.57 492.912 105.57 492.912 352.08 0 352.08
-export CORE_AREA = 1.08 1.08 368.604 1.08 368.604 106.65 491.832 106.65 491.832 351.0 1.08 351.0
+export DIE_AREA = 0 0 415.044 0 415.044 118.53 553.392 118.53 553.392 395.28 0 395.28
+export CORE_AREA = 1.08 1.08 413.964 1.08 413.964 119.61 552.312 119.61 552.312 394.2 1.08 394.2
 export FOOTPRINT_TCL = flow/tbu/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/tbu/post_floorplan.tcl
 export TOP_SLICE_CHANNEL = 10.8

@@ -1,19 +1,18 @@
 # Top floorplan: slices, channel keep-outs and pins, run once the rows and tracks exist
 
 # Die size
-# The slice outline is 170.10 x 159.84 um. Two slice columns with a 10.8 um channel between
-# them, flush with the west core edge (1.08 um inside the die), end at x = 352.08. The notch
-# edge must leave a strip of at least 14 um of rows east of slice 2's 2 um halo, so the core's
-# notch edge sits at 368.08 or more, and the die's at 369.16 or more. That is three quarters
-# of the width, so the die is at least 492.2 um wide, and 1.4:1 makes it 351.6 um high. Two
-# slice rows take 2 x 159.84 + 2 x 1.08, which leaves a spine strip of 29.8 um. On the row and
-# site grids that gives 492.912 x 352.08 um, a spine strip of 30.24 um (112 rows) and a notch of
-# 123.228 x 105.57 um (30% of the height).
+# The slice outline is 183.60 x 181.44 um. Two slice rows take 2 x 181.44 + 2 x 1.08 um, and a
+# spine strip of 30.24 um (112 rows) carries the ingress and bus pipelines between them, so
+# the die is 395.28 um high, and 1.4:1 makes it 553.392 um wide (10,208 sites of core). Two
+# slice columns with a 10.8 um channel between them, flush with the west core edge, end at
+# x = 379.08. The notch is a quarter of the width by 30% of the height, 138.348 x 118.53 um on
+# the site and row grids, so its west edge at 415.044 leaves 32.9 um of rows east of slice 2's
+# 2 um halo, more than the 14 um that a row needs for its taps.
 #
 # At first synthesis the spine had 10,336 um2 of cells, 12,132 um2 once its 24,629 flops are
 # scan flops, which needs 19,570 um2 of rows at 62%. The core less the slices, their halos and
-# the two channels leaves about 44,300 um2, so the slices and the die's shape set its size, not
-# the spine. The spine takes the strip between the slice pairs, the 16 um strip east of the
+# the two channels leaves about 56,900 um2, so the slices and the die's shape set its size, not
+# the spine. The spine takes the strip between the slice pairs, the 33 um strip east of the
 # slices and the top of the east column. The rest of the east column is left for decap cells.
 
 set block [ord::get_db_block]

@@ -19,24 +19,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SDC_FILE = constraints/tbu_slice_func.sdc
 
 # Floorplan
-# The SRAMs hang from the top edge in columns: two columns of three 256x64 face each other across
-# the 24 um buffer channel, and the four 256x128 stand one a column in two facing pairs, each pair
-# around a lane channel. The core height is kept near 160 um, so that two slice rows and
-# the spine fit the top's 360 um, and leaves about 70 um of rows under the level columns for the
-# lanes. The width follows from 62% utilization of the rows that the columns and their 2 um halos
-# leave free. At 8 lanes the RTL synthesizes to about 54,000 to 56,000 cells; the latest build had
-# 53,665 cells, and 8,688 um2 of cells once the scan flops are swapped in, plus 99 um2 of taps, so
-# 62% needs 14,170 um2 of rows. A core of 167.94 x 157.68 um (3110 sites, 584 rows) leaves
-# 14,439 um2 of rows (60.9% with that build, 61.6% with the first one at 55,852 cells) and lane
-# channels of 17.77 um. The core keeps 1.08 um (four rows) inside the die on every side.
-export DIE_AREA = 0 0 170.10 159.84
-export CORE_AREA = 1.08 1.08 169.02 158.76
+# Seven SRAM columns, 84 um deep, hang from the top of the core over one block of rows. Pin
+# channels are twice the row halo wide, so they hold wires only, and the same halo under the
+# columns leaves their nets room to fan out. The floorplan script derives the outline from the
+# columns and 62% utilization. The core keeps 1.08 um (four rows) inside the die on every side.
+export DIE_AREA = 0 0 183.60 181.44
+export CORE_AREA = 1.08 1.08 182.52 180.36
 export FOOTPRINT_TCL = flow/tbu_slice/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/tbu_slice/scan_swap.tcl
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
-export MACRO_PLACE_HALO = 2 2
-export SLICE_CHANNEL_BUFFER = 24
+export MACRO_ROWS_HALO_X = 7.5
+export MACRO_ROWS_HALO_Y = 7.5
+export MACRO_PLACE_HALO = 7.5 7.5
 
 # Power grid
 # The M5 straps are the slice's supply pins, and the pin placement keeps signal pins off them.

@@ -9,62 +9,113 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 
-# SRAMs by master, in name order
-proc macros_of {block master_name} {
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found [$inst getName]
+# SRAMs by role
+# Buffer SRAMs are named by pair and half, level SRAMs by parity and bank.
+set srams [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 {
+      if {[regexp {g_pair\W+(\d+)\W+g_half\W+(\d+)} $name -> pair half]} {
+        dict set srams buffer$pair$half $name
+      }
+    }
+    fakeram_256x128 {
+      if {[regexp {gen_parity\W+(\d+)\W+u_(intra|temporal)} $name -> parity bank]} {
+        dict set srams $bank$parity $name
+      }
     }
   }
-  lsort -dictionary $found
 }
-set buffer_srams [macros_of $block fakeram_256x64]
-set level_srams [macros_of $block fakeram_256x128]
-if {[llength $buffer_srams] != 6 || [llength $level_srams] != 4} {
-  error "expected 6 fakeram_256x64 and 4 fakeram_256x128, found [llength $buffer_srams] and [llength $level_srams]"
+foreach role {buffer00 buffer01 buffer10 buffer11 buffer20 buffer21 intra0 intra1 temporal0 temporal1} {
+  if {![dict exists $srams $role]} {
+    error "no SRAM found for $role"
+  }
 }
 
-# Column geometry
-# Every column hangs from the top of the core, within its halo, so no row sliver is left above it.
-# A column in MY has its pins on the right, one in R0 on the left. Back-to-back columns stand two
-# halos apart, which leaves no row between them. Channels are whole sites wide, and y snaps to
-# the M4 track pitch so that the SRAM pins sit on M4 tracks.
-set sram_width 16.72
-set halo $::env(MACRO_ROWS_HALO_X)
-set back_gap [expr {2 * $halo}]
-set buffer_channel $::env(SLICE_CHANNEL_BUFFER)
+# Outline
+# Every SRAM has its signal pins on one long edge, and M1 to M4 are blocked over it, so each
+# net of a channel between two columns leaves at the channel's bottom mouth on M3 or M5. The
+# router keeps 75% of those tracks, about 35 a um of width once the M5 straps are taken out.
+# Facing columns therefore hold SRAMs whose pins carry the same bits at the same height: the
+# halves of buffer pairs 0 and 1 (405 nets: the shared 128-bit write row, two 128-bit reads,
+# two addresses and their enables), and the two parities of each level bank (357 nets, with
+# the bank's write data running straight across, and two bits of each 16-bit level field
+# copies of the sign). Pair 2 stands at the left edge and faces the back of pair 0 alone
+# (267 nets). A 15 um channel offers 546 tracks, so the busiest is 74% full.
+#
+# Channels are twice the 7.5 um row halo wide and hold no rows, so no logic in them brings
+# its own nets to the mouth. The same halo under the columns leaves a strip of wires only
+# where the channel nets fan out.
+#
+# Seven 16.72 um columns, four 15.012 um channels and two back-to-back gaps of 2.176 um make
+# the core 181.44 um wide (3,360 sites). The columns are 84 um deep and hang from the top of
+# the core, so the rows stop about 91.5 um below it. The netlist of run slice-3 has 65,481
+# cells of 9,823 um2 after the scan swap, and with 48 um2 of taps it needs 15,920 um2 of rows
+# at 62%, which is 325 rows (87.75 um) across the width. The core is therefore 664 rows
+# (179.28 um) high, with 1.08 um to the die on every side.
+
+# Columns, left to right
+# A column in MY has its pins on the right, one in R0 on the left.
+set columns [list \
+  MY [list [dict get $srams buffer20] [dict get $srams buffer21]] \
+  MY [list [dict get $srams buffer00] [dict get $srams buffer01]] \
+  R0 [list [dict get $srams buffer10] [dict get $srams buffer11]] \
+  MY [list [dict get $srams intra0]] \
+  R0 [list [dict get $srams intra1]] \
+  MY [list [dict get $srams temporal0]] \
+  R0 [list [dict get $srams temporal1]]]
+
+# Channel and gap widths
+# Columns that stand back to back share what the columns and channels leave of the core
+# width, so the last column ends at the right edge. A gap of two halos or more would leave
+# rows between them.
 proc snap {value step} { expr {floor($value / $step + 1e-6) * $step} }
-
-# Buffer pairs
-# The two SRAMs of a pair face each other across the buffer read and writeback channel, one row
-# of the column per pair.
-set x_low $core_left
-set x_high [expr {$core_left + [snap [expr {$sram_width + $buffer_channel}] 0.054]}]
-set row 0
-foreach {low high} $buffer_srams {
-  set y [snap [expr {$core_top - 42.0 * ($row + 1)}] 0.048]
-  place_macro -macro_name $low -location [list $x_low $y] -orientation MY -exact
-  place_macro -macro_name $high -location [list $x_high $y] -orientation R0 -exact
-  incr row
+set halo $::env(MACRO_ROWS_HALO_X)
+set channel [expr {ceil(2 * $halo / 0.054 - 1e-6) * 0.054}]
+set used 0.0
+set channels 0
+set backs 0
+set previous ""
+foreach {orientation names} $columns {
+  set master [[$block findInst [lindex $names 0]] getMaster]
+  set used [expr {$used + [$master getWidth] / double($dbu)}]
+  if {$previous eq "R0" && $orientation eq "MY"} {
+    incr backs
+  } elseif {$previous ne ""} {
+    incr channels
+  }
+  set previous $orientation
+}
+set back_gap [snap [expr {($core_right - $core_left - $used - $channels * $channel) / $backs}] 0.001]
+if {$back_gap < 0 || $back_gap >= 2 * $halo} {
+  error [format "back-to-back gaps of %.3f um: the core width does not fit the columns" $back_gap]
 }
 
-# Level banks
-# One 256x128 a column. The last column ends at the right core edge, and the two lane channels
-# share what is left of the width.
-set level_left [expr {$x_high + $sram_width + $back_gap}]
-set level_right [expr {$core_right - $sram_width}]
-set lane_channel [snap [expr {($level_right - $level_left - 2 * $sram_width - $back_gap - $sram_width) / 2.0}] 0.054]
-set x_positions [list \
-  $level_left \
-  [expr {$level_left + $sram_width + $lane_channel}] \
-  [expr {$level_left + 2 * $sram_width + $lane_channel + $back_gap}] \
-  $level_right]
-set y [snap [expr {$core_top - 84.0}] 0.048]
-foreach name $level_srams x $x_positions orientation {MY R0 MY R0} {
-  place_macro -macro_name $name -location [list [snap $x 0.001] $y] -orientation $orientation -exact
+# Placement
+# y snaps to the M4 pitch so that the SRAM pins sit on M4 tracks. Stacked SRAMs stand 0.24 um
+# apart: abutted, the lowest pin of the upper one lies 0.048 um from the lower one's M4
+# obstruction, and the router cannot reach it without an M4 spacing violation.
+set stack_gap 0.24
+set x $core_left
+set previous ""
+foreach {orientation names} $columns {
+  if {$previous eq "R0" && $orientation eq "MY"} {
+    set x [expr {$x + $back_gap}]
+  } elseif {$previous ne ""} {
+    set x [expr {$x + $channel}]
+  }
+  set y [expr {$core_top + $stack_gap}]
+  foreach name $names {
+    set master [[$block findInst $name] getMaster]
+    set y [snap [expr {$y - $stack_gap - [$master getHeight] / double($dbu)}] 0.048]
+    place_macro -macro_name $name -location [list [format %.3f $x] $y] -orientation $orientation -exact
+  }
+  set x [expr {$x + [$master getWidth] / double($dbu)}]
+  set previous $orientation
 }
-puts "buffer channel [format %.2f $buffer_channel] um, lane channels [format %.2f $lane_channel] um"
+puts [format "pin channels %.3f um, back-to-back gaps %.3f um, last column %.3f um from the core edge" \
+  $channel $back_gap [expr {$core_right - $x}]]
 
 # Pins
 # All ports lie on the bottom edge, which faces the spine, grouped by interface in data-flow
