@@ -297,72 +297,155 @@ Floorplan
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
-The slice is 170.10 x 159.84 um (27,189 um2), with its core 1.08 um inside
+The slice is 183.60 x 181.44 um (33,312 um2), with its core 1.08 um inside
 the die. Its ten SRAMs stand unrotated (R0 or MY), so their M4 supply stripes
-cross the slice's M5 straps, in columns that hang from the top edge of the
-core with their pin edges facing logic. Each SRAM has all its signal pins on
-one long edge, 588 um of pin edge for the ten, which no arrangement along the
-slice's outline could face to logic, so the columns stand inside the slice.
+cross the slice's M5 straps, in seven columns about 84 um deep that hang from
+the top edge of the core. Below them is one block of rows, 181.44 um wide and
+about 87.8 um high, which holds all the logic, and below that the pins.
 
-The three buffer pairs stand on the west side as two columns of three 256x64
-SRAMs, the two SRAMs of a pair side by side and facing each other across a
-24 um channel that holds the buffer read and writeback logic. The four
-256x128 SRAMs of the level banks stand east of them as two facing pairs, each
-pair around a lane channel of 17.8 um. Below the columns is the open block of
-rows where the lanes, cost and decision logic sit, and below that the pins.
+Each SRAM has all its signal pins on one long edge (the left edge in R0, the
+right edge in MY), and it blocks M1 to M4. A net that reaches a pin between two
+columns can therefore leave only at the bottom of that channel, on M3 or M5.
+We face two columns across a channel only where their pins carry the same bits
+at the same height, so that one write net serves both sides and the read bits
+that are selected together arrive side by side:
+
+======  ===========  =================================  ==============
+column  orientation  SRAMs (top, bottom)                x in core (um)
+======  ===========  =================================  ==============
+1       MY           buffer pair 2, halves 0 and 1      1.08
+2       MY           buffer pair 0, halves 0 and 1      32.81
+3       R0           buffer pair 1, halves 0 and 1      64.54
+4       MY           intra bank, parity 0               83.44
+5       R0           intra bank, parity 1               115.17
+6       MY           temporal bank, parity 0            134.07
+7       R0           temporal bank, parity 1            165.80
+======  ===========  =================================  ==============
+
+Columns 3 and 4, and 5 and 6, stand back to back 2.18 um apart. Column 1 is
+flush with the left edge of the core and column 7 with the right edge, and
+every column ends at the top edge, so no row narrower than 14 um is left. The
+two SRAMs of a buffer column stand 0.24 um apart, because the lowest pin of the
+upper one lies 0.048 um above its edge and cannot be reached without an M4
+spacing violation when the lower SRAM abuts it.
+
+Channels
+^^^^^^^^
+
+Every pin channel is 15.01 um wide, twice the 7.5 um halo that keeps rows
+and cells away from the SRAMs. A channel therefore holds only wires. The same
+halo under the columns leaves a strip without cells where the channel nets
+turn into the block of rows.
+
+The router keeps 75% of each layer's tracks, which leaves about 35 vertical
+tracks (M3 and M5) per um of channel width once the M5 straps are taken out,
+or 546 tracks in a 15 um channel. The table gives the nets that must leave each
+channel, from the RTL and as counted on the placed slice of run slice-fp-6.
+The level banks store each 14-bit level sign-extended to 16 bits, so two bits
+of every field are copies on the write side and unused on the read side.
+
+=============================  ==========================  ====  ======  ======
+channel                        nets                        RTL   placed  tracks
+=============================  ==========================  ====  ======  ======
+buffer pair 2 (alone)          128 write, 128 read,        267   273     546
+                               8 address, 3 control
+buffer pairs 0 and 1           128 write, 256 read,        405   414     546
+                               16 address, 5 control
+intra parities 0 and 1         112 write, 224 read,        357   363     546
+                               16 address, 5 control
+temporal parities 0 and 1      as intra                    357   377     546
+=============================  ==========================  ====  ======  ======
+
+Rows in a closed channel would be filled by the placer with whatever logic
+fits, and that logic's own nets would have to leave by the same mouth. In an
+earlier floorplan (run slice-fp-0) the channels held about a third of the
+cells, and 873, 766 and 721 nets crossed mouths of 873, 647 and 651 tracks.
+
+Pins
+^^^^
 
 All 758 signal pins lie on the bottom edge, which faces the spine in every
 placement, on M5 tracks between the supply straps, grouped by interface in
 data-flow order (ingress and fetch on the left, writeback and outputs on the
 right) with ``clk_core`` at the middle of the edge.
 
-The outline comes from the SRAM columns and the first synthesis. The ten
-SRAMs take 9,831 um2. The first synthesis gave 53,665 cells (run slice-1),
-about 9,100 um2 once the flops are scan flops, which at 62% needs about
-14,700 um2 of rows. The SRAM columns set the width (two buffer columns with
-their channel, then four level columns with two lane channels) and the
-deepest column (three 256x64 SRAMs, 126 um) sets how far the columns reach
-down, so 159.84 um of height leaves a full-width block of rows below them.
-The placed slice of run slice-2 fills 63.7% of its rows.
+Deriving the outline
+^^^^^^^^^^^^^^^^^^^^
+
+The width is set by the columns. Seven columns of 16.72 um, four channels of
+15.012 um and two back-to-back gaps of 2.176 um make a core 181.44 um wide
+(3,360 sites).
+
+The height is set by utilization. The netlist of the current RTL (run
+slice-3) has 65,481 cells and 9,823 um2 of cells once the scan flops are
+swapped in, plus 48 um2 of taps, so 62% needs 15,920 um2 of rows. Across the
+full width that is 325 rows (87.75 um). The columns take 84 um from the top
+and the halo another 7.5 um, so the core is 664 rows (179.28 um) high. The
+arrangement was found on an earlier netlist of 55,780 cells, for which the
+same rule gave 638 rows.
+
+Synthesis moves the cell count by several thousand between small RTL edits,
+so the outline is derived again at RTL freeze.
+
+Results
+^^^^^^^
+
+Both runs start from the earlier netlist of 55,780 cells and the earlier
+height of 174.42 um.
+
+=======================  ==========================  ==========================
+                         earlier floorplan           this floorplan
+                         (run slice-fp-0)            (run slice-fp-6)
+=======================  ==========================  ==========================
+die                      170.10 x 159.84 um          183.60 x 174.42 um
+rows filled (floorplan)  63.2%                       62.1%
+global route             8,558 tracks of overflow,   no overflow
+                         stopped
+setup slack at SS        +1.4 ps after the clock     +9.7 ps after global
+                         tree, global route not      route
+                         finished
+detailed route           not run                     0 violations
+=======================  ==========================  ==========================
 
 Top floorplan
 ~~~~~~~~~~~~~
 
-The top is a polygon die: a rectangle of 492.912 x 352.08 um (1.40:1) with the southeast
+The top is a polygon die: a rectangle of 553.392 x 395.28 um (1.40:1) with the southeast
 corner cut away for the entropy coder. The cut is a quarter of the width by 30% of the height
-(123.228 x 105.57 um). The layout tools take the polygon as it is, so the notch holds no rows,
+(138.348 x 118.53 um). The layout tools take the polygon as it is, so the notch holds no rows,
 cells, pins or supply wires, and no blockage is needed there.
 
 The four slices form a 2x2 block in the west three quarters. Each slice keeps the outline of its
-own floorplan (170.10 x 159.84 um), and its ports all lie on the edge that faces the spine, with
+own floorplan (183.60 x 181.44 um), and its ports all lie on the edge that faces the spine, with
 ``clk_core`` at the middle of that edge.
 
 ======  ==========  ===========  ========================
 slice   quadrant    orientation  lower-left corner (um)
 ======  ==========  ===========  ========================
-0       northwest   R0           1.08, 191.16
-1       northeast   MY           181.98, 191.16
-2       southeast   R180         181.98, 1.08
+0       northwest   R0           1.08, 212.76
+1       northeast   MY           195.48, 212.76
+2       southeast   R180         195.48, 1.08
 3       southwest   MX           1.08, 1.08
 ======  ==========  ===========  ========================
 
 Deriving the die
 ^^^^^^^^^^^^^^^^
 
-We start from the slices, because they take two thirds of the die. Two slice columns with a
-10.8 um channel between them, flush with the west edge of the core (1.08 um inside the die),
-end at x = 352.08 um. East of slice 2 the rows must reach 14 um past its 2 um halo before the
-notch, so that they get taps, which puts the notch edge at 369.16 um or more. That edge is three
-quarters of the width, so the die is at least 492.2 um wide, and 1.4:1 makes it 351.6 um high.
-The two slice rows take 2 x 159.84 + 2 x 1.08 = 321.84 um of that, which leaves a spine strip of
-about 30 um. Snapped to the row and site grids this gives 492.912 x 352.08 um and a spine strip
-of 30.24 um (112 rows).
+We start from the slices, because they take most of the die. The two slice rows take
+2 x 181.44 + 2 x 1.08 = 365.04 um of height, and the spine strip between them needs about
+30 um for the ingress and bus pipelines, so the die is 395.28 um high with a strip of
+30.24 um (112 rows). At 1.4:1 it is 553.392 um wide. Two slice columns with a 10.8 um channel
+between them, flush with the west edge of the core (1.08 um inside the die), end at
+x = 379.08 um. The notch is a quarter of the width by 30% of the height, 138.348 x 118.53 um on
+the site and row grids, so its west edge at 415.044 um leaves 32.9 um of rows east of slice 2's
+2 um halo, more than the 14 um that rows need for their taps. The first top floorplan, on the
+earlier 170.10 x 159.84 um slice, was 492.912 x 352.08 um.
 
 The spine then fits easily. At first synthesis it has 10,336 um2 of cells, or 12,132 um2 once
 its 24,629 flops are scan flops, so at 62% it needs about 19,600 um2 of rows. The core less the
-slices, their halos and the two channels leaves 44,300 um2. The slices and the shape of the
-die set its size, and the spine takes about a third of the rows: the strip between the slice
-pairs, the 16 um strip east of the slices and the upper part of the east column. The rest of
+slices, their halos and the two channels leaves about 56,900 um2. The slices and the shape of
+the die set its size, and the spine takes about a third of the rows: the strip between the
+slice pairs, the 33 um strip east of the slices and the upper part of the east column. The rest of
 the east column is meant for decap cells.
 
 Channels and strips
@@ -372,7 +455,7 @@ The channels between slices 0 and 1 and between slices 3 and 2 are 10.8 um wide,
 12 um limit. Rows there would be under 14 um wide and get no taps, so both channels carry a hard
 placement blockage and no rows at all. They still carry the AHB wires and the supply straps.
 The slices sit flush with the west, north and south core edges, so no strip of rows is left
-along those edges. The strip between slice 2 and the notch is 14.5 um of rows.
+along those edges. The strip between slice 2 and the notch is 32.9 um of rows.
 
 Placement of the spine
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -109,7 +109,30 @@ this table.
      - not routed
      - 69,507 (synthesis), 71,567 placed, SLVT 11.9%
      - 69.6% of rows
+   * - slice-fp-0
+     - tbu_slice
+     - netlist of slice-be-7, earlier floorplan
+     - global route, stopped
+     - +1.4 after the clock tree
+     - 
+     - 
+     - 8,558
+     - not routed
+     - 55,780 (synthesis)
+     - 9,029 after scan swap, 63.2% of rows
+   * - slice-fp-6
+     - tbu_slice
+     - same netlist, seven-column floorplan, 183.60 x 174.42 um
+     - detailed route
+     - +9.7 at global route, +13.4 after routing (no OCV)
+     - 
+     - not measured
+     - 0
+     - 0
+     - 55,780 (synthesis)
+     - 62.1% of rows
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
-first attempt to route the slice), ``slice-3.rst`` (lane timing cuts).
+first attempt to route the slice), ``slice-3.rst`` (lane timing cuts), ``slice-floorplan-1.rst`` (SRAM columns
+with wire-only channels).
