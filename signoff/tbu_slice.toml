@@ -52,3 +52,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice holds no reset synchronizer or test mux; test_mode stays a port so that the slice's ports match the top's scan wiring"
+
+[[allow]]
+what = "unread_input"
+names = ["ing_data[148]", "ing_data[149]", "ing_data[150]", "ing_data[151]", "ing_data[152]", "ing_data[153]"]
+reason = "the channel field of a tile's first beat; the spine reads it to choose the parameters, and the slice gets those on ing_param"

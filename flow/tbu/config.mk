@@ -47,6 +47,8 @@ export IO_PLACER_V = M5
 # The spine fills under a third of the rows that the slices leave, so the placer's target
 # density is set near the 62% of the design rather than at the spread-out average.
 export PLACE_DENSITY = 0.62
+# As in the slice, a setup repair runs on the legal placement, without threshold swaps.
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

@@ -16,3 +16,6 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 # Hold inside a block can read 4 to 6 ps worse in flat timing across the levels than alone, so the
 # slice keeps 6 ps of hold in hand (ps, as the ASAP7 libraries).
 export HOLD_SLACK_MARGIN = 6
+
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = flow/tbu_slice/post_route.tcl

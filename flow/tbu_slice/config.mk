@@ -55,7 +55,7 @@ export TNS_END_PERCENT = 100
 # The stock place stage sizes only for slew and capacitance, and the placed lanes still missed
 # by up to 80 ps at SS, so a setup repair runs on the legal placement. It swaps no thresholds,
 # because the repair after the clock tree needs the room left under the 28% SLVT limit.
-export POST_DETAIL_PLACE_TCL = flow/tbu_slice/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 
 # Clock tree, routing and finishing
 include flow/tbu_slice/backend.mk
