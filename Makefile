@@ -16,6 +16,7 @@ include flow/tbu_slice/flow.mk
 include model/murphi/model.mk
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/timing.mk
 
 .PHONY: cases model-test lock ci signoff
 
