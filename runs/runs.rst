@@ -131,8 +131,31 @@ this table.
      - 0
      - 55,780 (synthesis)
      - 62.1% of rows
+   * - slice-4
+     - tbu_slice
+     - ``ae53526``
+     - GDS, full sign-off run
+     - +19.5 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 60,609 (synthesis), 68,941 placed; hold cells 3.35%
+     - 9,922; 59.6% of rows at the floorplan
+   * - top-2
+     - tbu
+     - ``ae53526``, slice views from slice-4's placement
+     - placement with setup repair
+     - 0.0
+     - 0
+     - +9.0
+     - not routed
+     - not routed
+     - 
+     - 
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
 first attempt to route the slice), ``slice-3.rst`` (lane timing cuts), ``slice-floorplan-1.rst`` (SRAM columns
-with wire-only channels).
+with wire-only channels), ``slice-4.rst`` (the first routed slice and its
+sign-off run).

@@ -124,3 +124,8 @@ report-slice:
 	  $(PNR_CMD) flow/tbu_slice/report_backend.tcl > $(SLICE_DIR)/reports/$(SLICE_STAGE)_backend_slow.rpt 2>&1
 	$(SLICE_REPORT_RUN) SLICE_CORNER=fast SLICE_CORNER_LIBS="$(call slice_corner_libs,FF)" \
 	  $(PNR_CMD) flow/tbu_slice/report_backend.tcl > $(SLICE_DIR)/reports/$(SLICE_STAGE)_backend_fast.rpt 2>&1
+
+# Picture of the routed slice
+image-slice:
+	SLICE_DIR=$(SLICE_DIR) SLICE_STAGE=6_final FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(VIEW_CMD) flow/tbu_slice/image.tcl > $(SLICE_DIR)/logs/6_final_image.log 2>&1
