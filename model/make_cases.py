@@ -461,6 +461,20 @@ def edge_counts(case):
     return counts
 
 
+def lambda_sensitive(case):
+    """Tiles whose decision changes when their rate weight is 0."""
+    found = 0
+    for index, band in case.tiles():
+        entry = case.steps[index][band]
+        output = case.result.slices[band].outputs[index]
+        param = tbu.TileParam.unpack(output.param)
+        param.lam = 0
+        other = tbu.evaluate_tile(entry.coefs, output.result.old, param, entry.forced_refresh)
+        decision = output.result.decision
+        found += other.decision.ts != decision.ts or other.decision.refresh != decision.refresh
+    return found
+
+
 def summary(case):
     result = case.result
     tiles = case.tiles()
@@ -471,7 +485,8 @@ def summary(case):
             f'({len(case.tiles(by_spine_only))} by spine force alone, '
             f'{len(case.tiles(by_header_only))} by header alone), '
             f'{temporal} temporal TUs, {len(result.tsr_words)} tsr words, '
-            f'{len(result.rfr_words)} rfr words, edges {edge_counts(case)}')
+            f'{len(result.rfr_words)} rfr words, {lambda_sensitive(case)} tiles decided '
+            f'differently at lambda 0, edges {edge_counts(case)}')
 
 
 def main():
@@ -489,6 +504,7 @@ def main():
         sensitive = tbu.skew_sensitive_tiles(case.steps, case.result, MAX_PORT_SKEW)
         case.require(not sensitive, f'results depend on port skew at {sensitive}')
         check_streams(case)
+        case.require(lambda_sensitive(case), 'no decision depends on lambda')
         cases[case.name] = case
         size = write_top(case, args.out)
         total += size

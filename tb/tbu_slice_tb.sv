@@ -122,6 +122,7 @@ module tbu_slice_tb;
   int    token_delay_max;
   int    landed_delay_max;
   int    virtual_skip_pct;
+  int    rfr_hold_cycles;
   longint max_cycles;
 
   // Random numbers (own generator, so every simulator gives the same stream)
@@ -1406,6 +1407,9 @@ module tbu_slice_tb;
     lvl_ready <= sink_ready();
     tsr_ready <= sink_ready();
     rfr_now = sink_ready();
+    // long holds of the flag output, so that the flag queue fills
+    if (rfr_hold_cycles > 0 && cycle % 4096 >= 4096 - rfr_hold_cycles)
+      rfr_now = 1'b0;
     rfr_ready <= rfr_now;
     if (!rfr_now)
       rfr_stall_since = cycle + 1;
@@ -1561,6 +1565,7 @@ module tbu_slice_tb;
     token_delay_max = 24;
     landed_delay_max = 24;
     virtual_skip_pct = 5;
+    rfr_hold_cycles = 0;
     init_profile = -1;
     max_cycles = 400000;
     case (test_name)
@@ -1583,6 +1588,7 @@ module tbu_slice_tb;
         rd_gap_pct = 20;
         sink_stall_pct = 45;
         token_delay_max = 60;
+        rfr_hold_cycles = 1200;
       end
       "malformed": begin
         hints_enabled = 0;
@@ -1592,6 +1598,7 @@ module tbu_slice_tb;
         phases = 3;
         entries_per_phase = 24;
         sink_stall_pct = 20;
+        rfr_hold_cycles = 1200;
       end
       "reset_min": begin
         phases = 2;

@@ -1111,10 +1111,15 @@ module tbu_tb;
     endtask
 
     task write_param_set(int channel, int set, int qstep_y, int qstep_c, int rounding, int lambda, int bias);
+      write_param_fields(channel, set, qstep_y, int'(recip(qstep_y)), qstep_c, int'(recip(qstep_c)), rounding, lambda, bias);
+    endtask
+
+    task write_param_fields(int channel, int set, int qstep_y, int qrecip_y, int qstep_c, int qrecip_c,
+                            int rounding, int lambda, int bias);
       reg_write(param_address(channel, set, 0), qstep_y);
-      reg_write(param_address(channel, set, 1), {16'd0, recip(qstep_y)});
+      reg_write(param_address(channel, set, 1), qrecip_y);
       reg_write(param_address(channel, set, 2), qstep_c);
-      reg_write(param_address(channel, set, 3), {16'd0, recip(qstep_c)});
+      reg_write(param_address(channel, set, 3), qrecip_c);
       reg_write(param_address(channel, set, 4), rounding);
       reg_write(param_address(channel, set, 5), lambda);
       reg_write(param_address(channel, set, 6), bias);
@@ -1246,7 +1251,7 @@ module tbu_tb;
           0: sb = {3'b100, entry.parity, entry.plane, entry.channel, entry.tile};
           1: sb = {2'b00, later[0] >= 0, entry.fop, entry.lop, entry.forced, entry.step, later[0] >= 0 ? 20'(later[0]) : 20'd0};
           2: sb = {2'b00, later[1] >= 0, 9'd0, later[1] >= 0 ? 20'(later[1]) : 20'd0};
-          TILE_ROWS - 1: sb = {2'b01, 30'd0};
+          TILE_ROWS - 1: sb = {2'b01, 30'(rows[r][29:0])};
           default: sb = {2'b00, 30'(rnd())};
         endcase
         if (entry.malform == 2'd2 && r == 50)
@@ -1257,10 +1262,12 @@ module tbu_tb;
       end
     endfunction
 
-    // Malformed entries: 1 is followed by three beats without first, 2 has
-    // first on beat 50 and last on beat 70, and 3 stops after 100 beats, after
-    // which the next tile is sent twice.
+    // Malformed entries: 1 is followed by three beats without first, the
+    // first of them a skip marker of an unused channel with its first bit
+    // cleared, 2 has first on beat 50 and last on beat 70, and 3 stops after
+    // 100 beats, after which the next tile is sent twice.
     function void emit_port(int s);
+      gen_entry_t entry;
       repeated_entry[s] = -1;
       for (int i = 0; i < gen_list[s].size(); i++) begin
         if (i != repeated_entry[s])
@@ -1271,7 +1278,9 @@ module tbu_tb;
           source[s].push_back(built[k]);
         end
         if (gen_list[s][i].malform == 2'd1) begin
-          for (int k = 0; k < 3; k++)
+          entry = gen_list[s][i];
+          source[s].push_back({3'b011, !entry.parity, entry.plane, entry.channel ^ 6'h20, 2'b10, 12'd0, entry.step, 128'd0});
+          for (int k = 0; k < 2; k++)
             source[s].push_back({2'b00, 30'(rnd()), 32'(rnd()), 32'(rnd()), 32'(rnd()), 32'(rnd())});
         end
         if (gen_list[s][i].malform == 2'd3 && i + 1 < gen_list[s].size()) begin
@@ -1699,6 +1708,91 @@ module tbu_tb;
                unknown_tiles, stale_delivered, common_step);
       $display("core reset: %0d tiles forced only because the discarded first-of-picture tile did not count, %0d refreshed and %0d kept tiles",
                discard_sensitive, forced_tiles, kept_tiles);
+      skew_after_reset();
+    endtask
+
+    // Entries of port s that the given number of beats completes
+    function int entries_in(int s, int beats);
+      int count = 0;
+      int used = 0;
+      for (int i = 0; i < gen_list[s].size(); i++) begin
+        used += gen_list[s][i].skip ? 1 : TILE_ROWS;
+        if (used > beats)
+          break;
+        count++;
+      end
+      return count;
+    endfunction
+
+    // Core resets after which one port starts 16 steps ahead of the others,
+    // which must discard those steps while aligning, each port leading in
+    // turn. Two channels with different steps take turns on every slice
+    // under stalled outputs, and in the last round port 0 is held while
+    // port 2 runs up to 24 steps ahead of it.
+    task skew_after_reset();
+      int leaders [4] = '{0, 1, 3, 2};
+      stall_pct = 40;
+
+      // Steps whose low six bits are large, with reciprocals far above
+      // 65536 / step, so that a level magnitude above 1040 takes the
+      // dequantized product past 65535 before the clamp
+      write_param_fields(25, 0, 63, 65535, 24, int'(recip(24)), 90, 30, 250);
+      write_param_fields(25, 1, 61, 60000, 18, int'(recip(18)), 70, 24, 300);
+      write_param_fields(26, 0, 20, int'(recip(20)), 62, 65000, 100, 40, 200);
+      write_param_fields(26, 1, 28, int'(recip(28)), 9, int'(recip(9)), 80, 36, 350);
+      foreach (leaders[k])
+        skew_round(leaders[k], k == 3);
+    endtask
+
+    task skew_round(int leader, bit hold);
+      int lead = 16;
+      int pictures = hold ? 14 : 8;
+      int resume;
+      int quiet;
+      int previous;
+      int ahead = 0;
+      core_reset_between_cases();
+      for (int p = 0; p < pictures; p++) begin
+        gen_picture(25, p % 2, 0, 'h25000, 2, 0, 75, -1);
+        gen_picture(26, p % 2, 1, 'h26000, 1, 0, 75, -1);
+      end
+      emit_all();
+      source_next[leader] = entry_beat(leader, lead);
+
+      // Behind the last discarded entry, a beat without first that would
+      // read as a skip marker of the common step
+      if (!hold)
+        for (int s = 0; s < 4; s++)
+          if (s != leader)
+            source[s].insert(entry_beat(s, lead), {3'b011, gen_list[s][lead].parity, gen_list[s][lead].plane,
+                                                   gen_list[s][lead].channel, 14'd0, gen_list[s][lead].step, 128'd0});
+
+      // Port 0 held while port 2 runs ahead
+      if (hold) begin
+        resume = lead + 4;
+        source_limit[0] = entry_beat(0, resume);
+        source_limit[2] = entry_beat(2, resume + 24);
+        wait_beats(0, source_limit[0]);
+        quiet = 0;
+        previous = source_next[2];
+        while (source_next[2] < source_limit[2] && quiet < 3000) begin
+          @(negedge clk_core);
+          quiet = source_next[2] == previous ? quiet + 1 : 0;
+          previous = source_next[2];
+        end
+        ahead = entries_in(2, source_next[2]) - resume;
+        if (ahead < 4)
+          fail($sformatf("port 2 ran only %0d steps ahead of the held port 0", ahead));
+        source_limit[0] = 1 << 30;
+        source_limit[2] = 1 << 30;
+      end
+      wait_drain(60000, "port skew");
+
+      if (common_step != gen_list[leader][lead].step)
+        fail($sformatf("the ports aligned at step %0d, port %0d started at step %0d", common_step, leader, gen_list[leader][lead].step));
+      check_counters("port skew");
+      $display("port skew: aligned at step %0d with port %0d %0d steps ahead, port 2 then %0d steps ahead of port 0, %0d refreshed and %0d kept tiles",
+               common_step, leader, lead, ahead, forced_tiles, kept_tiles);
     endtask
 
     // Core resets timed against slice 0's fetches, so that each reaches the
@@ -2000,7 +2094,12 @@ module tbu_tb;
       reg_write(ADDR_CTRL, 32'd1);
       for (int p = 0; p < 3; p++)
         gen_picture(14, p % 2, 0, 'h14000, 3, 0, 60, p == 1 ? 1 : -1);
+      gen_list[0][1].malform = 2'd1;
+      gen_list[0][7].malform = 2'd2;
+      gen_list[1][0].malform = 2'd1;
       gen_list[1][2].malform = 2'd1;
+      gen_list[2][1].malform = 2'd1;
+      gen_list[3][0].malform = 2'd1;
       gen_list[2][4].malform = 2'd2;
       gen_list[3][4].malform = 2'd3;
       emit_all();
@@ -2041,6 +2140,17 @@ module tbu_tb;
       check_counters("malformed ingress");
       $display("malformed ingress: frame errors %0d %0d %0d %0d, %0d rounds of register traffic",
                model_frame_errors[0], model_frame_errors[1], model_frame_errors[2], model_frame_errors[3], rounds);
+
+      // Every field of every parameter entry, written and read back
+      for (int channel = 0; channel < 48; channel++)
+        for (int set = 0; set < 2; set++)
+          for (int field = 0; field < 7; field++)
+            reg_write(param_address(channel, set, field), rnd());
+      for (int channel = 0; channel < 48; channel++)
+        for (int set = 0; set < 2; set++)
+          for (int field = 0; field < 7; field++)
+            reg_expect(param_address(channel, set, field), {16'd0, param_shadow[channel][set][field]},
+                       $sformatf("channel %0d set %0d field %0d", channel, set, field));
     endtask
 
     function int model_counter(int index);
@@ -2303,6 +2413,14 @@ module tbu_tb;
       if (reset_low_cycles == 0 && !announced[fs_rdreq_tag[1:0]].exists(int'(fs_rdreq_addr) / TILE_LINES))
         fail($sformatf("read of line %07x for slice %0d, which has not been given tile %05x since the core reset",
                        fs_rdreq_addr, fs_rdreq_tag[1:0], int'(fs_rdreq_addr) / TILE_LINES));
+      // A tile is never read while one of its lines waits to be written
+      match = int'(fs_rdreq_tag[1:0]);
+      for (int i = 0; i < expect_wr[match].size() && reset_low_cycles == 0; i++)
+        if (expect_wr[match][i][536:517] == fs_rdreq_addr[24:5]) begin
+          fail($sformatf("read of line %07x while line %07x of the same tile is still to be written",
+                         fs_rdreq_addr, expect_wr[match][i][536:512]));
+          break;
+        end
       read_requests++;
       if (fs_rdreq_tag[1:0] == 2'd0 && int'(fs_rdreq_addr[4:0]) == mark_line)
         mark_count++;
