@@ -73,6 +73,7 @@ $(TOP_DIR)/1_2_yosys.v: $(TOP_SYNTH_FILES) constraints/tbu_func.sdc $(SYNTH_SCRI
 	SYNTH_TOP=tbu SYNTH_FILES="$(TOP_SYNTH_FILES)" SYNTH_SDC=constraints/tbu_func.sdc \
 	  SYNTH_LIBS="$(TOP_SYNTH_LIBS)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_DIR)/reports \
 	  SYNTH_EFFORT=medium NUM_CORES=$(TOP_THREADS) TMPDIR=/tmp \
+	  SYNTH_STAGES=$(TOP_DIR)/1_2_hints SYNTH_HINTS=$(TOP_DIR)/1_2_hints \
 	  $(SYNTH_CMD) > $(TOP_DIR)/logs/1_2_synth.log 2>&1
 	cp constraints/tbu_func.sdc $(TOP_DIR)/1_2_yosys.sdc
 
