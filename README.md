@@ -3,32 +3,58 @@
 The TBU decides, for every 4x4 transform unit of an LCEVC enhancement layer,
 whether to code it intra or against the temporal buffer, and for every 32x32
 tile whether to refresh that buffer. It serves 48 channels of 2160p60 4:2:0 in
-a broadcast encoder. It is four identical hardened slices (`tbu_slice`) around
-a spine in the top (`tbu`), with ten SRAMs a slice, in ASAP7 at 1.475 GHz.
+a broadcast encoder: four identical hardened slices (`tbu_slice`, eight
+quantizer lanes and ten SRAMs each) around a spine in the top (`tbu`), in
+ASAP7 at 1.475 GHz.
 
-![placed slice](doc/images/tbu_slice_place.png)
+![placed top level](doc/images/tbu_place.png)
 
 ## Status
 
-Figures are from commit `FIGURES_COMMIT`. Nothing is signed off yet: the flow
-reaches placement at both levels, and routing, clock trees, scan stitching and
-the full sign-off run are the next work.
+The slice is signed off: the routed `tbu_slice` of commit `ae53526` gives
+SIGNOFF PASS in a whole `signoff` run (run slice-4, excerpt in
+`runs/signoff-tbu_slice.txt`). The top is placed at full size at 677.9 ps
+with no setup miss (run top-2), and its clock tree, routing, GDS and sign-off
+run are the next work, so the unit as a whole is not signed off. Both benches
+pass with mutants and coverage. Each figure names the run that made it;
+`runs/runs.rst` gives each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| Sustained throughput (`bench_coef_gps`) | at least 36.10 G coefficients/s | 45.16 | top bench, `68650c4` |
+| Refresh latency (`bench_max_refresh_latency_cycles`) | at most 16 cycles | 15 over all runs, 14 nominal | slice-4 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice-4 |
+| Slice setup / hold, sign-off | no negative slack, SS and FF, both modes | +19.5 ps / +5.8 ps | slice-4 |
+| Slice static IR drop | 1% (the slice's share of 3%) | 0.58% | slice-4 |
+| Slice utilization at the floorplan | 62% | 59.6%, open | slice-4 |
+| SLVT share | at most 28% of cells | 11.9% placed | slice-3 |
+| Hold buffers | under 7% of cell area | 3.35% | slice-4 |
+| Slice cells | about 70,000 (working target) | 60,609 synthesized | slice-4 |
+| Top setup at placement, SS | within 5% of the period | 0 ps WNS, +9.0 ps hold | top-2 |
+| Spine cells | about 30,000 (plan), 60,000 locked | 60,343 synthesized, open | top-1 |
+| Tap spread, insertion delay, skew | 15 ps, 650 ps, 120 ps | not measured: the H-tree is not built | |
+| Top static IR drop | 2% (the top's share of 3%) | not run: the top is not routed | |
+| Top routing, DRC, LVS | clean | not run | |
+| Flat timing across both levels | clean | not run: the top is not routed | |
+| Top sign-off | SIGNOFF PASS | not run | |
 
-What is open stands in `signoff/pending`, one row an item, with its figure.
+What is open stands in `signoff/pending`, one row an item, with its figure,
+besides the top's back end above. The slice's surviving mutants (3 of 30 and
+1 of 20 in control) and the top's (1 of 30 and 1 of 20) are listed in
+`runs/` as known weaknesses of the benches.
+
+![routed slice](doc/images/tbu_slice_final.png)
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | the top and slice testbenches, SRAM simulation models |
+| `tb/` | top and slice testbenches, the four-state reset and scan-shift benches, SRAM simulation models |
 | `model/` | bit-accurate reference model, case generator, Murphi protocol models |
 | `tests/cases/` | directed cases written by the reference model |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement scripts and settings by level |
+| `flow/` | floorplan, power grid, scan, placement, clock-tree and routing scripts and settings by level |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `designs/` | design descriptions for sign-off |
@@ -38,17 +64,22 @@ What is open stands in `signoff/pending`, one row an item, with its figure.
 
 ## Tools
 
-The build needs OpenROAD-flow-scripts with its ASAP7 platform, Verilator,
-Python 3, the installed `signoff` command (the project's sign-off), and the
-team's synthesis, layout, simulation and equivalence tools, whose versions and
-roles are in `tools/README.rst`. `make model` also needs Rumur.
+The build needs OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD (for
+pictures), Verilator, Python 3, the installed `signoff` command, which is the
+project's sign-off, and the team's synthesis, layout, simulation and
+equivalence tools, whose versions and roles are in `tools/README.rst`.
+`make model` also needs Rumur (Debian package `rumur`).
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing |
+| `make ci` | the test command, as CI runs it (`.ci/run`) |
 | `make cases` | regenerate `tests/cases` from the reference model |
-| `make model` | Murphi models of the slot protocol (about 2 minutes) |
-| `make place-slice`, `make place-top` | the flow of each level through placement |
-| `make equiv-slice`, `make equiv-top` | equivalence of the placed netlist with the RTL |
+| `make model-test` | self-tests of the reference model |
+| `make model` | Murphi models of the slot protocol (about 2 minutes, outside CI) |
+| `make place-slice`, `make place-top` | each level's flow through placement |
+| `make grt-slice`, `make route-slice` | the slice through global and detailed routing |
+| `make check-floorplan` | floorplan rules on both placed levels |
+| `make checks` | four-state reset, SLVT share, hold-buffer area, utilization, scan shift |
+| `make equiv` | equivalence of both placed netlists with the RTL |
