@@ -153,9 +153,21 @@ this table.
      - not routed
      - 
      - 
+   * - top-be-1
+     - tbu
+     - ``ae53526`` with the routed slice's views and the H-tree hooks
+     - detailed route, finishing stopped at extraction (shorts)
+     - -512.2 at global route
+     - -79.1 at global route
+     - +3.2
+     - 26,442
+     - 2,004 router violations
+     - 86,009 after route; hold cells 4.42%
+     - 15,002
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
 first attempt to route the slice), ``slice-3.rst`` (lane timing cuts), ``slice-floorplan-1.rst`` (SRAM columns
 with wire-only channels), ``slice-4.rst`` (the first routed slice and its
-sign-off run).
+sign-off run), ``top-route-1.rst`` (the H-tree and the first route of the
+top), ``mutants.rst`` (surviving mutants).

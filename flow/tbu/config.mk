@@ -5,8 +5,9 @@ export DESIGN_NICKNAME = tbu
 export PLATFORM = asap7
 
 # Libraries and corners
-# The four slices are hardened blocks, read as the abstract and the per-corner timing views
-# written from the slice's placed database. The spine holds no SRAM of its own.
+# The four slices are hardened blocks, read as the abstract and the per-corner timing views of
+# the routed slice, or of its placement until the slice is routed (flow.mk). The spine holds no
+# SRAM of its own.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 SLICE_VIEWS ?= build/tbu_slice/views
@@ -36,9 +37,10 @@ export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = flow/tbu/pdn.tcl
 
 # Routing layers
-# M6 and M7 run over the slices; M8 and M9 carry only the supply mesh.
+# M6 and M7 run over the slices; M8 and M9 carry only the supply mesh. Clock nets that reach no
+# register or slice clock pin, the H-tree and the trunks of the spine's tree, route on M6 and M7.
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -55,3 +57,6 @@ export TNS_END_PERCENT = 100
 
 # Reports
 export PRE_FINAL_REPORT_TCL = flow/tbu/layer_rc.tcl
+
+# Clock tree, routing and finishing
+include flow/tbu/backend.mk

@@ -11,10 +11,14 @@ TOP_CONFIG = flow/tbu/config.mk
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 TOP_LIB_DIR = $(TOP_PLATFORM)/lib/NLDM
 
-# Slice views, written from the slice's placed database, or its floorplan until it is placed
+# Slice views
+# The top reads the views of the routed slice (views-slice) once the slice has a final database,
+# and until then views written from its placement, or its floorplan before that. Both go to the
+# one folder that sign-off reads, and a newer slice database replaces them.
 SLICE_DIR ?= build/tbu_slice
 SLICE_VIEWS ?= $(SLICE_DIR)/views
-SLICE_VIEW_DB ?= $(firstword $(wildcard $(SLICE_DIR)/3_place.odb) $(SLICE_DIR)/2_floorplan.odb)
+SLICE_ROUTED = $(wildcard $(SLICE_DIR)/6_final.odb)
+SLICE_VIEW_DB ?= $(firstword $(SLICE_ROUTED) $(wildcard $(SLICE_DIR)/3_place.odb) $(SLICE_DIR)/2_floorplan.odb)
 
 # The spine's RTL: the top's files less the slice's, whose place the slice views take
 TOP_SYNTH_FILES ?= $(shell python3 -c 'import json; slice = json.load(open("designs/tbu_slice.json"))["files"]; \
@@ -52,6 +56,11 @@ slice-views synth-top floorplan-top place-top power-sources check-floorplan-top 
 # set_driving_cell.
 slice-views: $(SLICE_VIEWS)/tbu_slice.lef
 
+ifneq ($(SLICE_ROUTED),)
+$(SLICE_VIEWS)/tbu_slice.lef: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef constraints/tbu_slice_func.sdc flow/tbu_slice/views.tcl
+	test "$(SLICE_VIEWS)" = "$(SLICE_FINAL_VIEWS)"
+	$(MAKE) --no-print-directory views-slice SLICE_THREADS=$(TOP_THREADS)
+else
 $(SLICE_VIEWS)/tbu_slice.lef: $(SLICE_VIEW_DB) constraints/tbu_slice_func.sdc flow/tbu/slice_views.tcl
 	mkdir -p $(SLICE_VIEWS)
 	grep -v '^set_driving_cell' constraints/tbu_slice_func.sdc > $(SLICE_VIEWS)/tbu_slice_views.sdc
@@ -64,6 +73,7 @@ $(SLICE_VIEWS)/tbu_slice.lef: $(SLICE_VIEW_DB) constraints/tbu_slice_func.sdc fl
 	FLOW_HOME=$(FLOW_HOME) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(SLICE_VIEWS)/tbu_slice_views.sdc \
 	  VIEW_CORNER=slow VIEW_LIBS="$(call top_cell_libs,SS) $(SLICE_MACRO_LIBS)" \
 	  $(PNR_CMD) flow/tbu/slice_views.tcl > $(SLICE_VIEWS)/slow.log 2>&1
+endif
 
 # Synthesis of the spine, the slices as black boxes with their slow view
 synth-top: $(TOP_DIR)/1_2_yosys.v
@@ -90,6 +100,37 @@ place-top: floorplan-top
 	  $(PNR_CMD) flow/tbu/report_place.tcl > $(TOP_DIR)/reports/3_place_timing.rpt 2>&1
 	TOP_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  $(VIEW_CMD) flow/tbu/image.tcl > $(TOP_DIR)/logs/3_place_image.log 2>&1
+
+# Clock tree, routing and finishing
+# Each target runs its stages anew, since the stock flow does not see changes to the hooks.
+.PHONY: cts-top grt-top route-top final-top report-top
+cts-top grt-top route-top final-top report-top: NUM_CORES = $(TOP_THREADS)
+
+cts-top: place-top
+	rm -f $(TOP_DIR)/4_*.odb $(TOP_DIR)/4_*.sdc
+	$(TOP_STAGES) cts
+	$(call TOP_TO_DEF,4_cts)
+
+grt-top: cts-top
+	rm -f $(TOP_DIR)/5_*.odb $(TOP_DIR)/5_*.sdc
+	$(TOP_STAGES) grt
+
+route-top: grt-top
+	$(TOP_STAGES) route
+	$(call TOP_TO_DEF,5_route)
+
+final-top: route-top
+	rm -f $(TOP_DIR)/6_*
+	$(TOP_STAGES) finish
+
+# Clock arrivals across both levels at SS, and slack at SS and FF, of a stage (TOP_STAGE, default
+# the final one)
+TOP_STAGE ?= 6_final
+
+report-top:
+	TOP_DIR=$(TOP_DIR) TOP_STAGE=$(TOP_STAGE) FLOW_HOME=$(FLOW_HOME) TOP_SLOW_LIBS="$(TOP_SYNTH_LIBS)" \
+	  TOP_FAST_LIBS="$(call top_cell_libs,FF) $(SLICE_VIEWS)/tbu_slice_fast.lib" \
+	  $(PNR_CMD) flow/tbu/report_clock.tcl > $(TOP_DIR)/reports/$(TOP_STAGE)_clock.rpt 2>&1
 
 # Sign-off's feed points on the M9 straps, written from the power grid of the floorplan
 power-sources:

@@ -1,0 +1,28 @@
+# tbu top after placement: H-tree and spine tree, routing, finishing
+
+# Clock tree
+# The H-tree hook builds the tree from the clk_core pin to the slices and the head of the spine's
+# tree, and the tree builder builds the spine's tree below that head. The post-tree hook matches
+# the spine's latency to the slices' and repairs timing, once the constraints have been read
+# again against the built tree.
+export TOP_SDC = constraints/tbu_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/tbu/htree.tcl
+export POST_CTS_TCL = flow/tbu/post_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export HTREE_CELL = BUFx16f_ASAP7_75t_L
+export HTREE_DELAY_CELL = BUFx4_ASAP7_75t_L
+
+# Timing repair
+# As in the slice, 6 ps of hold is kept in hand for flat timing across the levels (ps).
+export HOLD_SLACK_MARGIN = 6
+
+# Global route
+# The spine strip between the east slices carries the buses from the east column to all four
+# slices and comes out of global route over its capacity (derated by the platform's 25%), so the
+# route goes on and the detailed router judges it. The overflow stands in the run records.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Detailed route
+# The slice's hook serves here too: it reroutes the nets that the router's report names.
+export POST_DETAIL_ROUTE_TCL = flow/tbu_slice/post_route.tcl
