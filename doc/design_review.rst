@@ -93,8 +93,11 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
      - high
      - Unrotated macros in columns with pin edges facing logic; outline derived
        from that arrangement.
-     - placed slice (``runs/slice-2.rst``), first routing attempt
-       (``runs/slice-route-1.rst``); ``scripts/check_floorplan.tcl`` in CI
+     - first routing attempt (``runs/slice-route-1.rst``), which showed the
+       facing pairs overflow their channel mouths; the seven-column floorplan
+       with wire-only channels (``runs/slice-floorplan-1.rst``) routed, and
+       the slice passes sign-off (``runs/slice-4.rst``);
+       ``scripts/check_floorplan.tcl`` in CI
    * - R10
      - ``cells = 140000`` lets a slice of 150,000 cells pass the size check,
        though the machine cannot sign it off.
@@ -108,8 +111,8 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
      - high
      - Split 1% slice and 2% top; pad-sized feed points on M9 at most 35 um
        apart per rail; M6/M7 straps over the slices for about 110 mA a rail.
-     - ``ir`` at the first routed slice and top: not run yet, since neither
-       level is routed
+     - ``ir`` of the routed slice: 0.58% against its 1% (``runs/slice-4.rst``);
+       the top's ``ir`` waits for the top's first route to close
    * - R12
      - A clock gate without the reset in its enable keeps its flops' power-up
        state through a synchronous reset; a one-tile band can be fetched again
