@@ -515,6 +515,30 @@ Layers
 Signals at the top route on M2 to M7 and use M6 and M7 over the slices, whose abstracts block
 M1 to M5. M8 and M9 carry only the supply mesh.
 
+Clock structure
+---------------
+
+The core clock enters on the west edge at the spine axis and runs along the
+axis through three feed buffers to a root buffer at the middle of the die's
+width. From the root an H-tree on M6 and M7 reaches the four slice clock
+pins in two matched stages a side. The notch puts the east taps nearer the
+root than the west ones, so the east branch first runs 97.2 um past its tap
+column and back, and the script (``flow/tbu/htree.tcl``) moves the east
+first stage until the four tap arrivals agree. Every H-tree cell is a
+BUFx16f, and its nets are double width and double spacing. The spine's own
+tree hangs from a head buffer beside the root, and its latency is set to
+match the slices' mean flop arrival (tap arrival plus the slice's own
+insertion delay, 235 ps at SS on the routed slice).
+
+The budgets follow from the limits: tap arrivals within 15 ps at SS with
+OCV, insertion delay to any flop of either level at most 650 ps, and skew
+across the hierarchy at most 120 ps. With the slice's own tree at 201 to
+266 ps, a tap arrival of about 225 ps leaves insertion under 500 ps. On the
+placement estimate the taps fell within 9.1 ps with OCV and insertion was
+502.5 ps (run top-be-1); after global route through the congested spine
+strip the spread grew to 18.9 ps and the skew to 192 ps, which the next
+floorplan of the strip has to remove.
+
 Protocol models
 ---------------
 
