@@ -59,3 +59,34 @@ ci-early:
 ci-slack:
 	$(PYTHON) scripts/check_flow_slack.py tbu_slice place $(SLICE_DIR)/reports/3_place_timing.rpt
 	$(PYTHON) scripts/check_flow_slack.py tbu place $(TOP_DIR)/reports/3_place_timing.rpt
+
+# Sign-off
+# Every level from a clean checkout to GDS, the whole sign-off run of each,
+# and the project's own checks. It runs outside CI, and its failures are the
+# next work.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-slice signoff-top handoff
+signoff: signoff-slice signoff-top
+
+signoff-slice: final-slice
+	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory reset-x-slice slvt-share-slice hold-buffer-area-slice slice-utilization scan-shift-slice
+
+signoff-top: views-slice final-top
+	signoff run signoff/tbu.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory reset-x-top slvt-share-top hold-buffer-area-top clock-tree flat-timing
+
+# Hand-off views
+# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the slice, and the
+# top's GDS, netlist, SPEF and SDC, collected in one folder.
+HANDOFF_DIR ?= build/handoff
+
+handoff:
+	mkdir -p $(HANDOFF_DIR)/tbu_slice $(HANDOFF_DIR)/tbu
+	cp $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef $(HANDOFF_DIR)/tbu_slice/
+	cp $(SLICE_DIR)/views/tbu_slice.lef $(SLICE_DIR)/views/tbu_slice_slow.lib $(SLICE_DIR)/views/tbu_slice_typical.lib \
+	  $(SLICE_DIR)/views/tbu_slice_fast.lib $(HANDOFF_DIR)/tbu_slice/
+	cp constraints/tbu_slice_func.sdc constraints/tbu_slice_shift.sdc $(HANDOFF_DIR)/tbu_slice/
+	cp $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/tbu/
+	cp constraints/tbu_func.sdc constraints/tbu_shift.sdc $(HANDOFF_DIR)/tbu/
