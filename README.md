@@ -75,11 +75,14 @@ equivalence tools, whose versions and roles are in `tools/README.rst`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, as CI runs it (`.ci/run`) |
+| `make signoff` | every level from a clean checkout to GDS, the whole `signoff` run of each, and the project's own checks |
+| `make handoff` | collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make model-test` | self-tests of the reference model |
 | `make model` | Murphi models of the slot protocol (about 2 minutes, outside CI) |
-| `make place-slice`, `make place-top` | each level's flow through placement |
-| `make grt-slice`, `make route-slice` | the slice through global and detailed routing |
+| `make place-slice`, `make final-slice` | the slice through placement, or to GDS |
+| `make place-top`, `make final-top` | the top through placement, or to GDS |
 | `make check-floorplan` | floorplan rules on both placed levels |
 | `make checks` | four-state reset, SLVT share, hold-buffer area, utilization, scan shift |
+| `make clock-tree`, `make flat-timing` | tap spread, insertion delay and skew across the levels; flat timing of both levels |
 | `make equiv` | equivalence of both placed netlists with the RTL |
