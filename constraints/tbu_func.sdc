@@ -61,13 +61,17 @@ set_output_delay {*}$ahb -min 0 $bus_out
 
 # Scan ports
 # They carry test data only while shifting, so in functional mode a chain's path across the die
-# to the west edge may take the whole period of the chain's clock.
+# to the west edge may take nearly the whole period of the chain's clock: 5% is left outside.
 set core_scan_in [delete_from_list [get_ports {scan_in[*]}] [get_ports {scan_in[36]}]]
 set core_scan_out [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[36]}]]
-set_input_delay {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
-set_input_delay {*}$ahb 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$ahb 0 [get_ports {scan_out[36]}]
+set_input_delay {*}$core -max [expr {0.05 * $core_period}] $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max [expr {0.05 * $core_period}] $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ahb -max [expr {0.05 * $ahb_period}] [get_ports {scan_in[36]}]
+set_input_delay {*}$ahb -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$ahb -max [expr {0.05 * $ahb_period}] [get_ports {scan_out[36]}]
+set_output_delay {*}$ahb -min 0 [get_ports {scan_out[36]}]
 
 # Core reset
 # rst_core_n is asserted asynchronously and released through reset_sync in the spine. It gets a

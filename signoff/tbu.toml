@@ -82,13 +82,13 @@ from = ["u_ahb_bridge.response_data", "u_ahb_bridge.response_error"]
 reason = "written in clk_core before the acknowledge toggles; read in hclk only after the synchronized acknowledge"
 
 # Ports that the limits name in shift mode only. Scan ports carry test data only while shifting,
-# so in functional mode they are held to the full core period (a chain runs from a slice's last
-# flop across the die to the west edge), and hresetn to 50% of the hclk period, as the AHB bus.
+# so in functional mode they keep 5% of the period outside (a chain runs from a slice's last flop
+# across the die to the west edge), and hresetn 50% of the hclk period, as the AHB bus.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0, 0]
-output_pct = [0, 0]
+input_pct = [0, 5]
+output_pct = [0, 5]
 
 [[timing.port]]
 name = ["hresetn"]
