@@ -488,6 +488,48 @@ foreach inst $scan_flops {
   }
 }
 set expected [expr {$level eq "tbu" ? 37 : 8}]
+
+# The next link of a chain from a net: the QN net of the scan flop whose SI it reaches, "end" at
+# a scan_out port or a slice's scan_in pin, or NULL. Repair and the scan_en tree put buffers and
+# inverter pairs into links, so the search goes through single-input buffers and inverters,
+# nearest first.
+proc chain_next {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set following {}
+    foreach current $frontier {
+      foreach bt [$current getBTerms] {
+        if {[string match {scan_out*} [$bt getName]]} {
+          return end
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[$master getName] eq "tbu_slice" && [string match {scan_in*} $pin]} {
+          return end
+        }
+        if {$pin eq "SI"} {
+          return [[$inst findITerm QN] getNet]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $cell]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend following $output
+          }
+        }
+      }
+    }
+    set frontier $following
+  }
+  return NULL
+}
+
 set chains 0
 if {$stitched > 0} {
   foreach bterm [$block getBTerms] {
@@ -495,27 +537,11 @@ if {$stitched > 0} {
     set net [$bterm getNet]
     set steps 0
     while {$net ne "NULL" && $steps <= [llength $scan_flops]} {
-      set next "NULL"
-      set ends 0
-      foreach bt [$net getBTerms] {
-        if {[string match {scan_out*} [$bt getName]]} {
-          set ends 1
-        }
-      }
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master getName] eq "tbu_slice" && [string match {scan_in*} [[$iterm getMTerm] getName]]} {
-          set ends 1
-        }
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [[[$iterm getInst] findITerm QN] getNet]
-        }
-      }
-      if {$ends} {
+      set net [chain_next $net]
+      if {$net eq "end"} {
         incr chains
         break
       }
-      set net $next
       incr steps
     }
   }
