@@ -18,10 +18,10 @@ export HTREE_DELAY_CELL = BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 6
 
 # Global route
-# The spine strip between the east slices carries the buses from the east column to all four
-# slices and comes out of global route over its capacity (derated by the platform's 25%), so the
-# route goes on and the detailed router judges it. The overflow stands in the run records.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The spine strip carries the buses from the east column to all four slices. The route goes on
+# with what overflow is left, so that the detailed router can judge it, and the run records give
+# the overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose -allow_congestion
 
 # Detailed route
 # The slice's hook serves here too: it reroutes the nets that the router's report names.

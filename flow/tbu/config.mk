@@ -21,11 +21,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_fast.lib
 export SDC_FILE = constraints/tbu_func.sdc
 
 # Floorplan
-# A polygon die: the rectangle of 553.392 x 395.28 um less the notch at the southeast corner
-# (x from 415.044, y up to 118.53). The core keeps 1.08 um (four rows) inside every edge.
+# A polygon die: the rectangle of 595.728 x 425.52 um less the notch at the southeast corner
+# (x from 446.796, y up to 127.71). The core keeps 1.08 um (four rows) inside every edge.
 # floorplan.tcl derives these sizes.
-export DIE_AREA = 0 0 415.044 0 415.044 118.53 553.392 118.53 553.392 395.28 0 395.28
-export CORE_AREA = 1.08 1.08 413.964 1.08 413.964 119.61 552.312 119.61 552.312 394.2 1.08 394.2
+export DIE_AREA = 0 0 446.796 0 446.796 127.71 595.728 127.71 595.728 425.52 0 425.52
+export CORE_AREA = 1.08 1.08 445.716 1.08 445.716 128.79 594.648 128.79 594.648 424.44 1.08 424.44
 export FOOTPRINT_TCL = flow/tbu/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/tbu/post_floorplan.tcl
 export TOP_SLICE_CHANNEL = 10.8
@@ -46,9 +46,11 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
-# The spine fills under a third of the rows that the slices leave, so the placer's target
-# density is set near the 62% of the design rather than at the spread-out average.
-export PLACE_DENSITY = 0.62
+# The spine fills about a sixth of the rows that the slices leave. At a target density of 62%
+# the placer packed the pipelines beside the east slices' ports, and global route overflowed
+# there on M2 and M4. At 50% the first global route overflowed by 93 tracks instead of 884, and
+# setup at global route lost about 15 ps.
+export PLACE_DENSITY = 0.50
 # As in the slice, a setup repair runs on the legal placement, without threshold swaps.
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1

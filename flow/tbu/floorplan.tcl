@@ -1,18 +1,21 @@
 # Top floorplan: slices, channel keep-outs and pins, run once the rows and tracks exist
 
 # Die size
-# The slice outline is 183.60 x 181.44 um. Two slice rows take 2 x 181.44 + 2 x 1.08 um, and a
-# spine strip of 30.24 um (112 rows) carries the ingress and bus pipelines between them, so
-# the die is 395.28 um high, and 1.4:1 makes it 553.392 um wide (10,208 sites of core). Two
-# slice columns with a 10.8 um channel between them, flush with the west core edge, end at
-# x = 379.08. The notch is a quarter of the width by 30% of the height, 138.348 x 118.53 um on
-# the site and row grids, so its west edge at 415.044 leaves 32.9 um of rows east of slice 2's
-# 2 um halo, more than the 14 um that a row needs for its taps.
+# The slice outline is 183.60 x 181.44 um. Two slice rows take 2 x 181.44 + 2 x 1.08 um. The
+# spine strip between them carries every bus between the east column and the four slices. At
+# its busiest cut (x = 300 um, beside the east slices' ports) about 2,100 nets cross, while a
+# strip of 30.24 um gives about 1,340 horizontal tracks on M2, M4 and M6 after the router's
+# derating (44 per um). The strip is therefore 60.48 um (224 rows), which leaves room for the
+# spine's own pin access on M2. The die is then 425.52 um high, and 1.4:1 makes it 595.728 um
+# wide (10,992 sites of core). Two slice columns with a 10.8 um channel between them, flush with
+# the west core edge, end at x = 379.08. The notch is a quarter of the width by 30% of the
+# height, 148.932 x 127.71 um on the site and row grids, so its west edge at 446.796 leaves
+# 64.6 um of rows east of slice 2's 2 um halo, more than the 14 um that a row needs for taps.
 #
 # At first synthesis the spine had 10,336 um2 of cells, 12,132 um2 once its 24,629 flops are
 # scan flops, which needs 19,570 um2 of rows at 62%. The core less the slices, their halos and
-# the two channels leaves about 56,900 um2, so the slices and the die's shape set its size, not
-# the spine. The spine takes the strip between the slice pairs, the 33 um strip east of the
+# the two channels leaves about 88,900 um2, so the slices, the strip and the die's shape set its
+# size, not the spine. The spine takes the strip between the slice pairs, the strip east of the
 # slices and the top of the east column. The rest of the east column is left for decap cells.
 
 set block [ord::get_db_block]
@@ -72,10 +75,15 @@ set places [list \
   [list $east_x $north_y MY] \
   [list $east_x $south_y R180] \
   [list $west_x $south_y MX]]
+# Without -exact, place_macro moves each copy by less than a track so that its M5 ports land on
+# the top's tracks. Held exactly at the core edge, the west pair's ports stood half a track off
+# and the router left shorts and cut spacing faults along their port edges.
 foreach name $slices place $places {
   lassign $place x y orientation
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
+set west_x [microns [lindex [[$block findInst [lindex $slices 0]] getLocation] 0]]
+set east_x [microns [lindex [[$block findInst [lindex $slices 1]] getLocation] 0]]
 set spine_bottom [expr {$south_y + $slice_height}]
 set spine_top $north_y
 set spine_axis [expr {($spine_bottom + $spine_top) / 2.0}]
