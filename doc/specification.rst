@@ -410,9 +410,9 @@ detailed route           not run                     0 violations
 Top floorplan
 ~~~~~~~~~~~~~
 
-The top is a polygon die: a rectangle of 553.392 x 395.28 um (1.40:1) with the southeast
+The top is a polygon die: a rectangle of 595.728 x 425.52 um (1.40:1) with the southeast
 corner cut away for the entropy coder. The cut is a quarter of the width by 30% of the height
-(138.348 x 118.53 um). The layout tools take the polygon as it is, so the notch holds no rows,
+(148.932 x 127.71 um). The layout tools take the polygon as it is, so the notch holds no rows,
 cells, pins or supply wires, and no blockage is needed there.
 
 The four slices form a 2x2 block in the west three quarters. Each slice keeps the outline of its
@@ -422,30 +422,35 @@ own floorplan (183.60 x 181.44 um), and its ports all lie on the edge that faces
 ======  ==========  ===========  ========================
 slice   quadrant    orientation  lower-left corner (um)
 ======  ==========  ===========  ========================
-0       northwest   R0           1.08, 212.76
-1       northeast   MY           195.48, 212.76
+0       northwest   R0           1.104, 243.0
+1       northeast   MY           195.48, 243.0
 2       southeast   R180         195.48, 1.08
-3       southwest   MX           1.08, 1.08
+3       southwest   MX           1.104, 1.08
 ======  ==========  ===========  ========================
 
 Deriving the die
 ^^^^^^^^^^^^^^^^
 
 We start from the slices, because they take most of the die. The two slice rows take
-2 x 181.44 + 2 x 1.08 = 365.04 um of height, and the spine strip between them needs about
-30 um for the ingress and bus pipelines, so the die is 395.28 um high with a strip of
-30.24 um (112 rows). At 1.4:1 it is 553.392 um wide. Two slice columns with a 10.8 um channel
-between them, flush with the west edge of the core (1.08 um inside the die), end at
-x = 379.08 um. The notch is a quarter of the width by 30% of the height, 138.348 x 118.53 um on
-the site and row grids, so its west edge at 415.044 um leaves 32.9 um of rows east of slice 2's
-2 um halo, more than the 14 um that rows need for their taps. The first top floorplan, on the
-earlier 170.10 x 159.84 um slice, was 492.912 x 352.08 um.
+2 x 181.44 + 2 x 1.08 = 365.04 um of height. The spine strip between them carries every bus
+between the east column and the four slices. At its busiest cut, beside the east slices' ports
+at x = 300 um, about 2,100 nets cross, because the mirrored east slices put their ingress ports
+at the strip's east end, and a strip of 30.24 um gave only about 1,340 horizontal tracks on M2,
+M4 and M6 after the router's derating (run top-route-2). The strip is therefore 60.48 um (224
+rows), the die 425.52 um high, and at 1.4:1 595.728 um wide. Two slice columns with a 10.8 um
+channel between them end at x = 379.08 um. The notch is a quarter of the width by 30% of the
+height, 148.932 x 127.71 um on the site and row grids, so its west edge at 446.796 um leaves
+64.6 um of rows east of slice 2's 2 um halo. The west slices stand 0.024 um east of the core
+edge so that their M5 ports fall on the top's M5 tracks. The first top floorplan, on the earlier
+170.10 x 159.84 um slice, was 492.912 x 352.08 um, and the second, with a 30.24 um strip,
+553.392 x 395.28 um.
 
 The spine then fits easily. At first synthesis it has 10,336 um2 of cells, or 12,132 um2 once
 its 24,629 flops are scan flops, so at 62% it needs about 19,600 um2 of rows. The core less the
-slices, their halos and the two channels leaves about 56,900 um2. The slices and the shape of
-the die set its size, and the spine takes about a third of the rows: the strip between the
-slice pairs, the 33 um strip east of the slices and the upper part of the east column. The rest of
+slices, their halos and the two channels leaves about 88,900 um2. The slices, the strip and the
+shape of the die set its size: the spine fills about a sixth of the rows, in the strip between
+the slice pairs, the strip east of the slices and the upper part of the east column, at a
+placement density of 50% so that its pipelines do not pack beside the east slices' ports. The rest of
 the east column is meant for decap cells.
 
 Channels and strips
@@ -455,7 +460,7 @@ The channels between slices 0 and 1 and between slices 3 and 2 are 10.8 um wide,
 12 um limit. Rows there would be under 14 um wide and get no taps, so both channels carry a hard
 placement blockage and no rows at all. They still carry the AHB wires and the supply straps.
 The slices sit flush with the west, north and south core edges, so no strip of rows is left
-along those edges. The strip between slice 2 and the notch is 32.9 um of rows.
+along those edges. The strip between slice 2 and the notch is 64.6 um of rows.
 
 Placement of the spine
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -535,9 +540,11 @@ OCV, insertion delay to any flop of either level at most 650 ps, and skew
 across the hierarchy at most 120 ps. With the slice's own tree at 201 to
 266 ps, a tap arrival of about 225 ps leaves insertion under 500 ps. On the
 placement estimate the taps fell within 9.1 ps with OCV and insertion was
-502.5 ps (run top-be-1); after global route through the congested spine
-strip the spread grew to 18.9 ps and the skew to 192 ps, which the next
-floorplan of the strip has to remove.
+502.5 ps (run top-be-1). After global route through the congested spine strip
+of that run the spread grew to 18.9 ps and the skew to 192 ps. With the taller
+strip of run top-route-2 the global-route estimate gives a spread of 10.5 ps
+and an insertion delay of 546.6 ps, within their limits, but a skew across the
+hierarchy of 137.6 ps, because the spine's own tree spreads over 73 ps.
 
 Protocol models
 ---------------
