@@ -53,6 +53,10 @@ EQUIV_TOP_RTL ?= $(call design_files,designs/tbu.json)
 EQUIV_TOP_CLOCKS ?= $(call design_clocks,designs/tbu.json)
 EQUIV_TOP_REF_OPTIONS = --blackbox tbu_slice
 EQUIV_TOP_SETTINGS = $(EQUIV_SETTINGS) control_rule=off
+# Without a reset the checker finds no relation between the spine's registers, since the
+# candidate may start where the golden cannot. Both resets are held for 20 ticks, longer than
+# their minimum lengths.
+EQUIV_TOP_RESET = --reset hresetn=0 rst_core_n=0 --reset-cycles 20
 
 # One level: the reference from the RTL, the candidate from the layout, then the proof.
 # The scan outputs leave both designs. Until the chains are stitched every SI pin is open,
@@ -73,7 +77,7 @@ define equiv_level
 	  --golden $(EQUIV_$(1)_DIR)/in/ref.v $(EQUIV_$(1)_DIR)/in/ref.v.boxes \
 	  --candidate $(EQUIV_$(1)_DIR)/in/net.v $(EQUIV_$(1)_DIR)/in/ref.v.boxes \
 	  --lib $(EQUIV_LIBS) --clock $(EQUIV_$(1)_CLOCKS) --constant $(EQUIV_CONSTANTS) \
-	  --set $(EQUIV_$(1)_SETTINGS) --hints $(EQUIV_$(1)_HINTS) \
+	  --set $(EQUIV_$(1)_SETTINGS) --hints $(EQUIV_$(1)_HINTS) $(EQUIV_$(1)_RESET) \
 	  --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) --memory $(EQUIV_MEMORY_GB)
 	cd "$$(realpath $(EQUIV_$(1)_DIR))" && { time $(EQUIV_CMD) job.yaml > eqcheck.out 2>&1; } 2> time.txt; \
 	  status=$$?; grep -h 'Verdict' eqcheck.out || tail -5 eqcheck.out; grep real time.txt; exit $$status

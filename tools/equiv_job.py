@@ -136,6 +136,11 @@ def job(args):
     ]
     if constants:
         lines.append(f"constants: {{{constants}}}")
+    if args.reset:
+        resets = ", ".join(f"{name}: {value}" for name, value in
+                           (reset.split("=") for reset in args.reset))
+        lines.append(f"reset: {{{resets}}}")
+        lines.append(f"reset_cycles: {args.reset_cycles}")
     lines += [f"{key}: {value}" for key, value in settings.items()]
     if hints:
         lines.append(f"hints: {listed([hints])}")
@@ -169,6 +174,8 @@ def main():
     write.add_argument("--lib", nargs="+", default=[])
     write.add_argument("--clock", nargs="+", required=True)
     write.add_argument("--constant", nargs="*", default=[], metavar="NAME=VALUE")
+    write.add_argument("--reset", nargs="*", default=[], metavar="NAME=VALUE")
+    write.add_argument("--reset-cycles", type=int, default=20)
     write.add_argument("--set", nargs="*", default=[], metavar="KEY=VALUE")
     write.add_argument("--hints")
     write.add_argument("--threads", type=int, default=4)
