@@ -314,10 +314,13 @@ proc pin_boxes {bterm} {
 }
 proc on_edge {box edge} {
   lassign $box layer x0 y0 x1 y1
-  lassign $edge kind line low high
+  lassign $edge kind line low high setback
+  if {$setback eq ""} {
+    set setback 0
+  }
   switch $kind {
-    x { expr {($x0 == $line || $x1 == $line) && $y0 >= $low && $y1 <= $high} }
-    y { expr {($y0 == $line || $y1 == $line) && $x0 >= $low && $x1 <= $high} }
+    x { expr {(abs($x0 - $line) <= $setback || abs($x1 - $line) <= $setback) && $y0 >= $low && $y1 <= $high} }
+    y { expr {(abs($y0 - $line) <= $setback || abs($y1 - $line) <= $setback) && $x0 >= $low && $x1 <= $high} }
   }
 }
 set misplaced {}
@@ -339,10 +342,13 @@ if {$level eq "tbu_slice"} {
   rule pins [expr {[llength $misplaced] == 0 && $off_middle <= 2.0}] \
     [format "%d ports, %d off the spine-facing edge, clk_core %.2f um from its middle" $counted [llength $misplaced] $off_middle]
 } else {
+  # The router cannot enter a pin that touches the notch, so the notch pins may stand up to
+  # 0.1 um inside the die.
+  set notch_setback [expr {round(0.1 * $dbu)}]
   set edges [dict create \
     ing_ [list [list x $die_x0 $die_y0 $die_y1]] \
     fs_ [list [list y $die_y1 $notch_x $die_x1]] \
-    ec_ [list [list y $notch_y $notch_x $die_x1] [list x $notch_x $die_y0 $notch_y]] \
+    ec_ [list [list y $notch_y $notch_x $die_x1 $notch_setback] [list x $notch_x $die_y0 $notch_y $notch_setback]] \
     ahb_ [list [list y $die_y0 $slice_x0 $slice_x1]]]
   set ingress_y {}
   foreach bterm [$block getBTerms] {

@@ -13,6 +13,8 @@ export CORNER = WC
 SLICE_VIEWS ?= build/tbu_slice/views
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/tbu_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/tbu_slice_slow.lib
+# The slice's own layout goes into the top's GDS in place of its abstract.
+export ADDITIONAL_GDS = $(dir $(SLICE_VIEWS))6_final.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_fast.lib

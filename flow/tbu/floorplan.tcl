@@ -168,8 +168,13 @@ proc ports_like {block patterns} {
 
 # One row of pins from position along an edge, in direction +1 or -1. The edge is west, north or
 # south of the die, or notch_north (the die above it) or notch_west (the die west of it).
+# A pin that touches the notch draws a short and an end-of-line marker from the router on M4
+# to M7, so notch pins stand 0.072 um inside the die.
+set notch_setback 0.072
+
 proc place_pin_row {names edge line position direction layers} {
   upvar track_offset track_offset track_pitch track_pitch pin_width pin_width pin_length pin_length pin_step pin_step
+  upvar notch_setback notch_setback
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
@@ -179,9 +184,10 @@ proc place_pin_row {names edge line position direction layers} {
     set length [dict get $pin_length $layer]
     switch $edge {
       west { set location [list [expr {$line + $half}] $along]; set size [list $length $width] }
-      notch_west { set location [list [expr {$line - $half}] $along]; set size [list $length $width] }
+      notch_west { set location [list [expr {$line - $half - $notch_setback}] $along]; set size [list $length $width] }
       north { set location [list $along [expr {$line - $half}]]; set size [list $width $length] }
-      south - notch_north { set location [list $along [expr {$line + $half}]]; set size [list $width $length] }
+      south { set location [list $along [expr {$line + $half}]]; set size [list $width $length] }
+      notch_north { set location [list $along [expr {$line + $half + $notch_setback}]]; set size [list $width $length] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     incr index
