@@ -7,7 +7,7 @@ a broadcast encoder: four identical hardened slices (`tbu_slice`, eight
 quantizer lanes and ten SRAMs each) around a spine in the top (`tbu`), in
 ASAP7 at 1.475 GHz.
 
-![placed top level](doc/images/tbu_place.png)
+![routed top level](doc/images/tbu_final.png)
 
 ## Status
 
