@@ -164,10 +164,33 @@ this table.
      - 2,004 router violations
      - 86,009 after route; hold cells 4.42%
      - 15,002
+   * - top-route-2
+     - tbu
+     - ``2f53a51`` (reset bound, 60.48 um strip, density 50%)
+     - global route
+     - -27.7
+     - -0.54
+     - +11.5
+     - 34
+     - not routed
+     - 
+     - 
+   * - top-route-3
+     - tbu
+     - ``d427a0f`` (notch pins set back, slice GDS merged)
+     - GDS; partial sign-off
+     - -38.7 flow; -35.0 sign-off, SS
+     - -0.55 flow
+     - met
+     - 0
+     - 0 router
+     - 81,866 placed
+     - 
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
 first attempt to route the slice), ``slice-3.rst`` (lane timing cuts), ``slice-floorplan-1.rst`` (SRAM columns
 with wire-only channels), ``slice-4.rst`` (the first routed slice and its
 sign-off run), ``top-route-1.rst`` (the H-tree and the first route of the
-top), ``mutants.rst`` (surviving mutants).
+top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
+(the top routed clean), ``mutants.rst`` (surviving mutants).

@@ -13,9 +13,10 @@ ASAP7 at 1.475 GHz.
 
 The slice is signed off: the routed `tbu_slice` of commit `ae53526` gives
 SIGNOFF PASS in a whole `signoff` run (run slice-4, excerpt in
-`runs/signoff-tbu_slice.txt`). The top is placed at full size at 677.9 ps
-with no setup miss (run top-2), and its clock tree, routing, GDS and sign-off
-run are the next work, so the unit as a whole is not signed off. Both benches
+`runs/signoff-tbu_slice.txt`). The top of commit `d427a0f` is routed to GDS
+with no router violation and meets its clock-structure targets (run
+top-route-3), but misses setup by 36 ps on one input path and has not had a
+whole `signoff` run, so the unit as a whole is not signed off. Both benches
 pass with mutants and coverage. Each figure names the run that made it;
 `runs/runs.rst` gives each run's commit.
 
@@ -27,21 +28,21 @@ pass with mutants and coverage. Each figure names the run that made it;
 | Slice setup / hold, sign-off | no negative slack, SS and FF, both modes | +19.5 ps / +5.8 ps | slice-4 |
 | Slice static IR drop | 1% (the slice's share of 3%) | 0.58% | slice-4 |
 | Slice utilization at the floorplan | 62% | 59.6%, open | slice-4 |
-| SLVT share | at most 28% of cells | 11.9% placed | slice-3 |
-| Hold buffers | under 7% of cell area | 3.35% | slice-4 |
+| SLVT share | at most 28% of cells | 11.9% slice, 13.4% top | slice-3, top-route-3 |
+| Hold buffers | under 7% of cell area | 3.35% slice, 5.53% top | slice-4, top-route-3 |
+| Tap spread at SS | within 15 ps | 1.6 ps (late arrivals, 5% derate) | top-route-3 |
+| Insertion delay to any flop | at most 650 ps | 516.4 ps | top-route-3 |
+| Skew across the hierarchy | at most 120 ps | 40.8 ps | top-route-3 |
+| Flat timing across both levels | no negative slack | hold +5.7 ps at FF; setup -36.0 ps at SS, open | top-route-3 |
+| Top setup, sign-off | no negative slack | -35.0 ps (`fs_wr_ready` to a clock-gate enable), open | top-route-3 |
+| Top routing | no violation | 0 router violations | top-route-3 |
+| Top static IR drop, DRC, LVS, whole sign-off | 2%, clean, SIGNOFF PASS | not run | |
 | Slice cells | about 70,000 (working target) | 60,609 synthesized | slice-4 |
-| Top setup at placement, SS | within 5% of the period | 0 ps WNS, +9.0 ps hold | top-2 |
 | Spine cells | about 30,000 (plan), 60,000 locked | 60,343 synthesized, open | top-1 |
-| Tap spread, insertion delay, skew | 15 ps, 650 ps, 120 ps | not measured: the H-tree is not built | |
-| Top static IR drop | 2% (the top's share of 3%) | not run: the top is not routed | |
-| Top routing, DRC, LVS | clean | not run | |
-| Flat timing across both levels | clean | not run: the top is not routed | |
-| Top sign-off | SIGNOFF PASS | not run | |
 
-What is open stands in `signoff/pending`, one row an item, with its figure,
-besides the top's back end above. The slice's surviving mutants (3 of 30 and
-1 of 20 in control) and the top's (1 of 30 and 1 of 20) are listed in
-`runs/` as known weaknesses of the benches.
+What is open stands in `signoff/pending`, one row an item, with its figure.
+The benches' surviving mutants (slice 3 of 30 and 1 of 20 in control, top
+1 of 30 and 1 of 20) are listed in `runs/mutants.rst` as known weaknesses.
 
 ![routed slice](doc/images/tbu_slice_final.png)
 
