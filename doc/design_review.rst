@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had taken no part in
-it and who had only the requirements and the plan. They worked concrete cases
-through it and reported the faults they could show. A second review of the
-plan added the cases D1 to D5. The table keeps each failing case, its
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and keeping only the faults that a case
+could show (R1 to R13). A second review of the plan added the cases D1 to D5,
+the protocol models added M1 and M2, and the top bench B1. The table keeps
+each failing case, its
 severity, what we changed (or why nothing), and the test or run that covers
 it. ``bench:NAME`` is the top bench's run ``+test=NAME`` (``tb/tbu_tb.sv``);
 slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
