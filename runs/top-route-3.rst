@@ -56,7 +56,8 @@ top's in place of its abstract.
      - ``make slvt-share-top``
 
 A partial sign-off run (``--only slack,electrical,clocks,routing,placement,
-macros,grid``) passed placement, grid and macros and failed two items::
+macros,grid``, excerpt in ``signoff-tbu-partial.txt``) passed placement,
+grid, macros, routing and clocks (hold +7.1 ps) and failed two items::
 
   FAIL  slack       setup/func/SS: -0.03504 ns (at least 0), fs_wr_ready to clockgate$_1089/ENA;
                     40 of 27872 endpoints miss, by 0.3538 ns in all
