@@ -35,7 +35,7 @@ pass with mutants and coverage. Each figure names the run that made it;
 | Skew across the hierarchy | at most 120 ps | 40.8 ps | top-route-3 |
 | Flat timing across both levels | no negative slack | hold +5.7 ps at FF; setup -36.0 ps at SS, open | top-route-3 |
 | Top setup, sign-off | no negative slack | -35.0 ps (`fs_wr_ready` to a clock-gate enable), open | top-route-3 |
-| Top routing | no violation | 0 router violations | top-route-3 |
+| Top routing and clocks, sign-off | pass | routing 6 of 6, clocks 16 of 16 (partial run) | top-route-3 |
 | Top static IR drop, DRC, LVS, whole sign-off | 2%, clean, SIGNOFF PASS | not run | |
 | Slice cells | about 70,000 (working target) | 60,609 synthesized | slice-4 |
 | Spine cells | about 30,000 (plan), 60,000 locked | 60,343 synthesized, open | top-1 |
@@ -75,7 +75,7 @@ equivalence tools, whose versions and roles are in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as CI runs it (`.ci/run`) |
+| `make ci` | the test command, as CI runs it (`.ci/run`; about 31 minutes on 15 cores) |
 | `make signoff` | every level from a clean checkout to GDS, the whole `signoff` run of each, and the project's own checks |
 | `make handoff` | collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 | `make cases` | regenerate `tests/cases` from the reference model |
