@@ -337,10 +337,11 @@ module tbu_fs_exchange (
   logic [1:0] written_slice;
   logic       written_last;
 
-  tbu_skid #(.WIDTH(540), .FLAGS(3)) u_write_stage (
+  // The write ready arrives late from the far agent, so this stage keeps it
+  // off the data registers' enables.
+  tbu_port_fifo #(.WIDTH(540), .FLAGS(3)) u_write_stage (
     .clk        (clk),
     .reset_n    (reset_n),
-    .in_enable  (1'b1),
     .out_enable (port_enable),
     .in_valid   (|write_grant),
     .in_ready   (write_stage_ready),
