@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import gzip
 import os
 import re
 import sys
@@ -49,6 +50,17 @@ def tie_open_pins(text, cell_pattern, pin):
     return text, tied
 
 
+def swap_cell(text, instance, cell):
+    # An instance name that is no plain identifier is escaped in the netlist.
+    if not re.fullmatch(r"[A-Za-z_]\w*", instance) and not instance.startswith("\\"):
+        instance = "\\" + instance
+    text, count = re.subn(rf"^ [A-Za-z]\w* ({re.escape(instance)}\s+\()",
+                          lambda match: f" {cell} {match.group(1)}", text, flags=re.M)
+    if count != 1:
+        fail(f"{count} instances named {instance}")
+    return text
+
+
 def netlist(args):
     with open(args.input) as source:
         text = source.read()
@@ -64,8 +76,87 @@ def netlist(args):
         text, tied = tie_open_pins(text, cell_pattern, pin)
         print(f"equiv_job: {tied} open {pin} pins of {cell_pattern} tied low")
 
+    for rule in args.swap_cell:
+        instance, _, cell = rule.rpartition("=")
+        if not instance:
+            fail(f"--swap-cell wants INSTANCE=CELL, not {rule}")
+        text = swap_cell(text, instance, cell)
+        print(f"equiv_job: {instance} made a {cell}")
+
     with open(args.output, "w") as target:
         target.write(text)
+
+
+def box_pins(path):
+    boxes = {}
+    module = None
+    with open(path) as lines:
+        for line in lines:
+            header = re.match(r"\s*module\s+(\S+?)\s*\(", line)
+            if header:
+                module = boxes.setdefault(header.group(1), {})
+                continue
+            ports = re.match(r"\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", line)
+            if module is None or not ports:
+                continue
+            direction, left, right, names = ports.groups()
+            for name in (name.strip() for name in names.split(",")):
+                if left is None:
+                    module[name] = direction
+                    continue
+                low, high = sorted((int(left), int(right)))
+                for bit in range(low, high + 1):
+                    module[f"{name}[{bit}]"] = direction
+    return boxes
+
+
+def liberty_pins(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as source:
+        text = re.sub(r"/\*.*?\*/", "", source.read(), flags=re.S)
+
+    cells = {}
+    stack = []
+    token = re.compile(r'(\w+)\s*\(([^()]*)\)\s*\{|\}|(\w+)\s*:\s*"?([^;{}"]*)"?\s*;')
+    for match in token.finditer(text):
+        group, names, attribute, value = match.groups()
+        if group:
+            stack.append({"kind": group, "names": [name.strip().strip('"') for name in names.split(",")],
+                          "direction": None})
+        elif attribute:
+            if stack and attribute == "direction":
+                stack[-1]["direction"] = value.strip()
+        elif stack:
+            closed = stack.pop()
+            cell = next((entry for entry in stack if entry["kind"] == "cell"), None)
+            if closed["kind"] == "cell":
+                cells.setdefault(closed["names"][0], {})
+            elif closed["kind"] == "pin" and cell:
+                direction = closed["direction"] or next(
+                    (entry["direction"] for entry in reversed(stack) if entry["kind"] == "bus"), None)
+                for name in closed["names"]:
+                    cells.setdefault(cell["names"][0], {})[name] = direction
+    if stack:
+        fail(f"{path} ends inside a group")
+    return cells
+
+
+def views(args):
+    cells = {}
+    for path in args.lib:
+        cells.update(liberty_pins(path))
+
+    for box, pins in box_pins(args.boxes).items():
+        if box not in cells:
+            fail(f"no Liberty view of the box {box}")
+        view = cells[box]
+        missing = sorted(set(pins) - set(view))
+        extra = sorted(set(view) - set(pins))
+        turned = sorted(pin for pin in set(pins) & set(view) if pins[pin] != view[pin])
+        for kind, found in (("missing from", missing), ("extra in", extra), ("of another direction in", turned)):
+            if found:
+                fail(f"pins of {box} {kind} its view ({len(found)}): {', '.join(found[:4])}")
+        print(f"equiv_job: the view of {box} has the {len(pins)} pins of the RTL")
 
 
 def quoted(value):
@@ -136,11 +227,6 @@ def job(args):
     ]
     if constants:
         lines.append(f"constants: {{{constants}}}")
-    if args.reset:
-        resets = ", ".join(f"{name}: {value}" for name, value in
-                           (reset.split("=") for reset in args.reset))
-        lines.append(f"reset: {{{resets}}}")
-        lines.append(f"reset_cycles: {args.reset_cycles}")
     lines += [f"{key}: {value}" for key, value in settings.items()]
     if hints:
         lines.append(f"hints: {listed([hints])}")
@@ -164,7 +250,13 @@ def main():
     prepare.add_argument("output")
     prepare.add_argument("--remove-port", action="append", default=[])
     prepare.add_argument("--tie-open", action="append", default=[], metavar="CELL:PIN")
+    prepare.add_argument("--swap-cell", action="append", default=[], metavar="INSTANCE=CELL")
     prepare.set_defaults(run=netlist)
+
+    compare = commands.add_parser("views", help="pins of the black boxes against their Liberty views")
+    compare.add_argument("boxes")
+    compare.add_argument("lib", nargs="+")
+    compare.set_defaults(run=views)
 
     write = commands.add_parser("job", help="job file in the working folder")
     write.add_argument("--work", required=True)
@@ -174,8 +266,6 @@ def main():
     write.add_argument("--lib", nargs="+", default=[])
     write.add_argument("--clock", nargs="+", required=True)
     write.add_argument("--constant", nargs="*", default=[], metavar="NAME=VALUE")
-    write.add_argument("--reset", nargs="*", default=[], metavar="NAME=VALUE")
-    write.add_argument("--reset-cycles", type=int, default=20)
     write.add_argument("--set", nargs="*", default=[], metavar="KEY=VALUE")
     write.add_argument("--hints")
     write.add_argument("--threads", type=int, default=4)
