@@ -23,8 +23,8 @@ export SDC_FILE = constraints/tbu_slice_func.sdc
 # channels are twice the row halo wide, so they hold wires only, and the same halo under the
 # columns leaves their nets room to fan out. The floorplan script derives the outline from the
 # columns and 62% utilization. The core keeps 1.08 um (four rows) inside the die on every side.
-export DIE_AREA = 0 0 183.60 181.44
-export CORE_AREA = 1.08 1.08 182.52 180.36
+export DIE_AREA = 0 0 183.60 177.93
+export CORE_AREA = 1.08 1.08 182.52 176.85
 export FOOTPRINT_TCL = flow/tbu_slice/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/tbu_slice/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 7.5

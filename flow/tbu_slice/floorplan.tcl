@@ -50,10 +50,10 @@ foreach role {buffer00 buffer01 buffer10 buffer11 buffer20 buffer21 intra0 intra
 #
 # Seven 16.72 um columns, four 15.012 um channels and two back-to-back gaps of 2.176 um make
 # the core 181.44 um wide (3,360 sites). The columns are 84 um deep and hang from the top of
-# the core, so the rows stop about 91.5 um below it. The netlist of run slice-3 has 65,481
-# cells of 9,823 um2 after the scan swap, and with 48 um2 of taps it needs 15,920 um2 of rows
-# at 62%, which is 325 rows (87.75 um) across the width. The core is therefore 664 rows
-# (179.28 um) high, with 1.08 um to the die on every side.
+# the core, and with their halos they block the top 91.6 um of it. At RTL freeze the netlist
+# has 60,609 cells, which with taps come to 9,485 um2 after the scan swap and need 15,298 um2
+# of free core at 62%. That is 84.3 um across the width, so the core is 651 rows (175.77 um)
+# high and the die 183.60 x 177.93 um, with 1.08 um to the die on every side.
 
 # Columns, left to right
 # A column in MY has its pins on the right, one in R0 on the left.
