@@ -475,7 +475,7 @@ rule layers [expr {$flow_top <= $top_signal && $high_pins == 0 && $high_supply =
 
 # Scan
 # Every flop is a scan flop. Once chains are stitched, each is traced from its scan_in port along
-# SI, and at the top a slice's chain counts where scan_in reaches the slice's pin.
+# SI to its scan_out port, and at the top through the slice's own pins for that chain.
 set plain 0
 set scan_flops {}
 foreach inst $all_cells {
@@ -495,10 +495,10 @@ foreach inst $scan_flops {
 }
 set expected [expr {$level eq "tbu" ? 37 : 8}]
 
-# The next link of a chain from a net: the QN net of the scan flop whose SI it reaches, "end" at
-# a scan_out port or a slice's scan_in pin, or NULL. Repair and the scan_en tree put buffers and
-# inverter pairs into links, so the search goes through single-input buffers and inverters,
-# nearest first.
+# The next link of a chain from a net: {flop NET} with the QN net of the scan flop whose SI it
+# reaches, {port NAME} at a scan_out port, {slice INSTANCE PIN} at a slice's scan_in pin, or
+# nothing. Repair and the scan_en tree put buffers and inverter pairs into links, so the search
+# goes through single-input buffers and inverters, nearest first.
 proc chain_next {net} {
   set frontier [list $net]
   for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
@@ -506,7 +506,7 @@ proc chain_next {net} {
     foreach current $frontier {
       foreach bt [$current getBTerms] {
         if {[string match {scan_out*} [$bt getName]]} {
-          return end
+          return [list port [$bt getName]]
         }
       }
       foreach iterm [$current getITerms] {
@@ -514,10 +514,10 @@ proc chain_next {net} {
         set master [$inst getMaster]
         set pin [[$iterm getMTerm] getName]
         if {[$master getName] eq "tbu_slice" && [string match {scan_in*} $pin]} {
-          return end
+          return [list slice $inst $pin]
         }
         if {$pin eq "SI"} {
-          return [[$inst findITerm QN] getNet]
+          return [list flop [[$inst findITerm QN] getNet]]
         }
       }
       foreach iterm [$current getITerms] {
@@ -533,26 +533,63 @@ proc chain_next {net} {
     }
     set frontier $following
   }
-  return NULL
+  return {}
 }
 
+proc bus_bit {name} {
+  if {![regexp {\[([0-9]+)\\?\]$} $name -> bit]} {
+    return -1
+  }
+  return $bit
+}
+
+# A chain counts when it ends at the scan_out port of its own number. At the top, a slice's chain
+# must enter slice s at scan_in[i - 8s] and leave its scan_out pin of the same bit for the port.
 set chains 0
+set astray {}
 if {$stitched > 0} {
   foreach bterm [$block getBTerms] {
     if {![string match {scan_in*} [$bterm getName]]} continue
+    set chain [bus_bit [$bterm getName]]
     set net [$bterm getNet]
     set steps 0
+    set end {}
     while {$net ne "NULL" && $steps <= [llength $scan_flops]} {
-      set net [chain_next $net]
-      if {$net eq "end"} {
-        incr chains
+      set link [chain_next $net]
+      if {[lindex $link 0] ne "flop"} {
+        set end $link
         break
       }
+      set net [lindex $link 1]
       incr steps
+    }
+    if {[lindex $end 0] eq "slice" && $steps == 0} {
+      lassign $end -> slice pin
+      if {![regexp {\[([0-3])\\?\]} [$slice getName] -> index]} {
+        set index -1
+      }
+      set bit [bus_bit $pin]
+      set out_pin [$slice findITerm "scan_out\[$bit\]"]
+      if {$index < 0 || 8 * $index + $bit != $chain || $out_pin eq "NULL" || [$out_pin getNet] eq "NULL"} {
+        lappend astray "scan_in\[$chain\] at [$slice getName] $pin"
+        continue
+      }
+      set end [chain_next [$out_pin getNet]]
+    }
+    switch [lindex $end 0] {
+      port { set reached [lindex $end 1] }
+      slice { set reached "[[lindex $end 1] getName] [lindex $end 2]" }
+      default { set reached "no end" }
+    }
+    if {[lindex $end 0] eq "port" && [bus_bit [lindex $end 1]] == $chain} {
+      incr chains
+    } else {
+      lappend astray "scan_in\[$chain\] after $steps flops at $reached"
     }
   }
   rule scan [expr {[llength $scan_flops] > 0 && $plain == 0 && $chains == $expected}] \
-    "[llength $scan_flops] scan flops, $plain plain flops, $chains of $expected chains traced"
+    [format "%d scan flops, %d plain flops, %d of %d chains traced to their own scan_out%s" \
+      [llength $scan_flops] $plain $chains $expected [expr {[llength $astray] ? " ([join [lrange $astray 0 2] {, }])" : ""}]]
 } else {
   rule scan [expr {[llength $scan_flops] > 0 && $plain == 0}] \
     "[llength $scan_flops] scan flops, $plain plain flops, chains not stitched yet ($expected expected)"

@@ -30,11 +30,13 @@ HOLD_TOP_BEFORE ?= $(CHECK_TOP_DIR)/3_place.def
 UTILIZATION_SLICE_DESIGN ?= $(CHECK_SLICE_DIR)/2_floorplan.def
 SCAN_SLICE_LAYOUT ?= $(CHECK_SLICE_DIR)/6_final.odb
 SCAN_SLICE_CHAINS ?= $(CHECK_SLICE_DIR)/scan_chains.txt
+SCAN_TOP_LAYOUT ?= $(CHECK_TOP_DIR)/6_final.odb
+SCAN_TOP_CHAINS ?= $(CHECK_TOP_DIR)/scan_chains.txt
 
 .PHONY: checks reset-x reset-x-slice reset-x-top slvt-share slvt-share-slice slvt-share-top \
-  hold-buffer-area hold-buffer-area-slice hold-buffer-area-top slice-utilization scan-shift-slice
+  hold-buffer-area hold-buffer-area-slice hold-buffer-area-top slice-utilization scan-shift scan-shift-slice scan-shift-top
 
-checks: reset-x slvt-share hold-buffer-area slice-utilization scan-shift-slice
+checks: reset-x slvt-share hold-buffer-area slice-utilization scan-shift
 
 # Four-state reset check
 reset-x: reset-x-slice reset-x-top
@@ -70,7 +72,9 @@ slice-utilization:
 	$(PYTHON) scripts/slice_utilization.py $(UTILIZATION_SLICE_DESIGN) $(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS) \
 	  --config flow/tbu_slice/config.mk
 
-# Scan shift through the slice's chains
+# Scan shift
+scan-shift: scan-shift-slice scan-shift-top
+
 scan-shift-slice: NUM_CORES = $(CHECKS_THREADS)
 scan-shift-slice:
 	mkdir -p $(CHECKS_DIR)/scan_shift/tbu_slice
@@ -79,3 +83,18 @@ scan-shift-slice:
 	  $(PNR_CMD) scripts/write_netlist.tcl > $(CHECKS_DIR)/scan_shift/tbu_slice/netlist.log 2>&1
 	$(PYTHON) scripts/scan_shift.py $(CHECKS_DIR)/scan_shift/tbu_slice/netlist.v --sim "$(SIM_CMD)" \
 	  --cell-models $(CHECK_CELL_MODELS) --chains $(SCAN_SLICE_CHAINS) --work $(CHECKS_DIR)/scan_shift
+
+# The top's chains run through the slices' own, so the routed slice's netlist goes in beside the
+# top's, and each slice chain is expected to be as long as the slice's table gives.
+scan-shift-top: NUM_CORES = $(CHECKS_THREADS)
+scan-shift-top:
+	mkdir -p $(CHECKS_DIR)/scan_shift/tbu
+	NETLIST_LAYOUT=$(SCAN_SLICE_LAYOUT) NETLIST_LEFS="$(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS)" \
+	  NETLIST_PHYSICAL_CELLS="$(CHECK_PHYSICAL_CELLS)" NETLIST_FILE=$(CHECKS_DIR)/scan_shift/tbu/tbu_slice.v \
+	  $(PNR_CMD) scripts/write_netlist.tcl > $(CHECKS_DIR)/scan_shift/tbu/tbu_slice.log 2>&1
+	NETLIST_LAYOUT=$(SCAN_TOP_LAYOUT) NETLIST_LEFS="$(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS) $(CHECK_SLICE_LEF)" \
+	  NETLIST_PHYSICAL_CELLS="$(CHECK_PHYSICAL_CELLS)" NETLIST_FILE=$(CHECKS_DIR)/scan_shift/tbu/netlist.v \
+	  $(PNR_CMD) scripts/write_netlist.tcl > $(CHECKS_DIR)/scan_shift/tbu/netlist.log 2>&1
+	$(PYTHON) scripts/scan_shift.py $(CHECKS_DIR)/scan_shift/tbu/netlist.v --sim "$(SIM_CMD)" \
+	  --cell-models $(CHECK_CELL_MODELS) --chains $(SCAN_TOP_CHAINS) \
+	  --block $(CHECKS_DIR)/scan_shift/tbu/tbu_slice.v --block-chains $(SCAN_SLICE_CHAINS) --work $(CHECKS_DIR)/scan_shift

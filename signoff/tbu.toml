@@ -35,7 +35,7 @@ sdc = ["constraints/tbu_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the spine's chains are stitched after placement; the RTL ties the spine's scan_out low"
+reason = "scan flops are swapped in after the floorplan and the spine's five chains are stitched after a first global placement, so the RTL leaves the spine's scan_in open and ties its scan_out low"
 
 # Resets
 # Both resets are released through reset_sync in clk_core. test_mode bypasses the synchronizers,

@@ -3,7 +3,9 @@
 
 module scan_shift_tb;
 
-  // scripts/scan_shift.py writes the ports, chain lengths and inversions from the netlist.
+  logic shift_clock;
+
+  // scripts/scan_shift.py writes the ports, clock assignments, chain lengths and inversions.
   `include "scan_shift_ports.svh"
 
   localparam realtime SHIFT_HALF = 5.0;
@@ -28,7 +30,7 @@ module scan_shift_tb;
 
   `SCAN_SHIFT_DUT dut (.*);
 
-  // Functional inputs rest at 0 and the reset stays inactive
+  // Functional inputs rest at 0 and the resets stay inactive
   initial begin
     int unsigned seed;
     int longest;
@@ -52,18 +54,17 @@ module scan_shift_tb;
   int first_mismatch [CHAINS];
 
   initial begin
-    clk_core = 1'b0;
-    rst_core_n = 1'b1;
+    shift_clock = 1'b0;
     scan_en = 1'b1;
     test_mode = 1'b1;
     rest_inputs();
     scan_in = random_bits();
     presented[1] = scan_in;
     #(SHIFT_HALF);
-    forever #(SHIFT_HALF) clk_core = ~clk_core;
+    forever #(SHIFT_HALF) shift_clock = ~shift_clock;
   end
 
-  always @(posedge clk_core) begin
+  always @(posedge shift_clock) begin
     logic [CHAINS-1:0] bits;
     edge_count++;
     bits = random_bits();
@@ -72,7 +73,7 @@ module scan_shift_tb;
   end
 
   // After edge j, scan_out of a chain of length L shows the bit presented before edge j - L + 1
-  always @(negedge clk_core) begin
+  always @(negedge shift_clock) begin
     if (edge_count > 0) begin
       for (int i = 0; i < CHAINS; i++) begin
         int source;

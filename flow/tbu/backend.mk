@@ -1,5 +1,8 @@
 # tbu top after placement: H-tree and spine tree, routing, finishing
 
+# Spine scan chains
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/tbu/scan_stitch.tcl
+
 # Clock tree
 # The H-tree hook builds the tree from the clk_core pin to the slices and the head of the spine's
 # tree, and the tree builder builds the spine's tree below that head. The post-tree hook matches
