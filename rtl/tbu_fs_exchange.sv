@@ -141,10 +141,10 @@ module tbu_fs_exchange (
     end
   end
 
-  tbu_skid #(.WIDTH(31)) u_request_stage (
+  // The request ready arrives late from the far agent, as the write ready does.
+  tbu_port_fifo #(.WIDTH(31)) u_request_stage (
     .clk        (clk),
     .reset_n    (reset_n),
-    .in_enable  (1'b1),
     .out_enable (port_enable),
     .in_valid   (|line_grant),
     .in_ready   (request_ready),
