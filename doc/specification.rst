@@ -297,11 +297,11 @@ Floorplan
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
-The slice is 183.60 x 181.44 um (33,312 um2), with its core 1.08 um inside
+The slice is 183.60 x 177.93 um (32,668 um2), with its core 1.08 um inside
 the die. Its ten SRAMs stand unrotated (R0 or MY), so their M4 supply stripes
 cross the slice's M5 straps, in seven columns about 84 um deep that hang from
 the top edge of the core. Below them is one block of rows, 181.44 um wide and
-about 87.8 um high, which holds all the logic, and below that the pins.
+about 84.2 um high, which holds all the logic, and below that the pins.
 
 Each SRAM has all its signal pins on one long edge (the left edge in R0, the
 right edge in MY), and it blocks M1 to M4. A net that reaches a pin between two
@@ -376,16 +376,19 @@ The width is set by the columns. Seven columns of 16.72 um, four channels of
 15.012 um and two back-to-back gaps of 2.176 um make a core 181.44 um wide
 (3,360 sites).
 
-The height is set by utilization. The netlist of the current RTL (run
-slice-3) has 65,481 cells and 9,823 um2 of cells once the scan flops are
-swapped in, plus 48 um2 of taps, so 62% needs 15,920 um2 of rows. Across the
-full width that is 325 rows (87.75 um). The columns take 84 um from the top
-and the halo another 7.5 um, so the core is 664 rows (179.28 um) high. The
-arrangement was found on an earlier netlist of 55,780 cells, for which the
-same rule gave 638 rows.
+The height is set by utilization. The columns and their halos block the top
+91.6 um of the core across its full width, and the rows below them must hold
+the cells at 62%. At RTL freeze the slice synthesizes to 60,609 cells, which
+come to 9,485 um2 with the scan flops swapped in and the taps placed, so 62%
+needs 15,298 um2 of free core, or 84.3 um across the width. The core is
+therefore 651 rows (175.77 um) high and the die 183.60 x 177.93 um. The
+floorplan of run slice-5 fills 62.1% of its rows.
 
-Synthesis moves the cell count by several thousand between small RTL edits,
-so the outline is derived again at RTL freeze.
+The outline was derived three times. The arrangement was found on an earlier
+netlist of 55,780 cells (638 rows), a later netlist of 65,481 cells gave 664
+rows, and that outline held 59.6% of the netlist of run slice-4. Synthesis
+moves the cell count by several thousand between small RTL edits, so the
+outline was derived for the last time at RTL freeze.
 
 Results
 ^^^^^^^
@@ -410,20 +413,20 @@ detailed route           not run                     0 violations
 Top floorplan
 ~~~~~~~~~~~~~
 
-The top is a polygon die: a rectangle of 595.728 x 425.52 um (1.40:1) with the southeast
+The top is a polygon die: a rectangle of 585.9 x 418.5 um (1.40:1) with the southeast
 corner cut away for the entropy coder. The cut is a quarter of the width by 30% of the height
-(148.932 x 127.71 um). The layout tools take the polygon as it is, so the notch holds no rows,
+(146.502 x 125.55 um). The layout tools take the polygon as it is, so the notch holds no rows,
 cells, pins or supply wires, and no blockage is needed there.
 
 The four slices form a 2x2 block in the west three quarters. Each slice keeps the outline of its
-own floorplan (183.60 x 181.44 um), and its ports all lie on the edge that faces the spine, with
+own floorplan (183.60 x 177.93 um), and its ports all lie on the edge that faces the spine, with
 ``clk_core`` at the middle of that edge.
 
 ======  ==========  ===========  ========================
 slice   quadrant    orientation  lower-left corner (um)
 ======  ==========  ===========  ========================
-0       northwest   R0           1.104, 243.0
-1       northeast   MY           195.48, 243.0
+0       northwest   R0           1.104, 239.49
+1       northeast   MY           195.48, 239.49
 2       southeast   R180         195.48, 1.08
 3       southwest   MX           1.104, 1.08
 ======  ==========  ===========  ========================
@@ -432,22 +435,23 @@ Deriving the die
 ^^^^^^^^^^^^^^^^
 
 We start from the slices, because they take most of the die. The two slice rows take
-2 x 181.44 + 2 x 1.08 = 365.04 um of height. The spine strip between them carries every bus
+2 x 177.93 + 2 x 1.08 = 358.02 um of height. The spine strip between them carries every bus
 between the east column and the four slices. At its busiest cut, beside the east slices' ports
 at x = 300 um, about 2,100 nets cross, because the mirrored east slices put their ingress ports
 at the strip's east end, and a strip of 30.24 um gave only about 1,340 horizontal tracks on M2,
 M4 and M6 after the router's derating (run top-route-2). The strip is therefore 60.48 um (224
-rows), the die 425.52 um high, and at 1.4:1 595.728 um wide. Two slice columns with a 10.8 um
+rows), the die 418.5 um high, and at 1.4:1 585.9 um wide. Two slice columns with a 10.8 um
 channel between them end at x = 379.08 um. The notch is a quarter of the width by 30% of the
-height, 148.932 x 127.71 um on the site and row grids, so its west edge at 446.796 um leaves
-64.6 um of rows east of slice 2's 2 um halo. The west slices stand 0.024 um east of the core
+height, 146.502 x 125.55 um on the site and row grids, so its west edge at 439.398 um leaves
+57.2 um of rows east of slice 2's 2 um halo. The west slices stand 0.024 um east of the core
 edge so that their M5 ports fall on the top's M5 tracks. The first top floorplan, on the earlier
-170.10 x 159.84 um slice, was 492.912 x 352.08 um, and the second, with a 30.24 um strip,
-553.392 x 395.28 um.
+170.10 x 159.84 um slice, was 492.912 x 352.08 um, the second, with a 30.24 um strip,
+553.392 x 395.28 um, and the third, on the 183.60 x 181.44 um slice of run slice-4,
+595.728 x 425.52 um.
 
 The spine then fits easily. At first synthesis it has 10,336 um2 of cells, or 12,132 um2 once
 its 24,629 flops are scan flops, so at 62% it needs about 19,600 um2 of rows. The core less the
-slices, their halos and the two channels leaves about 88,900 um2. The slices, the strip and the
+slices, their halos and the two channels leaves over 80,000 um2. The slices, the strip and the
 shape of the die set its size: the spine fills about a sixth of the rows, in the strip between
 the slice pairs, the strip east of the slices and the upper part of the east column, at a
 placement density of 50% so that its pipelines do not pack beside the east slices' ports. The rest of
@@ -460,7 +464,7 @@ The channels between slices 0 and 1 and between slices 3 and 2 are 10.8 um wide,
 12 um limit. Rows there would be under 14 um wide and get no taps, so both channels carry a hard
 placement blockage and no rows at all. They still carry the AHB wires and the supply straps.
 The slices sit flush with the west, north and south core edges, so no strip of rows is left
-along those edges. The strip between slice 2 and the notch is 64.6 um of rows.
+along those edges. The strip between slice 2 and the notch is 57.2 um of rows.
 
 Placement of the spine
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -482,7 +486,10 @@ Pins
 ^^^^
 
 Pins alternate between two layers, one every 0.064 um along the edge, so pins on one layer
-stand at least two tracks apart.
+stand at least two tracks apart. The notch pins stand 0.072 um inside the die, because the
+router cannot enter a pin that touches the notch. On the notch's north edge the M7 straps of the
+grid end within 0.07 um of the pins, so M7 pins skip the stretch under each strap pair and 0.2 um
+either side of it.
 
 ================================  =============================  ======  =======
 interface                         edge                           layers  pins
@@ -499,7 +506,8 @@ test controls, 40 scan ports
 Power grid
 ^^^^^^^^^^
 
-The spine has M1/M2 rails and M5 straps like the slice. M6 and M7 straps run over the whole
+The spine has M1/M2 rails and M5 straps like the slice, which stop 1 um short of the slices so
+that the wires into the slices' pins clear their ends. M6 and M7 straps run over the whole
 core, slices included, and M8 and M9 straps of 1.6 um form the mesh. Each slice draws about
 110 mA per rail, which enters it where the top's M6 straps (pairs every 5.4 um, 0.288 um wide)
 cross its own M5 straps, about 900 crossings per rail per slice. M7 straps of 0.544 um (pairs

@@ -23,11 +23,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_fast.lib
 export SDC_FILE = constraints/tbu_func.sdc
 
 # Floorplan
-# A polygon die: the rectangle of 595.728 x 425.52 um less the notch at the southeast corner
-# (x from 446.796, y up to 127.71). The core keeps 1.08 um (four rows) inside every edge.
+# A polygon die: the rectangle of 585.9 x 418.5 um less the notch at the southeast corner
+# (x from 439.398, y up to 125.55). The core keeps 1.08 um (four rows) inside every edge.
 # floorplan.tcl derives these sizes.
-export DIE_AREA = 0 0 446.796 0 446.796 127.71 595.728 127.71 595.728 425.52 0 425.52
-export CORE_AREA = 1.08 1.08 445.716 1.08 445.716 128.79 594.648 128.79 594.648 424.44 1.08 424.44
+export DIE_AREA = 0 0 439.398 0 439.398 125.55 585.9 125.55 585.9 418.5 0 418.5
+export CORE_AREA = 1.08 1.08 438.318 1.08 438.318 126.63 584.82 126.63 584.82 417.42 1.08 417.42
 export FOOTPRINT_TCL = flow/tbu/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/tbu/post_floorplan.tcl
 export TOP_SLICE_CHANNEL = 10.8
@@ -54,7 +54,9 @@ export IO_PLACER_V = M5
 # setup at global route lost about 15 ps.
 export PLACE_DENSITY = 0.50
 # As in the slice, a setup repair runs on the legal placement, without threshold swaps.
-export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+# Input port buffers are held from here on, so that no repair takes one out.
+export POST_DETAIL_PLACE_TCL = flow/tbu/place_repair.tcl
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_L
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

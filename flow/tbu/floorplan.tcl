@@ -1,20 +1,20 @@
 # Top floorplan: slices, channel keep-outs and pins, run once the rows and tracks exist
 
 # Die size
-# The slice outline is 183.60 x 181.44 um. Two slice rows take 2 x 181.44 + 2 x 1.08 um. The
+# The slice outline is 183.60 x 177.93 um. Two slice rows take 2 x 177.93 + 2 x 1.08 um. The
 # spine strip between them carries every bus between the east column and the four slices. At
 # its busiest cut (x = 300 um, beside the east slices' ports) about 2,100 nets cross, while a
 # strip of 30.24 um gives about 1,340 horizontal tracks on M2, M4 and M6 after the router's
 # derating (44 per um). The strip is therefore 60.48 um (224 rows), which leaves room for the
-# spine's own pin access on M2. The die is then 425.52 um high, and 1.4:1 makes it 595.728 um
-# wide (10,992 sites of core). Two slice columns with a 10.8 um channel between them, flush with
+# spine's own pin access on M2. The die is then 418.5 um high, and 1.4:1 makes it 585.9 um
+# wide (10,810 sites of core). Two slice columns with a 10.8 um channel between them, flush with
 # the west core edge, end at x = 379.08. The notch is a quarter of the width by 30% of the
-# height, 148.932 x 127.71 um on the site and row grids, so its west edge at 446.796 leaves
-# 64.6 um of rows east of slice 2's 2 um halo, more than the 14 um that a row needs for taps.
+# height, 146.502 x 125.55 um on the site and row grids, so its west edge at 439.398 leaves
+# 57.2 um of rows east of slice 2's 2 um halo, more than the 14 um that a row needs for taps.
 #
 # At first synthesis the spine had 10,336 um2 of cells, 12,132 um2 once its 24,629 flops are
 # scan flops, which needs 19,570 um2 of rows at 62%. The core less the slices, their halos and
-# the two channels leaves about 88,900 um2, so the slices, the strip and the die's shape set its
+# the two channels leaves over 80,000 um2, so the slices, the strip and the die's shape set its
 # size, not the spine. The spine takes the strip between the slice pairs, the strip east of the
 # slices and the top of the east column. The rest of the east column is left for decap cells.
 
@@ -172,13 +172,34 @@ proc ports_like {block patterns} {
 # to M7, so notch pins stand 0.072 um inside the die.
 set notch_setback 0.072
 
+# The M7 strap pairs of the power grid (0.544 um straps 0.5 um apart, every 10.8 um, the first
+# centred 2.0 um inside the core) reach down to within 0.07 um of the notch pins, and an M7 pin
+# under a strap or within 0.2 um of one has no access point. M7 pins on the notch's north edge
+# skip those places. The grid is drawn after the pins, so the pattern is taken from the power
+# grid's settings here.
+set strap_keepout [dict create M7 [list [expr {$core_left + 2.0 - 0.272 - 0.2}] 10.8 [expr {0.544 + 0.5 + 0.544 + 0.4}]]]
+
+proc in_keepout {along layer edge} {
+  upvar strap_keepout strap_keepout
+  if {$edge ne "notch_north" || ![dict exists $strap_keepout $layer]} {
+    return 0
+  }
+  lassign [dict get $strap_keepout $layer] start pitch span
+  expr {fmod($along - $start + 1000 * $pitch, $pitch) < $span}
+}
+
 proc place_pin_row {names edge line position direction layers} {
   upvar track_offset track_offset track_pitch track_pitch pin_width pin_width pin_length pin_length pin_step pin_step
-  upvar notch_setback notch_setback
+  upvar notch_setback notch_setback strap_keepout strap_keepout
   set index 0
+  set skipped 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set along [snap_to_track [expr {$position + $direction * $index * $pin_step}] $layer]
+    set along [snap_to_track [expr {$position + $direction * ($index + $skipped) * $pin_step}] $layer]
+    while {[in_keepout $along $layer $edge]} {
+      incr skipped [llength $layers]
+      set along [snap_to_track [expr {$position + $direction * ($index + $skipped) * $pin_step}] $layer]
+    }
     set half [expr {[dict get $pin_length $layer] / 2.0}]
     set width [dict get $pin_width $layer]
     set length [dict get $pin_length $layer]

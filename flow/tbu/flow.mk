@@ -103,8 +103,8 @@ place-top: floorplan-top
 
 # Clock tree, routing and finishing
 # Each target runs its stages anew, since the stock flow does not see changes to the hooks.
-.PHONY: cts-top grt-top route-top final-top report-top
-cts-top grt-top route-top final-top report-top: NUM_CORES = $(TOP_THREADS)
+.PHONY: cts-top grt-top route-top eco-top final-top report-top
+cts-top grt-top route-top eco-top final-top report-top: NUM_CORES = $(TOP_THREADS)
 
 cts-top: place-top
 	rm -f $(TOP_DIR)/4_*.odb $(TOP_DIR)/4_*.sdc
@@ -119,7 +119,27 @@ route-top: grt-top
 	$(TOP_STAGES) route
 	$(call TOP_TO_DEF,5_route)
 
-final-top: route-top
+# Timing ECO on the routed database, with extracted wires at both corners
+TOP_FILL_CELLS = $(foreach flavour,L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) \
+  DECAPx1_ASAP7_75t_$(flavour) DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) \
+  DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))
+# The setup margin covers flat timing, where the port budgets count from the mean arrival over
+# the flops of both levels, about 17 ps earlier than over the spine's flops and the slices' views.
+# With 2 ps the frame-store write data missed by up to 9.9 ps flat, with 15 ps it met.
+TOP_ECO_SETUP_MARGIN ?= 15
+TOP_ECO_HOLD_MARGIN ?= 4
+
+eco-top: route-top
+	cp $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route_before_eco.odb
+	TOP_DIR=$(TOP_DIR) TOP_SDC=constraints/tbu_func.sdc FLOW_HOME=$(FLOW_HOME) REPORTS_DIR=$(TOP_DIR)/reports \
+	  ECO_SLOW_LIBS="$(TOP_SYNTH_LIBS)" ECO_FAST_LIBS="$(call top_cell_libs,FF) $(SLICE_VIEWS)/tbu_slice_fast.lib" \
+	  RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  $(PNR_CMD) flow/tbu/eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1
+	test -f $(TOP_DIR)/reports/5_eco_drc.rpt && test ! -s $(TOP_DIR)/reports/5_eco_drc.rpt
+	$(call TOP_TO_DEF,5_route)
+
+final-top: eco-top
 	rm -f $(TOP_DIR)/6_*
 	$(TOP_STAGES) finish
 

@@ -33,6 +33,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices
 # The slice's M5 straps are its supply pins. The top's M6 straps pass over it, and this grid
-# only drops vias from them onto the slice's straps.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells tbu_slice
+# only drops vias from them onto the slice's straps. The spine's M5 straps stop 1 um short of
+# the slices. Without that margin they ended 0.15 um below the north slices' port edge, and 234
+# wires into those pins broke the M5 corner spacing at the strap ends.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells tbu_slice -halo 1.0
 add_pdn_connect -grid slices -layers {M5 M6}

@@ -148,6 +148,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Setup, then hold
+source flow/tbu/port_buffers.tcl
 repair_timing_helper -setup
 repair_timing_helper -hold
 
