@@ -31,17 +31,18 @@ lock:
 	signoff lock
 
 # CI
-# Function checks of both levels, the flow of both levels as far as it goes,
-# the early sign-off run on each placed layout, the floorplan rules, flow
-# slack against signoff/pending, and equivalence of the placed slice. The
-# top's equivalence (make equiv-top) finds no answer within its budget yet and
-# stands in signoff/pending.
+# Function checks of both levels, the flow of both levels to GDS, the early
+# sign-off run on each placed layout, the floorplan rules, flow slack at
+# placement and on the routed layouts against signoff/pending, the layout
+# checks of sign-off on both routed layouts with no router violation, and
+# equivalence of each level's routed netlist.
 CI_OUT ?= build/ci
 CI_JOBS ?= 4
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
+CI_LAYOUT ?= placement,macros,grid,routing
 
-.PHONY: ci ci-cases ci-function ci-flow ci-early ci-slack
-ci: lock model-test ci-cases ci-function ci-flow ci-early check-floorplan ci-slack equiv-slice
+.PHONY: ci ci-cases ci-function ci-flow ci-early ci-slack ci-layout
+ci: lock model-test ci-cases ci-function ci-flow ci-early check-floorplan ci-slack ci-layout equiv
 
 ci-cases:
 	$(PYTHON) model/make_cases.py > /dev/null
@@ -52,15 +53,25 @@ ci-function:
 	signoff run signoff/tbu_slice.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/tbu_slice-function
 	signoff run signoff/tbu.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/tbu-function
 
-ci-flow: place-slice place-top
+ci-flow: final-slice views-slice final-top
 
 ci-early:
 	signoff run signoff/tbu_slice.toml --early $(SLICE_DIR)/3_place.def -j $(CI_JOBS) --out $(CI_OUT)/tbu_slice-early
 	signoff run signoff/tbu.toml --early $(TOP_DIR)/3_place.def -j $(CI_JOBS) --out $(CI_OUT)/tbu-early
 
-ci-slack:
+ci-slack: report-slice report-top
 	$(PYTHON) scripts/check_flow_slack.py tbu_slice place $(SLICE_DIR)/reports/3_place_timing.rpt
 	$(PYTHON) scripts/check_flow_slack.py tbu place $(TOP_DIR)/reports/3_place_timing.rpt
+	$(PYTHON) scripts/check_flow_slack.py tbu_slice final $(SLICE_DIR)/reports/6_final_backend_slow.rpt \
+	  $(SLICE_DIR)/reports/6_final_backend_fast.rpt
+	$(PYTHON) scripts/check_flow_slack.py tbu final $(TOP_DIR)/reports/6_final_clock.rpt
+
+# The router's own report lists each violation that it left, so an empty report is a clean route.
+ci-layout:
+	test -f $(SLICE_DIR)/reports/5_route_drc.rpt && test ! -s $(SLICE_DIR)/reports/5_route_drc.rpt
+	test -f $(TOP_DIR)/reports/5_route_drc.rpt && test ! -s $(TOP_DIR)/reports/5_route_drc.rpt
+	signoff run signoff/tbu_slice.toml --only $(CI_LAYOUT) -j $(CI_JOBS) --out $(CI_OUT)/tbu_slice-layout
+	signoff run signoff/tbu.toml --only $(CI_LAYOUT) -j $(CI_JOBS) --out $(CI_OUT)/tbu-layout
 
 # Sign-off
 # Every level from a clean checkout to GDS, the whole sign-off run of each,
@@ -77,7 +88,8 @@ signoff-slice: final-slice
 
 signoff-top: views-slice final-top
 	signoff run signoff/tbu.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory reset-x-top slvt-share-top hold-buffer-area-top clock-tree flat-timing
+	$(MAKE) --no-print-directory reset-x-top slvt-share-top hold-buffer-area-top clock-tree flat-timing scan-shift-top
+	$(PYTHON) scripts/ir_split.py --slice build/signoff/tbu_slice/report.json --top build/signoff/tbu/report.json
 
 # Hand-off views
 # GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the slice, and the
