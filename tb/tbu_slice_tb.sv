@@ -113,6 +113,7 @@ module tbu_slice_tb;
   bit    case_mode;
   bit    verbose;
   bit    hints_enabled;
+  int    wrong_hint_pct;
   bit    malformed;
   bit    sideband_noise;
   int    ing_gap_pct;
@@ -125,7 +126,7 @@ module tbu_slice_tb;
   int    rfr_hold_cycles;
   longint max_cycles;
 
-  // Random numbers (own generator, so every simulator gives the same stream)
+  // Random numbers from the bench's own generator
   longint unsigned rng_state;
 
   function automatic int unsigned rnd();
@@ -764,6 +765,53 @@ module tbu_slice_tb;
     return {5'(rnd()), rnd(), rnd()};
   endfunction
 
+  // A tile that no channel of the run ever sends
+  function automatic logic [19:0] phantom_tile();
+    return 20'(channel_base[pick(0, channel_count - 1)] + pick(40, 55));
+  endfunction
+
+  // Wrong hints are allowed by the interface. They may cost time but must not change a result.
+  function automatic void mislead_hints(int e, inout logic [19:0] next_tile [2], inout bit next_valid [2]);
+    logic [19:0] swap_tile;
+    bit swap_valid;
+    int later;
+    hints_misled++;
+    case (pick(0, 6))
+      0: next_valid[0] = 0;
+      1: begin
+        next_valid[0] = 0;
+        next_valid[1] = 0;
+      end
+      2: begin
+        next_tile[0] = phantom_tile();
+        next_valid[0] = 1;
+      end
+      3: begin
+        next_tile[1] = phantom_tile();
+        next_valid[1] = 1;
+      end
+      4: begin
+        swap_tile = next_tile[0];
+        swap_valid = next_valid[0];
+        next_tile[0] = next_tile[1];
+        next_valid[0] = next_valid[1];
+        next_tile[1] = swap_tile;
+        next_valid[1] = swap_valid;
+      end
+      // the tile itself, whose own fetch must wait for its write-back to land
+      5: begin
+        later = pick(0, 1);
+        next_tile[later] = plan[e].tile;
+        next_valid[later] = 1;
+      end
+      default: begin
+        later = pick(e + 3, e + 8);
+        next_tile[1] = (later < plan.size() && !plan[later].skip) ? plan[later].tile : phantom_tile();
+        next_valid[1] = 1;
+      end
+    endcase
+  endfunction
+
   // Beats of one phase, with their expectations
   function automatic void generate_phase();
     plan_t item;
@@ -798,6 +846,8 @@ module tbu_slice_tb;
             next_valid[found] = 1;
             found++;
           end
+        if (chance(wrong_hint_pct))
+          mislead_hints(e, next_tile, next_valid);
       end
 
       // forced refresh from the spine or the header, now and then
@@ -1015,6 +1065,10 @@ module tbu_slice_tb;
   int         stage_rows;
   int         hold_count [int];
   bit         known_tile [int];
+  int         unclaimed_fetches [int];
+  int         writes_open [int];
+  int         hints_misled;
+  int         fetches_unused;
   longint     last_landed;
   int         err_expected;
   int         err_seen;
@@ -1083,8 +1137,12 @@ module tbu_slice_tb;
     landings.delete();
     stage_mem.delete();
     stage_rows = 0;
+    foreach (unclaimed_fetches[tile])
+      fetches_unused += unclaimed_fetches[tile];
+    unclaimed_fetches.delete();
     hold_count.delete();
     known_tile.delete();
+    writes_open.delete();
     ref_mem = fs_mem;
   endfunction
 
@@ -1155,9 +1213,15 @@ module tbu_slice_tb;
     last_progress = cycle;
     if (!known_tile.exists(tile))
       fail($sformatf("fetch of tile %0d, which no header or hint has named", tile));
-    if (hold_count.exists(tile) && hold_count[tile] != 0)
-      fail($sformatf("fetch of tile %0d while a slot still holds it (no landed report yet)", tile));
-    hold_count[tile] = hold_count.exists(tile) ? hold_count[tile] + 1 : 1;
+    if (wrong_hint_pct == 0) begin
+      if (hold_count.exists(tile) && hold_count[tile] != 0)
+        fail($sformatf("fetch of tile %0d while a slot still holds it (no landed report yet)", tile));
+      hold_count[tile] = hold_count.exists(tile) ? hold_count[tile] + 1 : 1;
+    end else begin
+      if (writes_open.exists(tile) && writes_open[tile] != 0)
+        fail($sformatf("fetch of tile %0d while its written rows have not landed", tile));
+      unclaimed_fetches[tile] = unclaimed_fetches.exists(tile) ? unclaimed_fetches[tile] + 1 : 1;
+    end
     if (verbose)
       $display("TRACE %0d fetch tile %0d", cycle, tile);
     touch_tile(tile);
@@ -1185,6 +1249,20 @@ module tbu_slice_tb;
     next_line_slot = line_request;
   endfunction
 
+  // With wrong hints a tile may be fetched and never used. The write-back of a
+  // tile uses its latest fetch, because no fetch of a tile may leave while a slot
+  // that will write it back holds it, and any earlier fetch since the last
+  // write-back went unused.
+  function automatic void claim_fetch(int tile);
+    if (!unclaimed_fetches.exists(tile)) begin
+      fail($sformatf("write-back of tile %0d with no fetch of it since its last write-back", tile));
+      return;
+    end
+    fetches_unused += unclaimed_fetches[tile] - 1;
+    unclaimed_fetches.delete(tile);
+    writes_open[tile] = writes_open.exists(tile) ? writes_open[tile] + 1 : 1;
+  endfunction
+
   function automatic void sample_write();
     write_row_t expected;
     if (prev_wr_hold && (fsl_wr_valid !== 1'b1 || {fsl_wr_tile, fsl_wr_data, fsl_wr_last} !== prev_wr))
@@ -1203,6 +1281,8 @@ module tbu_slice_tb;
       fail($sformatf("fsl_wr row %0d of tile %0d: got tile %0d last %b data %h, expected tile %0d last %b data %h",
                      stage_rows, expected.tile, fsl_wr_tile, fsl_wr_last, fsl_wr_data, expected.tile,
                      expected.last, expected.data));
+    if (stage_rows == 0 && wrong_hint_pct != 0)
+      claim_fetch(int'(fsl_wr_tile));
     stage_mem[stage_count * TILE_ROWS + stage_rows] = fsl_wr_data;
     stage_rows++;
     if (verbose && stage_rows == 1)
@@ -1388,7 +1468,9 @@ module tbu_slice_tb;
           stage_mem.delete(key);
         end
       end
-      if (hold_count.exists(int'(landing.tile)) && hold_count[int'(landing.tile)] > 0)
+      if (wrong_hint_pct != 0 && writes_open.exists(int'(landing.tile)) && writes_open[int'(landing.tile)] > 0)
+        writes_open[int'(landing.tile)]--;
+      else if (wrong_hint_pct == 0 && hold_count.exists(int'(landing.tile)) && hold_count[int'(landing.tile)] > 0)
         hold_count[int'(landing.tile)]--;
       else
         fail($sformatf("tile %0d written back without a fetch", landing.tile));
@@ -1442,6 +1524,13 @@ module tbu_slice_tb;
       held += hold_count[tile];
     if (held != 0)
       fail($sformatf("%0d fetched tiles were never written back and landed", held));
+    foreach (writes_open[tile])
+      if (writes_open[tile] != 0)
+        fail($sformatf("tile %0d was written back but never landed", tile));
+    foreach (unclaimed_fetches[tile])
+      fetches_unused += unclaimed_fetches[tile];
+    if (wrong_hint_pct != 0 && (hints_misled == 0 || fetches_unused == 0))
+      fail($sformatf("wrong hints not exercised: %0d tiles misled, %0d fetches unused", hints_misled, fetches_unused));
     if (err_seen != err_expected)
       fail($sformatf("err_frame pulsed %0d times, expected %0d", err_seen, err_expected));
     if (latency_counted == 0)
@@ -1450,6 +1539,8 @@ module tbu_slice_tb;
       fail("no core reset came with frame-store rows outstanding");
     $display("NOTE %0d tiles, %0d skip markers, %0d refreshed, %0d temporal TUs, %0d malformed beats, %0d fetches",
              tiles_expected, skips_expected, refreshes_expected, temporal_tus_expected, err_expected, fetches);
+    if (wrong_hint_pct != 0)
+      $display("NOTE wrong hints on %0d tiles, %0d fetches unused", hints_misled, fetches_unused);
     $display("NOTE latency measured on %0d tiles, %0d not counted (rfr_ready low or an older entry waiting), %0d resets, %0d cycles",
              latency_counted, latency_skipped, resets_done, cycle);
     $display("FIGURE refresh_latency_cycles %0d", max_latency);
@@ -1556,6 +1647,7 @@ module tbu_slice_tb;
     phases = 1;
     reset_length = 16;
     hints_enabled = 1;
+    wrong_hint_pct = 0;
     malformed = 0;
     sideband_noise = 1;
     ing_gap_pct = 10;
@@ -1577,7 +1669,10 @@ module tbu_slice_tb;
         position = 3;
         virtual_skip_pct = 25;
       end
-      "random": sink_stall_pct = 10;
+      "random": begin
+        sink_stall_pct = 10;
+        wrong_hint_pct = 15;
+      end
       "one_tile": begin
         entries_per_phase = 32;
         landed_delay_max = 40;
@@ -1610,6 +1705,7 @@ module tbu_slice_tb;
       position = position % 4;
     if (case_mode) begin
       phases = 1;
+      wrong_hint_pct = 0;
       sideband_noise = 0;
       entry_pos_from_case = 1;
     end
@@ -1640,6 +1736,8 @@ module tbu_slice_tb;
     resets_with_rows = 0;
     sink_burst = 0;
     fetches = 0;
+    hints_misled = 0;
+    fetches_unused = 0;
     reset_trigger = 0;
     setup_channels();
     clear_expectations();

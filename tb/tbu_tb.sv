@@ -174,7 +174,7 @@ module tbu_tb;
   int    ahb_filler_pct;
   longint max_cycles;
 
-  // Random numbers (own generator, so every simulator gives the same stream)
+  // Random numbers from the bench's own generator
   longint unsigned rng_state;
 
   function automatic int unsigned rnd();
@@ -1153,6 +1153,28 @@ module tbu_tb;
       end
     endfunction
 
+    // Pictures whose band skipped_band has a tile at the first step only
+    function void gen_band_skipped_picture(int channel, int parity, int base_tile, int steps, int skipped_band, int still);
+      gen_entry_t entry;
+      for (int s = 0; s < 4; s++)
+        picture_start[s].push_back(gen_list[s].size());
+      for (int k = 0; k < steps; k++) begin
+        for (int s = 0; s < 4; s++) begin
+          entry = '0;
+          entry.channel = 6'(channel);
+          entry.parity = 1'(parity);
+          entry.fop = k == 0;
+          entry.lop = k == steps - 1;
+          entry.step = 6'(gen_step);
+          entry.still = 8'(still);
+          entry.skip = s == skipped_band && k > 0;
+          entry.tile = 20'(base_tile + 256 * s + k);
+          gen_list[s].push_back(entry);
+        end
+        gen_step++;
+      end
+    endfunction
+
     // Pictures with tiles in band 0 alone and skip markers in the others
     function void gen_band0_picture(int channel, int parity, int base_tile, int steps, int still);
       gen_entry_t entry;
@@ -1554,6 +1576,33 @@ module tbu_tb;
       rfr_blocked = 0;
       wait_drain(60000, "one-tile channels");
       check_counters("one-tile channels");
+
+      // Band 2 sends a tile at each picture's first step and one-beat skip
+      // markers at the others, so slice 2 runs ahead of the coder's turn. With
+      // the flag output held off, its flag queue must stop port 2 before it
+      // overflows. The queue holds tile and skip entries, so an overwritten
+      // entry shows in the flag words and in TILES2.
+      clear_sources();
+      write_random_set(45, 0);
+      write_random_set(45, 1);
+      for (int p = 0; p < 12; p++)
+        gen_band_skipped_picture(45, p % 2, 'h45000, 3, 2, 50);
+      emit_all();
+      wait_beats(0, TILE_ROWS);
+      rfr_blocked = 1;
+      for (int k = 0; k < 4000; k++) begin
+        @(negedge clk_core);
+        if (k == 3000)
+          taken[2] = source_next[2];
+      end
+      if (source_next[2] != taken[2] || source_next[2] == source[2].size())
+        fail($sformatf("with ec_rfr_ready held low, port 2 took %0d of %0d beats and had not stopped",
+                       source_next[2], source[2].size()));
+      $display("refresh flags held off for 4000 cycles with band 2 skipped: ports stopped after %0d %0d %0d %0d beats",
+               source_next[0], source_next[1], source_next[2], source_next[3]);
+      rfr_blocked = 0;
+      wait_drain(60000, "band 2 skipped");
+      check_counters("band 2 skipped");
     endtask
 
     // Wait until port s has taken a number of beats
@@ -1640,7 +1689,8 @@ module tbu_tb;
 
     function int entry_beat(int s, int entry_index);
       int beats = 0;
-      for (int i = 0; i < entry_index; i++)
+      // Reads past the end of the list would give X in a four-state simulator
+      for (int i = 0; i < entry_index && i < gen_list[s].size(); i++)
         beats += gen_list[s][i].skip ? 1 : TILE_ROWS;
       return beats;
     endfunction
