@@ -78,9 +78,7 @@ set_output_delay {*}$ahb -min 0 [get_ports {scan_out[36]}]
 # is the only one that it reaches in functional mode. Its input delay counts from the clk_core
 # edge at the pin, not from the mean arrival at the registers, because the bound below ignores
 # the clock latency at its end too. The path gets one core period and no hold check, since the
-# two-flop synchronizer absorbs any arrival time. The bound also covers the timer's paths from the
-# pin through the test-mode bypass, which case analysis does not cut because the bypass term is
-# only absorbed in logic at test_mode 0.
+# two-flop synchronizer absorbs any arrival time.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]

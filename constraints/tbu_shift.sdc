@@ -36,7 +36,7 @@ set_output_delay {*}$ahb -max $port_budget $bus_out
 set_output_delay {*}$ahb -min 0 $bus_out
 
 # Ports of the clk_core domain: everything else
-# With test_mode high rst_core_n bypasses its synchronizer, so it is timed like data here.
+# rst_core_n reaches only its synchronizer's first flop, and while shifting it is timed like data.
 set core_in [delete_from_list [all_inputs -no_clocks] $bus_in]
 set core_out [delete_from_list [all_outputs] $bus_out]
 set_input_delay {*}$core -max $port_budget $core_in

@@ -40,6 +40,8 @@ Clocks and resets
    * - ``scan_en``, ``test_mode``
      - in
      - Scan shift enable and test mode. Both are 0 in functional operation.
+       ``test_mode`` is high while testing and changes no function of this
+       unit, whose resets are all synchronous.
    * - ``scan_in[36:0]``, ``scan_out[36:0]``
      - in, out
      - Scan chains: chains 8s to 8s+7 belong to slice s, chains 32 to 35 to

@@ -277,8 +277,11 @@ gated flops see their reset.
 
 Both resets reach ``clk_core`` logic through ``reset_sync``, which synchronizes
 both edges, because an asynchronous assertion reaching synchronous-reset flops
-in a running domain can make them metastable. ``test_mode`` bypasses it. The
-spine sends the synchronized core reset to the slices through two pipeline
+in a running domain can make them metastable. No test-mode path runs around
+the two flops. Every functional flop has a synchronous reset or none, so in
+scan capture the chains set the reset through those flops like any other
+register, and a bypass would only give the raw pin a path past the
+synchronizer. The spine sends the synchronized core reset to the slices through two pipeline
 flops, so it knows the cycle that each slice leaves reset.
 
 The register bridge is the only crossing. The AHB slave hands each access to

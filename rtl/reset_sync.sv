@@ -1,8 +1,11 @@
-// Reset level synchronizer, bypassed in test mode
+// Reset level synchronizer
+//
+// Every functional flop downstream has a synchronous reset or none, so the
+// scan chains control the reset through these two flops in test as well, and
+// no test-mode path runs around them.
 module reset_sync (
   input  logic clk,
   input  logic reset_in_n,
-  input  logic test_mode,
   output logic reset_out_n
 );
 
@@ -16,6 +19,6 @@ module reset_sync (
     stable_n <= meta_n;
   end
 
-  assign reset_out_n = test_mode ? reset_in_n : stable_n;
+  assign reset_out_n = stable_n;
 
 endmodule

@@ -70,14 +70,12 @@ module tbu (
   reset_sync u_core_reset_sync (
     .clk         (clk_core),
     .reset_in_n  (rst_core_n),
-    .test_mode   (test_mode),
     .reset_out_n (core_reset_sync_n)
   );
 
   reset_sync u_hreset_sync (
     .clk         (clk_core),
     .reset_in_n  (hresetn),
-    .test_mode   (test_mode),
     .reset_out_n (hreset_core_n)
   );
 

@@ -38,17 +38,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the spine's five chains are stitched after a first global placement, so the RTL leaves the spine's scan_in open and ties its scan_out low"
 
 # Resets
-# Both resets are released through reset_sync in clk_core. test_mode bypasses the synchronizers,
-# so the shift mode has its own entry.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "hresetn"]
-modes = ["shift"]
-reason = "test_mode selects the raw reset around its synchronizer while shifting"
-
+# Both resets are released through reset_sync in clk_core, which has no test-mode path around
+# its two flops.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n"]
+to = ["u_core_reset_sync.meta_n"]
 modes = ["func"]
 reason = "outside pin, asserted asynchronously and released through u_core_reset_sync"
 
