@@ -103,8 +103,8 @@ place-top: floorplan-top
 
 # Clock tree, routing and finishing
 # Each target runs its stages anew, since the stock flow does not see changes to the hooks.
-.PHONY: cts-top grt-top route-top eco-top final-top report-top
-cts-top grt-top route-top eco-top final-top report-top: NUM_CORES = $(TOP_THREADS)
+.PHONY: cts-top grt-top route-top eco-top final-top report-top image-top
+cts-top grt-top route-top eco-top final-top report-top image-top: NUM_CORES = $(TOP_THREADS)
 
 cts-top: place-top
 	rm -f $(TOP_DIR)/4_*.odb $(TOP_DIR)/4_*.sdc
@@ -142,6 +142,11 @@ eco-top: route-top
 final-top: eco-top
 	rm -f $(TOP_DIR)/6_*
 	$(TOP_STAGES) finish
+
+# Picture of the routed top
+image-top:
+	TOP_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen IMAGE_STAGE=6_final \
+	  $(VIEW_CMD) flow/tbu/image.tcl > $(TOP_DIR)/logs/6_final_image.log 2>&1
 
 # Clock arrivals across both levels at SS, and slack at SS and FF, of a stage (TOP_STAGE, default
 # the final one)

@@ -67,8 +67,8 @@ place-slice: floorplan-slice
 
 # Clock tree, routing and finishing
 # Each target runs its stages anew, since the stock flow does not see changes to the hooks.
-.PHONY: cts-slice grt-slice route-slice final-slice gds-slice views-slice report-slice
-cts-slice grt-slice route-slice final-slice gds-slice views-slice report-slice: NUM_CORES = $(SLICE_THREADS)
+.PHONY: cts-slice grt-slice route-slice final-slice gds-slice views-slice report-slice image-slice
+cts-slice grt-slice route-slice final-slice gds-slice views-slice report-slice image-slice: NUM_CORES = $(SLICE_THREADS)
 
 cts-slice: place-slice
 	rm -f $(SLICE_DIR)/4_*.odb $(SLICE_DIR)/4_*.sdc
