@@ -3,10 +3,25 @@
 include = ["signoff/tbu.limits.toml", "signoff/tbu_power.toml"]
 design = "designs/tbu.json"
 
+# The clock audit of the top reads some 95,000 cells with every slice's view and took over
+# 20 minutes a mode, so every tool gets three times its usual time.
+patience = 3
+
 [files]
 synth = "build/tbu/1_2_yosys.v"
 def = "build/tbu/6_final.def"
 gds = "build/tbu/6_final.gds"
+
+# Bus inputs that the register bridge has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "the slave answers every single access on its own and grants no protection levels, so burst type and protection do not matter to it, and HTRANS bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register has a field above bit 15 (the interface's register map), so synthesis drops the upper half of the held write data"
 
 [[macro]]
 name = "fakeram_256x64"
