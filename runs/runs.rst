@@ -186,6 +186,17 @@ this table.
      - 0 router
      - 81,866 placed
      - 
+   * - slice-5
+     - tbu_slice
+     - ``97163e9`` (outline for 62% at RTL freeze)
+     - GDS, full sign-off run
+     - +16.0 (sign-off, SS)
+     - 0
+     - +6.0 (sign-off, FF)
+     - 0
+     - 0 router, 0 DRC
+     - 60,609 (synthesis); hold cells 3.29%
+     - 9,947; 62.1% of rows at the floorplan
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -193,4 +204,6 @@ first attempt to route the slice), ``slice-3.rst`` (lane timing cuts), ``slice-f
 with wire-only channels), ``slice-4.rst`` (the first routed slice and its
 sign-off run), ``top-route-1.rst`` (the H-tree and the first route of the
 top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
-(the top routed clean), ``mutants.rst`` (surviving mutants).
+(the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
+``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
+sign-off run), ``mutants.rst`` (surviving mutants).
