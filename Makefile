@@ -67,7 +67,12 @@ ci-slack: report-slice report-top
 	$(PYTHON) scripts/check_flow_slack.py tbu final $(TOP_DIR)/reports/6_final_clock.rpt
 
 # The router's own report lists each violation that it left, so an empty report is a clean route.
+# The top's feed points are generated from its floorplan and committed, so they must match the
+# floorplan just built.
 ci-layout:
+	mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory power-sources POWER_SOURCES_FILE=$(CI_OUT)/tbu_power.toml
+	diff -q $(CI_OUT)/tbu_power.toml signoff/tbu_power.toml
 	test -f $(SLICE_DIR)/reports/5_route_drc.rpt && test ! -s $(SLICE_DIR)/reports/5_route_drc.rpt
 	test -f $(TOP_DIR)/reports/5_route_drc.rpt && test ! -s $(TOP_DIR)/reports/5_route_drc.rpt
 	signoff run signoff/tbu_slice.toml --only $(CI_LAYOUT) -j $(CI_JOBS) --out $(CI_OUT)/tbu_slice-layout
@@ -92,15 +97,19 @@ signoff-top: views-slice final-top
 	$(PYTHON) scripts/ir_split.py --slice build/signoff/tbu_slice/report.json --top build/signoff/tbu/report.json
 
 # Hand-off views
-# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the slice, and the
-# top's GDS, netlist, SPEF and SDC, collected in one folder.
+# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the slice, whose
+# functional SDC holds its port budgets, and the top's GDS, netlist, SPEF and
+# SDC, with the H-tree script and a short timing report: the top's slack and
+# clock arrivals at both corners and flat timing across both levels.
 HANDOFF_DIR ?= build/handoff
 
-handoff:
+handoff: report-top flat-timing
 	mkdir -p $(HANDOFF_DIR)/tbu_slice $(HANDOFF_DIR)/tbu
 	cp $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef $(HANDOFF_DIR)/tbu_slice/
 	cp $(SLICE_DIR)/views/tbu_slice.lef $(SLICE_DIR)/views/tbu_slice_slow.lib $(SLICE_DIR)/views/tbu_slice_typical.lib \
 	  $(SLICE_DIR)/views/tbu_slice_fast.lib $(HANDOFF_DIR)/tbu_slice/
 	cp constraints/tbu_slice_func.sdc constraints/tbu_slice_shift.sdc $(HANDOFF_DIR)/tbu_slice/
 	cp $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/tbu/
-	cp constraints/tbu_func.sdc constraints/tbu_shift.sdc $(HANDOFF_DIR)/tbu/
+	cp constraints/tbu_func.sdc constraints/tbu_shift.sdc flow/tbu/htree.tcl $(HANDOFF_DIR)/tbu/
+	cp $(TOP_DIR)/reports/6_final_clock.rpt $(TIMING_DIR)/flat_timing_slow.rpt $(TIMING_DIR)/flat_timing_fast.rpt \
+	  $(HANDOFF_DIR)/tbu/

@@ -158,8 +158,10 @@ report-top:
 	  $(PNR_CMD) flow/tbu/report_clock.tcl > $(TOP_DIR)/reports/$(TOP_STAGE)_clock.rpt 2>&1
 
 # Sign-off's feed points on the M9 straps, written from the power grid of the floorplan
+POWER_SOURCES_FILE ?= signoff/tbu_power.toml
+
 power-sources:
-	TOP_DB=$(TOP_DIR)/2_floorplan.odb POWER_SOURCES=signoff/tbu_power.toml \
+	TOP_DB=$(TOP_DIR)/2_floorplan.odb POWER_SOURCES=$(POWER_SOURCES_FILE) \
 	  $(PNR_CMD) flow/tbu/power_sources.tcl > $(TOP_DIR)/logs/power_sources.log 2>&1
 
 # Floorplan rules on the placed design of each level
