@@ -36,13 +36,18 @@ set_output_delay {*}$ahb -max $port_budget $bus_out
 set_output_delay {*}$ahb -min 0 $bus_out
 
 # Ports of the clk_core domain: everything else
-# rst_core_n reaches only its synchronizer's first flop, and while shifting it is timed like data.
 set core_in [delete_from_list [all_inputs -no_clocks] $bus_in]
 set core_out [delete_from_list [all_outputs] $bus_out]
 set_input_delay {*}$core -max $port_budget $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max $port_budget $core_out
 set_output_delay {*}$core -min 0 $core_out
+
+# Core reset
+# rst_core_n reaches only the D input of u_core_reset_sync's first flop, which scan_en takes off
+# the flop while shifting, and in functional mode the two-flop synchronizer absorbs any arrival.
+# Its setup is timed like data, and it has no hold check, as in functional mode.
+set_false_path -hold -from [get_ports rst_core_n]
 
 # hclk and clk_core crossings
 # The functional crossings still exist while shifting, so they keep the bound of one destination
