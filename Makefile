@@ -33,9 +33,9 @@ lock:
 # CI
 # Function checks of both levels, the flow of both levels to GDS, the early
 # sign-off run on each placed layout, the floorplan rules, flow slack at
-# placement and on the routed layouts against signoff/pending, the layout
-# checks of sign-off on both routed layouts with no router violation, and
-# equivalence of each level's routed netlist.
+# placement and on the routed layouts against signoff/pending, clean routes at
+# both levels with sign-off's layout checks on the slice, and equivalence of
+# each level's routed netlist.
 CI_OUT ?= build/ci
 CI_JOBS ?= 4
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
@@ -66,17 +66,22 @@ ci-slack: report-slice report-top
 	  $(SLICE_DIR)/reports/6_final_backend_fast.rpt
 	$(PYTHON) scripts/check_flow_slack.py tbu final $(TOP_DIR)/reports/6_final_clock.rpt
 
-# The router's own report lists each violation that it left, so an empty report is a clean route.
+# The router's own report lists each violation that it left, so an empty report is a clean route,
+# and every net of two pins or more must have a wire. Sign-off's layout checks run on the slice
+# here; at the top they hold the whole routed layout in one process (over 40 GB), more than CI
+# can spare beside its other work, so they run in make signoff only.
 # The top's feed points are generated from its floorplan and committed, so they must match the
 # floorplan just built.
+ci-layout: NUM_CORES = $(CI_JOBS)
 ci-layout:
 	mkdir -p $(CI_OUT)
 	$(MAKE) --no-print-directory power-sources POWER_SOURCES_FILE=$(CI_OUT)/tbu_power.toml
 	diff -q $(CI_OUT)/tbu_power.toml signoff/tbu_power.toml
 	test -f $(SLICE_DIR)/reports/5_route_drc.rpt && test ! -s $(SLICE_DIR)/reports/5_route_drc.rpt
 	test -f $(TOP_DIR)/reports/5_route_drc.rpt && test ! -s $(TOP_DIR)/reports/5_route_drc.rpt
+	ROUTED_DB=$(SLICE_DIR)/6_final.odb $(PNR_CMD) scripts/check_routed.tcl
+	ROUTED_DB=$(TOP_DIR)/6_final.odb $(PNR_CMD) scripts/check_routed.tcl
 	signoff run signoff/tbu_slice.toml --only $(CI_LAYOUT) -j $(CI_JOBS) --out $(CI_OUT)/tbu_slice-layout
-	signoff run signoff/tbu.toml --only $(CI_LAYOUT) -j $(CI_JOBS) --out $(CI_OUT)/tbu-layout
 
 # Sign-off
 # Every level from a clean checkout to GDS, the whole sign-off run of each,
