@@ -87,17 +87,19 @@ ci-layout:
 # Every level from a clean checkout to GDS, the whole sign-off run of each,
 # and the project's own checks. It runs outside CI, and its failures are the
 # next work.
-SIGNOFF_JOBS ?= 8
+# The top's run holds its routed layout in one process of over 40 GB, so it runs few jobs beside it.
+SIGNOFF_SLICE_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 2
 
 .PHONY: signoff signoff-slice signoff-top handoff
 signoff: signoff-slice signoff-top
 
 signoff-slice: final-slice
-	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_SLICE_JOBS)
 	$(MAKE) --no-print-directory reset-x-slice slvt-share-slice hold-buffer-area-slice slice-utilization scan-shift-slice
 
 signoff-top: views-slice final-top
-	signoff run signoff/tbu.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/tbu.toml -j $(SIGNOFF_TOP_JOBS)
 	$(MAKE) --no-print-directory reset-x-top slvt-share-top hold-buffer-area-top clock-tree flat-timing scan-shift-top
 	$(PYTHON) scripts/ir_split.py --slice build/signoff/tbu_slice/report.json --top build/signoff/tbu/report.json
 

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and keeping only the faults that a case
 could show (R1 to R13). A second review of the plan added the cases D1 to D5,
-the protocol models added M1 and M2, and the top bench B1. The table keeps
+the protocol models added M1 and M2, the top bench B1, and the top's first
+whole sign-off run S1. The table keeps
 each failing case, its
 severity, what we changed (or why nothing), and the test or run that covers
 it. ``bench:NAME`` is the top bench's run ``+test=NAME`` (``tb/tbu_tb.sv``);
@@ -97,7 +98,8 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
      - first routing attempt (``runs/slice-route-1.rst``), which showed the
        facing pairs overflow their channel mouths; the seven-column floorplan
        with wire-only channels (``runs/slice-floorplan-1.rst``) routed, and
-       the slice passes sign-off (``runs/slice-4.rst``);
+       the slice passes sign-off on it (``runs/slice-4.rst``) and on the
+       outline frozen for 62% (``runs/slice-5.rst``);
        ``scripts/check_floorplan.tcl`` in CI
    * - R10
      - ``cells = 140000`` lets a slice of 150,000 cells pass the size check,
@@ -112,8 +114,9 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
      - high
      - Split 1% slice and 2% top; pad-sized feed points on M9 at most 35 um
        apart per rail; M6/M7 straps over the slices for about 110 mA a rail.
-     - ``ir`` of the routed slice: 0.58% against its 1% (``runs/slice-4.rst``);
-       the top's ``ir`` waits for the top's first route to close
+     - ``ir`` of the routed slice against its 1% (``runs/slice-5.rst``) and
+       of the routed top against its 2% (``runs/top-route-4.rst``);
+       ``scripts/ir_split.py`` holds their sum to 3% per rail
    * - R12
      - A clock gate without the reset in its enable keeps its flops' power-up
        state through a synchronous reset; a one-tile band can be fetched again
@@ -200,3 +203,16 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
      - high
      - ``hresetn`` alone keeps the epoch; only a unit reset clears it.
      - ``bench:hreset``
+   * - S1
+     - (sign-off) Synthesis mapped the test-mode bypass around the core
+       reset's synchronizer to an OA222 with a consensus term, so with
+       ``test_mode`` at 0 ``rst_core_n`` still reached about 3,500 flops and
+       clock-gate enables past the two flops, and the crossing check took
+       each as an unsynchronized first stage.
+     - medium
+     - The synchronizers have no test-mode path. Every functional flop has a
+       synchronous reset or none, so scan sets the reset through the
+       synchronizer's own flops. This changes the plan, which had
+       ``test_mode`` bypass them.
+     - sign-off ``crossings`` at the top (``runs/top-route-4.rst``);
+       ``make reset-x``; ``make scan-shift-top``
