@@ -35,8 +35,8 @@ set_input_delay {*}$ahb -min 0 $bus_in
 set_output_delay {*}$ahb -max $port_budget $bus_out
 set_output_delay {*}$ahb -min 0 $bus_out
 
-# Ports of the clk_core domain: everything else
-set core_in [delete_from_list [all_inputs -no_clocks] $bus_in]
+# Ports of the clk_core domain: everything else but the core reset
+set core_in [delete_from_list [delete_from_list [all_inputs -no_clocks] $bus_in] [get_ports rst_core_n]]
 set core_out [delete_from_list [all_outputs] $bus_out]
 set_input_delay {*}$core -max $port_budget $core_in
 set_input_delay {*}$core -min 0 $core_in
@@ -44,9 +44,11 @@ set_output_delay {*}$core -max $port_budget $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # Core reset
-# rst_core_n reaches only the D input of u_core_reset_sync's first flop, which scan_en takes off
-# the flop while shifting, and in functional mode the two-flop synchronizer absorbs any arrival.
-# Its setup is timed like data, and it has no hold check, as in functional mode.
+# rst_core_n is asynchronous and reaches only the D input of u_core_reset_sync's first flop, which
+# scan_en takes off the flop while shifting. As in functional mode it gets one period from the
+# clk_core edge at the pin and no hold check, since the two-flop synchronizer absorbs any arrival.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # hclk and clk_core crossings
