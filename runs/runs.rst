@@ -197,6 +197,17 @@ this table.
      - 0 router, 0 DRC
      - 60,609 (synthesis); hold cells 3.29%
      - 9,947; 62.1% of rows at the floorplan
+   * - top-route-4
+     - tbu
+     - ``cea8cd1`` (frozen RTL and die, ECO stage), feed points of ``7026786``
+     - GDS; whole sign-off run cut off before drc, routing, levels
+     - +14.0 flow; sign-off slack passed, SS to FF
+     - 0
+     - +9.2 flow; sign-off passed
+     - 0
+     - 0 router; drc not finished
+     - 59,512 spine (synthesis); hold cells 6.83%
+     - 
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the

@@ -11,40 +11,63 @@ ASAP7 at 1.475 GHz.
 
 ## Status
 
-The slice is signed off: the routed `tbu_slice` of commit `ae53526` gives
-SIGNOFF PASS in a whole `signoff` run (run slice-4, excerpt in
-`runs/signoff-tbu_slice.txt`). The top of commit `d427a0f` is routed to GDS
-with no router violation and meets its clock-structure targets (run
-top-route-3), but misses setup by 36 ps on one input path and has not had a
-whole `signoff` run, so the unit as a whole is not signed off. Both benches
-pass with mutants and coverage. Each figure names the run that made it;
-`runs/runs.rst` gives each run's commit.
+The RTL is frozen (see below). The slice is signed off: its routed layout on
+the frozen outline gives SIGNOFF PASS in a whole, recorded `signoff` run (run
+slice-5, excerpt in `runs/signoff-tbu_slice.txt`). The top is routed to GDS
+with no router violation, meets its clock-structure targets and flat timing,
+and passes setup and hold in sign-off, but is not signed off. Its first
+whole `signoff` run (run top-route-4, lines in `runs/signoff-tbu.txt`) found
+the top's static IR drop at 4.6%, more than twice its 2% share, and one
+shift-mode constraint that has since been corrected, and it did not finish
+its DRC, routing, mutant and levels checks before the session ended. The
+figures come from commit `cea8cd1` (RTL and flow) with the later commits
+that each run names; `runs/runs.rst` gives each run's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput (`bench_coef_gps`) | at least 36.10 G coefficients/s | 45.16 | top bench, `68650c4` |
-| Refresh latency (`bench_max_refresh_latency_cycles`) | at most 16 cycles | 15 over all runs, 14 nominal | slice-4 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice-4 |
-| Slice setup / hold, sign-off | no negative slack, SS and FF, both modes | +19.5 ps / +5.8 ps | slice-4 |
-| Slice static IR drop | 1% (the slice's share of 3%) | 0.58% | slice-4 |
-| Slice utilization at the floorplan | 62% | 59.6%, open | slice-4 |
-| SLVT share | at most 28% of cells | 11.9% slice, 13.4% top | slice-3, top-route-3 |
-| Hold buffers | under 7% of cell area | 3.35% slice, 5.53% top | slice-4, top-route-3 |
-| Tap spread at SS | within 15 ps | 1.6 ps (late arrivals, 5% derate) | top-route-3 |
-| Insertion delay to any flop | at most 650 ps | 516.4 ps | top-route-3 |
-| Skew across the hierarchy | at most 120 ps | 40.8 ps | top-route-3 |
-| Flat timing across both levels | no negative slack | hold +5.7 ps at FF; setup -36.0 ps at SS, open | top-route-3 |
-| Top setup, sign-off | no negative slack | -35.0 ps (`fs_wr_ready` to a clock-gate enable), open | top-route-3 |
-| Top routing and clocks, sign-off | pass | routing 6 of 6, clocks 16 of 16 (partial run) | top-route-3 |
-| Top static IR drop, DRC, LVS, whole sign-off | 2%, clean, SIGNOFF PASS | not run | |
-| Slice cells | about 70,000 (working target) | 60,609 synthesized | slice-4 |
-| Spine cells | about 30,000 (plan), 60,000 locked | 60,343 synthesized, open | top-1 |
+| Sustained throughput (`bench_coef_gps`) | at least 36.10 G coefficients/s | 45.16 | top bench, `cea8cd1` |
+| Refresh latency (`bench_max_refresh_latency_cycles`) | at most 16 cycles | 16 over all runs, 14 nominal | slice-5 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice-5 |
+| Slice setup / hold, sign-off | no negative slack, SS and FF, both modes | +16.0 ps / +6.0 ps | slice-5 |
+| Slice static IR drop | 1% (the slice's share of 3%) | 0.41% (VSS), 0.39% (VDD) | slice-5 |
+| Slice utilization at the floorplan | 62% | 62.1% | slice-5 |
+| Top sign-off | SIGNOFF PASS | no verdict: IR drop fails; DRC, routing, mutants and levels not finished | top-route-4 |
+| Top setup / hold, sign-off | no negative slack, SS and FF, both modes | pass in every mode and corner; flow +14.0 ps / +9.2 ps | top-route-4 |
+| Top static IR drop | 2% (the top's share of 3%) | 4.61% (VDD), 4.54% (VSS), open | top-route-4 |
+| IR drop of both levels together | 3% per rail | 5.0% (VDD), open | slice-5, top-route-4 |
+| DRC, LVS | clean | slice clean; top LVS clean, DRC not finished | slice-5, top-route-4 |
+| SLVT share | at most 28% of cells | 18.1% slice, 12.9% top | slice-5, top-route-4 |
+| Hold buffers | under 7% of cell area | 3.29% slice, 6.83% top | slice-5, top-route-4 |
+| Tap spread at SS | within 15 ps | 4.7 ps (late arrivals, 5% derate) | top-route-4 |
+| Insertion delay to any flop | at most 650 ps | 506.8 ps | top-route-4 |
+| Skew across the hierarchy | at most 120 ps | 48.0 ps | top-route-4 |
+| Flat timing across both levels | no negative slack | setup +10.3 ps at SS, hold +5.8 ps at FF | top-route-4 |
+| Mutants caught | 85% (all), 70% (control) | slice 28 of 30, 19 of 20; top 30 of 30, 18 of 20 | slice-5, CI of `80e3ff3` |
+| Line and branch coverage | 90% | slice 99.7%, 99.8%; top 99.6%, 99.3% | slice-5, CI of `80e3ff3` |
+| Slice cells | about 70,000 (working target) | 60,609 synthesized | slice-5 |
+| Spine cells | about 30,000 (plan), 60,000 locked | 59,512 synthesized, open | top-route-4 |
+
+The tap spread is measured as the spread of the taps' late arrivals with the
+5% derate. Taken as the latest late arrival less the earliest early one,
+with the common path up to the H-tree's root credited back, it is 15.5 ps,
+because each branch from the root to a tap is about 200 ps of unshared tree.
 
 What is open stands in `signoff/pending`, one row an item, with its figure.
-The benches' surviving mutants (slice 3 of 30 and 1 of 20 in control, top
-1 of 30 and 1 of 20) are listed in `runs/mutants.rst` as known weaknesses.
+The benches' surviving mutants are listed in `runs/mutants.rst` with the
+evidence for each.
 
 ![routed slice](doc/images/tbu_slice_final.png)
+
+## RTL freeze
+
+The RTL is frozen at commit `cea8cd1`. Later RTL changes need a reason from
+a report, a review or a failing test. The outlines that 62% slice
+utilization and the channels give, derived in the specification (Floorplan):
+
+| Level | Die (um) | Area (um2) | Derived from |
+|---|---|---|---|
+| `tbu_slice` | 183.60 x 177.93 | 32,668 | seven SRAM columns 84 um deep set the 181.44 um core width; the frozen netlist's 9,485 um2 of cells and taps at 62% need 84.3 um of rows below the columns, so the core is 651 rows high |
+| `tbu` | 585.9 x 418.5, less the notch | 226,806 | two slice rows with a 60.48 um spine strip set the height, 1.4:1 the width; the notch is 146.502 x 125.55 um (a quarter of the width, 30% of the height), channels between slices are 10.8 um |
 
 ## Layout of the repository
 
@@ -55,7 +78,7 @@ The benches' surviving mutants (slice 3 of 30 and 1 of 20 in control, top
 | `model/` | bit-accurate reference model, case generator, Murphi protocol models |
 | `tests/cases/` | directed cases written by the reference model |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement, clock-tree and routing scripts and settings by level |
+| `flow/` | floorplan, power grid, scan, placement, clock-tree, routing and ECO scripts and settings by level |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `designs/` | design descriptions for sign-off |
@@ -69,21 +92,24 @@ The build needs OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD (for
 pictures), Verilator, Python 3, the installed `signoff` command, which is the
 project's sign-off, and the team's synthesis, layout, simulation and
 equivalence tools, whose versions and roles are in `tools/README.rst`.
-`make model` also needs Rumur (Debian package `rumur`).
+`make model` also needs Rumur (Debian package `rumur`). A whole `signoff` run
+of the top holds its routed layout in one process of over 40 GB; on a 48 GB
+machine run it alone with `SIGNOFF_TOP_JOBS=2` (the default) and give the
+machine swap; with 32 GB of swap it took over two hours.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as CI runs it (`.ci/run`; about 31 minutes on 15 cores) |
+| `make ci` | the test command, as CI runs it (`.ci/run`; about 40 minutes on 15 cores) |
 | `make signoff` | every level from a clean checkout to GDS, the whole `signoff` run of each, and the project's own checks |
-| `make handoff` | collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
+| `make handoff` | collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), the H-tree script and a short timing report in `build/handoff` |
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make model-test` | self-tests of the reference model |
 | `make model` | Murphi models of the slot protocol (about 2 minutes, outside CI) |
 | `make place-slice`, `make final-slice` | the slice through placement, or to GDS |
-| `make place-top`, `make final-top` | the top through placement, or to GDS |
+| `make place-top`, `make final-top` | the top through placement, or to GDS with its ECO stage |
 | `make check-floorplan` | floorplan rules on both placed levels |
 | `make checks` | four-state reset, SLVT share, hold-buffer area, utilization, scan shift |
 | `make clock-tree`, `make flat-timing` | tap spread, insertion delay and skew across the levels; flat timing of both levels |
-| `make equiv` | equivalence of both placed netlists with the RTL |
+| `make equiv` | equivalence of each level's last netlist with the RTL |
