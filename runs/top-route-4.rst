@@ -131,7 +131,15 @@ plan sized the M6 and M7 straps over the slices for about 110 mA a rail,
 and the worst drop sits inside the slices' outlines, at the end of the M6
 runs. The grid over the slices is to be designed again for the measured
 current: wider or denser M6 straps, M7 pairs at 5.4 um, or both. With 1,134
-feed points per rail the bumps are not the limit. Setup and hold passed in
+feed points per rail the bumps are not the limit.
+
+The run's voltage map of VDD gives each slice as one terminal, and the four
+slices are its four lowest points (4.0% to 4.6%). Of the spine's 410,733
+cell terminals, 99.7% drop less than 2%; the 1,311 that drop more sit in the
+spine strip within 3 um of the north slices' port edge, the worst (2.4%)
+below slice 1 at x = 344.6 um. How the slice's 191 mA enters the top's grid
+in that model, at one point or over its 90 pin shapes, decides much of the
+figure, and the next attempt starts by finding that out. Setup and hold passed in
 both modes at all three corners (``slack``, 36 of 36), as did ``clocks``
 (16 of 16), ``crossings``, ``equiv``, ``rtl``, ``lvs``, ``power``, the
 bench, coverage and the gate-level runs. ``mutants`` had not finished
