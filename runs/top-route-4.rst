@@ -105,7 +105,7 @@ whole run of slice-5 in place (lines in ``signoff-tbu.txt``). Two earlier
 attempts were stopped by the machine running out of memory: the sign-off
 process holds the routed top in about 40 GB, and with three or six jobs
 beside it the kernel killed it (once at 40 GB). With two jobs and 32 GB of
-swap the run went on, but slowly, and when this session ended after 2 hours
+swap the run went on, but slowly, and when it was stopped to land this work after 2 hours
 20 minutes the DRC deck had covered about 125 of its 496 windows, and the
 ``mutants``, ``routing``, ``drc`` and ``levels`` checks had not finished, so
 the run gave no verdict. Every other check finished. Two failed:

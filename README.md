@@ -19,7 +19,7 @@ and passes setup and hold in sign-off, but is not signed off. Its first
 whole `signoff` run (run top-route-4, lines in `runs/signoff-tbu.txt`) found
 the top's static IR drop at 4.6%, more than twice its 2% share, and one
 shift-mode constraint that has since been corrected, and it did not finish
-its DRC, routing, mutant and levels checks before the session ended. The
+its DRC, routing, mutant and levels checks in the 2 h 20 min that it ran. The
 figures come from commit `cea8cd1` (RTL and flow) with the later commits
 that each run names; `runs/runs.rst` gives each run's commit.
 
