@@ -60,6 +60,41 @@ Numbers
      - at most 16 cycles
      - 14 cycles nominal, 2 for buffer-pair collisions on the last beats
 
+Planned sizes
+~~~~~~~~~~~~~
+
+The requirements estimated about 70,000 cells a slice and 30,000 for the
+spine. We corrected both after the first synthesis of the full RTL, and the
+locked cell counts are ceilings at twice the corrected sizes (120,000 at each
+level).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Planned
+     - Derivation
+   * - slice at ``LANES = 8``
+     - 70,000
+     - 60,000
+     - about 26,000 cells of ingress, buffer control, decision, writeback and
+       the run-length coder, and eight lanes of about 4,300 cells
+       (``runs/sizing.rst``); the first synthesis gave 56,507 and the frozen
+       RTL 60,609
+   * - spine
+     - 30,000
+     - 60,000
+     - about 25,000 registers: the parameter table of 48 channels by two sets
+       of 96 bits is 9,216 flops, the frame-store exchange about 7,100 (its
+       line buffers 4,096), ingress alignment and look-ahead about 3,400 and
+       the pipeline stages along the spine about 1,900; with their muxes and
+       the register block's decode the spine synthesizes to about 60,000
+
+The estimate also chose ``LANES``, the one of 7 and 8 that brings a slice
+nearer 70,000 cells. At 7 lanes a slice would be about 52,000 cells, so
+``LANES`` stays at 8.
+
 Slice
 -----
 

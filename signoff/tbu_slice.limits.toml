@@ -1,7 +1,7 @@
 # Temporal buffer and tile-refresh unit, one slice (hardened partition, placed four times)
 kind = "block"
 kit = "asap7"
-cells = 140000                 # ceiling: twice the planned 70,000 cells of one slice
+cells = 120000                 # ceiling: twice the planned 60,000 cells of one slice at LANES = 8, corrected after first synthesis
 
 [limits]
 ir_drop_pct = 1.0              # the slice's share of the 3% static drop per rail; the top holds the other 2%
@@ -31,3 +31,8 @@ uncertainty_ns = [0.008, 0.020]
 [[goal]]
 figure = "bench_max_refresh_latency_cycles"
 max = 16
+
+# outline frozen at RTL freeze: 183.60 x 177.93 um, 62% utilization of the rows beside the SRAM columns
+[[goal]]
+figure = "die_area_um2"
+max = 32668
