@@ -3,6 +3,7 @@
 #   make cases       regenerate tests/cases from the reference model
 #   make model-test  self-tests of the reference model
 #   make model       Murphi models of the slot protocol (outside CI)
+#   make proofs      formal proofs of the hint queue and of two mutants (outside CI)
 #   make ci          what CI runs on every landing
 #   make signoff     every level from a clean checkout to GDS, then sign-off
 
@@ -14,6 +15,7 @@ include tools/tools.mk
 include flow/tbu_slice/flow.mk
 -include flow/tbu/flow.mk
 include model/murphi/model.mk
+include formal/formal.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/timing.mk

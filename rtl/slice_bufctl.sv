@@ -132,7 +132,6 @@ module slice_bufctl (
 
   // Hint queue operations
   logic       flush_all;
-  logic       flush_second;
   logic       push_first;
   logic       push_second;
   logic       pop_first;
@@ -140,12 +139,11 @@ module slice_bufctl (
   logic [19:0] push_tile;
 
   always_comb begin
-    flush_all    = 1'b0;
-    flush_second = 1'b0;
-    push_first   = 1'b0;
-    push_second  = 1'b0;
-    pop_first    = 1'b0;
-    push_tile    = hint1_tile;
+    flush_all   = 1'b0;
+    push_first  = 1'b0;
+    push_second = 1'b0;
+    pop_first   = 1'b0;
+    push_tile   = hint1_tile;
 
     if (start_take) begin
       pop_first = 1'b1;
@@ -161,16 +159,21 @@ module slice_bufctl (
         push_first = 1'b1;
       end
     end else if (hint2_load) begin
-      if (!hint2_valid) begin
-        flush_second = hint_valid[1];
-      end else if (hint_valid[0] && !(hint_valid[1] && hint_tile[1] == hint2_tile)) begin
-        flush_second = hint_valid[1];
-        push_second  = 1'b1;
+      if (hint2_valid && hint_valid[0] && !(hint_valid[1] && hint_tile[1] == hint2_tile)) begin
+        push_second = 1'b1;
       end
     end
 
-    queue_change = flush_all || flush_second || push_first || push_second || pop_first;
+    queue_change = flush_all || push_first || push_second || pop_first;
   end
+
+  // Beat 2 finds the second entry empty
+  // The tile start clears it and beat 1 leaves it empty, so beat 2 pushes with
+  // no flush. A push over an allocated entry would keep its slot busy for good.
+  always_ff @(posedge clk)
+    if (rst_n && hint2_load)
+      assert (!hint_valid[1])
+        else $error("hint 2 loaded over the second hint entry, tile %0d", hint_tile[1]);
 
   // Free slot choice, preferring the pair that this tile's turn calls for
   logic [1:0]       alloc_turn;
@@ -229,11 +232,6 @@ module slice_bufctl (
       if (flush_all) begin
         hint_valid <= '0;
         hint_alloc <= '0;
-      end
-
-      if (flush_second) begin
-        hint_valid[1] <= 1'b0;
-        hint_alloc[1] <= 1'b0;
       end
 
       if (push_first) begin
@@ -430,7 +428,7 @@ module slice_bufctl (
   always_comb begin
     orphan_set = '0;
     for (int e = 0; e < 2; e++)
-      if (hint_valid[e] && hint_alloc[e] && (flush_all || (flush_second && e == 1)))
+      if (hint_valid[e] && hint_alloc[e] && flush_all)
         orphan_set[hint_slot[e]] = 1'b1;
   end
 

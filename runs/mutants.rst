@@ -97,19 +97,27 @@ one cycle before the first row reaches the entry register and holds it there.
 The cost stage reads ``ev_lslot`` only with the first row. A k-induction proof
 (SymbiYosys, depth 12) of a miter of ``slice_ingress`` and two buffer-read
 stages, the original and the mutant, with buffer control's outputs left free,
-showed equal ``ev_lslot`` whenever ``ev_valid`` and ``ev_first`` are set. The
+shows equal ``ev_lslot`` whenever ``ev_valid`` and ``ev_first`` are set. The
 same miter with a faulty copy that skips the load on idle cycles and resets
-to slot 3 fails at step 8 in bounded model checking. The miter was a scratch
-file in the build folder and is not kept in the repository.
+to slot 3 fails at step 6 of the base case. The miter is
+``formal/bufsub_lslot_miter.sby`` with ``formal/bufsub_lslot_miter.sv``, and
+the mutant and the faulty copy are made from ``rtl/slice_bufsub.sv`` by
+``formal/patches/bufsub_lslot_mutant.patch`` and
+``formal/patches/bufsub_lslot_faulty.patch``. ``make proofs`` runs both. The
+mutant keeps its number 7 in the draw after the hint queue change
+(``build/so-a-slice``).
 
-Slice, mutant 27, the preferred-pair choice of slot allocation, and mutant 101
-(control), ``push_second`` raised with every tile start. Both change timing
-only. Mutant 101 puts the starting tile into the second hint entry, where
-beat 1 or beat 2 replaces it before its fetch can leave (the tile's own slot
-still holds it), so no extra fetch is made. In the bench's runs the results
-are the same and the run lengths differ by under 1% (``unequal_bands``, seed
-11: 4,976 cycles, 4,942 with mutant 27 and 4,989 with mutant 101). A scratch copy of the bench with a
-full-rate profile (no gaps or stalls, every TU temporal, 64 tiles) gave:
+Slice, mutant 27 (also 27 after the hint queue change), the preferred-pair
+choice of slot allocation held at 1, so that a tile takes the lowest free slot
+whatever pair its turn calls for. This changes timing only. Control mutant
+101, ``push_second`` raised with every tile start, was a survivor of the same
+kind until the hint queue change below. It puts the starting tile into the
+second hint entry, where beat 1 or beat 2 replaced it before its fetch could
+leave (the tile's own slot still holds it), so no extra fetch was made. In the
+bench's runs the results are the same and the run lengths differ by under 1%
+(``unequal_bands``, seed 11: 4,976 cycles, 4,942 with mutant 27 and 4,989 with
+mutant 101). A scratch copy of the bench with a full-rate profile (no gaps or
+stalls, every TU temporal, 64 tiles) gave, before the hint queue change:
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +136,19 @@ full-rate profile (no gaps or stalls, every TU temporal, 64 tiles) gave:
      - 8,973 cycles
 
 That is about 140 cycles a tile with or without them, inside the 167-cycle
-tile budget, so no limit of the specification separates them.
+tile budget, so no limit of the specification separates them. The removed
+branch never acts in the design, and the argument for that does not depend on
+which slot a tile takes, so the first two columns hold after the change too.
+The full-rate copy was not run again.
+
+Mutant 101 relied on beat 2's flush of the second entry, which also released
+the slot that the entry had been given in the meantime. Without that flush,
+beat 2 pushes its hint over the entry and the slot is never released. The
+draw after the change (``build/so-a-slice``) caught it in ``unequal_bands``,
+seed 11::
+
+   ERROR cycle 21050: watchdog: 518 beats of 3749 taken, 3200 lvl, 3200 wr, 81 tsr, 58 rfr, 58 tokens left
+   ERROR cycle 21050: 2 fetched tiles were never written back and landed
 
 Top, control mutant 93, skip-marker detection with the first bit held at 1.
 This is unobservable at the ports. ``head_marker`` is read in WAIT, where the
@@ -138,7 +158,12 @@ by k-induction on ``tbu_ingress`` (SymbiYosys, depth 4) and fails at step 4 on
 a copy that enters WAIT without the first bit. The remaining difference is the
 forced bit sent with beats whose first bit is clear, and ``slice_ingress``
 reads the parameter bus only at a tile start or a skip marker, both of which
-have the first bit set.
+have the first bit set. The proof is ``formal/ingress_wait_head.sby`` with
+``formal/ingress_wait_head.sv``, and the faulty copy is made by
+``formal/patches/tbu_ingress_wait_any.patch``; ``make proofs`` runs both. The
+number 93 is from the top's last draw. After the hint queue change the top
+was run with its bench only (``build/so-a-top``, 16 of 16 items passed), so
+its mutants were not drawn again.
 
 Top, control mutant 97 in ``build/mut2/top_before`` and 98 in
 ``build/mut2/top``, slice 3's intra level-bank chip enable held on during
@@ -146,12 +171,6 @@ writeback. This adds SRAM reads whose data no output uses. The earlier
 run set it aside under sign-off's rule for idle RAM pins, and in this run the
 analysis did not finish, so it is listed as a survivor. No bench check can see
 it.
-
-Coverage of the slice bench (``build/mut2/slice``) is 913 of 916 lines and
-405 of 406 branches. The lines not reached are the ``flush_second`` branch of
-``slice_bufctl``. The second hint entry is always empty when beat 2 loads its
-hint, because a tile start clears it and beat 1 either flushes the queue or
-leaves the second entry alone, so no stimulus can reach that branch.
 
 Both benches also run in the four-state simulator. The top bench's
 ``core_reset`` run failed there in its last port-skew round, because
@@ -164,3 +183,62 @@ Verilator and 22 in the four-state simulator), most likely because the
 language leaves the order of operands such as the two calls in
 ``pick(1, 3000) * (chance(50) ? 1 : -1)`` open. Every run of both benches
 passes in each.
+
+Hint queue change
+-----------------
+
+Coverage of the slice bench (``build/mut2/slice``) was 913 of 916 lines and
+405 of 406 branches. The lines not reached were the ``flush_second`` branch of
+``slice_bufctl``, which emptied the second hint entry when beat 2 loaded its
+hint. The second hint entry is always empty at that point, because a tile
+start clears it, beat 1 either flushes the queue or leaves the second entry
+alone, and only beat 2 fills it. The branch could never act, so it was
+removed together with its term in the slot release.
+
+Two checks hold the invariant. An assertion in ``slice_bufctl`` stops any
+simulation in which hint 2 is loaded while the second entry is valid. It sits
+in the RTL, not in the slice bench, because the bench may not reach inside the
+design and also runs on netlists. A k-induction proof (SymbiYosys, depth 4,
+``formal/bufctl_hint_queue.sby`` with ``formal/bufctl_hint_queue.sv``) of
+``slice_ingress`` and ``slice_bufctl``, with the buffer SRAMs cut out and
+every other input free, proves that assertion and the stronger statement that
+the second entry is empty from a tile start until beat 2 has loaded. Both
+checks were seen to fail on a copy of ingress that loads hint 2 at beat 3 as
+well (``formal/patches/ingress_hint2_twice.patch``). The proof gives a
+counterexample at step 14, and a scratch build of the slice bench with that
+copy stopped in the ``basic`` case (seed 1) and in the ``random`` run of seed
+5::
+
+   %Error: slice_bufctl.sv:176: Assertion failed in tbu_slice_tb.dut.u_bufctl: hint 2 loaded over the second hint entry, tile 181056
+
+In the four-state simulator the same ``basic`` case printed the assertion's
+message and exited with status 1. All twelve slice runs pass there with the
+changed RTL. The top bench was not run in the four-state simulator after the
+change.
+
+The slice's function checks before and after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice bench
+     - Before (``build/mut2/slice``)
+     - After (``build/so-a-slice``)
+   * - Lines covered
+     - 913 of 916
+     - 910 of 910
+   * - Branches covered
+     - 405 of 406
+     - 404 of 404
+   * - Mutants caught (all)
+     - 28 of 30
+     - 28 of 30
+   * - Mutants caught (control)
+     - 19 of 20
+     - 20 of 20
+
+The draw after the change holds the same mutants, with line numbers of
+``slice_bufctl`` moved. Mutants 7 and 27 survive as before, and 101 is now
+caught. ``make proofs`` runs the three proofs of this record on the design and
+on their faulty copies, and fails if a proof is undecided or a faulty copy is
+not rejected. It runs outside CI.
