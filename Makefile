@@ -34,17 +34,17 @@ lock:
 
 # CI
 # Function checks of both levels, the flow of both levels to GDS, the early
-# sign-off run on each placed layout, the floorplan rules, flow slack at
-# placement and on the routed layouts against signoff/pending, clean routes at
-# both levels with sign-off's layout checks on the slice, and equivalence of
-# each level's routed netlist.
+# sign-off run on each placed layout, the floorplan rules, no don't-use cell in
+# either final layout, flow slack at placement and on the routed layouts against
+# signoff/pending, clean routes at both levels with sign-off's layout checks on
+# the slice, and equivalence of each level's routed netlist.
 CI_OUT ?= build/ci
 CI_JOBS ?= 4
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
 CI_LAYOUT ?= placement,macros,grid,routing
 
 .PHONY: ci ci-cases ci-function ci-flow ci-early ci-slack ci-layout
-ci: lock model-test ci-cases ci-function ci-flow ci-early check-floorplan ci-slack ci-layout equiv
+ci: lock model-test ci-cases ci-function ci-flow ci-early check-floorplan check-dont-use ci-slack ci-layout equiv
 
 ci-cases:
 	$(PYTHON) model/make_cases.py > /dev/null
@@ -99,11 +99,13 @@ signoff: signoff-slice signoff-top
 
 signoff-slice: final-slice
 	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_SLICE_JOBS)
-	$(MAKE) --no-print-directory reset-x-slice slvt-share-slice hold-buffer-area-slice slice-utilization scan-shift-slice
+	$(MAKE) --no-print-directory reset-x-slice slvt-share-slice hold-buffer-area-slice slice-utilization scan-shift-slice \
+	  check-dont-use-slice
 
 signoff-top: views-slice final-top
 	signoff run signoff/tbu.toml -j $(SIGNOFF_TOP_JOBS)
-	$(MAKE) --no-print-directory reset-x-top slvt-share-top hold-buffer-area-top clock-tree flat-timing scan-shift-top
+	$(MAKE) --no-print-directory reset-x-top slvt-share-top hold-buffer-area-top clock-tree flat-timing scan-shift-top \
+	  check-dont-use-top
 	$(PYTHON) scripts/ir_split.py --slice build/signoff/tbu_slice/report.json --top build/signoff/tbu/report.json
 
 # Hand-off views

@@ -286,6 +286,61 @@ this table.
      - 0 router
      - 59,512 spine (synthesis); hold cells 6.38%
      - 
+   * - dontuse-base-slice
+     - tbu_slice
+     - ``3817d62``, fresh folder
+     - GDS
+     - +11.96 flow
+     - 0
+     - +5.78 flow (FF)
+     - 3 tracks at the last global route pass
+     - 0 router
+     - 68,690; hold cells 3.29%
+     - 9,947
+   * - dontuse-slice
+     - tbu_slice
+     - ``3817d62`` with the don't-use fix, fresh folder
+     - GDS
+     - +8.72 flow
+     - 0
+     - +6.36 flow (FF)
+     - 1 track at the last global route pass
+     - 0 router
+     - 68,822; hold cells 3.51%
+     - 10,223
+   * - dontuse-base-top
+     - tbu
+     - ``3817d62``, views of dontuse-base-slice, fresh folder
+     - GDS (ECO stage)
+     - +13.79 flow
+     - 0
+     - +9.07 flow
+     - 160 tracks at the last global route pass
+     - 0 router
+     - 59,512 spine (synthesis); hold cells 6.38%
+     - 
+   * - dontuse-top
+     - tbu
+     - ``3817d62`` with the don't-use fix, views of dontuse-slice, fresh folder
+     - GDS (ECO stage)
+     - -6.35 flow
+     - -0.007 flow
+     - +9.09 flow
+     - 97 tracks at the last global route pass
+     - 0 router
+     - 59,704 spine (synthesis); hold cells 7.29%
+     - 
+   * - dontuse-top-b
+     - tbu
+     - as dontuse-top, views of slice-5
+     - GDS (ECO stage)
+     - +8.75 flow
+     - 0
+     - +5.84 flow
+     - 311 tracks at the last global route pass
+     - 0 router
+     - 59,512 spine (synthesis); hold cells 6.78%
+     - 
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -296,4 +351,5 @@ top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
 (the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
 ``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
 sign-off run), ``top-route-5.rst`` (the grid drawn again for the slices'
-current, runs 5 to 11), ``mutants.rst`` (surviving mutants).
+current, runs 5 to 11), ``dontuse.rst`` (don't-use cells in the final
+layouts), ``mutants.rst`` (surviving mutants).

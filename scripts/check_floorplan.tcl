@@ -1,10 +1,20 @@
-# Floorplan rules for a placed design of either level (CHECK_LEVEL tbu_slice or tbu)
+# Floorplan rules for a placed design of either level (CHECK_LEVEL tbu_slice or tbu), or with
+# CHECK_RULES=cells the cell rule alone, for a final layout
 
 set level $::env(CHECK_LEVEL)
 set design_file $::env(CHECK_DEF)
 set config_text [read [open $::env(CHECK_CONFIG)]]
+set rules [expr {[info exists ::env(CHECK_RULES)] ? $::env(CHECK_RULES) : "all"}]
 if {$level ni {tbu tbu_slice}} {
   puts "level $level is neither tbu nor tbu_slice"
+  exit 2
+}
+if {$rules ni {all cells}} {
+  puts "CHECK_RULES is $rules, not all or cells"
+  exit 2
+}
+if {![info exists ::env(CHECK_DONT_USE)] || [llength $::env(CHECK_DONT_USE)] == 0} {
+  puts "no don't-use list in CHECK_DONT_USE"
   exit 2
 }
 if {![file exists $design_file]} {
@@ -67,6 +77,52 @@ proc overlap {a b} {
 
 proc box_of {box} {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Don't-use cells
+# No stage may add a cell that the flow's don't-use list names. The list also names SDF* and
+# ICG* to keep repair off them, but the scan swap puts in SDFHx1 to SDFHx3 (of either threshold,
+# as the flop it replaces) and synthesis maps its clock gates to ICGx1 LVT, so those pass. A
+# repair that swaps one of those for another threshold is not caught here. Fill, decap and tap
+# cells hold no logic and pass too: FILLERxp5 is half a site wide, not a weak drive.
+set intended {SDFHx[123]_ASAP7_75t_L SDFHx[123]_ASAP7_75t_SL ICGx1_ASAP7_75t_L}
+set banned [dict create]
+set banned_count 0
+set intended_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  set name [$master getName]
+  set listed 0
+  foreach pattern $::env(CHECK_DONT_USE) {
+    if {[string match $pattern $name]} {
+      set listed 1
+    }
+  }
+  if {!$listed} continue
+  set on_purpose 0
+  foreach pattern $intended {
+    if {[string match $pattern $name]} {
+      set on_purpose 1
+    }
+  }
+  if {$on_purpose} {
+    incr intended_count
+  } else {
+    dict incr banned $name
+    incr banned_count
+  }
+}
+set commonest [lrange [lsort -stride 2 -index 1 -integer -decreasing $banned] 0 9]
+rule cells [expr {$banned_count == 0}] [format "%d cells of the don't-use list%s, %d scan flops and clock gates that it names put in on purpose" \
+  $banned_count [expr {$banned_count ? " ([join $commonest { }])" : ""}] $intended_count]
+
+if {$rules eq "cells"} {
+  if {$def_file ne $design_file} {
+    file delete $def_file
+  }
+  puts [expr {$failures ? "cell rule failed" : "cell rule passed"}]
+  exit [expr {$failures ? 1 : 0}]
 }
 
 # Instances by kind

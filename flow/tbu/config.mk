@@ -19,6 +19,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_fast.lib
 
+# Don't-use cells
+# As in the slice, the floorplan and detailed placement steps get the list from a hook.
+export PRE_FLOORPLAN_TCL = flow/tbu_slice/dont_use.tcl
+export PRE_DETAIL_PLACE_TCL = flow/tbu_slice/dont_use.tcl
+
 # Constraints
 export SDC_FILE = constraints/tbu_func.sdc
 

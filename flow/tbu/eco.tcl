@@ -13,6 +13,7 @@ foreach lib $::env(ECO_SLOW_LIBS) {
 foreach lib $::env(ECO_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
+set_dont_use $::env(DONT_USE_CELLS)
 read_db $top_dir/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

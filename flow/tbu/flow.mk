@@ -36,7 +36,11 @@ SLICE_MACRO_LIBS = $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_LIB_DIR)/fakeram_256x
 # Slow corner for synthesis, with the slice's own view
 TOP_SYNTH_LIBS = $(call top_cell_libs,SS) $(SLICE_VIEWS)/tbu_slice_slow.lib
 
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+# Every weak xp cell is barred except the HB hold buffers, the kit's delay cells, which the
+# platform's *xp* pattern bars only by their name. Without them hold repair builds its delays
+# from BUF cells, which took the top's hold cells from 6.8% to 7.3% of cell area.
+TOP_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* H?xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
 TOP_STAGES = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_DIR) \
@@ -48,8 +52,10 @@ TOP_STAGES = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_TO_DEF = ODB_FILE=$(TOP_DIR)/$(1).odb DEF_FILE=$(TOP_DIR)/$(1).def \
   $(PNR_CMD) $(FLOW_HOME)/scripts/write_def.tcl > $(TOP_DIR)/logs/$(1)_def.log 2>&1
 
-.PHONY: slice-views synth-top floorplan-top place-top power-sources check-floorplan check-floorplan-top check-floorplan-slice
-slice-views synth-top floorplan-top place-top power-sources check-floorplan-top check-floorplan-slice: NUM_CORES = $(TOP_THREADS)
+.PHONY: slice-views synth-top floorplan-top place-top power-sources check-floorplan check-floorplan-top check-floorplan-slice \
+  check-dont-use check-dont-use-top check-dont-use-slice
+slice-views synth-top floorplan-top place-top power-sources check-floorplan-top check-floorplan-slice \
+  check-dont-use-top check-dont-use-slice: NUM_CORES = $(TOP_THREADS)
 
 # Slice views
 # Each corner is written in a session of its own, from the slice's constraints without
@@ -137,6 +143,7 @@ eco-top: route-top
 	  ECO_SLOW_LIBS="$(TOP_SYNTH_LIBS)" ECO_FAST_LIBS="$(call top_cell_libs,FF) $(SLICE_VIEWS)/tbu_slice_fast.lib" \
 	  RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules FILL_CELLS="$(TOP_FILL_CELLS)" \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	  DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  $(PNR_CMD) flow/tbu/eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1
 	test -f $(TOP_DIR)/reports/5_eco_drc.rpt && test ! -s $(TOP_DIR)/reports/5_eco_drc.rpt
 	$(call TOP_TO_DEF,5_route)
@@ -166,7 +173,7 @@ power-sources:
 	TOP_DB=$(TOP_DIR)/2_floorplan.odb POWER_SOURCES=$(POWER_SOURCES_FILE) \
 	  $(PNR_CMD) flow/tbu/power_sources.tcl > $(TOP_DIR)/logs/power_sources.log 2>&1
 
-# Floorplan rules on the placed design of each level
+# Floorplan rules, don't-use cells among them, on the placed design of each level
 CHECK_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_PLATFORM)/lef/fakeram_256x64.lef \
   $(TOP_PLATFORM)/lef/fakeram_256x128.lef
@@ -177,8 +184,22 @@ check-floorplan: check-floorplan-slice check-floorplan-top
 
 check-floorplan-top:
 	CHECK_LEVEL=tbu CHECK_DEF=$(CHECK_TOP_DEF) CHECK_LEFS="$(CHECK_LEFS) $(SLICE_VIEWS)/tbu_slice.lef" \
-	  CHECK_CONFIG=$(TOP_CONFIG) $(PNR_CMD) scripts/check_floorplan.tcl
+	  CHECK_CONFIG=$(TOP_CONFIG) CHECK_DONT_USE="$(TOP_DONT_USE)" $(PNR_CMD) scripts/check_floorplan.tcl
 
 check-floorplan-slice:
 	CHECK_LEVEL=tbu_slice CHECK_DEF=$(CHECK_SLICE_DEF) CHECK_LEFS="$(CHECK_LEFS)" \
-	  CHECK_CONFIG=$(SLICE_CONFIG) $(PNR_CMD) scripts/check_floorplan.tcl
+	  CHECK_CONFIG=$(SLICE_CONFIG) CHECK_DONT_USE="$(SLICE_DONT_USE)" $(PNR_CMD) scripts/check_floorplan.tcl
+
+# Don't-use cells in the final layout of each level, the cell rule of the floorplan rules alone
+CHECK_TOP_FINAL ?= $(TOP_DIR)/6_final.def
+CHECK_SLICE_FINAL ?= $(SLICE_DIR)/6_final.def
+
+check-dont-use: check-dont-use-slice check-dont-use-top
+
+check-dont-use-top:
+	CHECK_LEVEL=tbu CHECK_RULES=cells CHECK_DEF=$(CHECK_TOP_FINAL) CHECK_LEFS="$(CHECK_LEFS) $(SLICE_VIEWS)/tbu_slice.lef" \
+	  CHECK_CONFIG=$(TOP_CONFIG) CHECK_DONT_USE="$(TOP_DONT_USE)" $(PNR_CMD) scripts/check_floorplan.tcl
+
+check-dont-use-slice:
+	CHECK_LEVEL=tbu_slice CHECK_RULES=cells CHECK_DEF=$(CHECK_SLICE_FINAL) CHECK_LEFS="$(CHECK_LEFS)" \
+	  CHECK_CONFIG=$(SLICE_CONFIG) CHECK_DONT_USE="$(SLICE_DONT_USE)" $(PNR_CMD) scripts/check_floorplan.tcl

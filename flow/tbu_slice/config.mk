@@ -15,6 +15,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Don't-use cells
+# The list comes from make's command line. The stock floorplan step repairs setup, and our
+# repair runs after detailed placement, but neither step sets the list itself, so a hook sets it
+# before each.
+export PRE_FLOORPLAN_TCL = flow/tbu_slice/dont_use.tcl
+export PRE_DETAIL_PLACE_TCL = flow/tbu_slice/dont_use.tcl
+
 # Constraints
 export SDC_FILE = constraints/tbu_slice_func.sdc
 

@@ -22,7 +22,11 @@ SLICE_SYNTH_LIBS = $(foreach flavour,LVT SLVT, \
   $(SLICE_LIB_DIR)/fakeram_256x64.lib $(SLICE_LIB_DIR)/fakeram_256x128.lib
 
 # Cells that layout must not add. The platform sets this list itself, so it goes on make's command line.
-SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+# Every weak xp cell is barred except the HB hold buffers, the kit's delay cells, which the
+# platform's *xp* pattern bars only by their name. Without them hold repair builds its delays
+# from BUF cells, which took the top's hold cells from 6.8% to 7.3% of cell area.
+SLICE_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* H?xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
 SLICE_STAGES = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(SLICE_DIR) \
