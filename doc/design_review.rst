@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it and keeping only the faults that a case
 could show (R1 to R13). A second review of the plan added the cases D1 to D5,
 the protocol models added M1 and M2, the top bench B1, and the top's first
-whole sign-off run S1. The table keeps
+whole sign-off run S1. After the first full pass, R14 changed the clock tree
+and R15 the planned sizes, and the changed clock plan had a review of its
+own, by working the same kind of cases (C1 to C6). The table keeps
 each failing case, its
 severity, what we changed (or why nothing), and the test or run that covers
 it. ``bench:NAME`` is the top bench's run ``+test=NAME`` (``tb/tbu_tb.sv``);
@@ -220,3 +222,83 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
        ``test_mode`` bypass them.
      - sign-off ``crossings`` at the top (``runs/top-route-4.rst``);
        ``make reset-x``; ``make scan-shift-top``
+   * - R14
+     - (first full pass) The root stands about 100 um east of the middle of
+       the tap columns because of the notch, and the tree balanced the short
+       east side with extra wire, so each tap had about 150 ps of tree that
+       no other tap shared. With 5% OCV, slice 1's late arrival less slice
+       3's early one, with the root's output credited, was 15.3 ps on the
+       routed top, against 15 ps.
+     - high
+     - A shared trunk from the root to the point midway between the tap
+       columns, then one symmetric H driven as one net. The tap spread is
+       measured as the largest late-at-one less early-at-another over all
+       tap pairs, with the common path credited back.
+     - ``scripts/clock_tree.tcl`` (fails at 15.3 ps on top-route-11, passes
+       at 5.1 ps on top-htree-3); ``make signoff``
+   * - R15
+     - (first synthesis) The planned sizes (70,000 a slice, 30,000 for the
+       spine) were not what the full RTL gives: about 60,000 a slice at 8
+       lanes and 60,000 for the spine, whose registers alone are about
+       25,000.
+     - medium
+     - Planned sizes corrected to 60,000 and 60,000, the locked ceilings set
+       to twice them. Neither level padded or cut.
+     - cell counts at first synthesis (``runs/sizing.rst``) and in each
+       sign-off run
+   * - C1
+     - (clock review) The H is balanced on the placement estimate, which
+       cannot see the routed wires. With about 45 ps past the center, a
+       one-sided detour of about 70 um of double-width M6 would take the
+       spread past 15 ps, and nothing before sign-off would show it.
+     - medium
+     - No change to the order of routing. The spread is measured on the
+       routed, extracted layout of both levels and fails above 15 ps. Driving
+       the whole H from the center as one net, with no arm buffers, brought
+       the routed spread to 5.1 ps, against 7.7 ps with an arm buffer in each
+       tap column (runs top-htree-3 and top-htree-2).
+     - ``scripts/clock_tree.tcl`` on every routed top
+   * - C2
+     - (clock review) With 5% derates, 200 ps of unshared tree gives at
+       least 20 ps, so the 15.3 ps reported for the old tree means either a
+       shorter unshared path or a measurement without the net derate.
+     - medium
+     - The measurement derates cells and nets and credits the last shared
+       pin. On top-route-11 the late-early difference of the worst pair
+       exceeded the root's by 15.3 ps, so the unshared part was about 150 ps,
+       not 200.
+       The script prints each pair's arrivals and credit.
+     - ``scripts/clock_tree.tcl`` output on top-route-11
+   * - C3
+     - (clock review) Flops are clocked about 480 ps after the port edge. If
+       port budgets counted from the port's edge, a notch output would miss
+       by about 84 ps before clock-to-output.
+     - medium
+     - No change: the constraints count port delays from the mean clock
+       arrival at the port registers once the tree is built (Clocks, resets
+       and modes), and the integration notes give the insertion delay.
+     - sign-off ``budgets`` at the top
+   * - C4
+     - (clock review) A BUFx4 delay stage on the trunk drives about 100 um
+       of wire at 64 ps with a 74 ps slew, so the spine can be matched only
+       to about 20 ps, and the stage lies where spine and slice flops part.
+     - low
+     - No change: no run needed a stage (the spine came within 2 ps of the
+       slices' mean on its own). A stage would still lie on the path that
+       all four taps share.
+     - ``cts:`` lines of the tree step's log in each run
+   * - C5
+     - (clock review) Skew across the hierarchy is not defined with OCV;
+       counting it adds about 33 ps between spine and slice flops.
+     - low
+     - Skew is defined on late arrivals (Clock structure). Paths between the
+       spine and the slices carry their OCV in their own timing, which flat
+       timing checks.
+     - ``make clock-tree``, ``make flat-timing``
+   * - C6
+     - (clock review) A shift clock entering through a mux after the root
+       would be unshared between spine and slices.
+     - low
+     - No change: both modes use the one ``clk_core`` port and tree, with no
+       clock mux.
+     - sign-off ``slack`` in the shift mode

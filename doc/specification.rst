@@ -584,27 +584,74 @@ Clock structure
 ---------------
 
 The core clock enters on the west edge at the spine axis and runs along the
-axis through three feed buffers to a root buffer at the middle of the die's
-width. From the root an H-tree on M6 and M7 reaches the four slice clock
-pins in two matched stages a side. The notch puts the east taps nearer the
-root than the west ones, so the east branch first runs 97.2 um past its tap
-column and back, and the script (``flow/tbu/htree.tcl``) moves the east
-first stage until the four tap arrivals agree. Every H-tree cell is a
-BUFx16f, and its nets are double width and double spacing. The spine's own
-tree hangs from a head buffer beside the root, and its latency is set to
-match the slices' mean flop arrival (tap arrival plus the slice's own
-insertion delay, 235 ps at SS on the routed slice).
+axis through three feed buffers to a root buffer at the spine center, the
+middle of the die's width (x = 292.95 um). The four slice clock pins, the
+taps, stand in two columns (x = 92.89 and 287.29 um) at the two edges of the
+spine strip. Because the notch takes the east quarter of the die, the root
+is about 100 um east of the middle of the two columns.
 
-The budgets follow from the limits: tap arrivals within 15 ps at SS with
-OCV, insertion delay to any flop of either level at most 650 ps, and skew
-across the hierarchy at most 120 ps. With the slice's own tree at 201 to
-266 ps, a tap arrival of about 225 ps leaves insertion under 500 ps. On the
-placement estimate the taps fell within 9.1 ps with OCV and insertion was
-502.5 ps (run top-be-1). After global route through the congested spine strip
-of that run the spread grew to 18.9 ps and the skew to 192 ps. With the taller
-strip of run top-route-2 the global-route estimate gives a spread of 10.5 ps
-and an insertion delay of 546.6 ps, within their limits, but a skew across the
-hierarchy of 137.6 ps, because the spine's own tree spreads over 73 ps.
+From the root a trunk runs back west along the axis to the H's center,
+midway between the tap columns (x = 190.09 um). The center buffer drives the
+H as one net: equal arms of 97.2 um east and west along the axis, and equal
+legs of 30.2 um north and south to the taps. The asymmetry that the notch
+causes thus sits in the trunk, which all four taps share, and past the
+center there is only wire. From the center's output to a tap the late and
+early arrivals at SS drift apart by only about 3 ps more, where the
+branches balanced with extra wire left each tap about 200 ps of unshared
+tree (review R14). Every tree cell is a
+BUFx16f placed by ``flow/tbu/htree.tcl`` on a legal site and fixed there,
+and the tree's nets are double width and double spacing on M6 and M7. The
+script moves the center along the axis until the east and west taps arrive
+together on the placement estimate. The mirrored slices put their pins on
+the same columns, so the center stayed at the midpoint in every run.
+
+The spine's own tree hangs from a head buffer beside the root. Its latency
+is matched to the slices' mean flop arrival (tap arrival plus the slice's own
+insertion delay, 243 to 273 ps at SS on the routed slice). Delay stages go
+after the head while the spine runs early, or on the trunk ahead of the
+center while the slices run early, so a stage never lies on one tap's path
+alone.
+
+Tap spread is the figure that a path between two slices sees at SS with the
+5% derates: for every ordered pair of taps, the late arrival at one less the
+early arrival at the other, with the common path credited back (the late
+less the early arrival at the last pin both share, here the center's
+output), and the largest over the pairs. ``scripts/clock_tree.tcl``
+measures it across both levels' netlists and parasitics and fails above
+15 ps. It also prints the late arrivals' spread, for information only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, routed, both levels flat)
+     - Limit
+     - Balanced branches (top-route-11)
+     - Trunk and H (run top-htree-3)
+   * - tap spread with OCV
+     - 15 ps
+     - 15.3 ps
+     - 5.1 ps
+   * - late arrivals' spread
+     -
+     - 4.5 ps
+     - 2.3 ps
+   * - tap arrival (late)
+     -
+     - 239.7 to 244.2 ps
+     - 219.6 to 221.9 ps
+   * - insertion delay to the latest flop
+     - 650 ps
+     - 505.3 ps
+     - 507.7 ps
+   * - skew across the hierarchy (late arrivals)
+     - 120 ps
+     - 59.6 ps
+     - 55.3 ps
+
+Skew across the hierarchy is the latest less the earliest late arrival over
+the flops of both levels. The spine and a slice share only the tree up to the
+root, so a path between them carries about 30 ps of OCV on top of that skew,
+which its own timing includes.
 
 Protocol models
 ---------------

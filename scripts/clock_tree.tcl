@@ -47,6 +47,7 @@ puts "clk_core at the $corner corner: late arrivals in ps, from the clk_core por
 # the slice's clk_core pin, its clock root. The wire between pin and root is the same in every
 # copy, so the spread is that of the pins.
 set taps {}
+set tap_pins {}
 foreach slice $slices {
   set loads [get_pins -of_objects [get_nets $slice/clk_core] -filter "direction == input"]
   if {[llength $loads] == 0} {
@@ -62,13 +63,87 @@ foreach slice $slices {
     }
   }
   dict set taps $slice $tap
+  dict set tap_pins $slice $root
   puts [format "tap            %-24s %8.1f  at %s" $slice $tap $root]
 }
 set tap_values [lsort -real [dict values $taps]]
-set tap_spread [expr {[lindex $tap_values end] - [lindex $tap_values 0]}]
-set text [format "%.1f ps, %.1f to %.1f" $tap_spread [lindex $tap_values 0] [lindex $tap_values end]]
+set late_spread [expr {[lindex $tap_values end] - [lindex $tap_values 0]}]
+puts [format "%-14s       %.1f ps, %.1f to %.1f (late arrivals only, for information)" tap_late \
+  $late_spread [lindex $tap_values 0] [lindex $tap_values end]]
+
+# Tap spread with OCV, as a path from one slice to another sees it
+# For each ordered pair of taps, the late arrival at the first less the early arrival at the
+# second, with the common path credited back: the late less the early arrival at the last pin
+# that both taps' clock paths share.
+proc arrivals {pin} {
+  with_output_to_variable text [list report_arrival -digits 2 $pin]
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    puts "clock_tree     FAIL  no rising clk_core arrival at [get_full_name $pin]"
+    exit 1
+  }
+  list $early $late
+}
+
+proc clock_path_pins {pin} {
+  set names {}
+  foreach fanin [get_fanin -to $pin -flat] {
+    if {[catch {get_property $fanin is_hierarchical} hierarchical]} {
+      set hierarchical 0
+    }
+    if {!$hierarchical} {
+      lappend names [get_full_name $fanin]
+    }
+  }
+  return $names
+}
+
+set pair_worst -1e9
+foreach first $slices {
+  set first_pin [get_pins [dict get $tap_pins $first]]
+  set first_path [clock_path_pins $first_pin]
+  lassign [arrivals $first_pin] first_early first_late
+  foreach second $slices {
+    if {$first eq $second} {
+      continue
+    }
+    set second_pin [get_pins [dict get $tap_pins $second]]
+    lassign [arrivals $second_pin] second_early second_late
+    set common {}
+    foreach name [clock_path_pins $second_pin] {
+      if {[lsearch -exact $first_path $name] >= 0} {
+        lappend common $name
+      }
+    }
+    if {[llength $common] == 0} {
+      puts "clock_tree     FAIL  no common clock path between $first and $second"
+      exit 1
+    }
+    set credit_pin ""
+    set credit_late -1e9
+    foreach name $common {
+      set object [get_pins -quiet $name]
+      if {[llength $object] == 0} {
+        set object [get_ports $name]
+      }
+      lassign [arrivals $object] early late
+      if {$late > $credit_late} {
+        set credit_late $late
+        set credit [expr {$late - $early}]
+        set credit_pin $name
+      }
+    }
+    set spread [expr {$first_late - $second_early - $credit}]
+    puts [format "tap pair       %-10s late %7.1f  %-10s early %7.1f  credit %5.1f at %-24s %6.1f" \
+      $first $first_late $second $second_early $credit $credit_pin $spread]
+    if {$spread > $pair_worst} {
+      set pair_worst $spread
+      set pair_text "$first late to $second early"
+    }
+  }
+}
+set text [format "%.1f ps, %s" $pair_worst $pair_text]
 if {$tap_checked} {
-  verdict tap_spread [expr {$tap_spread <= $tap_limit}] "$text (limit $tap_limit)"
+  verdict tap_spread [expr {$pair_worst <= $tap_limit}] "$text (limit $tap_limit)"
 } else {
   puts [format "%-14s       %s (the limit holds at the slow corner)" tap_spread $text]
 }

@@ -78,15 +78,15 @@ proc delay_stage {block master name driver {loads {}}} {
 
 # Spine latency
 # Delay stages go after the spine's head while the spine runs early, or after the H-tree root,
-# ahead of both branches, while the slices do. A stage is kept only if it brings the two means
+# on the trunk ahead of the center, while the slices do. A stage is kept only if it brings the two means
 # closer.
 set stage_master [[ord::get_db] findMaster $::env(HTREE_DELAY_CELL)]
 set head [$block findInst spine_clock_head]
 set root [$block findInst htree_root]
-set branch_loads [list [[$block findInst htree_west_1] findITerm A] [[$block findInst htree_east_1] findITerm A]]
+set trunk_loads [list [[$block findInst htree_center] findITerm A]]
 set gap [expr {[spine_mean $spine_pins] - [slice_mean $taps $earliest_table $latest_table]}]
 puts [format "cts: spine mean flop arrival %+.1f ps from the slices' at SS" $gap]
-set held {htree_west_1 htree_east_1 htree_root_out}
+set held {htree_center htree_root_out}
 foreach name $held {
   unset_dont_touch $name
 }
@@ -97,7 +97,7 @@ for {set count 1} {$count <= 10} {incr count} {
     set stage [delay_stage $block $stage_master spine_delay_$count $driver]
   } else {
     set driver [expr {[llength $stages] ? [lindex $stages end] : $root}]
-    set loads [expr {[llength $stages] ? {} : $branch_loads}]
+    set loads [expr {[llength $stages] ? {} : $trunk_loads}]
     set stage [delay_stage $block $stage_master htree_delay_$count $driver $loads]
   }
   detailed_placement

@@ -35,7 +35,7 @@ report_tns -min
 
 # Taps
 # Arrivals at SS with the 5% derates. The spread with OCV is the latest late arrival less the
-# earliest early one, with the common path up to the root's output credited back.
+# earliest early one, with the common path up to the H-tree center's output credited back.
 set slice_lib ""
 foreach lib $::env(TOP_SLOW_LIBS) {
   if {[string match *tbu_slice_slow.lib $lib]} {
@@ -56,7 +56,8 @@ foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
 if {[llength $taps] != 4} {
   error "expected 4 slice clock pins, found [llength $taps]"
 }
-lassign [slow_window [get_pins htree_root/Y]] root_early root_late
+# Every tap hangs on the H-tree center's output, the last pin that all four share.
+lassign [slow_window [get_pins htree_center/Y]] common_early common_late
 puts [format "%-28s %8s %8s %6s %9s %9s" tap early late slew earliest latest]
 set tap_early {}
 set tap_late {}
@@ -80,8 +81,8 @@ set max_late [tcl::mathfunc::max {*}$tap_late]
 set min_early [tcl::mathfunc::min {*}$tap_early]
 puts [format "tap spread, late arrivals: %.2f ps" [expr {$max_late - $min_late}]]
 puts [format "tap spread with OCV: %.2f ps (%.2f less %.2f of common path)" \
-  [expr {$max_late - $min_early - ($root_late - $root_early)}] [expr {$max_late - $min_early}] \
-  [expr {$root_late - $root_early}]]
+  [expr {$max_late - $min_early - ($common_late - $common_early)}] [expr {$max_late - $min_early}] \
+  [expr {$common_late - $common_early}]]
 
 # Flops of both levels
 # A slice's flops are its tap arrival plus the view's earliest and latest clock tree path.
