@@ -109,19 +109,100 @@ signoff-top: views-slice final-top
 	$(PYTHON) scripts/ir_split.py --slice build/signoff/tbu_slice/report.json --top build/signoff/tbu/report.json
 
 # Hand-off views
-# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the slice, whose
-# functional SDC holds its port budgets, and the top's GDS, netlist, SPEF and
-# SDC, with the H-tree script and a short timing report: the top's slack and
-# clock arrivals at both corners and flat timing across both levels.
+# From a build of make signoff: GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the slice and
+# of the top, the port budgets, the H-tree script, a short timing report and a manifest. The runs
+# that made the two layouts must be named, for example
+#   make handoff HANDOFF_SLICE_RUN=slice-5 HANDOFF_TOP_RUN=top-route-11
 HANDOFF_DIR ?= build/handoff
+HANDOFF_SLICE_RUN ?=
+HANDOFF_TOP_RUN ?=
+HANDOFF_SIGNOFF_DIR ?= build/signoff
+HANDOFF_THREADS ?= 2
+HANDOFF_CLOCK_SCRIPT ?= scripts/clock_tree.tcl
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain),+changes)
 
-handoff: report-top flat-timing
-	mkdir -p $(HANDOFF_DIR)/tbu_slice $(HANDOFF_DIR)/tbu
-	cp $(SLICE_DIR)/6_final.gds $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef $(HANDOFF_DIR)/tbu_slice/
-	cp $(SLICE_DIR)/views/tbu_slice.lef $(SLICE_DIR)/views/tbu_slice_slow.lib $(SLICE_DIR)/views/tbu_slice_typical.lib \
-	  $(SLICE_DIR)/views/tbu_slice_fast.lib $(HANDOFF_DIR)/tbu_slice/
-	cp constraints/tbu_slice_func.sdc constraints/tbu_slice_shift.sdc $(HANDOFF_DIR)/tbu_slice/
-	cp $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/tbu/
-	cp constraints/tbu_func.sdc constraints/tbu_shift.sdc flow/tbu/htree.tcl $(HANDOFF_DIR)/tbu/
-	cp $(TOP_DIR)/reports/6_final_clock.rpt $(TIMING_DIR)/flat_timing_slow.rpt $(TIMING_DIR)/flat_timing_fast.rpt \
-	  $(HANDOFF_DIR)/tbu/
+.PHONY: handoff handoff-files handoff-top-views handoff-report
+handoff-files handoff-top-views: NUM_CORES = $(HANDOFF_THREADS)
+$(HANDOFF_WORK)/%.txt $(HANDOFF_WORK)/clock_tree_%.log: NUM_CORES = $(HANDOFF_THREADS)
+
+# Every hand-off starts from an empty folder, so nothing from an earlier build is handed over.
+handoff:
+	@test -n "$(HANDOFF_SLICE_RUN)" -a -n "$(HANDOFF_TOP_RUN)" || \
+	  { echo "handoff: name the runs, HANDOFF_SLICE_RUN and HANDOFF_TOP_RUN"; exit 1; }
+	rm -rf $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-files handoff-top-views handoff-report
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --slice-run $(HANDOFF_SLICE_RUN) \
+	  --top-run $(HANDOFF_TOP_RUN) --slice-dir $(SLICE_DIR) --slice-views $(SLICE_VIEWS) --top-dir $(TOP_DIR) \
+	  --signoff $(HANDOFF_SIGNOFF_DIR)
+
+# Layouts and the slice's views as built
+# A view older than the routed slice would describe an earlier layout.
+handoff-files:
+	for view in tbu_slice.lef tbu_slice_slow.lib tbu_slice_typical.lib tbu_slice_fast.lib; do \
+	  test $(SLICE_VIEWS)/$$view -nt $(SLICE_DIR)/6_final.odb || { echo "handoff: $$view is older than the slice"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF_DIR)/tbu_slice $(HANDOFF_DIR)/tbu $(HANDOFF_DIR)/htree/flow/tbu
+	cp $(SLICE_DIR)/6_final.gds $(HANDOFF_DIR)/tbu_slice/tbu_slice.gds
+	cp $(SLICE_DIR)/6_final.v $(HANDOFF_DIR)/tbu_slice/tbu_slice.v
+	cp $(SLICE_DIR)/6_final.spef $(HANDOFF_DIR)/tbu_slice/tbu_slice.spef
+	cp $(SLICE_VIEWS)/tbu_slice.lef $(SLICE_VIEWS)/tbu_slice_slow.lib $(SLICE_VIEWS)/tbu_slice_typical.lib \
+	  $(SLICE_VIEWS)/tbu_slice_fast.lib constraints/tbu_slice_func.sdc constraints/tbu_slice_shift.sdc $(HANDOFF_DIR)/tbu_slice/
+	cp $(TOP_DIR)/6_final.gds $(HANDOFF_DIR)/tbu/tbu.gds
+	cp $(TOP_DIR)/6_final.v $(HANDOFF_DIR)/tbu/tbu.v
+	cp $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/tbu/tbu.spef
+	cp constraints/tbu_func.sdc constraints/tbu_shift.sdc $(HANDOFF_DIR)/tbu/
+	cp flow/tbu/htree.tcl flow/tbu/clock_arrivals.tcl $(HANDOFF_DIR)/htree/flow/tbu/
+
+# The top's abstract and timing views, one corner a session, the slices by their views of the same
+# corner, from the functional constraints without set_driving_cell
+TOP_VIEW_RUN = FLOW_HOME=$(FLOW_HOME) TOP_DIR=$(TOP_DIR) TOP_VIEWS_DIR=$(HANDOFF_DIR)/tbu VIEW_SDC=$(HANDOFF_WORK)/tbu_views.sdc
+
+handoff-top-views:
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF_DIR)/tbu
+	grep -v '^set_driving_cell' constraints/tbu_func.sdc > $(HANDOFF_WORK)/tbu_views.sdc
+	$(TOP_VIEW_RUN) VIEW_CORNER=fast VIEW_LIBS="$(call top_cell_libs,FF) $(SLICE_VIEWS)/tbu_slice_fast.lib" \
+	  $(PNR_CMD) flow/tbu/top_views.tcl > $(HANDOFF_WORK)/tbu_views_fast.log 2>&1
+	$(TOP_VIEW_RUN) VIEW_CORNER=slow VIEW_LIBS="$(call top_cell_libs,SS) $(SLICE_VIEWS)/tbu_slice_slow.lib" \
+	  $(PNR_CMD) flow/tbu/top_views.tcl > $(HANDOFF_WORK)/tbu_views_slow.log 2>&1
+
+# Timing report
+# One session for each level (the slice, the top with the slices' views, both flat), mode and
+# corner, named level_mode_corner, and the clock tree at both corners.
+HANDOFF_LEVELS = tbu_slice tbu flat
+HANDOFF_SESSIONS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach corner,slow fast, \
+  $(HANDOFF_WORK)/$(level)_$(mode)_$(corner).txt)))
+
+handoff_corner = $(lastword $(subst _, ,$(1)))
+handoff_mode = $(lastword $(filter func shift,$(subst _, ,$(1))))
+handoff_level = $(patsubst %_$(call handoff_mode,$(1))_$(call handoff_corner,$(1)),%,$(1))
+handoff_sdc = constraints/$(if $(filter tbu_slice,$(call handoff_level,$(1))),tbu_slice,tbu)_$(call handoff_mode,$(1)).sdc
+
+handoff_design_tbu_slice = REPORT_LIBS="$(call slice_corner_libs,$(call timing_corner_lib,$(1)))" \
+  REPORT_DB=$(SLICE_DIR)/6_final.odb REPORT_SPEF=$(SLICE_DIR)/6_final.spef
+handoff_design_tbu = REPORT_LIBS="$(call top_cell_libs,$(call timing_corner_lib,$(1))) $(SLICE_VIEWS)/tbu_slice_$(1).lib" \
+  REPORT_DB=$(TOP_DIR)/6_final.odb REPORT_SPEF=$(TOP_DIR)/6_final.spef
+handoff_design_flat = $(call FLAT_RUN,$(1))
+
+# The constraints as the timer read them go to the budget tables, from the slow sessions.
+$(HANDOFF_WORK)/%.txt:
+	mkdir -p $(@D)
+	$(call handoff_design_$(call handoff_level,$*),$(call handoff_corner,$*)) \
+	  REPORT_LEVEL=$(call handoff_level,$*) REPORT_MODE=$(call handoff_mode,$*) REPORT_CORNER=$(call handoff_corner,$*) \
+	  REPORT_SDC=$(call handoff_sdc,$*) REPORT_OUT=$@ \
+	  $(if $(filter slow,$(call handoff_corner,$*)),REPORT_WRITE_SDC=$(@D)/$(call handoff_level,$*)_$(call handoff_mode,$*).sdc) \
+	  $(PNR_CMD) scripts/timing_report.tcl > $(@D)/$*.log 2>&1
+
+# The script's exit status is kept beside its output, since a limit it fails is a figure of the
+# report; the report fails where a figure is missing.
+$(HANDOFF_WORK)/clock_tree_%.log:
+	mkdir -p $(@D)
+	$(call FLAT_RUN,$*) CLOCK_TAP_SPREAD_LIMIT=$(CLOCK_TAP_SPREAD_LIMIT) \
+	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  $(PNR_CMD) $(HANDOFF_CLOCK_SCRIPT) > $@ 2>&1; echo $$? > $(@D)/clock_tree_$*.rc
+
+handoff-report: $(HANDOFF_SESSIONS) $(HANDOFF_WORK)/clock_tree_slow.log $(HANDOFF_WORK)/clock_tree_fast.log
+	mkdir -p $(HANDOFF_DIR)/budgets
+	$(PYTHON) scripts/timing_report.py --sessions $(HANDOFF_WORK) --slice-run $(HANDOFF_SLICE_RUN) \
+	  --top-run $(HANDOFF_TOP_RUN) --commit $(HANDOFF_COMMIT) --report $(HANDOFF_DIR)/timing_report.txt \
+	  --budgets $(HANDOFF_DIR)/budgets/port_budgets.txt

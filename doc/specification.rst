@@ -580,6 +580,49 @@ Layers
 Signals at the top route on M2 to M7 and use M6 and M7 over the slices, whose abstracts block
 M1 to M5. M8 and M9 carry only the supply mesh.
 
+Slice port budgets
+^^^^^^^^^^^^^^^^^^
+
+Every slice port goes straight to or from a flop inside the slice, so a crossing between the
+spine and a slice is one flop-to-flop path of one core period. The slice is signed off alone, so
+its constraints must give it a share of that path, and one set of budgets must hold in all four
+placements, the mirrored ones included. The slice's constraints split the period evenly: the
+outside gets 338.95 ps (50%) from the slice's mean clock arrival on every input and output, and
+the minimum delays are 0, so the slice meets hold on its own for data that changes right at the
+mean edge.
+
+The top's timing shows how the period is shared in practice. The table gives, for each
+placement, the time that the spine side takes, counted from the slice's mean flop arrival (its
+tap plus 230.8 ps of its own tree), at SS on the top with the slices' views, and the slack of the
+crossings in flat timing (run top-route-11 with the slice of run slice-5):
+
+=====  ===========  ==============  ===============  ==============  ===============
+slice  orientation  outside, input  outside, output  flat setup, in  flat setup, out
+=====  ===========  ==============  ===============  ==============  ===============
+0      R0           430.0 ps        482.9 ps         +45.95 ps       +15.98 ps
+1      MY           407.0 ps        483.1 ps         +65.62 ps       +20.94 ps
+2      R180         388.5 ps        462.8 ps         +56.94 ps       +28.60 ps
+3      MX           434.5 ps        487.4 ps         +40.91 ps       +16.71 ps
+=====  ===========  ==============  ===============  ==============  ===============
+
+The output column includes the 20 ps of setup uncertainty. The latest inputs are the
+frame-store rows (``fsl_rd_data``) and the slice resets, and the earliest required outputs are
+the levels (``lvl_data``, ``lvl_last``). Their spine registers stand east of the slices, the
+exchange's row registers at x = 380 to 400 um and the output merge's level stages at x = 465 to
+485 um beside the notch, 340 to 440 um (along x and y) from the west slices' pins. The spine
+side therefore takes 57% to 64% of the period on inputs and 68% to 72% on outputs, more than its
+half. The crossings still meet because the slice's side of those paths is short. In the slice's own
+timing the rows, resets and levels meet the even split with 113 to 142 ps to spare (its
+tightest port path, ``fsl_wr_ready`` into a clock gate, has 29.7 ps).
+
+The even split therefore holds for this slice in all four placements, but it does not bound the
+slice as tightly as the top needs. A slice that used its whole half on those ports would pass its
+own sign-off and miss at the top by up to about 117 ps (``lvl_data[87]`` of slice 3, with 16.7 ps
+of flat slack against the 133.2 ps that the slice keeps). A split taken from the top would give
+the slice 36% of the period on inputs and 28% on outputs. The constraints keep the even split,
+and the hand-off's timing report gives the outside time of every placement, so that a rebuilt
+slice can be held against it.
+
 Clock structure
 ---------------
 

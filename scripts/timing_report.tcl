@@ -1,0 +1,167 @@
+# Slack figures of one level, mode and corner for the hand-off timing report
+
+set level $::env(REPORT_LEVEL)
+set mode $::env(REPORT_MODE)
+set corner $::env(REPORT_CORNER)
+set sdc $::env(REPORT_SDC)
+
+# Design
+switch $level {
+  tbu_slice - tbu {
+    foreach lib $::env(REPORT_LIBS) {
+      read_liberty $lib
+    }
+    read_db $::env(REPORT_DB)
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    read_spef $::env(REPORT_SPEF)
+  }
+  flat {
+    set ::env(FLAT_CORNER) $corner
+    set ::env(FLAT_SDC) $sdc
+    source scripts/flat_timing_load.tcl
+  }
+  default {
+    puts "timing_report FAIL  unknown level $level"
+    exit 1
+  }
+}
+
+set out [open $::env(REPORT_OUT) w]
+puts $out "session\t$level\t$mode\t$corner\t$sdc"
+
+# Worst path of a group, written as one line. A group without a constrained path is a fault:
+# its pins were not found.
+proc worst {name delay args} {
+  global out
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
+  if {[llength $ends] == 0} {
+    puts "timing_report FAIL  $name: no constrained path"
+    exit 1
+  }
+  set end [lindex $ends 0]
+  set slack [get_property $end slack]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    puts "timing_report FAIL  $name: slack '$slack'"
+    exit 1
+  }
+  puts $out [format "path\t%s\t%s\t%.2f\t%s\t%s" $name $delay $slack \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+
+proc both {name args} {
+  worst $name max {*}$args
+  worst $name min {*}$args
+}
+
+proc pins_of {pattern} {
+  set pins [get_pins -quiet $pattern]
+  if {[llength $pins] == 0} {
+    puts "timing_report FAIL  no pin matches $pattern"
+    exit 1
+  }
+  return $pins
+}
+
+# Whole level
+both worst
+
+# Top and flat, functional mode: ring, frame-store buses and the slice crossings
+set slices {}
+if {$level ne "tbu_slice" && $mode eq "func"} {
+  foreach index {0 1 2 3} {
+    lappend slices "gen_slice\\\[$index\\\].u_slice"
+  }
+
+  # Run-state ring
+  # 1 to 2 and 3 to 0 pass through a spine flop, so a hop is every path out of the sending
+  # slice's run_out and every path into the receiving slice's run_in.
+  foreach from {0 1 2 3} {
+    set to [expr {($from + 1) % 4}]
+    set sender [pins_of [lindex $slices $from]/run_out*]
+    set receiver [pins_of [lindex $slices $to]/run_in*]
+    both ring_${from}_$to -through $sender
+    both ring_${from}_${to}_in -through $receiver
+  }
+
+  # Frame-store buses, port to exchange and exchange to slices
+  both fs_rd_data_port -from [get_ports fs_rd_data*]
+  both fs_wr_data_port -to [get_ports fs_wr_data*]
+  set row_pins {}
+  set write_pins {}
+  foreach slice $slices {
+    lappend row_pins {*}[pins_of $slice/fsl_rd_data*]
+    lappend write_pins {*}[pins_of $slice/fsl_wr_data*]
+  }
+  both fs_rd_data_slices -through $row_pins
+  both fs_wr_data_slices -through $write_pins
+
+  # Crossings of each slice, the same budgets in four orientations
+  set spine_registers [get_cells -filter "is_sequential == true" *]
+  foreach slice $slices index {0 1 2 3} {
+    set inputs [get_pins $slice/* -filter "direction == input"]
+    set outputs [get_pins $slice/* -filter "direction == output"]
+    both slice_in_$index -from $spine_registers -through $inputs
+    both slice_out_$index -through $outputs -to $spine_registers
+  }
+}
+
+# Slice port budgets against the top
+# The slice's budgets count from the mean clock arrival at its own flops. At the top that is the
+# tap at the slice's clk_core pin plus the slice's own mean, which its own session writes.
+if {$level eq "tbu_slice" && $mode eq "func"} {
+  set mean [mean_clock_arrival clk_core]
+  if {![string is double -strict $mean] || $mean <= 0} {
+    puts "timing_report FAIL  no mean clock arrival: '$mean'"
+    exit 1
+  }
+  puts $out [format "own_mean\t%.2f" $mean]
+}
+if {$level eq "tbu" && $mode eq "func"} {
+  foreach slice $slices index {0 1 2 3} {
+    with_output_to_variable text [list report_arrival [get_pins $slice/clk_core]]
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      puts "timing_report FAIL  no clk_core arrival at $slice"
+      exit 1
+    }
+    set latest_in -1e9
+    set earliest_out 1e9
+    foreach pin [get_pins $slice/* -filter "direction != internal"] {
+      set name [get_property $pin name]
+      if {$name eq "clk_core" || [string match scan_* $name] || $name eq "test_mode"} {
+        continue
+      }
+      set direction [get_property $pin direction]
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        set slack [get_property $pin slack_max_$edge]
+        if {$arrival eq "" || $slack eq "" || abs($slack) > 1e6} {
+          continue
+        }
+        if {$direction eq "input" && $arrival > $latest_in} {
+          set latest_in $arrival
+          set latest_pin [get_full_name $pin]
+        }
+        if {$direction eq "output" && $arrival + $slack < $earliest_out} {
+          set earliest_out [expr {$arrival + $slack}]
+          set earliest_pin [get_full_name $pin]
+        }
+      }
+    }
+    if {$latest_in < 0 || $earliest_out > 1e8} {
+      puts "timing_report FAIL  no timed port of $slice"
+      exit 1
+    }
+    puts $out [format "slice_ports\t%d\t%.2f\t%.2f\t%s\t%.2f\t%s" $index [expr {($early + $late) / 2.0}] \
+      $latest_in $latest_pin $earliest_out $earliest_pin]
+  }
+}
+
+# Constraints as read, for the budget tables
+if {[info exists ::env(REPORT_WRITE_SDC)]} {
+  write_sdc -no_timestamp $::env(REPORT_WRITE_SDC)
+}
+
+close $out
+puts "timing_report: $level $mode $corner written to $::env(REPORT_OUT)"
