@@ -38,52 +38,103 @@ lock:
 # either final layout, flow slack at placement and on the routed layouts against
 # signoff/pending, clean routes at both levels with sign-off's layout checks on
 # the slice, and equivalence of each level's routed netlist.
+# The function checks read only the sources, so they run beside the flow, and the checks of a
+# level's layout start once that level's flow has finished. make runs CI_PARALLEL recipes at a
+# time, each at its own job count. The flow runs its stages one at a time, as it does alone, and
+# the layout checks run in make calls of their own, so that they read the files the flow has just
+# written.
 CI_OUT ?= build/ci
+CI_PARALLEL ?= 4
 CI_JOBS ?= 4
+CI_TOP_FUNCTION_JOBS ?= 6
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
 CI_LAYOUT ?= placement,macros,grid,routing
+CI_MAKE = $(MAKE) --no-print-directory
 
-.PHONY: ci ci-cases ci-function ci-flow ci-early ci-slack ci-layout
-ci: lock model-test ci-cases ci-function ci-flow ci-early check-floorplan check-dont-use ci-slack ci-layout equiv
+.PHONY: ci ci-all ci-sources ci-cases ci-function-slice ci-function-top ci-flow-slice ci-flow-top \
+  ci-early-slice ci-early-top ci-floorplan-slice ci-floorplan-top ci-slack-slice ci-slack-top \
+  ci-route-slice ci-route-top ci-equiv-slice ci-equiv-top
+ci:
+	$(CI_MAKE) -j $(CI_PARALLEL) --output-sync=recurse ci-all
+
+ci-all: ci-function-top ci-function-slice ci-flow-top ci-early-top ci-floorplan-top ci-slack-top \
+  ci-route-top ci-equiv-top ci-route-slice ci-early-slice ci-floorplan-slice ci-slack-slice ci-equiv-slice
+
+# Sources
+ci-sources: lock model-test ci-cases
 
 ci-cases:
 	$(PYTHON) model/make_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)"
 
-ci-function:
+# Function
+ci-function-slice: ci-sources
 	signoff run signoff/tbu_slice.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/tbu_slice-function
-	signoff run signoff/tbu.toml --only $(CI_FUNCTION) -j $(CI_JOBS) --out $(CI_OUT)/tbu-function
 
-ci-flow: final-slice views-slice final-top
+ci-function-top: ci-sources
+	signoff run signoff/tbu.toml --only $(CI_FUNCTION) -j $(CI_TOP_FUNCTION_JOBS) --out $(CI_OUT)/tbu-function
 
-ci-early:
+# Flow
+ci-flow-slice: ci-sources
+	$(CI_MAKE) -j1 final-slice views-slice
+
+ci-flow-top: ci-flow-slice
+	$(CI_MAKE) -j1 final-top
+
+# Early sign-off
+ci-early-slice: ci-flow-slice
 	signoff run signoff/tbu_slice.toml --early $(SLICE_DIR)/3_place.def -j $(CI_JOBS) --out $(CI_OUT)/tbu_slice-early
+
+ci-early-top: ci-flow-top
 	signoff run signoff/tbu.toml --early $(TOP_DIR)/3_place.def -j $(CI_JOBS) --out $(CI_OUT)/tbu-early
 
-ci-slack: report-slice report-top
+# Floorplan rules
+# The top's feed points are generated from its floorplan and committed, so they must match the
+# floorplan just built.
+ci-floorplan-slice: ci-flow-slice
+	$(CI_MAKE) check-floorplan-slice check-dont-use-slice
+
+ci-floorplan-top: ci-flow-top
+	$(CI_MAKE) check-floorplan-top check-dont-use-top
+	mkdir -p $(CI_OUT)
+	$(CI_MAKE) power-sources POWER_SOURCES_FILE=$(CI_OUT)/tbu_power.toml
+	diff -q $(CI_OUT)/tbu_power.toml signoff/tbu_power.toml
+
+# Flow slack
+ci-slack-slice: ci-flow-slice
+	$(CI_MAKE) report-slice
 	$(PYTHON) scripts/check_flow_slack.py tbu_slice place $(SLICE_DIR)/reports/3_place_timing.rpt
-	$(PYTHON) scripts/check_flow_slack.py tbu place $(TOP_DIR)/reports/3_place_timing.rpt
 	$(PYTHON) scripts/check_flow_slack.py tbu_slice final $(SLICE_DIR)/reports/6_final_backend_slow.rpt \
 	  $(SLICE_DIR)/reports/6_final_backend_fast.rpt
+
+ci-slack-top: ci-flow-top
+	$(CI_MAKE) report-top
+	$(PYTHON) scripts/check_flow_slack.py tbu place $(TOP_DIR)/reports/3_place_timing.rpt
 	$(PYTHON) scripts/check_flow_slack.py tbu final $(TOP_DIR)/reports/6_final_clock.rpt
 
+# Routed layouts
 # The router's own report lists each violation that it left, so an empty report is a clean route,
 # and every net of two pins or more must have a wire. Sign-off's layout checks run on the slice
 # here; at the top they hold the whole routed layout in one process (over 40 GB), more than CI
 # can spare beside its other work, so they run in make signoff only.
-# The top's feed points are generated from its floorplan and committed, so they must match the
-# floorplan just built.
-ci-layout: NUM_CORES = $(CI_JOBS)
-ci-layout:
-	mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory power-sources POWER_SOURCES_FILE=$(CI_OUT)/tbu_power.toml
-	diff -q $(CI_OUT)/tbu_power.toml signoff/tbu_power.toml
+ci-route-slice ci-route-top: NUM_CORES = $(CI_JOBS)
+
+ci-route-slice: ci-flow-slice
 	test -f $(SLICE_DIR)/reports/5_route_drc.rpt && test ! -s $(SLICE_DIR)/reports/5_route_drc.rpt
-	test -f $(TOP_DIR)/reports/5_route_drc.rpt && test ! -s $(TOP_DIR)/reports/5_route_drc.rpt
 	ROUTED_DB=$(SLICE_DIR)/6_final.odb $(PNR_CMD) scripts/check_routed.tcl
-	ROUTED_DB=$(TOP_DIR)/6_final.odb $(PNR_CMD) scripts/check_routed.tcl
 	signoff run signoff/tbu_slice.toml --only $(CI_LAYOUT) -j $(CI_JOBS) --out $(CI_OUT)/tbu_slice-layout
+
+ci-route-top: ci-flow-top
+	test -f $(TOP_DIR)/reports/5_route_drc.rpt && test ! -s $(TOP_DIR)/reports/5_route_drc.rpt
+	ROUTED_DB=$(TOP_DIR)/6_final.odb $(PNR_CMD) scripts/check_routed.tcl
+
+# Equivalence
+ci-equiv-slice: ci-flow-slice
+	$(CI_MAKE) equiv-slice
+
+ci-equiv-top: ci-flow-top
+	$(CI_MAKE) equiv-top
 
 # Sign-off
 # Every level from a clean checkout to GDS, the whole sign-off run of each,
