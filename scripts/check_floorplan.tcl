@@ -579,7 +579,7 @@ proc chain_next {net} {
       foreach iterm [$current getITerms] {
         set inst [$iterm getInst]
         set cell [[$inst getMaster] getName]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $cell]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINVDC)} $cell]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend following $output
