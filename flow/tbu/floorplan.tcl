@@ -287,23 +287,6 @@ odb::dbBox_create $bridge_region \
   [expr {round(($channel_middle + 10.0) * $dbu)}] [expr {round(($spine_top - $halo) * $dbu)}]
 odb::dbGroup_create $bridge_region ahb_bridge
 
-# West bus stages
-# The frame-store stages of the west slices (0 and 3) sit between those slices' pins (x about
-# 60 to 126 um) and the exchange in the east column (x about 450 um). Left to the placer they
-# went next to the exchange, so the wire from the slice to the stage was about 360 um, and
-# those paths missed setup by up to 12 ps after the ECO. Held midway, in the spine strip, each
-# side gets about 180 um. The level stages of the output merge stay by the notch, because they
-# drive the ec_ ports. The flops join the group after the scan swap.
-set west_pins_x 93.0
-set exchange_x 453.0
-set stage_x [expr {($west_pins_x + $exchange_x) / 2.0}]
-set stage_region [odb::dbRegion_create $block west_bus_stages]
-$stage_region setRegionType INCLUSIVE
-odb::dbBox_create $stage_region \
-  [expr {round(($stage_x - 30.0) * $dbu)}] [expr {round(($spine_bottom + $halo) * $dbu)}] \
-  [expr {round(($stage_x + 30.0) * $dbu)}] [expr {round(($spine_top - $halo) * $dbu)}]
-odb::dbGroup_create $stage_region west_bus_stages
-
 if {$placed != [llength [$block getBTerms]]} {
   error "pin groups cover $placed of [llength [$block getBTerms]] ports"
 }

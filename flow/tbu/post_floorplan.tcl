@@ -1,5 +1,4 @@
-# Scan flops as in the slice, then the AHB side of the register bridge and the west bus stages
-# into their regions
+# Scan flops as in the slice, then the AHB side of the register bridge into its region
 
 source flow/tbu_slice/scan_swap.tcl
 
@@ -43,25 +42,3 @@ if {$bridge_cells == 0} {
   error "no u_ahb_bridge flops on hclk"
 }
 puts "ahb_bridge region: $bridge_cells flops on hclk"
-
-# Flops of the west slices' bus stages to their region midway along the spine
-set stage_group [$block findGroup west_bus_stages]
-if {$stage_group eq "NULL"} {
-  error "no west_bus_stages group"
-}
-set stage_patterns {{gen_bus\[0\].*} {gen_bus\[3\].*}}
-set stage_cells 0
-foreach inst [$block getInsts] {
-  if {[$inst findITerm CLK] eq "NULL"} continue
-  foreach pattern $stage_patterns {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
-      $stage_group addInst $inst
-      incr stage_cells
-      break
-    }
-  }
-}
-if {$stage_cells < 900} {
-  error "west_bus_stages region: only $stage_cells flops"
-}
-puts "west_bus_stages region: $stage_cells flops"
