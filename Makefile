@@ -144,17 +144,19 @@ ci-equiv-top: ci-flow-top
 # 0.5 GB a job, and at two jobs the deck alone ran for hours, so it runs eight with swap beside it.
 SIGNOFF_SLICE_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 8
+# --record for a run whose figures go to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-slice signoff-top handoff
 signoff: signoff-slice signoff-top
 
 signoff-slice: final-slice
-	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_SLICE_JOBS)
+	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory reset-x-slice slvt-share-slice hold-buffer-area-slice slice-utilization scan-shift-slice \
 	  check-dont-use-slice
 
 signoff-top: views-slice final-top
-	signoff run signoff/tbu.toml -j $(SIGNOFF_TOP_JOBS)
+	signoff run signoff/tbu.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory reset-x-top slvt-share-top hold-buffer-area-top clock-tree flat-timing scan-shift-top \
 	  check-dont-use-top
 	$(PYTHON) scripts/ir_split.py --slice build/signoff/tbu_slice/report.json --top build/signoff/tbu/report.json

@@ -13,6 +13,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/tbu/htree.tcl
 export POST_CTS_TCL = flow/tbu/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# The tree's arguments in full, with the bound on skew that the tools' settings give
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(TOP_CTS_SKEW_ARGS)
 export HTREE_CELL = BUFx16f_ASAP7_75t_L
 export HTREE_DELAY_CELL = BUFx4_ASAP7_75t_L
 
