@@ -283,9 +283,11 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
        of wire at 64 ps with a 74 ps slew, so the spine can be matched only
        to about 20 ps, and the stage lies where spine and slice flops part.
      - low
-     - No change: no run needed a stage (the spine came within 2 ps of the
-       slices' mean on its own). A stage would still lie on the path that
-       all four taps share.
+     - No change. The stage lies on the path that all four taps share, so
+       it moves no tap against another. The granularity is real: in
+       close-trial-5 and release-1 the spine's tree came 34.2 ps behind the
+       slices on the estimate, one BUFx4 stage took it to 30.6 ps ahead,
+       and once routed the two were within 5 ps. A finer step is open.
      - ``cts:`` lines of the tree step's log in each run
    * - C5
      - (clock review) Skew across the hierarchy is not defined with OCV;

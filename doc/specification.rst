@@ -653,7 +653,11 @@ is matched to the slices' mean flop arrival (tap arrival plus the slice's own
 insertion delay, 243 to 273 ps at SS on the routed slice). Delay stages go
 after the head while the spine runs early, or on the trunk ahead of the
 center while the slices run early, so a stage never lies on one tap's path
-alone.
+alone. The tree builder bounds the spine's skew at 30 ps, because unbounded
+it spent skew on timing at the placement estimate that routing did not keep
+(``runs/top-htree.rst``). One BUFx4 stage moves the slices by about 65 ps,
+so the match on the estimate is coarse; in release-1 the estimate had the
+spine 30.6 ps ahead after one stage, and the routed layout within 5 ps.
 
 Tap spread is the figure that a path between two slices sees at SS with the
 5% derates: for every ordered pair of taps, the late arrival at one less the

@@ -341,6 +341,105 @@ this table.
      - 0 router
      - 59,512 spine (synthesis); hold cells 6.78%
      - 
+   * - top-htree-1
+     - tbu
+     - ``3817d62`` synthesis, slice-5, trunk and H with arm buffers, cells left to the legalizer
+     - clock tree (ECO stage stopped on an unrelated change)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-htree-2
+     - tbu
+     - as top-htree-1, tree cells fixed on legal sites
+     - GDS (ECO stage)
+     - -12.35 flow, -11.9 flat
+     - -0.04
+     - +7.66 flow
+     - 
+     - 0 router
+     - 
+     - tap spread with OCV 7.7 ps
+   * - top-htree-3
+     - tbu
+     - as top-htree-2, the center drives the whole H
+     - GDS (ECO stage)
+     - -9.28 flow, -8.75 flat
+     - -0.01
+     - +8.95 flow
+     - 139 tracks at global route
+     - 0 router
+     - 
+     - tap spread with OCV 5.1 ps
+   * - top-htree-4
+     - tbu
+     - as top-htree-3, west bus and level stages in a region
+     - global route (stopped)
+     - -120.9 at global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - close-trial-1
+     - both
+     - ``2310fea``: new tree, don't-use fix, slice without flush_second, bus-stage region
+     - ECO stage (stopped)
+     - -126.6 before the ECO
+     - 
+     - -21.1 before the ECO
+     - 2,580 tracks at global route
+     - 
+     - 
+     - 1,944 failing ends
+   * - close-trial-2
+     - both
+     - ``5e125b3`` less the region
+     - GDS (ECO stage)
+     - -30.44 flow, -65.35 flat
+     - -1.91
+     - +9.23 flow
+     - 109 tracks at global route
+     - 0 router
+     - 
+     - slice flow +2.00 / +7.47; hold cells 4.52%; tap spread with OCV 5.9 ps
+   * - close-trial-3
+     - tbu
+     - as close-trial-1, region 180 um wide
+     - global route (stopped)
+     - -362.6 at global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - close-trial-4
+     - tbu
+     - as close-trial-2, tree builder at -max_skew 0
+     - GDS (ECO stage)
+     - -45.00 flow
+     - 
+     - +9.21 flow
+     - 
+     - 0 router
+     - 
+     - 
+   * - close-trial-5
+     - tbu
+     - as close-trial-2, tree builder at -max_skew 30
+     - GDS (ECO stage)
+     - -15.47 flow, -32.39 flat
+     - -2.01
+     - +4.71 flow
+     - 
+     - 0 router
+     - 
+     - hold cells 5.07%; tap spread with OCV 5.2 ps
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -351,5 +450,5 @@ top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
 (the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
 ``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
 sign-off run), ``top-route-5.rst`` (the grid drawn again for the slices'
-current, runs 5 to 11), ``dontuse.rst`` (don't-use cells in the final
+current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``dontuse.rst`` (don't-use cells in the final
 layouts), ``mutants.rst`` (surviving mutants).

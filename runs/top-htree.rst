@@ -208,3 +208,23 @@ The bound of 30 ps is kept (``tools/``). Setup is still missed: the paths
 between slices and spine by up to 6 ps flat, and the frame-store ports on the
 north edge by up to 32 ps flat, whose budgets count from the mean arrival
 over both levels' flops, about 17 ps earlier than the flow's reference.
+
+In close-trial-5 the misses moved to the frame-store read data: 571 ends from
+``fs_rd_data`` into the exchange's ``line_data`` fail at SS, by up to 31 ps.
+Each of these inputs carries a chain of hold cells that the repairs put in::
+
+    fs_rd_data[55] (in)                      9.3   904.5
+    input1943/Y (HB1xp67_ASAP7_75t_L)       41.3   945.7
+    hold27036/Y (HB4xp67_ASAP7_75t_L)       79.7  1025.5
+    hold27037/Y (HB1xp67_ASAP7_75t_L)       28.9  1054.4
+    hold46160/Y (HB3xp67_ASAP7_75t_L)       60.1  1114.5
+    u_fs_exchange.line_data[55]$_DFFE_PP_/D       -31.0 slack (SS)
+
+Timed with the FF corner alone, as sign-off times it, the same path holds by
+44.8 ps, so most of those cells pad a hold miss that a single-corner
+session does not show. The ports' budgets count from a reference register
+picked near the mean arrival, and our reading, not checked further, is that
+the flow's two-corner sessions (the tree step and the ECO) pick it or time it
+differently at the fast corner. A hold repair of the ports on the fast
+corner alone, or a pass that takes back the excess that a single-corner check
+shows, would be the next attempt. Neither was made.
