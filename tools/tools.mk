@@ -20,6 +20,6 @@ EQUIV_CMD = $(EQUIV_EXE) --config
 
 # Clock tree builder of the top
 # The builder and the repair after it spend clock skew on timing unless a bound is given. Bounded
-# at 30 ps, the spine's tree and the slices' taps came out within 5 ps of each other once routed,
+# at 30 ps, the spine's tree and the slices' taps came out about 5 ps apart once routed,
 # where the unbounded tree left the spine 21 ps late (runs/top-htree.rst).
 export TOP_CTS_SKEW_ARGS = -max_skew 30
