@@ -235,7 +235,8 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
        measured as the largest late-at-one less early-at-another over all
        tap pairs, with the common path credited back.
      - ``scripts/clock_tree.tcl`` (fails at 15.3 ps on top-route-11, passes
-       at 5.1 ps on top-htree-3); ``make signoff``
+       at 5.1 ps on top-htree-3 and 5.2 ps in the closing run release-1);
+       ``make signoff``
    * - R15
      - (first synthesis) The planned sizes (70,000 a slice, 30,000 for the
        spine) were not what the full RTL gives: about 60,000 a slice at 8
@@ -287,7 +288,7 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
        it moves no tap against another. The granularity is real: in
        close-trial-5 and release-1 the spine's tree came 34.2 ps behind the
        slices on the estimate, one BUFx4 stage took it to 30.6 ps ahead,
-       and once routed the two were within 5 ps. A finer step is open.
+       and once routed the two were about 5 ps apart. A finer step is open.
      - ``cts:`` lines of the tree step's log in each run
    * - C5
      - (clock review) Skew across the hierarchy is not defined with OCV;

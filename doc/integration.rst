@@ -11,8 +11,10 @@ the block. Ports, registers and behaviour are in the interface specification
 specification).
 
 Every figure below names the run that made it. The layouts are those of run
-slice-5 (slice, commit ``97163e9``) and run top-route-11 (top, commit
-``5b0476f``). ``make handoff`` writes the timing and clock figures again for
+release-1, which built both levels from a clean checkout of commit
+``9c36213``. The slice is signed off in that run. The top is not: its
+sign-off fails one setup item by 28.1 ps at SS, on the frame-store read
+inputs (see `Timing`_). ``make handoff`` writes the timing and clock figures again for
 the layouts that it hands over, in its timing report.
 
 Outline
@@ -48,7 +50,8 @@ Pins
 
 Every signal pin lies on one of five edges, and pins alternate between two
 layers every 0.064 um along the edge. The table was read from the routed top
-of run top-route-11 (pin centres).
+of run top-route-11 (pin centres). The pin placement has not changed since,
+and release-1 places the pins from the same script.
 
 ==============================  ===========================  ======  ====  ============================
 pins                            edge                         layers  pins  position along the edge (um)
@@ -115,34 +118,37 @@ Clocks
 ------
 
 ``clk_core`` (677.9 ps) enters on the west edge at y = 209.232 um and runs
-along the spine axis to the H-tree's root buffer, which stands at
-(292.4, 209.1) um in run top-route-11, the middle of the die's width. From there an H-tree reaches the clock pins of the
-four slices, and the spine's own tree hangs from beside the root. ``hclk``
-(2 ns) enters on the south edge at x = 186.876 um and clocks only the AHB side
-of the register bridge.
+along the spine axis through three feed buffers to the H-tree's root buffer
+at (292.95, 209.25) um, the middle of the die's width. From the root a trunk
+runs back west to the H's center at x = 190.09 um, midway between the two
+columns of slice clock pins, and the center drives all four pins through one
+symmetric H. A delay stage on the trunk, if the post-tree step put one in,
+and the spine's own tree, which hangs from a head buffer beside the root,
+set the spine's flops against the slices' mean arrival. ``hclk`` (2 ns)
+enters on the south edge at x = 186.876 um and clocks only the AHB side of
+the register bridge.
 
 The insertion delay from the ``clk_core`` pin to the flops of both levels, in
-flat timing of run top-route-11 with the slice of run slice-5 (late
-arrivals with the 5% derate):
+flat timing of run release-1 (late arrivals with the 5% derate):
 
 ======  =======  ========  ========  ========  ============  =======
 corner  flops    min (ps)  mean      max       tap spread    skew
 ======  =======  ========  ========  ========  ============  =======
-SS      67,681   445.7     484.4     505.3     4.5 ps        59.6 ps
-FF      67,681   274.6     304.3     319.9     3.5 ps        45.3 ps
+SS      67,681   492.4     521.7     553.1     5.2 ps        60.8 ps
+FF      67,681   303.9     325.6     342.9     4.8 ps        39.0 ps
 ======  =======  ========  ========  ========  ============  =======
 
 The chip should balance its ``clk_core`` tree against the mean. The tap
-spread is that of the late arrivals at the four slice clock roots. Taken as
-the latest late arrival less the earliest early one, with the common path up
-to the root credited back, it is 15.3 ps at SS on the same layout, because
-each branch from the root to a tap has about 200 ps of tree of its own. The
-specification's limits are 15 ps of tap spread at SS, 650 ps of insertion and
-120 ps of skew.
+spread is the late arrival at one slice's clock root less the early arrival
+at another's, with the common path credited back, the largest over all
+pairs. The late arrivals alone lie within 2.5 ps at SS. The specification's
+limits are 15 ps of tap spread at SS, 650 ps of insertion and 120 ps of
+skew.
 
 ``hclk`` reaches its 70 registers after 214.2 to 221.4 ps (mean 216.5 ps) at
 SS and 117.7 to 120.2 ps (mean 119.2 ps) at FF, on the top with the slices'
-views of run top-route-11.
+views of run top-route-11. The ``hclk`` tree was not measured again in
+release-1.
 
 The top's Liberty views carry the block's own tree as clock tree paths with a
 source latency of 0, so the chip's timer adds its own tree to them.
@@ -172,10 +178,10 @@ Currents and static drop in sign-off's workload at the typical corner
 =====================  ====================  ==========================  =============
 level                  power                 current a rail              drop, VDD / VSS
 =====================  ====================  ==========================  =============
-slice (slice-5)        133.9 mW              191 mA                      0.39% / 0.41%
-top (top-route-11)     605.2 mW, slices      865 mA                      1.96% / 1.96%
+slice (release-1)      133.9 mW              191 mA                      0.38% / 0.53%
+top (release-1)        604.8 mW, slices      864 mA                      1.96% / 1.96%
                        included
-both levels            605.2 mW              865 mA                      2.35% / 2.37%
+both levels            604.8 mW              864 mA                      2.34% / 2.48%
 =====================  ====================  ==========================  =============
 
 The top's drop is its share of 2% and the slice's its share of 1%, and the
@@ -228,7 +234,33 @@ chains      belong to      clock     length (flops)
 
 Each slice holds 10,678 scan flops and the spine 25,039. A load of the
 longest chain takes 6,243 shift cycles, 62.4 us at 100 MHz. The lengths are
-those of the stitched layouts of runs slice-5 and top-route-11.
+those of the stitched layouts of run release-1, where all 37 chains shifted
+through in simulation.
+
+Timing
+------
+
+``make handoff`` writes a one-page timing report with the views: the worst
+setup and hold of each level, mode and corner, flat timing, the run-state
+ring hop by hop, the frame-store buses, the slices' crossings against their
+budgets, the clock figures and the timing exceptions with their reasons. In
+release-1 every figure meets its limit but these, all at SS in the
+functional mode:
+
+==========================================  ==========  ==========  ======================================
+path                                        top, views  flat        where
+==========================================  ==========  ==========  ======================================
+``fs_rd_data`` into the exchange            -31.0 ps    -32.4 ps    569 ends; sign-off reads -28.1 ps
+rows, exchange to slice 0                   -5.8 ps     -5.8 ps     about 360 um of wire along the spine
+rows, slice 0 to the exchange               -2.4 ps     -2.1 ps     the same wires, other direction
+``fs_wr_data``, exchange to port            +16.9 ps    -0.2 ps     flat counts from the mean of both levels
+==========================================  ==========  ==========  ======================================
+
+The frame-store read inputs carry hold cells that the flow added beyond what
+a check of the fast corner alone asks for, so these ports are slower than
+their logic and wires need. Until that is mended these paths meet only if
+the chip's side takes about 50% of the period instead of the 55% budget. Hold meets at both levels and flat, and so does every path of the
+run-state ring.
 
 What rests on estimates
 -----------------------
@@ -250,14 +282,15 @@ made it and what it was checked against. The views of the runs above:
 ================================  ==============================  =============================================
 view                              made by                         checked against
 ================================  ==============================  =============================================
-slice GDS, LEF, Liberty SS, TT,   slice flow, run slice-5         the slice's GDS and constraints by the slice's
+slice GDS, LEF, Liberty SS, TT,   slice flow, run release-1       the slice's GDS and constraints by the slice's
 FF, netlist, SPEF, SDC by mode                                    sign-off run (SIGNOFF PASS), and its LEF,
                                                                   Liberty and GDS by the top's sign-off run
-top GDS with the four slices      top flow, run top-route-11      the top's sign-off run (SIGNOFF PASS), and the
-merged, netlist, SPEF, SDC by                                     manifest checks that the GDS holds the four
-mode                                                              slice layouts
+top GDS with the four slices      top flow, run release-1         the top's sign-off run (SIGNOFF FAIL on setup
+merged, netlist, SPEF, SDC by                                     at SS alone, every other check passed), and the
+mode                                                              manifest checks that the GDS holds the four
+                                                                  slice layouts
 top LEF, Liberty SS and FF        ``make handoff`` from the       nothing
-                                  routed top of top-route-11
+                                  routed top of release-1
 H-tree script and the procs it    the repository at the           nothing directly (the tree that the run's own
 sources                           hand-off's commit               version built is measured above)
 port budgets, timing report       ``make handoff``                the constraints as the timer reads them
@@ -277,5 +310,4 @@ What was not checked:
   side takes more than its half. The crossings meet because the slice's side
   is short (TBU specification, Slice port budgets).
 * The H-tree script handed over is the repository's at the hand-off's
-  commit. The layout was built from the script of its own run's commit,
-  which the manifest names.
+  commit, which built the layout of release-1.

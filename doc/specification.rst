@@ -656,8 +656,9 @@ center while the slices run early, so a stage never lies on one tap's path
 alone. The tree builder bounds the spine's skew at 30 ps, because unbounded
 it spent skew on timing at the placement estimate that routing did not keep
 (``runs/top-htree.rst``). One BUFx4 stage moves the slices by about 65 ps,
-so the match on the estimate is coarse; in release-1 the estimate had the
-spine 30.6 ps ahead after one stage, and the routed layout within 5 ps.
+so the match on the estimate is coarse. In release-1 the estimate had the
+spine 30.6 ps ahead after one stage, and once routed the spine and the slices
+came out about 5 ps apart.
 
 Tap spread is the figure that a path between two slices sees at SS with the
 5% derates: for every ordered pair of taps, the late arrival at one less the
@@ -674,26 +675,27 @@ measures it across both levels' netlists and parasitics and fails above
      - Limit
      - Balanced branches (top-route-11)
      - Trunk and H (run top-htree-3)
+     - Trunk and H, trunk stage (release-1)
    * - tap spread with OCV
      - 15 ps
      - 15.3 ps
      - 5.1 ps
+     - 5.2 ps
    * - late arrivals' spread
      -
      - 4.5 ps
      - 2.3 ps
-   * - tap arrival (late)
-     -
-     - 239.7 to 244.2 ps
-     - 219.6 to 221.9 ps
+     - 2.5 ps
    * - insertion delay to the latest flop
      - 650 ps
      - 505.3 ps
      - 507.7 ps
+     - 553.1 ps
    * - skew across the hierarchy (late arrivals)
      - 120 ps
      - 59.6 ps
      - 55.3 ps
+     - 60.8 ps
 
 Skew across the hierarchy is the latest less the earliest late arrival over
 the flops of both levels. The spine and a slice share only the tree up to the

@@ -440,6 +440,28 @@ this table.
      - 0 router
      - 
      - hold cells 5.07%; tap spread with OCV 5.2 ps
+   * - release-1
+     - tbu_slice
+     - ``9c36213``, make signoff on a clean checkout
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - +2.00 flow, +4.4 sign-off
+     - 0
+     - +6.35 flow, +7.0 sign-off
+     - 
+     - 0 router
+     - 60,839 (synthesis)
+     - 10,109
+   * - release-1
+     - tbu
+     - ``9c36213``, make signoff on a clean checkout, views of release-1's slice
+     - GDS; whole sign-off run, SIGNOFF FAIL (slack)
+     - -15.47 flow, -28.1 sign-off, -32.4 flat
+     - -2.01 flow, -8.84 sign-off
+     - +4.71 flow, +8.9 sign-off, +7.4 flat
+     - 
+     - 0 router
+     - 59,695 spine (synthesis); hold cells 5.07%
+     - 15,462
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -450,5 +472,5 @@ top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
 (the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
 ``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
 sign-off run), ``top-route-5.rst`` (the grid drawn again for the slices'
-current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``dontuse.rst`` (don't-use cells in the final
+current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run), ``dontuse.rst`` (don't-use cells in the final
 layouts), ``mutants.rst`` (surviving mutants).

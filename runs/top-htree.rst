@@ -166,7 +166,7 @@ routed. Two runs from close-trial-2's netlist bounded the builder's skew.
 close-trial-4, at ``-max_skew 0`` (no skew on purpose), built the same tree and
 ended worse. close-trial-5, at 30 ps, built a spine tree 34 ps behind the
 slices on the estimate, and the post-tree step put one BUFx4 stage on the
-trunk, which brought the slices within 5 ps of the spine once routed.
+trunk, which brought the slices to about 5 ps of the spine once routed.
 
 .. list-table::
    :header-rows: 1

@@ -11,61 +11,62 @@ ASAP7 at 1.475 GHz.
 
 ## Status
 
-The RTL is frozen (see below). The slice is signed off: its routed layout on
-the frozen outline gives SIGNOFF PASS in a whole, recorded `signoff` run (run
-slice-5, excerpt in `runs/signoff-tbu_slice.txt`). The top's power grid was
-drawn again for the slices' measured current and then kept within the DRC
-deck's maximum strap widths (runs top-route-5 to 11, record in
-`runs/top-route-5.rst`). The top now gives SIGNOFF PASS in a whole, recorded
-`signoff` run (excerpt in `runs/signoff-tbu.txt`), and the project's own
-checks pass on the same layout (flat timing, clock structure, scan shift,
-four-state reset, SLVT share, hold-buffer area, IR drop split). Each level
-has thus passed on its own fresh build: the slice in slice-5, whose RTL and
-flow have not changed since, and the top here. One `make signoff` from a
-clean checkout over both levels has not been run yet. The spine's cell count
-stays above its planned size, within the locked ceiling (`signoff/pending`).
-The top's figures come from a fresh clone of commit `5b0476f` (run
-top-route-11); `runs/runs.rst` gives each run's commit.
+This is release 1.0. Its design is that of commit `9c36213`, which built both
+levels in one `make signoff` from a clean checkout (run release-1, record in
+`runs/release-1.rst`). The commits after it change only documents, the
+recorded figures and the list of open items.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sustained throughput (`bench_coef_gps`) | at least 36.10 G coefficients/s | 45.16 | top-route-11 |
-| Refresh latency (`bench_max_refresh_latency_cycles`) | at most 16 cycles | 16 over all runs, 14 nominal | slice-5 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice-5 |
-| Slice setup / hold, sign-off | no negative slack, SS and FF, both modes | +16.0 ps / +6.0 ps | slice-5 |
-| Slice static IR drop | 1% (the slice's share of 3%) | 0.41% (VSS), 0.39% (VDD) | slice-5 |
-| Slice utilization at the floorplan | 62% | 62.1% | slice-5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | top-route-11 |
-| Top setup / hold, sign-off | no negative slack, SS and FF, both modes | +15.1 ps / +7.6 ps; flow +13.8 ps / +9.1 ps | top-route-11 |
-| Top static IR drop | 2% (the top's share of 3%) | 1.96% (VDD), 1.96% (VSS) | top-route-11 |
-| IR drop of both levels together | 3% per rail | 2.35% (VDD), 2.37% (VSS) | slice-5, top-route-11 |
-| DRC, LVS | clean | clean at both levels (ASAP7 deck; top on 496 of 2478 windows, as sign-off samples it) | slice-5, top-route-11 |
-| SLVT share | at most 28% of cells | 18.1% slice, 13.1% top | slice-5, top-route-11 |
-| Hold buffers | under 7% of cell area | 3.29% slice, 6.38% top | slice-5, top-route-11 |
-| Tap spread at SS | within 15 ps | 4.5 ps (late arrivals, 5% derate) | top-route-11 |
-| Insertion delay to any flop | at most 650 ps | 505.3 ps | top-route-11 |
-| Skew across the hierarchy | at most 120 ps | 59.6 ps | top-route-11 |
-| Flat timing across both levels | no negative slack | setup +2.5 ps at SS, hold +5.8 ps at FF | top-route-11 |
-| Mutants caught | 85% (all), 70% (control) | slice 28 of 30, 19 of 20; top 30 of 30, 18 of 20 | slice-5, top-route-11 |
-| Line and branch coverage | 90% | slice 99.7%, 99.8%; top 99.6%, 99.3% | slice-5, top-route-11 |
-| Slice cells | about 70,000 (working target) | 60,609 synthesized | slice-5 |
-| Spine cells | about 30,000 (plan), 60,000 locked | 59,508 synthesized, open | top-route-11 |
+The slice is signed off: SIGNOFF PASS in that run. **The top is not signed
+off.** Its sign-off run passes every check but one setup item: 569 ends from
+the frame-store read data into the exchange miss by up to 28.1 ps at SS, on
+inputs that the flow's hold repair padded with more hold cells than a
+single-corner check needs. Flat timing across both levels misses by 32.4 ps
+on the same ports. Every other project check passes. The misses and what
+limits them stand in `signoff/pending`, and the attempts so far are in
+`runs/top-htree.rst`. The hand-off views (`make handoff`) are collected from
+this run as they are, and `doc/integration.rst` gives the chip team what it
+needs to place the block, with the same caveat.
 
-The tap spread is measured as the spread of the taps' late arrivals with the
-5% derate. Taken as the latest late arrival less the earliest early one,
-with the common path up to the H-tree's root credited back, it is 15.3 ps,
-because each branch from the root to a tap is about 200 ps of unshared tree.
+| Target | Limit | Measured (run release-1) |
+|---|---|---|
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS |
+| Top sign-off | SIGNOFF PASS | **FAIL**: setup at SS -28.1 ps (`fs_rd_data` into the exchange), all other 28 checks pass |
+| Sustained throughput (`bench_coef_gps`) | at least 36.10 G coefficients/s | 45.16 |
+| Refresh latency (`bench_refresh_latency_cycles`) | at most 16 cycles | 14 |
+| Slice setup / hold, sign-off | no negative slack, SS and FF, both modes | +4.4 ps / +7.0 ps |
+| Top setup / hold, sign-off | no negative slack, SS and FF, both modes | **-28.1 ps** / +8.9 ps |
+| Flat timing across both levels | no negative slack | **setup -32.4 ps** at SS, hold +7.4 ps at FF |
+| Slice static IR drop | 1% (the slice's share of 3%) | 0.38% (VDD), 0.53% (VSS) |
+| Top static IR drop | 2% (the top's share of 3%) | 1.96% (VDD), 1.96% (VSS) |
+| IR drop of both levels together | 3% per rail | 2.34% (VDD), 2.48% (VSS) |
+| DRC, LVS, routing | clean | clean at both levels (ASAP7 deck; the top on 69 of 342 windows, as sign-off samples it) |
+| Tap spread at SS with OCV | within 15 ps | 5.2 ps (late arrivals alone 2.5 ps) |
+| Insertion delay to any flop | at most 650 ps | 553.1 ps |
+| Skew across the hierarchy | at most 120 ps | 60.8 ps |
+| SLVT share | at most 28% of cells | 24.3% slice, 13.5% top |
+| Hold buffers | under 7% of cell area | 2.51% slice, 5.07% top |
+| Don't-use cells in the final layouts | none | none at either level |
+| Scan shift | every chain | 8 of 8 slice chains, 37 of 37 top chains |
+| Four-state reset | no control output unknown | passes at both levels |
+| Mutants caught | 85% (all), 70% (control) | slice 28 of 30, 20 of 20; top 30 of 30, 18 of 20 |
+| Line and branch coverage | 90% | slice 100%, 100%; top 99.7%, 99.6% |
+| Slice utilization at the floorplan | 62% | 62.0% |
+| Cells (synthesized) | estimate of the requirements 70,000 a slice and 30,000 for the spine; planned after first synthesis 60,000 and 60,000; locked ceiling 120,000 each | slice 60,839, spine 59,695 |
+| Die area | slice at most 32,668 um2, top at most 245,200 um2 | 32,668 and 245,199 um2 |
 
-What is open stands in `signoff/pending`, one row an item, with its figure.
-The benches' surviving mutants are listed in `runs/mutants.rst` with the
-evidence for each.
+The tap spread is the late arrival at one slice's clock root less the early
+arrival at another's, with the common path credited back, the largest over
+all pairs. The benches' surviving mutants are listed in `runs/mutants.rst`
+with the proof or evidence for each (`make proofs`).
 
 ![routed slice](doc/images/tbu_slice_final.png)
 
 ## RTL freeze
 
-The RTL is frozen at commit `cea8cd1`. Later RTL changes need a reason from
-a report, a review or a failing test. The outlines that 62% slice
+The RTL was frozen at commit `cea8cd1`. Later RTL changes need a reason from
+a report, a review or a failing test. One has been made since: commit
+`eea8a9e` removed the `flush_second` branch of slice buffer control, which no
+stimulus reaches, as a kept proof shows (`make proofs`). The outlines that 62% slice
 utilization and the channels give, derived in the specification (Floorplan):
 
 | Level | Die (um) | Area (um2) | Derived from |
@@ -105,15 +106,17 @@ machine run it alone and give the machine swap. With 32 GB of swap and
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as CI runs it (`.ci/run`; about 40 minutes on 15 cores) |
+| `make ci` | the test command, as CI runs it (`.ci/run`; about 12 minutes on 15 cores, `runs/ci-time.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, the whole `signoff` run of each, and the project's own checks |
-| `make handoff` | collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), the H-tree script and a short timing report in `build/handoff` |
+| `make handoff HANDOFF_SLICE_RUN=NAME HANDOFF_TOP_RUN=NAME` | after `make signoff`, collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), budgets, the H-tree script, a one-page timing report and a manifest in `build/handoff` |
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make model-test` | self-tests of the reference model |
 | `make model` | Murphi models of the slot protocol (about 2 minutes, outside CI) |
+| `make proofs` | formal proofs of the hint queue and of two surviving mutants, each also run on a faulty copy that must fail (outside CI) |
 | `make place-slice`, `make final-slice` | the slice through placement, or to GDS |
 | `make place-top`, `make final-top` | the top through placement, or to GDS with its ECO stage |
 | `make check-floorplan` | floorplan rules on both placed levels |
+| `make check-dont-use` | no don't-use cell in either final layout |
 | `make checks` | four-state reset, SLVT share, hold-buffer area, utilization, scan shift |
 | `make clock-tree`, `make flat-timing` | tap spread, insertion delay and skew across the levels; flat timing of both levels |
 | `make equiv` | equivalence of each level's last netlist with the RTL |
