@@ -256,9 +256,10 @@ rows, slice 0 to the exchange               -2.4 ps     -2.1 ps     the same wir
 ``fs_wr_data``, exchange to port            +16.9 ps    -0.2 ps     flat counts from the mean of both levels
 ==========================================  ==========  ==========  ======================================
 
-The frame-store read inputs carry hold cells that the flow added beyond what
-a check of the fast corner alone asks for, so these ports are slower than
-their logic and wires need. Until that is mended these paths meet only if
+The flow, which times both corners in one session, placed the reference of
+the port budgets about 30 ps earlier than a session of one corner does, so it
+left these inputs, with their hold cells, about 30 ps slower than sign-off
+allows. Until that is mended these paths meet only if
 the chip's side takes about 50% of the period instead of the 55% budget. Hold meets at both levels and flat, and so does every path of the
 run-state ring.
 

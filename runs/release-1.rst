@@ -73,9 +73,24 @@ What fails and why
 The top's layout is that of close-trial-5 (``top-htree.rst``): the flow
 repeats exactly, and the commit changed nothing that builds it since. Its one
 sign-off miss is the frame-store read data into the exchange's line buffer.
-Those inputs carry chains of hold cells (about 150 ps at SS) that a timing of
-the FF corner alone shows as excess by about 45 ps, so they were put in by
-the flow's two-corner hold repairs. Flat timing misses on the same ports, and
+The same path timed on this layout in a session with both corners loaded,
+as the flow's tree step and ECO time it, and in sessions of one corner, as
+sign-off times it:
+
+==============================  ============  =============
+``fs_rd_data[55]`` path         both corners  one corner
+==============================  ============  =============
+reference clock arrival, SS     492.7 ps      522.3 ps
+setup slack, SS                 -1.3 ps       -31.0 ps
+reference clock arrival, FF     265.0 ps      288.9 ps
+hold slack, FF                  +20.9 ps      +44.8 ps
+==============================  ============  =============
+
+The port budgets count from a register that ``at_mean_arrival`` picks near
+the mean clock arrival, and the two kinds of session do not land on the same
+arrival, so the flow saw these inputs 30 ps earlier than sign-off does and
+never repaired them. The chains of hold cells on them (about 150 ps at SS)
+come from the same view. Flat timing misses on the same ports, and
 by under 6 ps on the paths between slice 0 and the spine, whose wires of about
 360 um run the length of the spine. The slice's own timing closes with
 +4.4 ps of setup in sign-off, less than slice-5's +16.0 ps, since its repairs

@@ -221,10 +221,10 @@ Each of these inputs carries a chain of hold cells that the repairs put in::
     u_fs_exchange.line_data[55]$_DFFE_PP_/D       -31.0 slack (SS)
 
 Timed with the FF corner alone, as sign-off times it, the same path holds by
-44.8 ps, so most of those cells pad a hold miss that a single-corner
-session does not show. The ports' budgets count from a reference register
-picked near the mean arrival, and our reading, not checked further, is that
-the flow's two-corner sessions (the tree step and the ECO) pick it or time it
-differently at the fast corner. A hold repair of the ports on the fast
-corner alone, or a pass that takes back the excess that a single-corner check
-shows, would be the next attempt. Neither was made.
+44.8 ps. Timed with both corners loaded, as the flow's tree step and ECO
+time it, the reference register of the port budgets arrives about 30 ps
+earlier at both corners, so the flow saw this path at -1.3 ps of setup and
++20.9 ps of hold (``release-1.rst``, the same layout). The flow thus never
+saw most of the miss. The next attempt would repair the ports' setup and hold
+in sessions of one corner each, as sign-off times them, or hand the flow the
+reference that such a session picks. Neither was made.

@@ -18,9 +18,11 @@ recorded figures and the list of open items.
 
 The slice is signed off: SIGNOFF PASS in that run. **The top is not signed
 off.** Its sign-off run passes every check but one setup item: 569 ends from
-the frame-store read data into the exchange miss by up to 28.1 ps at SS, on
-inputs that the flow's hold repair padded with more hold cells than a
-single-corner check needs. Flat timing across both levels misses by 32.4 ps
+the frame-store read data into the exchange miss by up to 28.1 ps at SS. The
+flow, which times both corners in one session, placed the reference of the
+port budgets about 30 ps away from where sign-off's single-corner sessions
+place it, so it saw these inputs with about 1 ps to fix and never repaired
+them. Flat timing across both levels misses by 32.4 ps
 on the same ports. Every other project check passes. The misses and what
 limits them stand in `signoff/pending`, and the attempts so far are in
 `runs/top-htree.rst`. The hand-off views (`make handoff`) are collected from
