@@ -228,3 +228,13 @@ earlier at both corners, so the flow saw this path at -1.3 ps of setup and
 saw most of the miss. The next attempt would repair the ports' setup and hold
 in sessions of one corner each, as sign-off times them, or hand the flow the
 reference that such a session picks. Neither was made.
+
+After the closing run, its routed top was given one more setup repair in a
+session of the slow corner alone, as a probe outside the flow (the ECO
+stage's script with the fast corner, the hold repair and the slew pass taken
+out). That session sees the miss as sign-off does (-31.0 ps before), and its
+repair resized cells and took the worst slack to -21.3 ps, with or without
+buffer removal allowed; the hold cells on the ports stayed. The rest of the
+gap lies in those hold cells, so the next attempt has to take back the hold
+padding that a fast-corner session shows as excess, as well as repairing setup
+in a session of one corner.
