@@ -102,7 +102,7 @@ equivalence tools, whose versions and roles are in `tools/README.rst`.
 `make model` also needs Rumur (Debian package `rumur`). A whole `signoff` run
 of the top holds its routed layout in one process of over 40 GB; on a 48 GB
 machine run it alone and give the machine swap. With 32 GB of swap and
-`SIGNOFF_TOP_JOBS=8` (the default) it took 1 h 17 min.
+`SIGNOFF_TOP_JOBS=8` (the default) it took 1 h 17 min in top-route-11 and 1 h 36 min in release-1, with other timing sessions beside it.
 
 ## Commands
 
