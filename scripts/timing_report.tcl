@@ -12,10 +12,10 @@ switch $level {
       read_liberty $lib
     }
     read_db $::env(REPORT_DB)
+    read_spef $::env(REPORT_SPEF)
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    read_spef $::env(REPORT_SPEF)
   }
   flat {
     set ::env(FLAT_CORNER) $corner

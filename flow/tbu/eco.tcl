@@ -15,9 +15,6 @@ foreach lib $::env(ECO_FAST_LIBS) {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 read_db $top_dir/5_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/tbu/layer_rc.tcl
 
@@ -31,6 +28,16 @@ proc extract_both {path} {
 }
 
 extract_both $top_dir/eco_before.spef
+
+# Constraints
+# The port budgets count from the register nearest the mean clock arrival, picked when the
+# constraints are read. Read before the extracted wires, the pick lands on a register about
+# 26 ps early, and every port path is timed 26 ps too easy for setup and as much too hard for hold.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+puts "eco: port budgets from [get_full_name [lindex $core 3]]"
+
 puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
@@ -91,16 +98,109 @@ proc place_and_route_changes {block masters_before label} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
+# Hold cells in excess
+# The repairs before this stage padded the port paths for hold against budgets that counted
+# from a register off the mean (see Constraints above), so some hold cells are more than the
+# fast corner needs and cost setup at the slow one. Where a path misses the setup margin, each
+# hold cell on it takes the fastest delay cell of its row that keeps the hold margin at its
+# output, the fastest first. Only masters change, so the nets and their wires stay as they are.
+proc delay_ladder {master} {
+  if {![regexp {^HB([1-4])xp67_ASAP7_75t_(S?L)$} $master -> size flavour]} {
+    return {}
+  }
+  set ladder {}
+  for {set step 1} {$step < $size} {incr step} {
+    lappend ladder HB${step}xp67_ASAP7_75t_$flavour
+  }
+  return $ladder
+}
+
+proc trim_hold_cells {setup_margin hold_margin} {
+  set candidates {}
+  foreach cell [get_cells hold*] {
+    set master [get_property $cell ref_name]
+    if {[llength [delay_ladder $master]] == 0} continue
+    set output [get_pins [get_full_name $cell]/Y]
+    set setup [get_property $output slack_max]
+    if {$setup < $setup_margin} {
+      lappend candidates [list $setup $cell $master]
+    }
+  }
+  set trimmed 0
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate before cell master
+    set output [get_pins [get_full_name $cell]/Y]
+    if {[get_property $output slack_max] >= $setup_margin || [get_property $output slack_min] <= $hold_margin} continue
+    foreach faster [delay_ladder $master] {
+      replace_cell $cell $faster
+      if {[get_property $output slack_min] >= $hold_margin} {
+        incr trimmed
+        break
+      }
+      replace_cell $cell $master
+    }
+  }
+  puts "eco: [llength $candidates] hold cells on paths under the setup margin, $trimmed given a faster delay cell"
+}
+
+# Register flavour
+# LVT registers that end a path under the setup margin take their SLVT twin where hold at the
+# register's input and output keeps the margin. The repairs leave the registers' flavour as
+# synthesis chose it, and the SLVT twin of the frame-store exchange's line_ready register was
+# worth 5 ps of setup on release-1's layout.
+proc faster_registers {setup_margin hold_margin} {
+  set swapped 0
+  set candidates 0
+  foreach cell [get_cells -hierarchical * -filter "ref_name =~ SDFH*_ASAP7_75t_L"] {
+    set name [get_full_name $cell]
+    set data [get_pins $name/D]
+    if {[get_property $data slack_max] >= $setup_margin} continue
+    incr candidates
+    set master [get_property $cell ref_name]
+    set output [get_pins $name/QN]
+    set output_setup [get_property $output slack_max]
+    replace_cell $cell [regsub {_L$} $master _SL]
+    if {[get_property $data slack_min] >= $hold_margin && [get_property $output slack_min] >= $hold_margin
+        && [get_property $output slack_max] >= min($output_setup, $setup_margin)} {
+      incr swapped
+    } else {
+      replace_cell $cell $master
+    }
+  }
+  puts "eco: $candidates LVT registers under the setup margin, $swapped given their SLVT twin"
+}
+
 # Setup and hold
 remove_fillers
 set masters_before [cell_masters $block]
 global_route -start_incremental
+trim_hold_cells $::env(ECO_SETUP_MARGIN) $::env(ECO_TRIM_HOLD_MARGIN)
+puts "eco: after the hold cells"
+report_worst_slack -max
+report_worst_slack -min
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 place_and_route_changes $block $masters_before timing
 
 extract_both $top_dir/eco_after.spef
 puts "eco: after timing"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Hold cells in excess, again, and registers
+# The repairs above time new and changed nets by estimates, and their hold repair adds cells that
+# the extracted wires show are not needed. The same trim runs once more on the extracted wires,
+# and the registers that still end late paths get a faster flavour.
+remove_fillers
+set masters_before [cell_masters $block]
+global_route -start_incremental
+trim_hold_cells $::env(ECO_SETUP_MARGIN) $::env(ECO_TRIM_HOLD_MARGIN)
+faster_registers $::env(ECO_SETUP_MARGIN) $::env(ECO_TRIM_HOLD_MARGIN)
+place_and_route_changes $block $masters_before trim
+
+extract_both $top_dir/eco_after.spef
+puts "eco: after the second trim"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

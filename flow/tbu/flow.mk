@@ -136,6 +136,8 @@ TOP_ECO_SETUP_MARGIN ?= 15
 TOP_ECO_HOLD_MARGIN ?= 4
 # Percent below the slew limit for the nets into scan-enable pins (eco.tcl)
 TOP_ECO_SLEW_MARGIN ?= 5
+# Hold slack that a hold cell must leave at FF when the ECO gives it a faster delay cell (ps)
+TOP_ECO_TRIM_HOLD_MARGIN ?= 10
 
 eco-top: route-top
 	cp $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route_before_eco.odb
@@ -143,6 +145,7 @@ eco-top: route-top
 	  ECO_SLOW_LIBS="$(TOP_SYNTH_LIBS)" ECO_FAST_LIBS="$(call top_cell_libs,FF) $(SLICE_VIEWS)/tbu_slice_fast.lib" \
 	  RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules FILL_CELLS="$(TOP_FILL_CELLS)" \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	  ECO_TRIM_HOLD_MARGIN=$(TOP_ECO_TRIM_HOLD_MARGIN) \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  $(PNR_CMD) flow/tbu/eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1
 	test -f $(TOP_DIR)/reports/5_eco_drc.rpt && test ! -s $(TOP_DIR)/reports/5_eco_drc.rpt

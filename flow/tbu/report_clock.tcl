@@ -9,12 +9,10 @@ foreach lib $::env(TOP_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(TOP_DIR)/$stage.odb
-set ::clock_tree_built 1
-read_sdc constraints/tbu_func.sdc
-set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[file exists $::env(TOP_DIR)/$stage.spef]} {
-  read_spef $::env(TOP_DIR)/$stage.spef
+  read_spef -corner slow $::env(TOP_DIR)/$stage.spef
+  read_spef -corner fast $::env(TOP_DIR)/$stage.spef
   puts "parasitics: extracted ($stage.spef)"
 } elseif {[string match 6_* $stage]} {
   error "no $stage.spef"
@@ -25,6 +23,13 @@ if {[file exists $::env(TOP_DIR)/$stage.spef]} {
   estimate_parasitics -placement
   puts "parasitics: placement estimate"
 }
+
+# Constraints after the wires, since the port budgets count from the register nearest the mean
+# clock arrival when they are read
+set ::clock_tree_built 1
+read_sdc constraints/tbu_func.sdc
+set_propagated_clock [all_clocks]
+puts "port budgets from [get_full_name [lindex $core 3]]"
 source flow/tbu/clock_arrivals.tcl
 
 # Slack over both corners

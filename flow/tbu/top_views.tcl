@@ -11,12 +11,14 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(TOP_DIR)/6_final.odb
 
+read_spef $::env(TOP_DIR)/6_final.spef
+
 # The constraints come without set_driving_cell, which would otherwise count the port driver
-# into every arc of the model.
+# into every arc of the model. They follow the wires, because the port budgets count from the
+# register nearest the mean clock arrival when they are read.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(TOP_DIR)/6_final.spef
 
 # The chip's tree supplies the source latency, so the model holds the top's own tree alone.
 set_clock_latency -source 0 [all_clocks]
