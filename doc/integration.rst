@@ -11,10 +11,10 @@ the block. Ports, registers and behaviour are in the interface specification
 specification).
 
 Every figure below names the run that made it. The layouts are those of run
-release-1, which built both levels from a clean checkout of commit
-``9c36213``. The slice is signed off in that run. The top is not: its
-sign-off fails one setup item by 28.1 ps at SS, on the frame-store read
-inputs (see `Timing`_). ``make handoff`` writes the timing and clock figures again for
+release-2, which built both levels from a clean checkout of commit
+``cebcb67``. Both levels are signed off in that run. Flat timing across both
+levels still misses setup on the frame-store outputs by up to 12.5 ps at SS
+(see `Timing`_). ``make handoff`` writes the timing and clock figures again for
 the layouts that it hands over, in its timing report.
 
 Outline
@@ -51,7 +51,7 @@ Pins
 Every signal pin lies on one of five edges, and pins alternate between two
 layers every 0.064 um along the edge. The table was read from the routed top
 of run top-route-11 (pin centres). The pin placement has not changed since,
-and release-1 places the pins from the same script.
+and release-2 places the pins from the same script.
 
 ==============================  ===========================  ======  ====  ============================
 pins                            edge                         layers  pins  position along the edge (um)
@@ -129,12 +129,12 @@ enters on the south edge at x = 186.876 um and clocks only the AHB side of
 the register bridge.
 
 The insertion delay from the ``clk_core`` pin to the flops of both levels, in
-flat timing of run release-1 (late arrivals with the 5% derate):
+flat timing of run release-2 (late arrivals with the 5% derate):
 
 ======  =======  ========  ========  ========  ============  =======
 corner  flops    min (ps)  mean      max       tap spread    skew
 ======  =======  ========  ========  ========  ============  =======
-SS      67,681   492.4     521.7     553.1     5.2 ps        60.8 ps
+SS      67,681   492.3     521.7     553.0     5.2 ps        60.7 ps
 FF      67,681   303.9     325.6     342.9     4.8 ps        39.0 ps
 ======  =======  ========  ========  ========  ============  =======
 
@@ -148,7 +148,7 @@ skew.
 ``hclk`` reaches its 70 registers after 214.2 to 221.4 ps (mean 216.5 ps) at
 SS and 117.7 to 120.2 ps (mean 119.2 ps) at FF, on the top with the slices'
 views of run top-route-11. The ``hclk`` tree was not measured again in
-release-1.
+release-1 or release-2.
 
 The top's Liberty views carry the block's own tree as clock tree paths with a
 source latency of 0, so the chip's timer adds its own tree to them.
@@ -178,10 +178,10 @@ Currents and static drop in sign-off's workload at the typical corner
 =====================  ====================  ==========================  =============
 level                  power                 current a rail              drop, VDD / VSS
 =====================  ====================  ==========================  =============
-slice (release-1)      133.9 mW              191 mA                      0.38% / 0.53%
-top (release-1)        604.8 mW, slices      864 mA                      1.96% / 1.96%
+slice (release-2)      133.9 mW              191 mA                      0.38% / 0.53%
+top (release-2)        604.5 mW, slices      864 mA                      1.96% / 1.96%
                        included
-both levels            604.8 mW              864 mA                      2.34% / 2.48%
+both levels            604.5 mW              864 mA                      2.34% / 2.48%
 =====================  ====================  ==========================  =============
 
 The top's drop is its share of 2% and the slice's its share of 1%, and the
@@ -234,7 +234,7 @@ chains      belong to      clock     length (flops)
 
 Each slice holds 10,678 scan flops and the spine 25,039. A load of the
 longest chain takes 6,243 shift cycles, 62.4 us at 100 MHz. The lengths are
-those of the stitched layouts of run release-1, where all 37 chains shifted
+those of the stitched layouts of run release-2, where all 37 chains shifted
 through in simulation.
 
 Timing
@@ -244,24 +244,27 @@ Timing
 setup and hold of each level, mode and corner, flat timing, the run-state
 ring hop by hop, the frame-store buses, the slices' crossings against their
 budgets, the clock figures and the timing exceptions with their reasons. In
-release-1 every figure meets its limit but these, all at SS in the
-functional mode:
+release-2 every figure meets its limit but flat timing on the frame-store
+outputs. The buses along the spine, at SS in the functional mode:
 
-==========================================  ==========  ==========  ======================================
-path                                        top, views  flat        where
-==========================================  ==========  ==========  ======================================
-``fs_rd_data`` into the exchange            -31.0 ps    -32.4 ps    569 ends; sign-off reads -28.1 ps
-rows, exchange to slice 0                   -5.8 ps     -5.8 ps     about 360 um of wire along the spine
-rows, slice 0 to the exchange               -2.4 ps     -2.1 ps     the same wires, other direction
-``fs_wr_data``, exchange to port            +16.9 ps    -0.2 ps     flat counts from the mean of both levels
-==========================================  ==========  ==========  ======================================
+==========================================  ==========  ==========
+path                                        top, views  flat
+==========================================  ==========  ==========
+``fs_rd_data`` into the exchange            +9.3 ps     +6.3 ps
+rows, exchange to the slices                +6.2 ps     +6.2 ps
+rows, slices to the exchange                +7.6 ps     +8.4 ps
+``fs_wr_data``, exchange to port            +8.5 ps     -12.5 ps
+==========================================  ==========  ==========
 
-The flow, which times both corners in one session, placed the reference of
-the port budgets about 30 ps earlier than a session of one corner does, so it
-left these inputs, with their hold cells, about 30 ps slower than sign-off
-allows. Until that is mended these paths meet only if
-the chip's side takes about 50% of the period instead of the 55% budget. Hold meets at both levels and flat, and so does every path of the
-run-state ring.
+The port budgets count from the register whose clock arrival lies nearest the
+mean. On the top with the slices' views that register lies in the spine's own
+tree, and the frame-store outputs, launched nearby, get about 42 ps of credit
+for their common clock path. Flat, it is mostly a slice register, which shares
+only the trunk with the spine (about 20 ps), so the same outputs miss by up to
+12.5 ps there. Sign-off times the top with the views and passes. The chip
+should count on the flat figure, that is, give the frame-store agent about
+53% of the period for its inputs (360 ps) rather than 55%. Hold meets at both levels
+and flat, and so does every path of the run-state ring.
 
 What rests on estimates
 -----------------------
@@ -283,15 +286,14 @@ made it and what it was checked against. The views of the runs above:
 ================================  ==============================  =============================================
 view                              made by                         checked against
 ================================  ==============================  =============================================
-slice GDS, LEF, Liberty SS, TT,   slice flow, run release-1       the slice's GDS and constraints by the slice's
+slice GDS, LEF, Liberty SS, TT,   slice flow, run release-2       the slice's GDS and constraints by the slice's
 FF, netlist, SPEF, SDC by mode                                    sign-off run (SIGNOFF PASS), and its LEF,
                                                                   Liberty and GDS by the top's sign-off run
-top GDS with the four slices      top flow, run release-1         the top's sign-off run (SIGNOFF FAIL on setup
-merged, netlist, SPEF, SDC by                                     at SS alone, every other check passed), and the
-mode                                                              manifest checks that the GDS holds the four
-                                                                  slice layouts
+top GDS with the four slices      top flow, run release-2         the top's sign-off run (SIGNOFF PASS), and the
+merged, netlist, SPEF, SDC by                                     manifest checks that the GDS holds the four
+mode                                                              slice layouts
 top LEF, Liberty SS and FF        ``make handoff`` from the       nothing
-                                  routed top of release-1
+                                  routed top of release-2
 H-tree script and the procs it    the repository at the           nothing directly (the tree that the run's own
 sources                           hand-off's commit               version built is measured above)
 port budgets, timing report       ``make handoff``                the constraints as the timer reads them
@@ -311,4 +313,4 @@ What was not checked:
   side takes more than its half. The crossings meet because the slice's side
   is short (TBU specification, Slice port budgets).
 * The H-tree script handed over is the repository's at the hand-off's
-  commit, which built the layout of release-1.
+  commit, which built the layout of release-2.

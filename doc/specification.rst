@@ -329,6 +329,16 @@ beat the request's three. A core reset therefore never loses or repeats an
 access. While the core domain is in reset, its end acknowledges each request
 at once with an error bit, and the access ends with ERROR.
 
+The port budgets count from the register whose clock arrival lies nearest the
+mean, and the constraints pick that register when they are read. A session
+that repairs or reports port paths therefore reads the constraints after its
+wires are estimated or extracted. Read before them, the top's ECO in release-1
+picked a register 26 ps early and padded the frame-store inputs for hold until
+they missed setup (``runs/top-portref.rst``). Flat timing picks its register
+from both levels, mostly a slice register, which shares only the trunk of the
+tree with the spine, so a spine port path gets less credit for its common
+clock path there than at the top.
+
 Floorplan
 ---------
 

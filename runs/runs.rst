@@ -462,6 +462,105 @@ this table.
      - 0 router
      - 59,695 spine (synthesis); hold cells 5.07%
      - 15,462
+   * - eco-trial-1
+     - tbu
+     - release-1's routed top before its ECO; ECO reads the constraints after its extraction
+     - ECO stage
+     - -1.12 flow, -1.50 at SS alone
+     - -0.00
+     - +9.21 flow
+     - 
+     - 0 router
+     - 
+     - 1,866 ECO cells
+   * - eco-trial-2
+     - tbu
+     - as eco-trial-1, excess hold cells trimmed before the repairs
+     - ECO stage
+     - -1.06 flow, -1.30 at SS alone
+     - -0.00
+     - +9.21 flow
+     - 
+     - 0 router
+     - 
+     - 
+   * - eco-trial-3
+     - tbu
+     - as eco-trial-2, trim again after the repairs, late LVT registers to SLVT
+     - ECO stage
+     - +2.78 flow
+     - 0
+     - +8.98 flow
+     - 
+     - 0 router
+     - 
+     - 
+   * - eco-trial-4
+     - tbu
+     - as eco-trial-3, core port budgets 22 ps tighter during the repairs
+     - ECO stage
+     - -5.75 flow
+     - -0.01
+     - +4.23 flow
+     - 
+     - 0 router
+     - 
+     - 
+   * - close-trial-6
+     - tbu
+     - eco-trial-1, and the constraints read again after global route
+     - GDS (ECO stage)
+     - -56.18 at global route, -22.95 flow
+     - -0.06
+     - +4.81 flow
+     - 
+     - 0 router
+     - 
+     - 
+   * - close-trial-7
+     - tbu
+     - ``cebcb67`` (eco-trial-3 in the flow), release-1's slice
+     - GDS; sign-off's slack check alone PASS
+     - +1.95 flow, +5.6 sign-off, -12.45 flat
+     - 0 flow, -0.98 flat
+     - +8.98 flow, +5.4 sign-off, +7.39 flat
+     - 
+     - 0 router
+     - 
+     - 
+   * - close-trial-8
+     - tbu
+     - as close-trial-7, select copies every 16 bits in ``tbu_port_fifo`` (RTL)
+     - GDS (ECO stage)
+     - -88.1 at global route, -23.64 flow, -23.63 flat
+     - -0.35 flow, -0.55 flat
+     - +6.52 flow
+     - 
+     - 0 router
+     - 
+     - 
+   * - release-2
+     - tbu_slice
+     - ``cebcb67``, make signoff on a clean checkout
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - +2.00 flow, +4.4 sign-off
+     - 0
+     - +6.35 flow, +7.0 sign-off
+     - 
+     - 0 router
+     - 60,839 (synthesis)
+     - 10,109
+   * - release-2
+     - tbu
+     - ``cebcb67``, make signoff on a clean checkout, views of release-2's slice
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - +1.95 flow, +5.6 sign-off, -12.45 flat
+     - 0 flow, 0 sign-off, -0.98 flat
+     - +8.98 flow, +5.4 sign-off, +7.39 flat
+     - 
+     - 0 router
+     - 59,695 spine (synthesis); hold cells 4.43%
+     - 15,340
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -472,5 +571,5 @@ top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
 (the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
 ``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
 sign-off run), ``top-route-5.rst`` (the grid drawn again for the slices'
-current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run), ``dontuse.rst`` (don't-use cells in the final
+current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``dontuse.rst`` (don't-use cells in the final
 layouts), ``mutants.rst`` (surviving mutants).

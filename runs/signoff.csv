@@ -3,19 +3,19 @@ tbu,bench_coef_gps,45.16
 tbu,bench_coef_gps_latency8,45.16
 tbu,bench_coef_gps_latency_jump,45.16
 tbu,bench_cycles,4481
-tbu,cell_area_um2,15462.3
+tbu,cell_area_um2,15339.9
 tbu,core_area_um2,243034
 tbu,die_area_um2,245199
 tbu,excepted_endpoints,285
 tbu,exceptions,17
-tbu,hold_slack_ns,0.008898
+tbu,hold_slack_ns,0.00541
 tbu,max_delays_ns,14.3558
 tbu,period_ns,0.6779
-tbu,power_mw,604.828
-tbu,setup_slack_ns,-0.028141
+tbu,power_mw,604.465
+tbu,setup_slack_ns,0.005611
 tbu,synth_cells,59695
 tbu,timed_endpoints,108216
-tbu,wire_length_um,1.5904e+06
+tbu,wire_length_um,1.58913e+06
 tbu_slice,bench_refresh_latency_cycles,14
 tbu_slice,cell_area_um2,10108.5
 tbu_slice,core_area_um2,15284.5

@@ -238,3 +238,8 @@ buffer removal allowed; the hold cells on the ports stayed. The rest of the
 gap lies in those hold cells, so the next attempt has to take back the hold
 padding that a fast-corner session shows as excess, as well as repairing setup
 in a session of one corner.
+
+Later finding: the two-corner sessions were not the cause. Both sessions above
+read the constraints before their wires, and the reference register is picked
+when they are read. Read after the extracted wires, two corners and one agree
+with sign-off (``top-portref.rst``).

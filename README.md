@@ -11,42 +11,44 @@ ASAP7 at 1.475 GHz.
 
 ## Status
 
-This is release 1.0. Its design is that of commit `9c36213`, which built both
-levels in one `make signoff` from a clean checkout (run release-1, record in
-`runs/release-1.rst`). The commits after it change only documents, the
-recorded figures and the list of open items.
+This is release 1.1. Its design is that of commit `cebcb67`, which built both
+levels in one `make signoff` from a clean checkout (run release-2, record in
+`runs/release-2.rst`). The commits after it change only documents, the
+recorded figures and the list of open items. Release 1.1 differs from 1.0
+(run release-1, commit `9c36213`) only in the top's ECO stage, which now
+reads the constraints after its extracted wires, so that the port budgets
+count from the right register (`runs/top-portref.rst`).
 
-The slice is signed off: SIGNOFF PASS in that run. **The top is not signed
-off.** Its sign-off run passes every check but one setup item: 569 ends from
-the frame-store read data into the exchange miss by up to 28.1 ps at SS. The
-flow, which times both corners in one session, placed the reference of the
-port budgets about 30 ps away from where sign-off's single-corner sessions
-place it, so it saw these inputs with about 1 ps to fix and never repaired
-them. Flat timing across both levels misses by 32.4 ps
-on the same ports. Every other project check passes. The misses and what
-limits them stand in `signoff/pending`, and the attempts so far are in
-`runs/top-htree.rst`. The hand-off views (`make handoff`) are collected from
-this run as they are, and `doc/integration.rst` gives the chip team what it
-needs to place the block, with the same caveat.
+Both levels are signed off: SIGNOFF PASS for the slice and for the top in
+that run. **Flat timing across both levels is open**: the frame-store
+outputs miss setup by up to 12.5 ps at SS there, because the flat view counts
+the port budgets from a slice register that shares only the trunk of the
+clock tree with the spine, and so gives the outputs less credit for their
+common clock path than the top's view does. Every path between the levels,
+the run-state ring included, meets setup and hold flat, and every other
+project check passes. The open item and what limits it stand in
+`signoff/pending`. The hand-off views (`make handoff`) are collected from this
+run, and `doc/integration.rst` gives the chip team what it needs to place the
+block.
 
-| Target | Limit | Measured (run release-1) |
+| Target | Limit | Measured (run release-2) |
 |---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS |
-| Top sign-off | SIGNOFF PASS | **FAIL**: setup at SS -28.1 ps (`fs_rd_data` into the exchange), all other 28 checks pass |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS |
 | Sustained throughput (`bench_coef_gps`) | at least 36.10 G coefficients/s | 45.16 |
 | Refresh latency (`bench_refresh_latency_cycles`) | at most 16 cycles | 14 |
 | Slice setup / hold, sign-off | no negative slack, SS and FF, both modes | +4.4 ps / +7.0 ps |
-| Top setup / hold, sign-off | no negative slack, SS and FF, both modes | **-28.1 ps** / +8.9 ps |
-| Flat timing across both levels | no negative slack | **setup -32.4 ps** at SS, hold +7.4 ps at FF |
+| Top setup / hold, sign-off | no negative slack, SS and FF, both modes | +5.6 ps / +5.4 ps |
+| Flat timing across both levels | no negative slack | **setup -12.5 ps** at SS (frame-store outputs), hold +7.4 ps at FF |
 | Slice static IR drop | 1% (the slice's share of 3%) | 0.38% (VDD), 0.53% (VSS) |
 | Top static IR drop | 2% (the top's share of 3%) | 1.96% (VDD), 1.96% (VSS) |
 | IR drop of both levels together | 3% per rail | 2.34% (VDD), 2.48% (VSS) |
-| DRC, LVS, routing | clean | clean at both levels (ASAP7 deck; the top on 69 of 342 windows, as sign-off samples it) |
+| DRC, LVS, routing | clean | clean at both levels (ASAP7 deck, on 69 of the slice's 342 windows and 496 of the top's 2,478, as sign-off draws them) |
 | Tap spread at SS with OCV | within 15 ps | 5.2 ps (late arrivals alone 2.5 ps) |
-| Insertion delay to any flop | at most 650 ps | 553.1 ps |
-| Skew across the hierarchy | at most 120 ps | 60.8 ps |
-| SLVT share | at most 28% of cells | 24.3% slice, 13.5% top |
-| Hold buffers | under 7% of cell area | 2.51% slice, 5.07% top |
+| Insertion delay to any flop | at most 650 ps | 553.0 ps |
+| Skew across the hierarchy | at most 120 ps | 60.7 ps |
+| SLVT share | at most 28% of cells | 24.3% slice, 13.6% top |
+| Hold buffers | under 7% of cell area | 2.51% slice, 4.43% top |
 | Don't-use cells in the final layouts | none | none at either level |
 | Scan shift | every chain | 8 of 8 slice chains, 37 of 37 top chains |
 | Four-state reset | no control output unknown | passes at both levels |
@@ -102,7 +104,7 @@ equivalence tools, whose versions and roles are in `tools/README.rst`.
 `make model` also needs Rumur (Debian package `rumur`). A whole `signoff` run
 of the top holds its routed layout in one process of over 40 GB; on a 48 GB
 machine run it alone and give the machine swap. With 32 GB of swap and
-`SIGNOFF_TOP_JOBS=8` (the default) it took 1 h 17 min in top-route-11 and 1 h 36 min in release-1, with other timing sessions beside it.
+`SIGNOFF_TOP_JOBS=8` (the default) it took 1 h 17 min in top-route-11, 1 h 36 min in release-1 with other timing sessions beside it, and 1 h 23 min alone in release-2.
 
 ## Commands
 
