@@ -138,3 +138,9 @@ The ``ci-after`` figures come from a run in which make's shell was a small
 wrapper that logged when each recipe line started and ended. It changes no
 command. A first attempt of that run stopped when the machine's disk filled up,
 and the run above was started again from an empty build folder.
+
+Later runs
+----------
+
+``.ci/run`` on a fresh clone of ``26e6a7d`` (release 1.1), with an empty home
+folder and no environment beyond ``PATH``, passed in 12.8 minutes.
