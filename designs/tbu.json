@@ -16,7 +16,6 @@
     "rtl/sync_2ff.sv",
     "rtl/sync_3ff.sv",
     "rtl/tbu_skid.sv",
-    "rtl/tbu_port_fifo.sv",
     "rtl/tbu_ingress.sv",
     "rtl/tbu_fs_exchange.sv",
     "rtl/tbu_rfr_rlc.sv",

@@ -286,9 +286,22 @@ holds eight 16-bit buffer coefficients in the order of the beat.
 The frame store must answer reads in request order, and a read whose request
 handshake comes after the handshake of a write's line must see that write.
 The unit keeps full throughput for read latencies of 8 to 64 cycles from the
-request handshake to the line's valid. ``fs_rd_ready`` is 0 only while the
-line at the head belongs to a slice whose two-line buffer is full, which is
-never the case for more than a few cycles in normal operation.
+request handshake to the line's valid. ``fs_rd_ready`` is 0 only while two
+returned lines wait inside the unit and the older of them belongs to a slice
+whose two-line buffer is full, which is never the case for more than a few
+cycles in normal operation. ``fs_rd_ready`` is also 0 during a core reset
+and while the port is stopped ahead of one.
+
+Every frame-store output comes straight from a register and every input goes
+straight into one. The unit's own ready on each port is a register too, so it
+depends only on transfers up to the previous cycle, and each port takes or
+gives one transfer a cycle without a gap. A line request or a write line is
+offered on the port in the cycle after the unit forms it, and a returned line
+can reach its slice's buffer in the cycle after its handshake. These are the
+same cycle counts as in release 1.1. The only change that the far agent can
+see is when ``fs_rd_ready`` falls: one line later than before, since a line
+that waits for its slice's buffer no longer stops the port until a second
+line arrives behind it.
 
 Each slice asks for at most one line every four cycles, and the four slices
 share the request port round robin. The epoch in the tag advances by one at

@@ -268,10 +268,22 @@ line requested every four cycles, and the slices share the request port round
 robin. A two-line buffer per slice unpacks lines into rows at one a cycle.
 With a credit for every outstanding line, 64 cycles of latency would need 18
 lines a slice, more flops than the whole spine, so we pace the requests
-instead. ``fs_rd_ready`` drops only while the line at the head belongs to a
-slice whose buffer is full. Writes are packed four rows to a line per slice and
-interleaved round robin onto the write port. When a tile's last line is
-accepted, the slice is told, which frees its slot.
+instead. Writes are packed four rows to a line per slice and interleaved
+round robin onto the write port. When a tile's last line is accepted, the
+slice is told, which frees its slot.
+
+Each of the three frame-store ports passes through a register slice
+(``tbu_skid``) with a main register and a skid entry. Every output leaves the
+main register with no logic after it, and every input lands in the slice's
+registers first, because the far agent leaves only 45% of the period on the
+unit's side of each port. The slice's own ready is registered, so a transfer
+accepted while the main register is held waits in the skid entry, and the
+port keeps one transfer a cycle. The far agent's ready goes only into the
+load enable of the output registers, which keep a multiplexer there rather
+than a clock gate. A returned line waits in the read slice's main register
+until its slice's buffer has room, so ``fs_rd_ready`` drops only while two
+lines wait at the port and the older one belongs to a slice whose buffer is
+full. The port registers are placed beside their pins on the north edge.
 
 Parameter table. Each of the 48 channels has two parameter sets of seven
 fields, 96 bits a set, 9,216 flops in all. The picture parity in the header

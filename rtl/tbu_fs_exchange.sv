@@ -1,11 +1,11 @@
 // Frame-store exchange: line reads for tile fetches, row unpacking, write packing
 //
 // A slice's fetch becomes 32 line requests, one every four cycles at most,
-// and the four slices share the request port round robin. Returned lines
-// enter one input register and move on into the two-line buffer of the slice
-// named by the tag, which sends the slice one row a cycle. The input ready is
-// registered and predicts whether the register will be free, so it drops only
-// while the line in the register waits for a full buffer. Rebuilt rows are
+// and the four slices share the request port round robin. Each frame-store
+// port passes through a register slice with a skid entry, so that every
+// output leaves a flop and every input lands in one. Returned lines wait in
+// the read slice until the two-line buffer of the slice named by the tag has
+// room, and that buffer sends the slice one row a cycle. Rebuilt rows are
 // packed four to a line and the slices share the write port round robin. The
 // per-slice parts are reset with the slices, and the read epoch advances when
 // that reset is released, so both ends of each link restart together.
@@ -141,10 +141,11 @@ module tbu_fs_exchange (
     end
   end
 
-  // The request ready arrives late from the far agent, as the write ready does.
-  tbu_port_fifo #(.WIDTH(31)) u_request_stage (
+  // Request port
+  tbu_skid #(.WIDTH(31)) u_request_stage (
     .clk        (clk),
     .reset_n    (reset_n),
+    .in_enable  (1'b1),
     .out_enable (port_enable),
     .in_valid   (|line_grant),
     .in_ready   (request_ready),
@@ -154,15 +155,27 @@ module tbu_fs_exchange (
     .out_data   ({fs_rdreq_tag, fs_rdreq_addr})
   );
 
-  // Returned line register
+  // Read port
   logic         line_valid;
   logic [5:0]   line_tag;
   logic [511:0] line_data;
-  logic         line_ready;
-  logic         line_take;
   logic         line_stale;
+  logic         line_leave;
   logic         line_move;
   logic [1:0]   line_owner;
+
+  tbu_skid #(.WIDTH(518)) u_read_stage (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .in_enable  (port_enable),
+    .out_enable (1'b1),
+    .in_valid   (fs_rd_valid),
+    .in_ready   (fs_rd_ready),
+    .in_data    ({fs_rd_tag, fs_rd_data}),
+    .out_valid  (line_valid),
+    .out_ready  (line_leave),
+    .out_data   ({line_tag, line_data})
+  );
 
   // Two-line buffer per slice
   logic [511:0] buffer_data  [SLICES][2];
@@ -174,9 +187,7 @@ module tbu_fs_exchange (
   logic         room         [SLICES];
   logic [1:0]   count_next   [SLICES];
   logic [1:0]   index_next   [SLICES];
-  logic         room_next    [SLICES];
 
-  assign line_take  = fs_rd_valid & line_ready;
   assign line_stale = line_tag[5:2] != epoch;
   assign line_owner = line_tag[1:0];
 
@@ -187,7 +198,9 @@ module tbu_fs_exchange (
     end
   end
 
-  assign line_move = line_valid & (line_stale | room[line_owner]);
+  // A stale line leaves at once and is dropped.
+  assign line_leave = line_stale | room[line_owner];
+  assign line_move  = line_valid & line_leave;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -195,33 +208,6 @@ module tbu_fs_exchange (
       buffer_read[s]  = line_done[s];
       count_next[s]   = buffer_count[s] + 2'(buffer_write[s]) - 2'(buffer_read[s]);
       index_next[s]   = (buffer_count[s] != 2'd0) ? row_index[s] + 2'd1 : row_index[s];
-      room_next[s]    = (count_next[s] != 2'd2) | (index_next[s] == 2'd3);
-    end
-  end
-
-  // Ready for the next cycle: the register is free then, or its line can
-  // move. Both cases are formed from flops, and the port's valid and tag
-  // only pick between them, because they arrive late from the far agent.
-  logic ready_if_taken;
-  logic ready_if_kept;
-
-  assign ready_if_taken = (fs_rd_tag[5:2] != epoch) | room_next[fs_rd_tag[1:0]];
-  assign ready_if_kept  = ~line_valid | line_move | ~line_stale & room_next[line_owner];
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      line_valid <= 1'b0;
-      line_ready <= 1'b0;
-    end else begin
-      line_valid <= line_take | (line_valid & ~line_move);
-      line_ready <= port_enable & (line_take ? ready_if_taken : ready_if_kept);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (line_take) begin
-      line_tag  <= fs_rd_tag;
-      line_data <= fs_rd_data;
     end
   end
 
@@ -337,11 +323,11 @@ module tbu_fs_exchange (
   logic [1:0] written_slice;
   logic       written_last;
 
-  // The write ready arrives late from the far agent, so this stage keeps it
-  // off the data registers' enables.
-  tbu_port_fifo #(.WIDTH(540), .FLAGS(3)) u_write_stage (
+  // Write port
+  tbu_skid #(.WIDTH(540), .FLAGS(3)) u_write_stage (
     .clk        (clk),
     .reset_n    (reset_n),
+    .in_enable  (1'b1),
     .out_enable (port_enable),
     .in_valid   (|write_grant),
     .in_ready   (write_stage_ready),
@@ -366,7 +352,6 @@ module tbu_fs_exchange (
     end
   end
 
-  assign landed      = landed_q;
-  assign fs_rd_ready = line_ready;
+  assign landed = landed_q;
 
 endmodule

@@ -68,9 +68,15 @@ with the proof or evidence for each (`make proofs`).
 ## RTL freeze
 
 The RTL was frozen at commit `cea8cd1`. Later RTL changes need a reason from
-a report, a review or a failing test. One has been made since: commit
+a report, a review or a failing test. Two have been made since. Commit
 `eea8a9e` removed the `flush_second` branch of slice buffer control, which no
-stimulus reaches, as a kept proof shows (`make proofs`). The outlines that 62% slice
+stimulus reaches, as a kept proof shows (`make proofs`). The frame-store ports
+then got register slices with a skid entry in place of the output FIFO and the
+input register with a predicted ready, so that every frame-store output leaves
+a flop and every input lands in one. Its reason is release 1.1's flat timing
+report, where the frame-store outputs missed setup by 12.45 ps behind the
+output FIFO's 180 ps multiplexer, and the review of that change
+(`doc/design_review.rst`, frame-store ports). The outlines that 62% slice
 utilization and the channels give, derived in the specification (Floorplan):
 
 | Level | Die (um) | Area (um2) | Derived from |
