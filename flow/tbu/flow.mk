@@ -82,6 +82,10 @@ $(SLICE_VIEWS)/tbu_slice.lef: $(SLICE_VIEW_DB) constraints/tbu_slice_func.sdc fl
 endif
 
 # Synthesis of the spine, the slices as black boxes with their slow view
+# The frame-store output registers load on the far agent's ready, which comes late. They keep a
+# multiplexer on the enable: a clock gate would check the ready against its own, earlier clock.
+TOP_UNGATED = u_fs_exchange.u_write_stage.main_data* u_fs_exchange.u_request_stage.main_data*
+
 synth-top: $(TOP_DIR)/1_2_yosys.v
 
 $(TOP_DIR)/1_2_yosys.v: $(TOP_SYNTH_FILES) constraints/tbu_func.sdc $(SYNTH_SCRIPT) $(SLICE_VIEWS)/tbu_slice.lef
@@ -89,7 +93,7 @@ $(TOP_DIR)/1_2_yosys.v: $(TOP_SYNTH_FILES) constraints/tbu_func.sdc $(SYNTH_SCRI
 	SYNTH_TOP=tbu SYNTH_FILES="$(TOP_SYNTH_FILES)" SYNTH_SDC=constraints/tbu_func.sdc \
 	  SYNTH_LIBS="$(TOP_SYNTH_LIBS)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_DIR)/reports \
 	  SYNTH_EFFORT=medium NUM_CORES=$(TOP_THREADS) TMPDIR=/tmp \
-	  SYNTH_STAGES=$(TOP_DIR)/1_2_hints SYNTH_HINTS=$(TOP_DIR)/1_2_hints \
+	  SYNTH_STAGES=$(TOP_DIR)/1_2_hints SYNTH_HINTS=$(TOP_DIR)/1_2_hints SYNTH_UNGATED="$(TOP_UNGATED)" \
 	  $(SYNTH_CMD) > $(TOP_DIR)/logs/1_2_synth.log 2>&1
 	cp constraints/tbu_func.sdc $(TOP_DIR)/1_2_yosys.sdc
 
