@@ -41,7 +41,11 @@ set_design_rules -same_polarity
 # Clock gating
 # Gates go only to enables of 16 bits or more, which keeps the gated branches of the clock tree
 # few: at four bits the slice got 1286 gates for 8705 bits, at sixteen 566 gates for 8578 bits.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16
+set gating_options {}
+if {[info exists ::env(SYNTH_UNGATED)]} {
+  lappend gating_options -except $::env(SYNTH_UNGATED)
+}
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16 {*}$gating_options
 
 # Threshold mix
 # SLVT may make up at most 28% of the cells. At the default price of leakage the slice took 37%,
