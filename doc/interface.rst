@@ -286,14 +286,20 @@ holds eight 16-bit buffer coefficients in the order of the beat.
 The frame store must answer reads in request order, and a read whose request
 handshake comes after the handshake of a write's line must see that write.
 The unit keeps full throughput for read latencies of 8 to 64 cycles from the
-request handshake to the line's valid. ``fs_rd_ready`` is 0 only while two
-returned lines wait inside the unit and the older of them belongs to a slice
-whose two-line buffer is full, which is never the case for more than a few
-cycles in normal operation. ``fs_rd_ready`` is also 0 during a core reset
-and while the port is stopped ahead of one.
+request handshake to the line's valid. ``fs_rd_ready`` is a register, so
+it is 0 in a cycle only if in the cycle before two returned lines waited
+inside the unit (the second one possibly taken in that cycle) and the older
+of them could not move on, because its slice's two-line buffer held two lines
+and was not unpacking the last row of the older one. This is never the case
+for more than a few cycles in normal operation. It is also 0 during a core reset, as given in
+`Clocks and resets`_.
 
 Every frame-store output comes straight from a register and every input goes
-straight into one. The unit's own ready on each port is a register too, so it
+straight into one. A core reset clears every register's valid at the third
+edge, as for the other ports, so a line or request held inside the unit then
+is discarded and never offered, and a write line discarded so makes no landed
+report. While a port's valid is 0 its address, tag and data outputs are
+undefined (``fs_wr_last`` is 0). The unit's own ready on each port is a register too, so it
 depends only on transfers up to the previous cycle, and each port takes or
 gives one transfer a cycle without a gap. A line request or a write line is
 offered on the port in the cycle after the unit forms it, and a returned line
@@ -304,12 +310,15 @@ that waits for its slice's buffer no longer stops the port until a second
 line arrives behind it.
 
 Each slice asks for at most one line every four cycles, and the four slices
-share the request port round robin. The epoch in the tag advances by one at
-the end of every core reset, and a returned line whose epoch differs from the
-current one is accepted and dropped. A core reset lasts at least 16 cycles,
-so sixteen of them take more than 256 cycles, longer than any read can stay
-outstanding, and the four-bit epoch never meets an old line with the same
-value.
+share the request port round robin. The unit counts the reads outstanding at
+the frame store (request handshakes less line handshakes), and a core reset
+does not clear the count. Because the frame store answers in order, the
+lines still outstanding when a core reset ends are the first ones returned
+after it, and the unit accepts and drops exactly that many. The epoch in the
+tag advances by one at the end of every core reset, and a returned line whose
+epoch differs from the current one is dropped as well. The count is eight
+bits wide, so at most 255 reads may be outstanding, far more than the 64
+cycles of latency allow.
 
 Stale tiles. The unit never reads a tile that it has not finished writing: a
 fetch of tile ``T`` waits while any buffer slot of that slice holds ``T``, from

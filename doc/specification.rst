@@ -269,8 +269,9 @@ robin. A two-line buffer per slice unpacks lines into rows at one a cycle.
 With a credit for every outstanding line, 64 cycles of latency would need 18
 lines a slice, more flops than the whole spine, so we pace the requests
 instead. Writes are packed four rows to a line per slice and interleaved
-round robin onto the write port. When a tile's last line is accepted, the
-slice is told, which frees its slot.
+round robin onto the write port. When a tile's last line has its handshake
+on ``fs_wr_*`` (not when it enters the port's register slice), the slice is
+told, which frees its slot.
 
 Each of the three frame-store ports passes through a register slice
 (``tbu_skid``) with a main register and a skid entry. Every output leaves the
@@ -278,9 +279,11 @@ main register with no logic after it, and every input lands in the slice's
 registers first, because the far agent leaves only 45% of the period on the
 unit's side of each port. The slice's own ready is registered, so a transfer
 accepted while the main register is held waits in the skid entry, and the
-port keeps one transfer a cycle. The far agent's ready goes only into the
-load enable of the output registers, which keep a multiplexer there rather
-than a clock gate. A returned line waits in the read slice's main register
+port keeps one transfer a cycle. The far agent's ready goes into the load
+enable of the output registers, which keep a multiplexer there rather than a
+clock gate, into the skid entry's valid and the slice's own ready register,
+into the outstanding-read count, and on the write port into the landed
+report. A returned line waits in the read slice's main register
 until its slice's buffer has room, so ``fs_rd_ready`` drops only while two
 lines wait at the port and the older one belongs to a slice whose buffer is
 full. The port registers are placed beside their pins on the north edge.
@@ -318,7 +321,10 @@ and ``test_mode`` high). Scan is full. The scan flops of ASAP7 have no
 asynchronous reset, so functional flops use a synchronous reset or none.
 Clock gates (the kit's ICG with its test enable on ``scan_en``) are inserted
 by synthesis on every register enable of 16 bits or more, and the RTL
-instantiates none. Because synthesis derives the gate's enable from the
+instantiates none. The frame-store output registers of the write and request
+ports are the exception: their enable carries the far agent's late ready,
+which a gate would check against its own earlier clock, so the top's
+synthesis settings leave them a multiplexer. Because synthesis derives the gate's enable from the
 register's next-state logic, a synchronous reset is part of the enable, and
 gated flops see their reset.
 
@@ -607,43 +613,90 @@ Slice port budgets
 
 Every slice port goes straight to or from a flop inside the slice, so a crossing between the
 spine and a slice is one flop-to-flop path of one core period. The slice is signed off alone, so
-its constraints must give it a share of that path, and one set of budgets must hold in all four
-placements, the mirrored ones included. The slice's constraints split the period evenly: the
-outside gets 338.95 ps (50%) from the slice's mean clock arrival on every input and output, and
-the minimum delays are 0, so the slice meets hold on its own for data that changes right at the
-mean edge.
+its constraints give the spine a share of each crossing, counted from the slice's mean clock
+arrival, and one set of budgets must hold in all four placements, the mirrored ones included. A
+budget bounds both sides when the spine's side of the crossing fits in the spine's share in every
+placement. A slice that meets its own share then meets the crossing at the top, whatever it does
+inside.
 
-The top's timing shows how the period is shared in practice. The table gives, for each
-placement, the time that the spine side takes, counted from the slice's mean flop arrival (its
-tap plus 230.8 ps of its own tree), at SS on the top with the slices' views, and the slack of the
-crossings in flat timing (run top-route-11 with the slice of run slice-5):
+We measure the spine side in the top's timing with the slices' views at SS (run release-2),
+counted from the slice's mean flop arrival, that is its tap plus the slice's own mean of 230.4
+ps. On an input it is the latest arrival at the slice pin. On an output it is the period less the
+earliest required time at the pin, so it includes the 20 ps of setup uncertainty, which the
+spine's flop charges. The spine's share of a port is the worst spine side over the four
+placements plus a margin of 20 ps, rounded up to 5 ps, and never under half the period (338.95
+ps), the floor that the slice's sign-off configuration sets. An input's max delay is that share.
+An output's max delay is the share less the 20 ps of uncertainty, because the slice's own check
+charges it too. The slice gets the rest of the period.
 
-=====  ===========  ==============  ===============  ==============  ===============
-slice  orientation  outside, input  outside, output  flat setup, in  flat setup, out
-=====  ===========  ==============  ===============  ==============  ===============
-0      R0           430.0 ps        482.9 ps         +45.95 ps       +15.98 ps
-1      MY           407.0 ps        483.1 ps         +65.62 ps       +20.94 ps
-2      R180         388.5 ps        462.8 ps         +56.94 ps       +28.60 ps
-3      MX           434.5 ps        487.4 ps         +40.91 ps       +16.71 ps
-=====  ===========  ==============  ===============  ==============  ===============
+The margin is how far a rebuilt top can move the spine side without breaking its own limits. The
+four taps may spread by up to 15 ps (see `Clock structure`_), and in release-1 the spine's tree
+and the slices' mean arrival came out about 5 ps apart. The slice's own check is also more
+pessimistic than the top. It times an input from a reference flop at the mean with the late
+derate and the capturing flop with the early one, with no common path between them, which on the
+rows of release-2 cost about 35 ps more than the top saw. We count none of that in the margin.
 
-The output column includes the 20 ps of setup uncertainty. The latest inputs are the
-frame-store rows (``fsl_rd_data``) and the slice resets, and the earliest required outputs are
-the levels (``lvl_data``, ``lvl_last``). Their spine registers stand east of the slices, the
-exchange's row registers at x = 380 to 400 um and the output merge's level stages at x = 465 to
-485 um beside the notch, 340 to 440 um (along x and y) from the west slices' pins. The spine
-side therefore takes 57% to 64% of the period on inputs and 68% to 72% on outputs, more than its
-half. The crossings still meet because the slice's side of those paths is short. In the slice's own
-timing the rows, resets and levels meet the even split with 113 to 142 ps to spare (its
-tightest port path, ``fsl_wr_ready`` into a clock gate, has 29.7 ps).
+=================================  =====  ===========  ===========  ================  ======
+ports                              dir    spine share  slice share  worst spine side  margin
+=================================  =====  ===========  ===========  ================  ======
+``ing_data``                       in     445 ps       232.9 ps     424.4 ps, R180    20.6
+``ing_param``                      in     365 ps       312.9 ps     343.1 ps, R0      21.9
+``ing_valid``                      in     338.95 ps    338.95 ps    238.2 ps, R180    100.7
+``ing_ready``                      out    405 ps       272.9 ps     381.4 ps, R180    23.6
+``fsl_fetch_tile``,                out    445 ps       232.9 ps     422.9 ps, R0      22.1
+``fsl_fetch_valid``
+``fsl_fetch_ready``, ``fsl_landed``  in   465 ps       212.9 ps     443.3 ps, MX      21.7
+``fsl_rd_valid``                   in     460 ps       217.9 ps     439.3 ps, R0      20.7
+``fsl_rd_data``                    in     505 ps       172.9 ps     483.6 ps, R0      21.4
+``fsl_wr_valid``                   out    450 ps       227.9 ps     429.0 ps, R0      21.0
+``fsl_wr_ready``                   in     415 ps       262.9 ps     394.2 ps, R0      20.8
+``fsl_wr_data``                    out    505 ps       172.9 ps     483.7 ps, MX      21.3
+``fsl_wr_tile``, ``fsl_wr_last``   out    485 ps       192.9 ps     462.5 ps, R0      22.5
+``lvl_valid``                      out    440 ps       237.9 ps     419.8 ps, MX      20.2
+``lvl_ready``                      in     445 ps       232.9 ps     421.5 ps, MX      23.5
+``lvl_last``                       out    490 ps       187.9 ps     466.7 ps, MY      23.3
+``lvl_data``                       out    515 ps       162.9 ps     491.9 ps, MX      23.1
+``tsr_*``                          out    358.95 ps    318.95 ps    314.5 ps, MX      44.4
+``tsr_ready``, ``rfr_ready``       in     338.95 ps    338.95 ps    283.5 ps, MX      55.5
+``rfr_valid``, ``rfr_data``        out    415 ps       262.9 ps     391.1 ps, R0      23.9
+``run_in``                         in     455 ps       222.9 ps     420.0 ps, MX      35.0
+``run_out``                        out    500 ps       177.9 ps     407.8 ps, R180    92.2
+``rst_core_n``                     in     495 ps       182.9 ps     470.7 ps, R0      24.3
+``err_frame``                      out    358.95 ps    318.95 ps    240.5 ps, MX      118.5
+=================================  =====  ===========  ===========  ================  ======
 
-The even split therefore holds for this slice in all four placements, but it does not bound the
-slice as tightly as the top needs. A slice that used its whole half on those ports would pass its
-own sign-off and miss at the top by up to about 117 ps (``lvl_data[87]`` of slice 3, with 16.7 ps
-of flat slack against the 133.2 ps that the slice keeps). A split taken from the top would give
-the slice 36% of the period on inputs and 28% on outputs. The constraints keep the even split,
-and the hand-off's timing report gives the outside time of every placement, so that a rebuilt
-slice can be held against it.
+The spine shares of outputs include the 20 ps of uncertainty. The latest spine sides belong to
+the ports whose spine registers stand far from the slice. The exchange's row registers and write
+stages are at x = 330 to 440 um and the level stages of the output merge at x = 440 to 485 um
+beside the notch, while the ingress stages of the east slices lie across the spine from their
+ports. Eight ``ing_data`` and two ``rfr_data`` pins over the four slices have no spine path at
+the top and are left out.
+
+Two hops of the run-state ring, 0 to 1 and 2 to 3, go from slice to slice across the spine with
+no spine register between. Both ends are slice ports, and each slice may take its whole share on
+either, so the two budgets together must leave room for the wire between the pins. That room is
+the ``run_in`` and ``run_out`` max delays plus the uncertainty, less the period. In release-2 the
+wire took up to 253.2 ps at SS (hop 2 to 3, through the top's buffers), and 255.5 ps once the two
+taps' difference is added, so the two max delays must add up to at least 933.4 ps with the
+margin. At 455 and 480 ps they leave 277.1 ps, 21.6 ps to spare. The even split left such a hop
+only the 20 ps of uncertainty. The per-placement spine sides of ``run_in`` and ``run_out`` in the
+table are those of this release's slices and have more to spare.
+
+The minimum delays stay 0 where the spine side allows it. Every input arrives from the spine at
+least 10.8 ps after the mean edge at FF (``ing_data``), and most outputs need nothing held past
+it. Two groups need more. The fetch stage of the R180 slice is clocked late, so ``fsl_fetch_tile``
+must be held 39.0 ps past the mean at SS and 15.6 ps at FF, and ``tsr_data`` and ``tsr_last`` must
+be held 10.1 ps at SS. Their minimum output delays are the requirement plus the same margin,
+rounded up, -60 and -35 ps. One value serves both corners, so at FF it asks about 24 ps more than
+the spine needs. The sign-off configuration caps the minimum input delays at 0.
+
+The hand-off's timing report gives the spine side of every port group in each placement against
+its share, the ring hops against their room and the hold side against the minimum delays, and
+marks any that is over. Release-2's slice was built against the even split. In its own timing
+against these budgets it misses on the rows, levels and write data by 35 to 52 ps, on
+``lvl_ready`` and ``fsl_wr_ready`` into clock gates by 34 and 31 ps, on ``ing_data``,
+``fsl_fetch_ready`` and ``rst_core_n`` by 6 to 15 ps, and at FF on the hold of
+``fsl_fetch_tile`` (14.1 ps) and ``tsr_data`` (3.0 ps).
 
 Clock structure
 ---------------

@@ -188,7 +188,48 @@ module tbu_fs_exchange (
   logic [1:0]   count_next   [SLICES];
   logic [1:0]   index_next   [SLICES];
 
-  assign line_stale = line_tag[5:2] != epoch;
+  // Reads outstanding at the far agent, counted at the port handshakes and
+  // kept through a core reset. The frame store answers in order, so the
+  // first lines returned after a core reset are exactly the reads that were
+  // still outstanding when it ended, and those are dropped. The epoch alone
+  // would let an old line through after sixteen short resets in a row.
+  logic       request_handshake;
+  logic       line_handshake;
+  logic [7:0] outstanding;
+  logic [7:0] outstanding_next;
+  logic [7:0] drop_count;
+
+  always_ff @(posedge clk) begin
+    if (!unit_reset_n) begin
+      request_handshake <= 1'b0;
+      line_handshake    <= 1'b0;
+    end else begin
+      request_handshake <= fs_rdreq_valid & fs_rdreq_ready;
+      line_handshake    <= fs_rd_valid & fs_rd_ready;
+    end
+  end
+
+  assign outstanding_next = outstanding + 8'(request_handshake) - 8'(line_handshake);
+
+  always_ff @(posedge clk) begin
+    if (!unit_reset_n) begin
+      outstanding <= 8'd0;
+    end else begin
+      outstanding <= outstanding_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!unit_reset_n) begin
+      drop_count <= 8'd0;
+    end else if (slices_running && !slices_running_q) begin
+      drop_count <= outstanding_next;
+    end else if (line_valid && drop_count != 8'd0) begin
+      drop_count <= drop_count - 8'd1;
+    end
+  end
+
+  assign line_stale = (line_tag[5:2] != epoch) | (drop_count != 8'd0);
   assign line_owner = line_tag[1:0];
 
   always_comb begin
