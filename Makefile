@@ -142,29 +142,55 @@ ci-equiv-top: ci-flow-top
 # next work.
 # The top's run holds its routed layout in one process of over 40 GB. Its DRC windows take about
 # 0.5 GB a job, and at two jobs the deck alone ran for hours, so it runs eight with swap beside it.
+SIGNOFF ?= signoff
 SIGNOFF_SLICE_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 8
 # --record for a run whose figures go to runs/signoff.csv
 SIGNOFF_ARGS ?=
+SIGNOFF_SLICE_CHECKS ?= reset-x-slice slvt-share-slice hold-buffer-area-slice slice-utilization scan-shift-slice \
+  check-dont-use-slice
+SIGNOFF_TOP_CHECKS ?= reset-x-top slvt-share-top hold-buffer-area-top clock-tree-slow clock-tree-fast \
+  flat-timing-slow flat-timing-fast scan-shift-top check-dont-use-top ir-split
+SIGNOFF_FAILURES ?= $(CHECKS_DIR)/signoff_failures.txt
+# Builds ahead of each level's checks; empty to check the layouts already in build/ again
+SIGNOFF_SLICE_BUILD ?= final-slice
+SIGNOFF_TOP_BUILD ?= views-slice final-top
 
-.PHONY: signoff signoff-slice signoff-top handoff
-signoff: signoff-slice signoff-top
+# A check that fails is written to SIGNOFF_FAILURES and the next one runs; the list decides the
+# status at the end. A failed build stops everything, since the checks would read an old layout.
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) || echo "signoff $(1)" >> $(SIGNOFF_FAILURES)
+signoff_checks = for check in $(1); do \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILURES); \
+	done
+signoff_start = mkdir -p $(dir $(SIGNOFF_FAILURES)) && rm -f $(SIGNOFF_FAILURES)
+signoff_status = if [ -s $(SIGNOFF_FAILURES) ]; then \
+	  echo "$@ FAIL  $$(paste -sd, $(SIGNOFF_FAILURES) | sed 's/,/, /g')"; exit 1; \
+	fi; echo "$@ PASS  every check"
 
-signoff-slice: final-slice
-	signoff run signoff/tbu_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory reset-x-slice slvt-share-slice hold-buffer-area-slice slice-utilization scan-shift-slice \
-	  check-dont-use-slice
+.PHONY: signoff signoff-slice signoff-top signoff-slice-steps signoff-top-steps handoff
+signoff:
+	$(signoff_start)
+	$(MAKE) --no-print-directory signoff-slice-steps
+	$(MAKE) --no-print-directory signoff-top-steps
+	@$(signoff_status)
 
-signoff-top: views-slice final-top
-	signoff run signoff/tbu.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory reset-x-top slvt-share-top hold-buffer-area-top clock-tree flat-timing scan-shift-top \
-	  check-dont-use-top
-	$(PYTHON) scripts/ir_split.py --slice build/signoff/tbu_slice/report.json --top build/signoff/tbu/report.json
+signoff-slice signoff-top: signoff-%:
+	$(signoff_start)
+	$(MAKE) --no-print-directory signoff-$*-steps
+	@$(signoff_status)
+
+signoff-slice-steps: $(SIGNOFF_SLICE_BUILD)
+	$(call signoff_run,tbu_slice,$(SIGNOFF_SLICE_JOBS))
+	$(call signoff_checks,$(SIGNOFF_SLICE_CHECKS))
+
+signoff-top-steps: $(SIGNOFF_TOP_BUILD)
+	$(call signoff_run,tbu,$(SIGNOFF_TOP_JOBS))
+	$(call signoff_checks,$(SIGNOFF_TOP_CHECKS))
 
 # Hand-off views
 # From a build of make signoff: GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the slice and
-# of the top, the port budgets, the H-tree script, a short timing report and a manifest. The runs
-# that made the two layouts must be named, for example
+# of the top, the port budgets, the H-tree script, a short timing report, the pin and hclk tables of
+# the integration notes and a manifest. The runs that made the two layouts must be named, for example
 #   make handoff HANDOFF_SLICE_RUN=slice-5 HANDOFF_TOP_RUN=top-route-11
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SLICE_RUN ?=
@@ -175,8 +201,8 @@ HANDOFF_CLOCK_SCRIPT ?= scripts/clock_tree.tcl
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain),+changes)
 
-.PHONY: handoff handoff-files handoff-top-views handoff-report
-handoff-files handoff-top-views: NUM_CORES = $(HANDOFF_THREADS)
+.PHONY: handoff handoff-files handoff-top-views handoff-view-timing handoff-tables handoff-report
+handoff-files handoff-top-views handoff-view-timing handoff-tables: NUM_CORES = $(HANDOFF_THREADS)
 $(HANDOFF_WORK)/%.txt $(HANDOFF_WORK)/clock_tree_%.log: NUM_CORES = $(HANDOFF_THREADS)
 
 # Every hand-off starts from an empty folder, so nothing from an earlier build is handed over.
@@ -184,7 +210,7 @@ handoff:
 	@test -n "$(HANDOFF_SLICE_RUN)" -a -n "$(HANDOFF_TOP_RUN)" || \
 	  { echo "handoff: name the runs, HANDOFF_SLICE_RUN and HANDOFF_TOP_RUN"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
-	$(MAKE) --no-print-directory handoff-files handoff-top-views handoff-report
+	$(MAKE) --no-print-directory handoff-files handoff-top-views handoff-view-timing handoff-tables handoff-report
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --slice-run $(HANDOFF_SLICE_RUN) \
 	  --top-run $(HANDOFF_TOP_RUN) --slice-dir $(SLICE_DIR) --slice-views $(SLICE_VIEWS) --top-dir $(TOP_DIR) \
 	  --signoff $(HANDOFF_SIGNOFF_DIR)
@@ -218,6 +244,39 @@ handoff-top-views:
 	  $(PNR_CMD) flow/tbu/top_views.tcl > $(HANDOFF_WORK)/tbu_views_fast.log 2>&1
 	$(TOP_VIEW_RUN) VIEW_CORNER=slow VIEW_LIBS="$(call top_cell_libs,SS) $(SLICE_VIEWS)/tbu_slice_slow.lib" \
 	  $(PNR_CMD) flow/tbu/top_views.tcl > $(HANDOFF_WORK)/tbu_views_slow.log 2>&1
+
+# The top's views read back in a one-instance wrapper, one corner a session, with the top's
+# functional budgets at the wrapper's ports. The chip side counts from the mean clock arrivals of
+# the top's sign-off run. The manifest lists the worst slack of each interface beside sign-off's.
+VIEW_TIMING_RUN = VIEW_SIGNOFF_REPORT=$(HANDOFF_SIGNOFF_DIR)/tbu/report.json VIEW_VERILOG=$(HANDOFF_WORK)/tbu_wrapper.v \
+  VIEW_SDC=scripts/top_view_timing.sdc VIEW_LEFS="$(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(HANDOFF_DIR)/tbu/tbu.lef"
+
+handoff-view-timing:
+	mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/top_view_wrapper.py --lef $(HANDOFF_DIR)/tbu/tbu.lef \
+	  --lib $(HANDOFF_DIR)/tbu/tbu_slow.lib $(HANDOFF_DIR)/tbu/tbu_fast.lib -o $(HANDOFF_WORK)/tbu_wrapper.v
+	$(VIEW_TIMING_RUN) VIEW_CORNER=slow VIEW_LIBS="$(call top_cell_libs,SS) $(HANDOFF_DIR)/tbu/tbu_slow.lib" \
+	  VIEW_TIMING_OUT=$(HANDOFF_WORK)/view_timing_slow.txt \
+	  $(PNR_CMD) scripts/top_view_timing.tcl > $(HANDOFF_WORK)/view_timing_slow.log 2>&1 || { tail -3 $(HANDOFF_WORK)/view_timing_slow.log; exit 1; }
+	$(VIEW_TIMING_RUN) VIEW_CORNER=fast VIEW_LIBS="$(call top_cell_libs,FF) $(HANDOFF_DIR)/tbu/tbu_fast.lib" \
+	  VIEW_TIMING_OUT=$(HANDOFF_WORK)/view_timing_fast.txt \
+	  $(PNR_CMD) scripts/top_view_timing.tcl > $(HANDOFF_WORK)/view_timing_fast.log 2>&1 || { tail -3 $(HANDOFF_WORK)/view_timing_fast.log; exit 1; }
+
+# Pin table and hclk arrivals of the integration notes, from the routed top of the run handed over.
+# With HANDOFF_DOC=doc/integration.rst the notes' own tables are written again as well.
+HANDOFF_DOC ?=
+
+handoff-tables:
+	mkdir -p $(HANDOFF_WORK)
+	TOP_DIR=$(TOP_DIR) HCLK_CORNER=slow HCLK_LIBS="$(call top_cell_libs,SS) $(SLICE_VIEWS)/tbu_slice_slow.lib" \
+	  HCLK_OUT=$(HANDOFF_WORK)/hclk_slow.txt \
+	  $(PNR_CMD) scripts/hclk_arrivals.tcl > $(HANDOFF_WORK)/hclk_slow.log 2>&1 || { tail -3 $(HANDOFF_WORK)/hclk_slow.log; exit 1; }
+	TOP_DIR=$(TOP_DIR) HCLK_CORNER=fast HCLK_LIBS="$(call top_cell_libs,FF) $(SLICE_VIEWS)/tbu_slice_fast.lib" \
+	  HCLK_OUT=$(HANDOFF_WORK)/hclk_fast.txt \
+	  $(PNR_CMD) scripts/hclk_arrivals.tcl > $(HANDOFF_WORK)/hclk_fast.log 2>&1 || { tail -3 $(HANDOFF_WORK)/hclk_fast.log; exit 1; }
+	$(PYTHON) scripts/integration_tables.py --def $(TOP_DIR)/6_final.def \
+	  --hclk $(HANDOFF_WORK)/hclk_slow.txt $(HANDOFF_WORK)/hclk_fast.txt --run $(HANDOFF_TOP_RUN) \
+	  -o $(HANDOFF_DIR)/integration_tables.rst $(if $(HANDOFF_DOC),--update $(HANDOFF_DOC))
 
 # Timing report
 # One session for each level (the slice, the top with the slices' views, both flat), mode and

@@ -50,7 +50,7 @@ spine flops, late (ps)            472.4 to 502.5        515.3 to 634.5
 slice flops, early to late (ps)   405.0 to 474.1        442.2 to 523.8
 spine mean less slice mean (ps)   +14.3                 +36.8
 insertion to the slowest flop     502.5 (spine)         634.5 (spine)
-skew across the hierarchy (ps)    97.6                  192.3
+flop spread with OCV (ps)         97.6                  192.3
 WNS, TNS                          -316.2 ps, -14.9 ns   -512.2 ps, -79.1 ns
 worst clk_core path (ps)          -96.5                 -377.4
 hold (ps)                         +1.8                  +3.2
@@ -58,12 +58,15 @@ hold cells (share of cell area)   5,377 (3.07%)         8,116 (4.42%) routed
 ================================  ====================  ======================
 
 The spread with OCV is the latest late tap arrival less the earliest early one, less the derated
-difference on the common path up to the root's output (19.4 and 21.8 ps). The skew across the
-hierarchy is the latest late arrival at any flop of either level less the earliest early one. On
-the placement estimate all of the specification's clock figures are met (spread under 15 ps,
-insertion under 650 ps, skew under 120 ps). At global route the east branches came out 8 ps
-slower than the west ones and the spine's tree spread over 119 ps, because their nets detour
-round the congested strip, so the OCV spread and the skew across the hierarchy are missed.
+difference on the common path up to the root's output (19.4 and 21.8 ps). The flop spread with
+OCV is the latest late arrival at any flop of either level less the earliest early one; the clock
+report of this run printed it as "skew across the hierarchy", but it is not the specification's
+skew, which counts late arrivals only and was not measured here. On the placement estimate the
+tap spread and insertion meet the specification (under 15 ps and 650 ps), and so does the skew,
+which can be no larger than the flop spread with OCV (97.6 ps against 120 ps). At global route
+the east branches came out 8 ps slower than the west ones and the spine's tree spread over
+119 ps, because their nets detour round the congested strip, so the tap spread with OCV is missed
+and the flop spread with OCV grows to 192.3 ps, which no longer bounds the skew below its limit.
 
 Setup
 -----

@@ -141,13 +141,15 @@ spine flops, late (ps)            473.0 to 546.6
 slice flops, early to late (ps)   432.6 to 504.8
 spine mean less slice mean (ps)   +5.5
 insertion to the slowest flop     546.6 (spine)
-skew across the hierarchy (ps)    137.6
+flop spread with OCV (ps)         137.6
 ================================  ===============
 
-The tap spread and insertion meet the specification's 15 ps and 650 ps, but the skew across the
-hierarchy misses its 120 ps by 17.6 ps, because the spine's tree spreads over 73 ps. The worst
-setup paths run from the frame-store exchange to slice 0 (``fsl_rd_data[50]``, -27.7 ps) and into
-the output merge. Hold repair added 6,046 buffers after the tree and 2,263 at global route, and
+The tap spread and insertion meet the specification's 15 ps and 650 ps. The flop spread with OCV
+(latest late less earliest early arrival over the flops of both levels, printed by the clock
+report of this run as "skew across the hierarchy") is 137.6 ps, because the spine's tree spreads
+over 73 ps. It is not the specification's skew, which counts late arrivals only and was not
+measured at this stage. The worst setup paths run from the frame-store exchange to slice 0
+(``fsl_rd_data[50]``, -27.7 ps) and into the output merge. Hold repair added 6,046 buffers after the tree and 2,263 at global route, and
 the design repair at global route added another 5,994 buffers for slew and capacitance.
 
 Floorplan rules (``make check-floorplan-top``) pass on run 10's placement: utilization 15.1% of
@@ -161,8 +163,8 @@ What was not run or not checked
 * No detailed route, extraction, GDS or full sign-off run, because global route still leaves
   34 tracks of overflow. Whether the snapped west pair clears the port-edge faults is open.
 * The notch pins still touch the notch, so a detailed route will report the 1,056 faults again.
-* Skew across the hierarchy (137.6 ps) is over its limit, and setup is short by 27.7 ps at
-  global route.
+* The specification's skew across the hierarchy was not measured at global route, and setup is
+  short by 27.7 ps there.
 * The specification's Top floorplan section still gives the old die (553.392 x 395.28 um), the
   west pair at x = 1.08 um and a strip of 30.24 um.
 * Runs 6, 8, 9 and 11 were built in a scratch folder from the same netlist and scripts, with the

@@ -32,9 +32,12 @@ SCAN_SLICE_LAYOUT ?= $(CHECK_SLICE_DIR)/6_final.odb
 SCAN_SLICE_CHAINS ?= $(CHECK_SLICE_DIR)/scan_chains.txt
 SCAN_TOP_LAYOUT ?= $(CHECK_TOP_DIR)/6_final.odb
 SCAN_TOP_CHAINS ?= $(CHECK_TOP_DIR)/scan_chains.txt
+IR_SLICE_REPORT ?= build/signoff/tbu_slice/report.json
+IR_TOP_REPORT ?= build/signoff/tbu/report.json
 
 .PHONY: checks reset-x reset-x-slice reset-x-top slvt-share slvt-share-slice slvt-share-top \
-  hold-buffer-area hold-buffer-area-slice hold-buffer-area-top slice-utilization scan-shift scan-shift-slice scan-shift-top
+  hold-buffer-area hold-buffer-area-slice hold-buffer-area-top slice-utilization scan-shift scan-shift-slice scan-shift-top \
+  ir-split
 
 checks: reset-x slvt-share hold-buffer-area slice-utilization scan-shift
 
@@ -98,3 +101,7 @@ scan-shift-top:
 	$(PYTHON) scripts/scan_shift.py $(CHECKS_DIR)/scan_shift/tbu/netlist.v --sim "$(SIM_CMD)" \
 	  --cell-models $(CHECK_CELL_MODELS) --chains $(SCAN_TOP_CHAINS) \
 	  --block $(CHECKS_DIR)/scan_shift/tbu/tbu_slice.v --block-chains $(SCAN_SLICE_CHAINS) --work $(CHECKS_DIR)/scan_shift
+
+# IR drop of both levels against their shares, from the two sign-off reports
+ir-split:
+	$(PYTHON) scripts/ir_split.py --slice $(IR_SLICE_REPORT) --top $(IR_TOP_REPORT)

@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import math
 import re
 import subprocess
 import sys
@@ -64,6 +65,110 @@ def merged_gds(path):
     return f"holds 4 instances of tbu_slice, whose cell holds {shapes} shapes and {children} cell instances"
 
 
+# Worst slack of each interface: the top's views in their wrapper, and the top's sign-off run
+INTERFACES = ("ing", "ec", "fs", "ahb")
+DIRECTIONS = ("input", "output")
+CHECKS = ("setup", "hold")
+CORNERS = {"slow": "SS", "fast": "FF"}
+PORT = re.compile(r"^(%s)_[^/]*$" % "|".join(INTERFACES))
+
+
+def finite(text):
+    value = float(text)
+    if not math.isfinite(value):
+        raise ValueError(text)
+    return value
+
+
+def view_timing(folder):
+    figures = {}
+    arrivals = {}
+    for corner in CORNERS:
+        path = folder / "work" / f"view_timing_{corner}.txt"
+        if not path.is_file():
+            fail(f"{path}: missing")
+        for line in path.read_text().splitlines():
+            fields = line.split("\t")
+            try:
+                if fields[0] == "group" and len(fields) == 7:
+                    figures[(fields[1], fields[2], fields[3], corner)] = finite(fields[4])
+                elif fields[0] == "chip_arrival" and len(fields) == 3:
+                    arrivals[(fields[1], corner)] = finite(fields[2])
+                elif fields[0] != "session":
+                    fail(f"{path}: unreadable line {line!r}")
+            except ValueError:
+                fail(f"{path}: unreadable line {line!r}")
+    return figures, arrivals
+
+
+# Sign-off's table of paths lists the worst path of each endpoint as
+# slack, min or max, check, flag, slack in ns, endpoint, startpoint.
+def signoff_timing(folder):
+    figures = {}
+    for corner, name in CORNERS.items():
+        path = folder / "tbu" / "timing" / "func" / name / "sta.tsv"
+        if not path.is_file():
+            fail(f"{path}: missing")
+        rows = 0
+        for line in path.read_text().splitlines():
+            fields = line.split("\t")
+            if fields[0] != "slack":
+                continue
+            if len(fields) != 7:
+                fail(f"{path}: unreadable line {line!r}")
+            check = fields[2]
+            if check in ("setup", "hold"):
+                direction, port = "input", fields[6]
+            elif check in ("output setup", "output hold"):
+                direction, port, check = "output", fields[5], check.split()[1]
+            else:
+                continue
+            try:
+                slack = finite(fields[4]) * 1000
+            except ValueError:
+                fail(f"{path}: unreadable line {line!r}")
+            rows += 1
+            found = PORT.match(port)
+            if found:
+                key = (found.group(1), direction, check, corner)
+                figures[key] = min(slack, figures.get(key, slack))
+        if rows == 0:
+            fail(f"{path}: no setup or hold path")
+    return figures
+
+
+def slack_table(folder, signoff):
+    view, arrivals = view_timing(folder)
+    top = signoff_timing(signoff)
+    keys = [(interface, direction, check, corner) for interface in INTERFACES for direction in DIRECTIONS
+            for corner in CORNERS for check in CHECKS]
+    for figures, where in ((view, "the wrapper's sessions"), (top, "the top's sign-off run")):
+        missing = [key for key in keys if key not in figures]
+        if missing:
+            fail(f"no figure in {where} for {[' '.join(key) for key in missing[:4]]} ({len(missing)} in all)")
+    for clock in ("clk_core", "hclk"):
+        for corner in CORNERS:
+            if (clock, corner) not in arrivals:
+                fail(f"no chip arrival of {clock} at the {corner} corner in the wrapper's sessions")
+    means = ", ".join(f"{clock} {arrivals[(clock, 'slow')]:.2f} ps at SS and {arrivals[(clock, 'fast')]:.2f} at FF"
+                      for clock in ("clk_core", "hclk"))
+    lines = ["Top views read back: worst slack (ps) of each interface, the top's Liberty views in a one-instance "
+             "wrapper (work/view_timing_*.txt) against the top's sign-off run "
+             f"({signoff}/tbu/timing/func/*/sta.tsv)",
+             f"The wrapper's chip clocks arrive at sign-off's mean clock arrival at the top's registers: {means}.",
+             "Sign-off lists the worst path of each endpoint only, so its input figure is the worst among the "
+             "endpoints whose worst path starts at the interface.",
+             "  interface  dir     corner  setup view  sign-off  difference  hold view  sign-off  difference"]
+    for interface, direction, _, corner in keys[::2]:
+        row = [f"  {interface + '_*':9s}  {direction:6s}  {CORNERS[corner]:6s}"]
+        for check in CHECKS:
+            own = view[(interface, direction, check, corner)]
+            other = top[(interface, direction, check, corner)]
+            row.append(f"{own:+10.2f}  {other:+8.2f}  {own - other:+10.2f}")
+        lines.append("  ".join(row))
+    return lines + [""]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", type=Path, required=True)
@@ -96,6 +201,8 @@ def main():
         views_warnings += [re.sub(r"^\[WARNING [^]]*\]\s*", "", line.strip())
                            for line in log.read_text().splitlines() if "WARNING" in line]
     views_note = "; ".join(sorted(set(views_warnings))) or "no warning in the sessions' logs"
+    views_read = ("pins checked against the other views, linked and timed in a one-instance wrapper at SS and FF; "
+                  "worst slack of each interface below")
 
     # Files: source (None where made here), made by, checked, not checked
     files = {
@@ -125,12 +232,12 @@ def main():
                       "not read by sign-off, whose equivalence check reads the routed DEF"),
         "tbu/tbu.spef": (arguments.top_dir / "6_final.spef", top_flow, "read by the report's top and flat sessions",
                          "sign-off extracts its own parasitics; the two were not compared"),
-        "tbu/tbu.lef": (None, f"flow/tbu/top_views.tcl from the routed top, {made_here}", "-",
-                        "not read by any check; pins and obstructions not compared with the GDS"),
-        "tbu/tbu_slow.lib": (None, f"flow/tbu/top_views.tcl at SS with the slices' slow views, {made_here}", "-",
-                             f"not compared with the top's own timing; {views_note}"),
-        "tbu/tbu_fast.lib": (None, f"flow/tbu/top_views.tcl at FF with the slices' fast views, {made_here}", "-",
-                             f"not compared with the top's own timing; {views_note}"),
+        "tbu/tbu.lef": (None, f"flow/tbu/top_views.tcl from the routed top, {made_here}", views_read,
+                        "pins and obstructions not compared with the GDS"),
+        "tbu/tbu_slow.lib": (None, f"flow/tbu/top_views.tcl at SS with the slices' slow views, {made_here}",
+                             views_read, f"arcs not compared one by one with the top's own timing; {views_note}"),
+        "tbu/tbu_fast.lib": (None, f"flow/tbu/top_views.tcl at FF with the slices' fast views, {made_here}",
+                             views_read, f"arcs not compared one by one with the top's own timing; {views_note}"),
         "tbu/tbu_func.sdc": (Path("constraints/tbu_func.sdc"), "constraints/", "signoff", "-"),
         "tbu/tbu_shift.sdc": (Path("constraints/tbu_shift.sdc"), "constraints/", "signoff", "-"),
         "htree/flow/tbu/htree.tcl": (Path("flow/tbu/htree.tcl"), history("flow/tbu/htree.tcl"), "-",
@@ -142,6 +249,8 @@ def main():
         "budgets/port_budgets.txt": (None, f"scripts/timing_report.py from the constraints as the timer read them, "
                                            f"{made_here}", "-", "-"),
         "timing_report.txt": (None, f"scripts/timing_report.py, {made_here}", "-", "-"),
+        "integration_tables.rst": (None, f"scripts/integration_tables.py from the routed top's DEF and the hclk "
+                                         f"sessions in work/, {made_here}", "-", "-"),
     }
 
     handed = sorted(str(path.relative_to(folder)) for path in folder.rglob("*")
@@ -176,6 +285,7 @@ def main():
                   f"    checked  {checked}",
                   f"    not      {unchecked}",
                   ""]
+    lines += slack_table(folder, arguments.signoff)
     (folder / "MANIFEST.txt").write_text("\n".join(lines))
     print(f"manifest of {len(files)} files in {folder / 'MANIFEST.txt'}")
 

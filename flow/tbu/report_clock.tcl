@@ -111,7 +111,9 @@ puts [format "slice flops: early from %.2f, late to %.2f, mean midway %.2f ps" \
   [tcl::mathfunc::min {*}$slice_early] [tcl::mathfunc::max {*}$slice_late] $slice_mean]
 puts [format "insertion to the slowest flop: %.2f ps (spine %.2f, slices %.2f)" \
   [tcl::mathfunc::max {*}$all_late] [tcl::mathfunc::max {*}$spine_late] [tcl::mathfunc::max {*}$slice_late]]
-puts [format "skew across the hierarchy: %.2f ps (latest late less earliest early)" \
+# The specification's skew counts late arrivals only and is measured by scripts/clock_tree.tcl.
+# This is the full window that OCV opens over the flops of both levels.
+puts [format "flop spread with OCV, both levels: %.2f ps (latest late less earliest early, no common path credited)" \
   [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_early]}]]
 puts [format "spine mean less slice mean: %+.2f ps" [expr {$spine_mean - $slice_mean}]]
 
