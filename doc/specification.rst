@@ -634,42 +634,161 @@ four taps may spread by up to 15 ps (see `Clock structure`_), and in release-1 t
 and the slices' mean arrival came out about 5 ps apart. The slice's own check is also more
 pessimistic than the top. It times an input from a reference flop at the mean with the late
 derate and the capturing flop with the early one, with no common path between them, which on the
-rows of release-2 cost about 35 ps more than the top saw. We count none of that in the margin.
+rows of release-2 cost about 40 ps more than the top saw. We count none of that in the margin.
 
-=================================  =====  ===========  ===========  ================  ======
-ports                              dir    spine share  slice share  worst spine side  margin
-=================================  =====  ===========  ===========  ================  ======
-``ing_data``                       in     445 ps       232.9 ps     424.4 ps, R180    20.6
-``ing_param``                      in     365 ps       312.9 ps     343.1 ps, R0      21.9
-``ing_valid``                      in     338.95 ps    338.95 ps    238.2 ps, R180    100.7
-``ing_ready``                      out    405 ps       272.9 ps     381.4 ps, R180    23.6
-``fsl_fetch_tile``,                out    445 ps       232.9 ps     422.9 ps, R0      22.1
-``fsl_fetch_valid``
-``fsl_fetch_ready``, ``fsl_landed``  in   465 ps       212.9 ps     443.3 ps, MX      21.7
-``fsl_rd_valid``                   in     460 ps       217.9 ps     439.3 ps, R0      20.7
-``fsl_rd_data``                    in     505 ps       172.9 ps     483.6 ps, R0      21.4
-``fsl_wr_valid``                   out    450 ps       227.9 ps     429.0 ps, R0      21.0
-``fsl_wr_ready``                   in     415 ps       262.9 ps     394.2 ps, R0      20.8
-``fsl_wr_data``                    out    505 ps       172.9 ps     483.7 ps, MX      21.3
-``fsl_wr_tile``, ``fsl_wr_last``   out    485 ps       192.9 ps     462.5 ps, R0      22.5
-``lvl_valid``                      out    440 ps       237.9 ps     419.8 ps, MX      20.2
-``lvl_ready``                      in     445 ps       232.9 ps     421.5 ps, MX      23.5
-``lvl_last``                       out    490 ps       187.9 ps     466.7 ps, MY      23.3
-``lvl_data``                       out    515 ps       162.9 ps     491.9 ps, MX      23.1
-``tsr_*``                          out    358.95 ps    318.95 ps    314.5 ps, MX      44.4
-``tsr_ready``, ``rfr_ready``       in     338.95 ps    338.95 ps    283.5 ps, MX      55.5
-``rfr_valid``, ``rfr_data``        out    415 ps       262.9 ps     391.1 ps, R0      23.9
-``run_in``                         in     455 ps       222.9 ps     420.0 ps, MX      35.0
-``run_out``                        out    500 ps       177.9 ps     407.8 ps, R180    92.2
-``rst_core_n``                     in     495 ps       182.9 ps     470.7 ps, R0      24.3
-``err_frame``                      out    358.95 ps    318.95 ps    240.5 ps, MX      118.5
-=================================  =====  ===========  ===========  ================  ======
+.. list-table:: Slice port budgets (ps) against the spine side in run release-2
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - spine share
+     - slice share
+     - worst spine side, placement
+     - margin
+   * - ``ing_data``
+     - in
+     - 445
+     - 232.9
+     - 424.4, R180
+     - 20.6
+   * - ``ing_param``
+     - in
+     - 365
+     - 312.9
+     - 343.1, R0
+     - 21.9
+   * - ``ing_valid``
+     - in
+     - 338.95
+     - 338.95
+     - 238.2, R180
+     - 100.7
+   * - ``ing_ready``
+     - out
+     - 405
+     - 272.9
+     - 381.4, R180
+     - 23.6
+   * - ``fsl_fetch_valid``, ``fsl_fetch_tile``
+     - out
+     - 445
+     - 232.9
+     - 422.9, R0
+     - 22.1
+   * - ``fsl_fetch_ready``, ``fsl_landed``
+     - in
+     - 465
+     - 212.9
+     - 443.3, MX
+     - 21.7
+   * - ``fsl_rd_valid``
+     - in
+     - 460
+     - 217.9
+     - 439.3, R0
+     - 20.7
+   * - ``fsl_rd_data``
+     - in
+     - 505
+     - 172.9
+     - 483.6, R0
+     - 21.4
+   * - ``fsl_wr_valid``
+     - out
+     - 450
+     - 227.9
+     - 429.0, R0
+     - 21.0
+   * - ``fsl_wr_ready``
+     - in
+     - 415
+     - 262.9
+     - 394.2, R0
+     - 20.8
+   * - ``fsl_wr_data``
+     - out
+     - 505
+     - 172.9
+     - 483.7, MX
+     - 21.3
+   * - ``fsl_wr_tile``, ``fsl_wr_last``
+     - out
+     - 485
+     - 192.9
+     - 462.5, R0
+     - 22.5
+   * - ``lvl_valid``
+     - out
+     - 440
+     - 237.9
+     - 419.8, MX
+     - 20.2
+   * - ``lvl_ready``
+     - in
+     - 445
+     - 232.9
+     - 421.5, MX
+     - 23.5
+   * - ``lvl_last``
+     - out
+     - 490
+     - 187.9
+     - 466.7, MY
+     - 23.3
+   * - ``lvl_data``
+     - out
+     - 515
+     - 162.9
+     - 491.9, MX
+     - 23.1
+   * - ``tsr_valid``, ``tsr_last``, ``tsr_data``
+     - out
+     - 358.95
+     - 318.95
+     - 314.5, MX
+     - 44.4
+   * - ``tsr_ready``, ``rfr_ready``
+     - in
+     - 338.95
+     - 338.95
+     - 283.5, MX
+     - 55.5
+   * - ``rfr_valid``, ``rfr_data``
+     - out
+     - 415
+     - 262.9
+     - 391.1, R0
+     - 23.9
+   * - ``run_in``
+     - in
+     - 455
+     - 222.9
+     - 420.0, MX
+     - 35.0
+   * - ``run_out``
+     - out
+     - 500
+     - 177.9
+     - 407.8, R180
+     - 92.2
+   * - ``rst_core_n``
+     - in
+     - 495
+     - 182.9
+     - 470.7, R0
+     - 24.3
+   * - ``err_frame``
+     - out
+     - 358.95
+     - 318.95
+     - 240.5, MX
+     - 118.5
 
 The spine shares of outputs include the 20 ps of uncertainty. The latest spine sides belong to
 the ports whose spine registers stand far from the slice. The exchange's row registers and write
 stages are at x = 330 to 440 um and the level stages of the output merge at x = 440 to 485 um
 beside the notch, while the ingress stages of the east slices lie across the spine from their
-ports. Eight ``ing_data`` and two ``rfr_data`` pins over the four slices have no spine path at
+ports. ``ing_data[153:148]`` of every slice and ``rfr_data[3:2]`` of most have no spine path at
 the top and are left out.
 
 Two hops of the run-state ring, 0 to 1 and 2 to 3, go from slice to slice across the spine with
@@ -684,19 +803,28 @@ table are those of this release's slices and have more to spare.
 
 The minimum delays stay 0 where the spine side allows it. Every input arrives from the spine at
 least 10.8 ps after the mean edge at FF (``ing_data``), and most outputs need nothing held past
-it. Two groups need more. The fetch stage of the R180 slice is clocked late, so ``fsl_fetch_tile``
-must be held 39.0 ps past the mean at SS and 15.6 ps at FF, and ``tsr_data`` and ``tsr_last`` must
-be held 10.1 ps at SS. Their minimum output delays are the requirement plus the same margin,
-rounded up, -60 and -35 ps. One value serves both corners, so at FF it asks about 24 ps more than
-the spine needs. The sign-off configuration caps the minimum input delays at 0.
+it. Two groups need more, because their spine registers stand beside the slice pins and are
+clocked after the slice's mean arrival. ``fsl_fetch_tile`` of the R180 slice must be held 39.0 ps
+past the mean at SS and 15.6 ps at FF, and ``tsr_data`` and ``tsr_last`` 10.1 ps at SS. Their
+minimum output delays are the requirement plus the same margin, rounded up, -60 and -35 ps. One
+value serves both corners, so at FF it asks about 24 ps more than the spine needs. The sign-off
+configuration caps the minimum input delays at 0.
 
 The hand-off's timing report gives the spine side of every port group in each placement against
 its share, the ring hops against their room and the hold side against the minimum delays, and
-marks any that is over. Release-2's slice was built against the even split. In its own timing
-against these budgets it misses on the rows, levels and write data by 35 to 52 ps, on
-``lvl_ready`` and ``fsl_wr_ready`` into clock gates by 34 and 31 ps, on ``ing_data``,
-``fsl_fetch_ready`` and ``rst_core_n`` by 6 to 15 ps, and at FF on the hold of
-``fsl_fetch_tile`` (14.1 ps) and ``tsr_data`` (3.0 ps).
+marks any that is over.
+
+These shares are derived but not yet in force: the slice's constraints still split every port
+evenly, because a slice rebuilt against them (placed and routed with the new constraints, not
+signed off) missed its own share on six groups, by 10.6 ps on ``fsl_rd_data``, 4.4 ps on
+``lvl_ready`` (into a clock gate), 0.6 ps on ``ing_data`` and 0.1 ps on ``fsl_fetch_ready`` at
+SS, and on the FF hold of ``fsl_rd_data`` (7.9 ps) and ``fsl_fetch_tile`` (4.8 ps). The rows
+carry about 65 ps of hold buffers that a minimum input delay of 0 forces, although the spine's
+earliest row arrives 78.8 ps after the mean at FF, and a minimum delay of 55 ps on the rows alone
+closed them (+35.5 ps setup, +33.7 ps hold) in a trial. That needs the minimum input delays above
+0, which the slice's sign-off configuration does not yet allow, and ``lvl_ready`` needs its
+registers out of clock gating or a register ahead of the gate. Until then the even split stands,
+and the report marks the groups whose spine side is over half the period.
 
 Clock structure
 ---------------

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 import textwrap
-from collections import OrderedDict
+from collections import Counter, OrderedDict
 from pathlib import Path
 
 LEVELS = ("tbu_slice", "tbu", "flat")
@@ -29,7 +29,7 @@ def read_session(path):
     if not path.is_file():
         fail(f"no session output {path}")
     paths = {}
-    values = {"slice_ports": {}}
+    values = {"taps": {}, "pins": {}, "ring": {}}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
         kind = fields[0]
@@ -40,11 +40,14 @@ def read_session(path):
             paths[(name, delay)] = (float(slack), start, end)
         elif kind == "own_mean" and len(fields) == 2:
             values["own_mean"] = float(fields[1])
-        elif kind == "slice_ports" and len(fields) == 7:
-            index = int(fields[1])
-            values["slice_ports"][index] = {
-                "tap": float(fields[2]), "latest_in": float(fields[3]), "latest_pin": fields[4],
-                "earliest_out": float(fields[5]), "earliest_pin": fields[6]}
+        elif kind == "slice_tap" and len(fields) == 3:
+            values["taps"][int(fields[1])] = float(fields[2])
+        elif kind == "slice_pin" and len(fields) == 6 and fields[3] in ("input", "output"):
+            index, port, direction, setup, hold = int(fields[1]), fields[2], fields[3], fields[4], fields[5]
+            values["pins"][(index, port)] = (direction, None if setup == "-" else float(setup),
+                                             None if hold == "-" else float(hold))
+        elif kind == "ring_wire" and len(fields) == 4:
+            values["ring"][(int(fields[1]), int(fields[2]))] = None if fields[3] == "-" else float(fields[3])
         else:
             fail(f"{path}:{number}: unparsed line: {line}")
     if ("worst", "max") not in paths or ("worst", "min") not in paths:
@@ -143,10 +146,10 @@ def read_written_sdc(path):
     return ports, periods
 
 
-def read_uncertainty(path):
-    match = re.search(r"set_clock_uncertainty -setup ([0-9.]+) clk_core", path.read_text())
+def read_uncertainty(path, check="setup"):
+    match = re.search(rf"set_clock_uncertainty -{check} ([0-9.]+) clk_core", path.read_text())
     if not match:
-        fail(f"{path}: no setup uncertainty of clk_core")
+        fail(f"{path}: no {check} uncertainty of clk_core")
     return float(match.group(1))
 
 
@@ -171,6 +174,15 @@ def budget_rows(ports, periods):
                entry.get("driver", "-") if entry["direction"] == "input" else "-",
                entry.get("load", "-") if entry["direction"] == "output" else "-")
         groups.setdefault(key, []).append(port)
+    # An interface whose ports have several budgets is listed by its signals.
+    split = Counter(key[:2] for key in groups)
+    labels = {}
+    for key, members in groups.items():
+        if split[key[:2]] > 1:
+            labels[key] = ", ".join(sorted({port.split("[")[0] + ("[*]" if "[" in port else "") for port in members}))
+        else:
+            labels[key] = key[0]
+    width = max([12] + [len(label) for label in labels.values()])
     rows = []
     for key, members in groups.items():
         interface, direction, clock, high, low, reference, driver, load = key
@@ -178,9 +190,140 @@ def budget_rows(ports, periods):
             delays = f"{'-':>8} {'-':>6} {'-':>6}"
         else:
             delays = f"{high:8.2f} {high / periods[clock]:6.1%} {low:6.2f}"
-        rows.append(f"  {interface:<12} {direction:<6} {len(members):>5}  {clock:<8} {delays}  {reference:<13} "
+        rows.append(f"  {labels[key]:<{width}} {direction:<6} {len(members):>5}  {clock:<8} {delays}  {reference:<13} "
                     f"{driver:<18} {load}")
-    return rows
+    return rows, width
+
+
+# Slice port budgets against the spine side
+def bus_of(port):
+    return port.split("[")[0]
+
+
+def spine_sides(sessions, corner, period, hold_uncertainty):
+    top = sessions[("tbu", "func", corner)][1]
+    own_mean = sessions[("tbu_slice", "func", corner)][1].get("own_mean")
+    if own_mean is None:
+        fail(f"no mean clock arrival in the slice's func {corner} session")
+    if sorted(top["taps"]) != [0, 1, 2, 3] or not top["pins"]:
+        fail(f"no slice taps or slice pins in the top's func {corner} session")
+    means = {index: tap + own_mean for index, tap in top["taps"].items()}
+    sides = {}
+    for (index, port), (direction, setup, hold) in top["pins"].items():
+        mean = means[index]
+        if direction == "input":
+            setup_side = None if setup is None else setup - mean
+            hold_side = None if hold is None else hold - mean
+        else:
+            setup_side = None if setup is None else mean + period - setup
+            hold_side = None if hold is None else hold - mean - hold_uncertainty
+        sides[(index, port)] = (direction, setup_side, hold_side)
+    return sides, means, own_mean
+
+
+def port_budget_tables(sessions, folder):
+    slice_sdc = folder / "tbu_slice_func.sdc"
+    budgets, periods = read_written_sdc(slice_sdc)
+    period = periods["clk_core"]
+    setup_uncertainty = read_uncertainty(slice_sdc, "setup")
+    hold_uncertainty = read_uncertainty(slice_sdc, "hold")
+    corners = {corner: spine_sides(sessions, corner, period, hold_uncertainty) for corner in CORNERS}
+    sides, means, own_mean = corners["slow"]
+
+    # Setup at SS, per placement
+    # The spine's share is the slice's max delay, plus the setup uncertainty on outputs, where the
+    # spine side counts it too.
+    rows = OrderedDict()
+    untimed = OrderedDict()
+    for (index, port), (direction, setup_side, _) in sorted(sides.items(), key=lambda item: (item[1][0], item[0][1])):
+        entry = budgets.get(port)
+        if entry is None or entry.get("max") is None or entry.get("min") is None:
+            fail(f"slice port {port} has no port budget in {slice_sdc}")
+        if entry["direction"] != direction:
+            fail(f"slice port {port} is an {direction} at the top and an {entry['direction']} in the slice")
+        bus = bus_of(port)
+        row = rows.setdefault(bus, {"direction": direction, "sides": {}, "margin": None})
+        if setup_side is None:
+            untimed.setdefault(bus, set()).add((index, port))
+            continue
+        share = entry["max"] + (setup_uncertainty if direction == "output" else 0.0)
+        row["sides"][index] = max(row["sides"].get(index, -1e9), setup_side)
+        margin = share - setup_side
+        if row["margin"] is None or margin < row["margin"][0]:
+            row["margin"] = (margin, share)
+    lines = [f"Slice port budgets, func: spine side against its share, SS, top with views (ps from the slice's "
+             f"mean flop arrival, its tap plus its own {own_mean:.1f} ps)",
+             f"  {'port':<16} {'dir':<3} {'share':>7} {'of T':>5} " +
+             " ".join(f"{name:>7}" for name in SLICE_ORIENTATIONS) + f" {'margin':>8}"]
+    over = 0
+    for bus, row in rows.items():
+        if row["margin"] is None:
+            lines.append(f"  {bus:<16} {row['direction'][:3]:<3} {'-':>7} {'-':>5} " +
+                         " ".join(f"{'-':>7}" for _ in SLICE_ORIENTATIONS) + f" {'untimed':>8}")
+            continue
+        margin, share = row["margin"]
+        mark = "*" if margin < 0 else " "
+        over += margin < 0
+        placements = " ".join(f"{row['sides'][index]:7.1f}" if index in row["sides"] else f"{'-':>7}"
+                              for index in range(4))
+        lines.append(f"  {bus:<16} {row['direction'][:3]:<3} {share:7.1f} {share / period:5.0%} {placements} "
+                     f"{margin:+8.1f}{mark}")
+    lines.append(f"  The share is the slice's max delay of the port, plus the {setup_uncertainty:g} ps setup uncertainty "
+                 f"on outputs, which the spine side includes. The slice gets the rest of the {period:g} ps.")
+    if untimed:
+        lines.append("  Pins without a spine path at the top, over the four slices: " +
+                     ", ".join(f"{bus} {len(pins)} ({len({port for _, port in pins})} ports)"
+                               for bus, pins in untimed.items()) + ".")
+
+    # Ring hops from slice to slice
+    # The two budgets together cover the hop: the sender's share and the receiver's share leave
+    # the period less the uncertainty for the wire, counted between the two slices' means.
+    top = sessions[("tbu", "func", "slow")][1]
+    if sorted(top["ring"]) != [(0, 1), (1, 2), (2, 3), (3, 0)]:
+        fail("the top's func slow session lacks some ring hop")
+    run_in = min(entry["max"] for port, entry in budgets.items() if bus_of(port) == "run_in")
+    run_out = min(entry["max"] for port, entry in budgets.items() if bus_of(port) == "run_out")
+    allowance = run_in + run_out + setup_uncertainty - period
+    direct = [(hop, wire) for hop, wire in sorted(top["ring"].items()) if wire is not None]
+    if not direct:
+        fail("no ring hop runs from slice to slice")
+    for (sender, receiver), wire in direct:
+        time = wire + means[sender] - means[receiver]
+        margin = allowance - time
+        over += margin < 0
+        lines.append(f"  ring {sender} to {receiver}: run_out to run_in {time:.1f} ps against {allowance:.1f} ps "
+                     f"(run_in {run_in:g} + run_out {run_out:g} + {setup_uncertainty:g} - {period:g}), margin "
+                     f"{margin:+.1f}{' *' if margin < 0 else ''}")
+
+    # Hold, worst placement at each corner
+    lines.append("")
+    lines.append("Slice port budgets, func: spine side of hold against the minimum delays, top with views (ps past the "
+                 "mean; outputs: how long the spine needs them held)")
+    lines.append(f"  {'port':<16} {'dir':<3} {'bound':>7} {'SS':>7} {'':<4} {'FF':>7} {'':<4} {'margin':>8}")
+    for bus, row in rows.items():
+        direction = row["direction"]
+        ports = [port for port in budgets if bus_of(port) == bus]
+        bounds = [budgets[port]["min"] if direction == "input" else -budgets[port]["min"] for port in ports]
+        bound = (max(bounds) if direction == "input" else min(bounds)) + 0.0
+        worst = {}
+        for corner in CORNERS:
+            found = [(value[2], index) for (index, port), value in corners[corner][0].items()
+                     if bus_of(port) == bus and value[2] is not None]
+            if found:
+                worst[corner] = min(found) if direction == "input" else max(found)
+        if not worst:
+            lines.append(f"  {bus:<16} {direction[:3]:<3} {bound:7.1f} {'untimed':>7}")
+            continue
+        margins = [(value - bound) if direction == "input" else (bound - value) for value, _ in worst.values()]
+        margin = min(margins)
+        over += margin < 0
+        cells = " ".join(f"{worst[corner][0]:7.1f} {SLICE_ORIENTATIONS[worst[corner][1]]:<4}" if corner in worst
+                         else f"{'-':>7} {'':<4}" for corner in CORNERS)
+        lines.append(f"  {bus:<16} {direction[:3]:<3} {bound:7.1f} {cells} {margin:+8.1f}{'*' if margin < 0 else ' '}")
+    lines.append(f"  The bound is the slice's min input delay, or its min output delay negated. The spine side of an "
+                 f"output leaves out the {hold_uncertainty:g} ps hold uncertainty, which the slice's own check charges.")
+    lines.append(f"  * over the share or the bound: {over}")
+    return lines
 
 
 # Exceptions and their reasons
@@ -292,37 +435,17 @@ def main():
                    f"{signed(hold_flat[0]):>9}  {setup_flat[1]} -> {setup_flat[2]}")
     out.append("")
 
-    # Slice crossings and budgets
-    top_ports, top_periods = read_written_sdc(arguments.sessions / "tbu_func.sdc")
-    slice_ports, slice_periods = read_written_sdc(arguments.sessions / "tbu_slice_func.sdc")
-    period = top_periods["clk_core"]
-    budgets = sorted({entry["max"] for entry in slice_ports.values() if "max" in entry})
-    if len(budgets) != 1:
-        fail(f"the slice's functional port budgets are not one value: {budgets}")
-    budget = budgets[0]
-    own_mean = sessions[("tbu_slice", "func", "slow")][1].get("own_mean")
-    placements = sessions[("tbu", "func", "slow")][1]["slice_ports"]
-    if own_mean is None or sorted(placements) != [0, 1, 2, 3]:
-        fail("the slice's mean clock arrival or the ports of some slice are missing")
-    out.append(f"Slice crossings, func, flat slack; outside time against the slice's budget of {budget:.2f} ps "
-               f"({budget / period:.0%}), SS, top with views")
-    uncertainty = read_uncertainty(arguments.sessions / "tbu_slice_func.sdc")
-    out.append(f"  {'slice':<10} {'in setup':>9} {'in hold':>9} {'out setup':>9} {'out hold':>9} "
-               f"{'outside in':>10} {'outside out':>11}  latest input, earliest output")
+    # Slice crossings
+    out.append("Slice crossings, func, flat slack")
+    out.append(f"  {'slice':<10} {'in setup':>9} {'in hold':>9} {'out setup':>9} {'out hold':>9}")
     for index in range(4):
         cells = [path_of(sessions, "flat", "func", corner, f"slice_{direction}_{index}", delay)[0]
                  for direction in ("in", "out") for delay, corner in (("max", "slow"), ("min", "fast"))]
-        ports = placements[index]
-        mean = ports["tap"] + own_mean
-        outside_in = ports["latest_in"] - mean
-        outside_out = mean + period - ports["earliest_out"]
-        over_in = "*" if outside_in > budget else " "
-        over_out = "*" if outside_out > budget + uncertainty else " "
-        out.append(f"  {index} {SLICE_ORIENTATIONS[index]:<8} {' '.join(f'{signed(cell):>9}' for cell in cells)} "
-                   f"{outside_in:9.1f}{over_in} {outside_out:10.1f}{over_out}  {ports['latest_pin']}, "
-                   f"{ports['earliest_pin']}")
-    out.append(f"  Outside time counts from the slice's mean flop arrival, its tap plus its own mean of {own_mean:.1f} ps. "
-               f"Outside out includes the {uncertainty:g} ps setup uncertainty. * over the budget.")
+        out.append(f"  {index} {SLICE_ORIENTATIONS[index]:<8} {' '.join(f'{signed(cell):>9}' for cell in cells)}")
+    out.append("")
+
+    # Slice port budgets against the spine side
+    out += port_budget_tables(sessions, arguments.sessions)
     out.append("")
 
     # Clock
@@ -354,15 +477,15 @@ def main():
              "Delays in ps from the clock's mean arrival at the level's registers (or from the clock pin), "
              "fraction of the clock's period, driver of inputs and load (fF) of outputs.",
              "The slice's set is one for all four placements (R0, MY, R180, MX).", ""]
-    header = (f"  {'interface':<12} {'dir':<6} {'ports':>5}  {'clock':<8} {'max':>8} {'of T':>6} {'min':>6}  "
-              f"{'counted from':<13} {'driver':<18} load")
     for level in ("tbu_slice", "tbu"):
         for mode in MODES:
             ports, periods = read_written_sdc(arguments.sessions / f"{level}_{mode}.sdc")
-            rows = budget_rows(ports, periods)
+            rows, width = budget_rows(ports, periods)
             if not rows:
                 fail(f"no port budget in the {level} {mode} constraints")
             clocks = ", ".join(f"{name} {value:g} ps" for name, value in periods.items())
+            header = (f"  {'interface':<{width}} {'dir':<6} {'ports':>5}  {'clock':<8} {'max':>8} {'of T':>6} "
+                      f"{'min':>6}  {'counted from':<13} {'driver':<18} load")
             table += [f"{level}, {mode} ({clocks})", header] + rows + [""]
     arguments.budgets.write_text("\n".join(table))
     print(f"timing report in {arguments.report}, budgets in {arguments.budgets}")

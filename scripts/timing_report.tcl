@@ -118,6 +118,9 @@ if {$level eq "tbu_slice" && $mode eq "func"} {
   }
   puts $out [format "own_mean\t%.2f" $mean]
 }
+# Each slice pin's spine side: the latest setup arrival and earliest hold arrival at an input, the
+# earliest setup and latest hold required time at an output. Both required times come with the
+# spine's clock uncertainty, since it is charged at the spine flop.
 if {$level eq "tbu" && $mode eq "func"} {
   foreach slice $slices index {0 1 2 3} {
     with_output_to_variable text [list report_arrival [get_pins $slice/clk_core]]
@@ -125,36 +128,81 @@ if {$level eq "tbu" && $mode eq "func"} {
       puts "timing_report FAIL  no clk_core arrival at $slice"
       exit 1
     }
-    set latest_in -1e9
-    set earliest_out 1e9
+    puts $out [format "slice_tap\t%d\t%.2f" $index [expr {($early + $late) / 2.0}]]
+
+    set timed 0
     foreach pin [get_pins $slice/* -filter "direction != internal"] {
       set name [get_property $pin name]
       if {$name eq "clk_core" || [string match scan_* $name] || $name eq "test_mode"} {
         continue
       }
       set direction [get_property $pin direction]
+      set setup {}
+      set hold {}
       foreach edge {rise fall} {
         set arrival [get_property $pin arrival_max_$edge]
         set slack [get_property $pin slack_max_$edge]
-        if {$arrival eq "" || $slack eq "" || abs($slack) > 1e6} {
-          continue
+        if {$arrival ne "" && $slack ne "" && abs($slack) < 1e6} {
+          lappend setup [expr {$direction eq "input" ? $arrival : $arrival + $slack}]
         }
-        if {$direction eq "input" && $arrival > $latest_in} {
-          set latest_in $arrival
-          set latest_pin [get_full_name $pin]
-        }
-        if {$direction eq "output" && $arrival + $slack < $earliest_out} {
-          set earliest_out [expr {$arrival + $slack}]
-          set earliest_pin [get_full_name $pin]
+        set arrival [get_property $pin arrival_min_$edge]
+        set slack [get_property $pin slack_min_$edge]
+        if {$arrival ne "" && $slack ne "" && abs($slack) < 1e6} {
+          lappend hold [expr {$direction eq "input" ? $arrival : $arrival - $slack}]
         }
       }
+      set setup_bound [expr {$direction eq "input" ? "max" : "min"}]
+      set hold_bound [expr {$direction eq "input" ? "min" : "max"}]
+      set setup_time -
+      set hold_time -
+      if {[llength $setup] > 0} {
+        set setup_time [format %.2f [tcl::mathfunc::$setup_bound {*}$setup]]
+      }
+      if {[llength $hold] > 0} {
+        set hold_time [format %.2f [tcl::mathfunc::$hold_bound {*}$hold]]
+      }
+      if {$setup_time ne "-"} {
+        incr timed
+      }
+      puts $out "slice_pin\t$index\t$name\t$direction\t$setup_time\t$hold_time"
     }
-    if {$latest_in < 0 || $earliest_out > 1e8} {
+    if {$timed == 0} {
       puts "timing_report FAIL  no timed port of $slice"
       exit 1
     }
-    puts $out [format "slice_ports\t%d\t%.2f\t%.2f\t%s\t%.2f\t%s" $index [expr {($early + $late) / 2.0}] \
-      $latest_in $latest_pin $earliest_out $earliest_pin]
+  }
+}
+
+# Ring hops from slice to slice: the latest pin-to-pin time of each hop that does not pass a spine
+# flop. Both of its ends are slice budgets, so the two together must cover it.
+if {$level eq "tbu" && $mode eq "func"} {
+  foreach from {0 1 2 3} {
+    set to [expr {($from + 1) % 4}]
+    set sender [pins_of [lindex $slices $from]/run_out*]
+    set receiver [pins_of [lindex $slices $to]/run_in*]
+    set latest -
+    foreach path [find_timing_paths -through $sender -through $receiver -path_delay max \
+                    -group_path_count [llength $receiver] -endpoint_path_count 1] {
+      set times {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {$pin in $sender || $pin in $receiver} {
+          lappend times [get_property $point arrival]
+        }
+      }
+      if {[llength $times] != 2} {
+        puts "timing_report FAIL  ring hop $from to $to: path with [llength $times] slice pins"
+        exit 1
+      }
+      set wire [expr {[lindex $times 1] - [lindex $times 0]}]
+      if {$latest eq "-" || $wire > $latest} {
+        set latest $wire
+      }
+    }
+    if {$latest ne "-"} {
+      set latest [format %.2f $latest]
+    }
+    puts $out "ring_wire\t$from\t$to\t$latest"
   }
 }
 

@@ -92,3 +92,32 @@ puts [format "cells      %d, %.1f um2" $cells $cell_area]
 puts [format "hold cells %d, %.1f um2, %.2f%% of cell area" $hold_cells $hold_area \
   [expr {100.0 * $hold_area / $cell_area}]]
 puts [format "SLVT cells %d, %.1f%% of cells" $fast_cells [expr {100.0 * $fast_cells / $cells}]]
+
+# Ports
+# Worst setup and hold slack of each port or bus against the port budgets, with the worst path's
+# inner end. The scan and test pins are left out, since functional mode does not use them.
+set buses {}
+foreach port [get_ports * -filter "direction == input || direction == output"] {
+  set name [get_full_name $port]
+  set bus [regsub {\[[0-9]+\]$} $name ""]
+  if {$bus eq "clk_core" || [string match scan_* $bus] || $bus eq "test_mode"} {
+    continue
+  }
+  dict lappend buses $bus $port
+}
+foreach bus [lsort [dict keys $buses]] {
+  set ports [dict get $buses $bus]
+  set direction [get_property [lindex $ports 0] direction]
+  set side [expr {$direction eq "input" ? "-from" : "-to"}]
+  set line [format "port %-16s %-6s %4d" $bus $direction [llength $ports]]
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths $side $ports -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      append line [format "  %s %8s %-40s" $delay - "no constrained path"]
+      continue
+    }
+    set inner [get_property $path [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]
+    append line [format "  %s %+8.2f %-40s" $delay [get_property $path slack] [get_full_name $inner]]
+  }
+  puts $line
+}
