@@ -61,17 +61,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
+      "+test=backpressure,unequal_bands",
       "+test=latency_jump",
       "+test=all_temporal",
-      "+test=unequal_bands",
       "+test=one_tile",
       "+test=param_switch",
       "+test=core_reset",
       "+test=fetch_reset",
       "+test=reset_crossing",
       "+test=hreset",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=fs_toggle,fs_write_hold,fs_port_reset,fs_read_reset"
     ]
   },
   "spec": "doc/specification.rst",

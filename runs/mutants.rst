@@ -14,14 +14,17 @@ added where the specification says what a user would see.
      - First draw (all, control)
      - Second round (all, control)
      - Wrong hints and band 2 skips (all, control)
+     - Frame-store port slices (all, control)
    * - top (``tb/tbu_tb.sv``)
      - 24 of 30, 18 of 20
      - 29 of 30, 18 of 20
+     - 30 of 30, 18 of 20
      - 30 of 30, 18 of 20
    * - slice (``tb/tbu_slice_tb.sv``)
      - 26 of 30, 18 of 20
      - 27 of 30, 19 of 20
      - 28 of 30, 19 of 20
+     - not drawn again
 
 The second-round figures are the draw with the benches as they stood before
 the last changes (runs ``build/mut2/slice_before`` and ``build/mut2/top_before``),
@@ -32,6 +35,19 @@ drawn afresh. They were caught in both runs, and the other 47 are the same
 mutants. The top's control count of 18 differs from the 19 reported earlier
 because the level-bank mutant below was set aside in the earlier run and
 stayed undecided in these.
+
+The last column is the top's draw after the spine's three frame-store ports
+became register slices with a skid entry (``build/b-verif/signoff-top``). By
+then the bench checked ``fs_rd_ready`` against a model of the port and its
+two-line buffers, and it had four tests on the frame-store ports, which run
+together as ``+test=fs_toggle,fs_write_hold,fs_port_reset,fs_read_reset``.
+Sign-off allows twelve runs, so ``backpressure`` and ``unequal_bands`` now
+share one run as well. Seven of the 50 mutants lie in the exchange and its
+register slices, among them the read slice's ``main_free`` held at 0 (95),
+and one more in the same register slice where it feeds a slice (9). All
+eight were caught. Three mutants were proved to change no output and were
+drawn again. The two control survivors are the ones below, as mutants 92
+and 97. The same run covered 1,541 of 1,545 lines and 681 of 684 branches.
 
 What caught them
 ----------------
@@ -163,14 +179,22 @@ have the first bit set. The proof is ``formal/ingress_wait_head.sby`` with
 ``formal/patches/tbu_ingress_wait_any.patch``; ``make proofs`` runs both. The
 number 93 is from the top's last draw. After the hint queue change the top
 was run with its bench only (``build/so-a-top``, 16 of 16 items passed), so
-its mutants were not drawn again.
+its mutants were not drawn again. In the draw after the frame-store port
+change it is mutant 92, and sign-off's own proof of it stopped undecided.
+``tbu_ingress`` did not change, and both tasks of
+``formal/ingress_wait_head.sby`` were run again on that RTL: the design task
+ends in a proof by k-induction and the faulty copy fails at step 4.
 
 Top, control mutant 97 in ``build/mut2/top_before`` and 98 in
 ``build/mut2/top``, slice 3's intra level-bank chip enable held on during
 writeback. This adds SRAM reads whose data no output uses. The earlier
 run set it aside under sign-off's rule for idle RAM pins, and in this run the
 analysis did not finish, so it is listed as a survivor. No bench check can see
-it.
+it. It is mutant 97 in the draw after the frame-store port change, where its
+analysis again did not finish. The bank's read data is taken into the level
+queue only in the cycle after a level read is issued, and in that cycle the
+mutated bank either reads the same row as the original or is not the one
+selected.
 
 Both benches also run in the four-state simulator. The top bench's
 ``core_reset`` run failed there in its last port-skew round, because

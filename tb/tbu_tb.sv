@@ -20,9 +20,14 @@ module tbu_tb;
   // Required throughput in G coefficients/s
   localparam real REQUIRED_GPS = 36.10;
 
-  // Longest run of fs_rd_ready low under a waiting line that we accept as
-  // "a few cycles": a full buffer frees a line after its four rows
+  // Longest run of fs_rd_ready low that we accept as "a few cycles": a full
+  // buffer frees a line after its four rows
   localparam int RD_LOW_LIMIT = 8;
+
+  // Edges after the release of rst_core_n through which fs_rd_ready may stay
+  // low: two synchronizer edges, the two pipeline flops that bring the
+  // release to the units, and the ready register itself
+  localparam int RD_RELEASE_CYCLES = 5;
 
   // Edges after rst_core_n falls at which a port may still complete a
   // transfer: the edge that samples it low and the two after it, while the
@@ -395,13 +400,59 @@ module tbu_tb;
   // slice that has no fetch for them.
   bit        announced [4][int];
 
-  // Read-data port: lines of the current epoch taken per slice, the slice
-  // of the last one, and how long fs_rd_ready stays low under a waiting line
-  longint    rd_line_cycle [4][$];
-  int        rd_last_slice = -1;
+  // Read-data port model: lines taken and still waiting at the port (their
+  // slice, or -1 for a stale line), and the lines and current row of each
+  // slice's two-line buffer
+  int        rd_waiting [$];
+  int        rd_buffer_lines [4];
+  int        rd_buffer_row [4];
+  bit        rd_low_allowed = 0;
+  bit        rd_head_held = 0;
   int        rd_low_run = 0;
   int        rd_low_max = 0;
+  int        rd_low_cycles = 0;
   int        core_high_cycles = 0;
+
+  // Far-agent controls: ready held low on a request or write port, returned
+  // lines held back, and on/off patterns of the three port signals
+  localparam int PORT_RDREQ = 0;
+  localparam int PORT_RD = 1;
+  localparam int PORT_WR = 2;
+  bit        wr_blocked = 0;
+  bit        rd_blocked = 0;
+  int        pattern_on [3] = '{0, 0, 0};
+  int        pattern_off [3] = '{0, 0, 0};
+  longint    pattern_base = 0;
+
+  // Transfers on the three frame-store ports, with those that follow one in
+  // the cycle before
+  longint    fs_transfers [3] = '{0, 0, 0};
+  longint    fs_back_to_back [3] = '{0, 0, 0};
+  bit        fs_took [3] = '{0, 0, 0};
+
+  // Port state at the last core reset: transfers waiting at the edge that
+  // first sampled rst_core_n low, and the read port's lines inside the unit
+  // when the reset took effect
+  bit        reset_rdreq_waiting;
+  bit        reset_rd_waiting;
+  bit        reset_wr_waiting;
+  int        reset_lines_inside;
+  bit        reset_line_held;
+  int        reset_outstanding;
+
+  // Read port after the release: whether a line was offered in the first
+  // cycle that fs_rd_ready was 1 again, and current lines taken straight
+  // after a stale one
+  bit        rd_release_watch = 0;
+  bit        release_rd_offered = 0;
+  longint    last_stale_cycle = -2;
+  int        stale_to_current = 0;
+
+  function automatic bit pattern_allows(int port, longint at);
+    if (pattern_on[port] == 0)
+      return 1;
+    return (at - pattern_base) % longint'(pattern_on[port] + pattern_off[port]) < longint'(pattern_on[port]);
+  endfunction
 
   // Slice 0 line requests, for timing a core reset against its fetches
   int        mark_line = -1;
@@ -998,10 +1049,8 @@ module tbu_tb;
         end
         announced[s].delete();
         normal_tiles[s] = 0;
-        rd_line_cycle[s].delete();
         lvl_tile_start[s] = -1;
       end
-      rd_last_slice = -1;
       for (int ch = 0; ch < 48; ch++)
         current_parity[ch] = 0;
       expect_tsr.delete();
@@ -2211,6 +2260,436 @@ module tbu_tb;
       return model_frame_errors[index - 8];
     endfunction
 
+    // Every on/off pattern of one to three cycles on the far agent's request
+    // ready, returned-line valid and write ready, first a different pattern
+    // on each port and then the same on all three, with four bands running.
+    // Band 0 alone then has its returned lines held back and released in
+    // bursts under each valid pattern, so that fs_rd_ready falls while the
+    // valid toggles.
+    task test_fs_toggle();
+      int on_cycles [9] = '{1, 1, 1, 2, 2, 2, 3, 3, 3};
+      int off_cycles [9] = '{1, 2, 3, 1, 2, 3, 1, 2, 3};
+      longint transfers [3];
+      longint pairs [3];
+      int low_before;
+      int index;
+      latency_mode = "fixed8";
+      power_up(20, 4);
+      write_random_set(2, 0);
+      write_random_set(2, 1);
+      write_random_set(3, 0);
+      write_random_set(3, 1);
+      reg_write(ADDR_CTRL, 32'd1);
+      for (int p = 0; p < 16; p++) begin
+        gen_picture(2, p % 2, 0, 'h02000, 2, 0, 80, -1);
+        gen_picture(3, p % 2, 1, 'h03000, 1, 0, 80, -1);
+      end
+      emit_all();
+      wait_beats(0, 2 * TILE_ROWS);
+
+      for (int phase = 0; phase < 18; phase++) begin
+        for (int port = 0; port < 3; port++) begin
+          index = phase < 9 ? (phase + 3 * port) % 9 : phase - 9;
+          pattern_on[port] = on_cycles[index];
+          pattern_off[port] = off_cycles[index];
+          transfers[port] = fs_transfers[port];
+          pairs[port] = fs_back_to_back[port];
+        end
+        pattern_base = cycle;
+        core_cycles(300);
+        for (int port = 0; port < 3; port++) begin
+          transfers[port] = fs_transfers[port] - transfers[port];
+          pairs[port] = fs_back_to_back[port] - pairs[port];
+          if (transfers[port] == 0)
+            fail($sformatf("pattern phase %0d: no transfer on port %0d", phase, port));
+          if (pattern_on[port] > 1 && pairs[port] == 0)
+            fail($sformatf("pattern phase %0d: no back-to-back transfers on port %0d under %0d on, %0d off",
+                           phase, port, pattern_on[port], pattern_off[port]));
+        end
+        $display("pattern phase %0d: request %0d/%0d %0d taken (%0d back to back), return %0d/%0d %0d (%0d), write %0d/%0d %0d (%0d)",
+                 phase, pattern_on[0], pattern_off[0], transfers[0], pairs[0], pattern_on[1], pattern_off[1], transfers[1], pairs[1],
+                 pattern_on[2], pattern_off[2], transfers[2], pairs[2]);
+      end
+      for (int port = 0; port < 3; port++)
+        pattern_on[port] = 0;
+      wait_drain(60000, "port patterns");
+      check_counters("port patterns");
+
+      // Band 0 alone with its returned lines in bursts
+      core_reset_between_cases();
+      write_random_set(4, 0);
+      write_random_set(4, 1);
+      for (int p = 0; p < 8; p++)
+        gen_band0_picture(4, p % 2, 'h04000, 4, 80);
+      emit_all();
+      wait_beats(0, TILE_ROWS);
+      low_before = rd_low_cycles;
+      for (int k = 0; k < 9; k++) begin
+        pattern_on[PORT_RD] = on_cycles[k];
+        pattern_off[PORT_RD] = off_cycles[k];
+        pattern_base = cycle;
+        repeat (4) begin
+          rd_blocked = 1;
+          core_cycles(24);
+          rd_blocked = 0;
+          core_cycles(40);
+        end
+      end
+      pattern_on[PORT_RD] = 0;
+      wait_drain(60000, "band 0 return bursts");
+      check_counters("band 0 return bursts");
+      if (rd_low_cycles == low_before)
+        fail("fs_rd_ready never fell under the band 0 return bursts");
+      $display("port patterns: %0d refreshed and %0d kept tiles, fs_rd_ready low %0d cycles from the first burst on, at most %0d in a row",
+               forced_tiles, kept_tiles, rd_low_cycles - low_before, rd_low_max);
+    endtask
+
+    // fs_wr_ready held low from the first line of a tile's write until long
+    // after every slice has stopped, first with one-tile channels, whose next
+    // fetch must wait for the last written line, then with a tile's last line
+    // offered and held on band 0 alone, and last with two-tile pictures, in
+    // which a slice holds more than one tile's lines
+    task test_fs_write_hold();
+      latency_mode = "jump";
+      power_up(20, 4);
+      write_random_set(46, 0);
+      write_random_set(46, 1);
+      write_random_set(47, 0);
+      write_random_set(47, 1);
+      reg_write(ADDR_CTRL, 32'd1);
+      for (int p = 0; p < 8; p++)
+        gen_picture(46, p % 2, 0, 'h46000, 1, 0, 85, -1);
+      emit_all();
+      write_hold_round("one-tile channels", 3, 1200, 0);
+
+      core_reset_between_cases();
+      for (int p = 0; p < 8; p++)
+        gen_band0_picture(46, p % 2, 'h46800, 1, 85);
+      emit_all();
+      last_line_hold(3, 600);
+
+      core_reset_between_cases();
+      for (int p = 0; p < 8; p++)
+        gen_picture(47, p % 2, 0, 'h47000, 2, 0, 85, -1);
+      emit_all();
+      write_hold_round("two-tile pictures", 5, 2000, 1);
+    endtask
+
+    // Band 0 alone writes, so the line after line 30 of a tile is its last
+    // line, which then waits on the port while the next picture wants the
+    // same tile. The request port is held too and both are released
+    // together, so that a fetch issued before the last line's handshake would
+    // be taken in the same cycle.
+    task last_line_hold(int tiles_before, int hold);
+      int tile;
+      int taken;
+      longint written_at;
+      longint fetched_at;
+      int waited = 0;
+      while (model_tiles[0] < tiles_before || !(fs_wr_valid && fs_wr_ready && fs_wr_addr[4:0] == 5'd30)) begin
+        @(negedge clk_core);
+        waited++;
+        if (waited > 20000) begin
+          fail("last line hold: line 30 of a tile was never written");
+          finish_run();
+        end
+      end
+      tile = int'(fs_wr_addr[24:5]);
+      wr_blocked = 1;
+      rdreq_pause = 1;
+      core_cycles(hold - 300);
+      taken = source_next[0];
+      core_cycles(300);
+      if (!(fs_wr_valid && fs_wr_last && int'(fs_wr_addr[24:5]) == tile))
+        fail($sformatf("last line hold: the port did not offer the last line of tile %05x", tile));
+      if (source_next[0] != taken || source_next[0] == source[0].size())
+        fail("last line hold: port 0 did not stop while the last line waited");
+      wr_blocked = 0;
+      rdreq_pause = 0;
+
+      // The tile's next fetch follows the last line's handshake
+      while (!(fs_wr_valid && fs_wr_ready))
+        @(negedge clk_core);
+      written_at = cycle + 1;
+      waited = 0;
+      while (!(fs_rdreq_valid && fs_rdreq_ready && int'(fs_rdreq_addr[24:5]) == tile)) begin
+        @(negedge clk_core);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("last line hold: tile %05x was not fetched again", tile));
+          finish_run();
+        end
+      end
+      fetched_at = cycle + 1;
+      wait_drain(60000, "last line hold");
+      check_counters("last line hold");
+      $display("last line hold: fs_wr_ready low for %0d cycles under the last line of tile %05x, fetched again %0d cycles after its handshake",
+               hold, tile, fetched_at - written_at);
+    endtask
+
+    task write_hold_round(string what, int tiles_before, int hold, bit more_than_tile);
+      int pending [4];
+      int taken [4];
+      int most = 0;
+      int stopped = 0;
+      int run = 0;
+      int waited = 0;
+      bit ready_all = 0;
+      while (!ready_all) begin
+        @(negedge clk_core);
+        ready_all = 1;
+        for (int s = 0; s < 4; s++)
+          if (model_tiles[s] < tiles_before)
+            ready_all = 0;
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("%s: the slices did not code %0d tiles", what, tiles_before));
+          finish_run();
+        end
+      end
+      waited = 0;
+      while (!(fs_wr_valid && fs_wr_addr[4:0] == 5'd0)) begin
+        @(negedge clk_core);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("%s: no tile's first line was offered", what));
+          finish_run();
+        end
+      end
+      wr_blocked = 1;
+      core_cycles(hold - 300);
+      for (int s = 0; s < 4; s++)
+        taken[s] = source_next[s];
+      core_cycles(300);
+
+      // Every slice holds at least one whole tile's lines and its port has stopped
+      for (int s = 0; s < 4; s++) begin
+        pending[s] = expect_wr[s].size();
+        if (pending[s] > most)
+          most = pending[s];
+        if (source_next[s] == taken[s] && source_next[s] < source[s].size())
+          stopped++;
+        if (pending[s] < TILE_LINES - 1)
+          fail($sformatf("%s: slice %0d had %0d lines waiting at the end of the hold", what, s, pending[s]));
+      end
+      if (stopped != 4)
+        fail($sformatf("%s: only %0d ports stopped while fs_wr_ready was low", what, stopped));
+      if (more_than_tile && most <= TILE_LINES)
+        fail($sformatf("%s: no slice held more than one tile's lines", what));
+
+      // Back-to-back lines after the release
+      wr_blocked = 0;
+      while (!(fs_wr_valid && fs_wr_ready))
+        @(negedge clk_core);
+      while (fs_wr_valid && fs_wr_ready) begin
+        run++;
+        @(negedge clk_core);
+      end
+      // With the ports stopped and the fetches waiting for the landed report,
+      // the four slices write back a row a cycle each, so the port gives a
+      // line every cycle until the first slice runs out
+      if (!more_than_tile && run < 4 * (TILE_LINES - 1))
+        fail($sformatf("%s: only %0d lines back to back after fs_wr_ready rose", what, run));
+      wait_drain(60000, what);
+      check_counters(what);
+      $display("%s: fs_wr_ready low for %0d cycles with %0d %0d %0d %0d lines waiting, then %0d lines back to back, %0d refreshed and %0d kept tiles",
+               what, hold, pending[0], pending[1], pending[2], pending[3], run, forced_tiles, kept_tiles);
+    endtask
+
+    // A core reset with a transfer waiting on each frame-store port in turn:
+    // a line request with fs_rdreq_ready low, a returned line with
+    // fs_rd_ready low, and a write line with fs_wr_ready low. The far agent
+    // then has its ready high and a line to offer from the first cycle that
+    // the ports may move again.
+    task test_fs_port_reset();
+      latency_mode = "fixed64";
+      power_up(20, 4);
+      write_random_set(8, 0);
+      write_random_set(8, 1);
+      write_random_set(10, 0);
+      write_random_set(10, 1);
+      reg_write(ADDR_CTRL, 32'd1);
+      for (int round = 0; round < 3; round++) begin
+        if (round > 0)
+          core_reset_between_cases();
+        latency_mode = "fixed64";
+        for (int p = 0; p < 8; p++) begin
+          if (round == PORT_RD)
+            gen_band0_picture(10, p % 2, 'h10000, 3, 80);
+          else
+            gen_picture(8, p % 2, 0, 'h08000, 2, 0, 80, -1);
+        end
+        emit_all();
+        port_reset_round(round);
+      end
+    endtask
+
+    task port_reset_round(int port);
+      string names [3] = '{"request", "returned line", "write"};
+      int stale_before;
+      int head;
+      int waited = 0;
+      bit fired = 0;
+      wait_beats(0, 3 * TILE_ROWS);
+      stale_before = stale_delivered;
+
+      // Wait for the transfer, then reset with it still waiting
+      while (!fired) begin
+        @(negedge clk_core);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("%s round: no waiting transfer to reset on", names[port]));
+          finish_run();
+        end
+        case (port)
+          PORT_RDREQ: begin
+            if (waited == 200)
+              rdreq_pause = 1;
+            fired = rdreq_pause && fs_rdreq_valid && !fs_rdreq_ready;
+          end
+          PORT_RD: begin
+            if (waited % 64 == 0)
+              rd_blocked = 1;
+            if (waited % 64 == 30)
+              rd_blocked = 0;
+            head = rd_waiting.size() > 0 ? rd_waiting[0] : -1;
+            fired = fs_rd_valid && rd_waiting.size() >= 2 && head >= 0
+                    && rd_buffer_lines[head] == 2 && rd_buffer_row[head] != 3;
+          end
+          default: begin
+            if (fs_wr_valid && fs_wr_ready && waited > 200)
+              wr_blocked = 1;
+            fired = wr_blocked && fs_wr_valid && !fs_wr_ready;
+          end
+        endcase
+      end
+      core_cycles(port == PORT_RD ? 0 : 3);
+      core_reset_count = CORE_RESET_CYCLES;
+      rd_blocked = 0;
+
+      // The far agent's side comes back once the ports are stopped. Its
+      // oldest line is answered during the reset, which keeps it inside the
+      // 8 to 64 cycles, so that it is offered from the first cycle that
+      // fs_rd_ready may be 1.
+      while (reset_low_cycles <= RESET_ASSERT_CYCLES)
+        @(negedge clk_core);
+      rdreq_pause = 0;
+      wr_blocked = 0;
+      if (responses.size() > 0 && responses[0].due > cycle + 4)
+        responses[0].due = cycle + 4;
+      $display("%s round: core reset at cycle %0d, waiting request %0d, returned line %0d, write %0d, %0d lines inside, %0d outstanding",
+               names[port], cycle, reset_rdreq_waiting, reset_rd_waiting, reset_wr_waiting, reset_lines_inside, reset_outstanding);
+      case (port)
+        PORT_RDREQ: if (!reset_rdreq_waiting) fail("request round: no request waited when the reset came");
+        PORT_RD: if (!reset_rd_waiting || !reset_line_held) fail("returned-line round: no line waited for a full buffer when the reset came");
+        default: if (!reset_wr_waiting) fail("write round: no write line waited when the reset came");
+      endcase
+      wait_core_reset_done();
+      while (core_high_cycles <= RD_RELEASE_CYCLES + 1)
+        @(negedge clk_core);
+      if (!release_rd_offered)
+        fail($sformatf("%s round: no returned line was offered in the first cycle that fs_rd_ready was 1 again", names[port]));
+
+      wait_drain(60000, $sformatf("%s round", names[port]));
+      if (stale_delivered == stale_before)
+        fail($sformatf("%s round: no line requested before the reset was returned after it", names[port]));
+      check_counters($sformatf("%s round", names[port]));
+      $display("%s round: %0d stale lines dropped, %0d tiles cut, %0d refreshed and %0d kept tiles",
+               names[port], stale_delivered - stale_before, unknown_tiles, forced_tiles, kept_tiles);
+    endtask
+
+    // Returned lines across core resets. In the first, lines of all four
+    // slices are outstanding and inside the unit, and the far agent holds its
+    // lines back until the unit has asked for new ones, so that current lines
+    // follow the stale ones back to back. Two resets then come close
+    // together, with lines of both earlier epochs still outstanding.
+    task test_fs_read_reset();
+      int stale_before;
+      int tags_before;
+      int requests;
+      int waited;
+      latency_mode = "fixed64";
+      power_up(20, 4);
+      write_random_set(12, 0);
+      write_random_set(12, 1);
+      reg_write(ADDR_CTRL, 32'd1);
+      for (int p = 0; p < 10; p++)
+        gen_picture(12, p % 2, 0, 'h12000, 2, 0, 80, -1);
+      emit_all();
+      wait_beats(0, 5 * TILE_ROWS);
+      stale_before = stale_delivered;
+      tags_before = stale_to_current;
+
+      wait_outstanding(48, 0);
+      core_reset_count = CORE_RESET_CYCLES;
+      while (reset_low_cycles <= RESET_ASSERT_CYCLES)
+        @(negedge clk_core);
+      rd_blocked = 1;
+      latency_mode = "fixed8";
+      $display("read reset: core reset at cycle %0d with %0d lines outstanding and %0d inside the unit",
+               cycle, reset_outstanding, reset_lines_inside);
+      if (reset_lines_inside == 0)
+        fail("read reset: no line was inside the unit when the reset took effect");
+      wait_core_reset_done();
+      requests = read_requests;
+      waited = 0;
+      while (read_requests < requests + 4 && waited < 20000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      core_cycles(10);
+      rd_blocked = 0;
+      wait_beats(0, source_next[0] + 2 * TILE_ROWS);
+      if (stale_to_current == tags_before)
+        fail("read reset: no current line came straight after a stale one");
+
+      // Two resets close together
+      latency_mode = "fixed64";
+      wait_outstanding(48, 0);
+      core_reset_count = CORE_RESET_CYCLES;
+      while (reset_low_cycles <= RESET_ASSERT_CYCLES)
+        @(negedge clk_core);
+      rd_blocked = 1;
+      wait_core_reset_done();
+      wait_outstanding(1, 4);
+      $display("read reset: second reset at cycle %0d with %0d lines of the last epoch and %0d older outstanding",
+               cycle, outstanding_of(1), outstanding_of(0));
+      core_reset_count = CORE_RESET_CYCLES;
+      while (reset_low_cycles <= RESET_ASSERT_CYCLES)
+        @(negedge clk_core);
+      rd_blocked = 0;
+      latency_mode = "jump";
+      wait_drain(60000, "read reset");
+      check_counters("read reset");
+      $display("read reset: %0d stale lines dropped, %0d current lines straight after a stale one, %0d refreshed and %0d kept tiles",
+               stale_delivered - stale_before, stale_to_current - tags_before, forced_tiles, kept_tiles);
+    endtask
+
+    // Lines at the far agent that were requested before the last core
+    // reset (0) or since it (1)
+    function int outstanding_of(bit current);
+      int count = 0;
+      foreach (responses[i])
+        if ((responses[i].generation == reset_generation) == current)
+          count++;
+      return count;
+    endfunction
+
+    // Wait for a number of lines outstanding, or with current above 0, for
+    // that many older lines and that many current ones beside them
+    task wait_outstanding(int lines, int current);
+      int waited = 0;
+      while (current == 0 ? outstanding_reads < lines
+                          : outstanding_of(0) < lines || outstanding_of(1) < current) begin
+        @(negedge clk_core);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("read reset: never %0d lines and %0d current ones outstanding", lines, current));
+          finish_run();
+        end
+      end
+    endtask
+
     // CTRL.enable toggled in mid-tile
     task test_enable_toggle();
       wait_beats(0, 200);
@@ -2238,12 +2717,17 @@ module tbu_tb;
     logic [112:0] expected_level;
     logic [537:0] expected_write;
     int match;
-    bit full;
+    int written_slice;
+    bit leave;
+    bit held;
+    int entering;
+    bit done [4];
     longint span;
     response_t response;
 
     cycle = cycle + 1;
     activity = 0;
+    written_slice = -1;
 
     if (max_cycles > 0 && cycle > max_cycles) begin
       fail($sformatf("watchdog: %0d cycles", cycle));
@@ -2425,6 +2909,7 @@ module tbu_tb;
       for (int s = 0; s < 4; s++)
         if (match < 0 && expect_wr[s].size() > 0 && expect_wr[s][0][536:512] == fs_wr_addr)
           match = s;
+      written_slice = match;
       if (match < 0) begin
         fail($sformatf("unexpected frame-store write to line %07x", fs_wr_addr));
       end else begin
@@ -2435,7 +2920,7 @@ module tbu_tb;
           fail($sformatf("frame-store line %07x: last %0d, expected %0d", fs_wr_addr, fs_wr_last, expected_write[537]));
       end
     end
-    fs_wr_ready <= !chance(stall_pct);
+    fs_wr_ready <= !wr_blocked && pattern_allows(PORT_WR, cycle + 1) && !chance(stall_pct);
 
     // Frame-store read requests, answered in order after 8 to 64 cycles
     if (rst_core_n && judging && rdreq_hold && (!fs_rdreq_valid || {fs_rdreq_tag, fs_rdreq_addr} != rdreq_prev))
@@ -2463,8 +2948,12 @@ module tbu_tb;
       if (reset_low_cycles == 0 && !announced[fs_rdreq_tag[1:0]].exists(int'(fs_rdreq_addr) / TILE_LINES))
         fail($sformatf("read of line %07x for slice %0d, which has not been given tile %05x since the core reset",
                        fs_rdreq_addr, fs_rdreq_tag[1:0], int'(fs_rdreq_addr) / TILE_LINES));
-      // A tile is never read while one of its lines waits to be written
+      // A tile is never read while one of its lines waits to be written,
+      // nor in the cycle that one of them is taken
       match = int'(fs_rdreq_tag[1:0]);
+      if (written_slice == match && fs_wr_addr[24:5] == fs_rdreq_addr[24:5] && reset_low_cycles == 0)
+        fail($sformatf("read of line %07x in the cycle that line %07x of the same tile is written",
+                       fs_rdreq_addr, fs_wr_addr));
       for (int i = 0; i < expect_wr[match].size() && reset_low_cycles == 0; i++)
         if (expect_wr[match][i][536:517] == fs_rdreq_addr[24:5]) begin
           fail($sformatf("read of line %07x while line %07x of the same tile is still to be written",
@@ -2478,47 +2967,107 @@ module tbu_tb;
         fail($sformatf("read of line %07x tagged slice %0d, but its tile is in band %0d",
                        fs_rdreq_addr, fs_rdreq_tag[1:0], tile_band[int'(fs_rdreq_addr) / TILE_LINES]));
     end
-    fs_rdreq_ready <= !rdreq_pause && !chance(stall_pct / 2);
+    fs_rdreq_ready <= !rdreq_pause && pattern_allows(PORT_RDREQ, cycle + 1) && !chance(stall_pct / 2);
 
-    // fs_rd_ready may be low only while the line at the head belongs to a
-    // slice whose two-line buffer is full. The head is the last line taken,
-    // if it is still waiting, or else the line offered. A full buffer
-    // drains a line in four cycles, so its lines were all taken in the last
-    // 16 cycles: three with the last line waiting, or two under the offered one.
-    if (fs_rd_valid && !fs_rd_ready && core_high_cycles > 20 && judging) begin
+    // fs_rd_ready may be low only in the cycle after two returned lines
+    // waited at the port and the older one's slice had a full buffer. The
+    // model moves the oldest waiting line into its slice's buffer at the
+    // first edge with room, and a stale line leaves at once. A buffer sends
+    // one row a cycle from the cycle after a line enters, and a line frees its
+    // place in the cycle of its fourth row.
+    if (!fs_rd_ready && judging && reset_low_cycles == 0 && core_high_cycles > RD_RELEASE_CYCLES) begin
       rd_low_run++;
+      rd_low_cycles++;
       if (rd_low_run > rd_low_max)
         rd_low_max = rd_low_run;
-      for (int s = 0; s < 4; s++)
-        while (rd_line_cycle[s].size() > 0 && rd_line_cycle[s][0] <= cycle - 16)
-          void'(rd_line_cycle[s].pop_front());
-      full = rd_line_cycle[fs_rd_tag[1:0]].size() >= 2;
-      if (rd_last_slice >= 0 && rd_line_cycle[rd_last_slice].size() >= 3)
-        full = 1;
-      if (!full)
-        fail($sformatf("fs_rd_ready is low under line tag %02x, but neither it nor the last line taken (slice %0d) has a full buffer",
-                       fs_rd_tag, rd_last_slice));
+      if (!rd_low_allowed)
+        fail($sformatf("fs_rd_ready is low, but the port model had %0d lines waiting in the cycle before, %s",
+                       rd_waiting.size(), rd_head_held ? "the older one held by a full buffer"
+                       : "none of them held by a full buffer"));
       if (rd_low_run > RD_LOW_LIMIT)
-        fail($sformatf("fs_rd_ready low for %0d cycles in a row under a waiting line", rd_low_run));
+        fail($sformatf("fs_rd_ready low for %0d cycles in a row", rd_low_run));
     end else begin
       rd_low_run = 0;
+    end
+
+    if (reset_low_cycles == 1) begin
+      reset_rdreq_waiting = fs_rdreq_valid && !fs_rdreq_ready;
+      reset_rd_waiting = fs_rd_valid && !fs_rd_ready;
+      reset_wr_waiting = fs_wr_valid && !fs_wr_ready;
+    end
+    if (reset_low_cycles == RESET_ASSERT_CYCLES + 1) begin
+      reset_lines_inside = rd_waiting.size() + rd_buffer_lines[0] + rd_buffer_lines[1] + rd_buffer_lines[2] + rd_buffer_lines[3];
+      reset_line_held = rd_head_held;
+      reset_outstanding = outstanding_reads;
+    end
+    if (core_high_cycles == 1)
+      rd_release_watch = 1;
+    if (rd_release_watch && rst_core_n && fs_rd_ready) begin
+      rd_release_watch = 0;
+      release_rd_offered = fs_rd_valid;
+    end
+
+    // Read-port model step
+    if (reset_low_cycles > RESET_ASSERT_CYCLES) begin
+      rd_waiting.delete();
+      for (int s = 0; s < 4; s++) begin
+        rd_buffer_lines[s] = 0;
+        rd_buffer_row[s] = 0;
+      end
+      rd_low_allowed = 0;
+      rd_head_held = 0;
+    end else begin
+      for (int s = 0; s < 4; s++)
+        done[s] = rd_buffer_lines[s] > 0 && rd_buffer_row[s] == 3;
+      leave = rd_waiting.size() > 0
+              && (rd_waiting[0] < 0 || rd_buffer_lines[rd_waiting[0]] < 2 || done[rd_waiting[0]]);
+      held = rd_waiting.size() > 0 && !leave;
+      entering = -1;
+      if (leave)
+        entering = rd_waiting.pop_front();
+      for (int s = 0; s < 4; s++) begin
+        if (rd_buffer_lines[s] > 0)
+          rd_buffer_row[s] = (rd_buffer_row[s] + 1) % 4;
+        rd_buffer_lines[s] += (entering == s ? 1 : 0) - (done[s] ? 1 : 0);
+      end
+      if (fs_rd_valid && fs_rd_ready)
+        rd_waiting.push_back(fs_rd_tag[5:2] == epoch_expected ? int'(fs_rd_tag[1:0]) : -1);
+      rd_head_held = held;
+      rd_low_allowed = held && rd_waiting.size() >= 2;
     end
 
     if (fs_rd_valid && fs_rd_ready && responses.size() > 0) begin
       activity = 1;
       response = responses.pop_front();
       outstanding_reads--;
-      rd_last_slice = -1;
-      if (response.generation != reset_generation)
+      if (response.generation != reset_generation) begin
         stale_delivered++;
-      else if (fs_rd_tag[5:2] == epoch_expected) begin
-        rd_line_cycle[fs_rd_tag[1:0]].push_back(cycle);
-        if (rd_line_cycle[fs_rd_tag[1:0]].size() > 4)
-          void'(rd_line_cycle[fs_rd_tag[1:0]].pop_front());
-        rd_last_slice = int'(fs_rd_tag[1:0]);
+        last_stale_cycle = cycle;
+      end else if (last_stale_cycle == cycle - 1) begin
+        stale_to_current++;
       end
     end
-    if (responses.size() > 0 && responses[0].due <= cycle + 1) begin
+
+    // Port transfer counts
+    foreach (fs_took[port]) begin
+      bit took;
+      case (port)
+        PORT_RDREQ: took = fs_rdreq_valid && fs_rdreq_ready;
+        PORT_RD: took = fs_rd_valid && fs_rd_ready;
+        default: took = fs_wr_valid && fs_wr_ready;
+      endcase
+      if (took) begin
+        fs_transfers[port]++;
+        if (fs_took[port])
+          fs_back_to_back[port]++;
+      end
+      fs_took[port] = took;
+    end
+
+    // Returned lines: an offer is held until it is taken, and a new one waits
+    // for the agent's pattern
+    if (responses.size() > 0 && responses[0].due <= cycle + 1
+        && (fs_rd_valid && !fs_rd_ready || !rd_blocked && pattern_allows(PORT_RD, cycle + 1))) begin
       fs_rd_valid <= 1'b1;
       fs_rd_tag <= responses[0].tag;
       fs_rd_data <= responses[0].data;
@@ -2623,72 +3172,28 @@ module tbu_tb;
     end
   end
 
-  // Main
-  initial begin
-    int default_seed;
-    int default_stall;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = "basic";
-
-    // Each run has its own seed and output stalls unless they are given
-    default_stall = 0;
-    case (test_name)
-      "backpressure": begin
-        default_seed = 2;
-        default_stall = 30;
-      end
-      "latency_jump": default_seed = 3;
-      "unequal_bands": begin
-        default_seed = 5;
-        default_stall = 10;
-      end
-      "param_switch": default_seed = 7;
-      "core_reset": default_seed = 8;
-      "hreset": default_seed = 9;
-      "reset_crossing": default_seed = 10;
-      "malformed": default_seed = 11;
-      "fetch_reset": default_seed = 12;
-      default: default_seed = 1;
-    endcase
-    if (!$value$plusargs("seed=%d", seed))
-      seed = default_seed;
+  // Settings of each test unless the run gives them
+  function automatic void test_settings(string name);
     if (!$value$plusargs("latency=%s", latency_mode))
       latency_mode = "jump";
-    if (!$value$plusargs("show=%d", error_display))
-      error_display = 30;
     if (!$value$plusargs("stall_pct=%d", stall_pct))
-      stall_pct = default_stall;
+      stall_pct = name == "backpressure" ? 30 : name == "unequal_bands" ? 10 : 0;
     ing_gap_pct = stall_pct > 0 ? 5 : 0;
+    ahb_filler_pct = 0;
+    lvl_span_check = 0;
+    rfr_blocked = 0;
+    rdreq_pause = 0;
+    wr_blocked = 0;
+    rd_blocked = 0;
+    for (int port = 0; port < 3; port++)
+      pattern_on[port] = 0;
     forced_tiles = 0;
     kept_tiles = 0;
     discard_sensitive = 0;
-    latency_phase = 0;
-    window_beats = 0;
-    measuring = 0;
-    addr_busy = 0;
-    data_busy = 0;
-    error_first = 0;
-    for (int kind = 0; kind < 3; kind++)
-      for (int outcome = 0; outcome < 4; outcome++)
-        sweep_outcomes[kind][outcome] = 0;
-    ahb_filler_pct = 0;
-    max_cycles = 200000;
-    rng_state = 64'h9e3779b97f4a7c15 ^ longint'(seed);
-    for (int i = 0; i < 4; i++)
-      void'(rnd());
-    for (int ch = 0; ch < 48; ch++)
-      for (int set = 0; set < 2; set++)
-        for (int field = 0; field < 7; field++)
-          param_shadow[ch][set][field] = '0;
-    bench.clear_sources();
-    bench.model_core_reset();
-    reset_generation = 0;
-    last_due = 0;
-    epoch_valid = 0;
+  endfunction
 
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": bench.test_workload();
       "backpressure": bench.test_case("basic");
       "latency_jump": bench.test_latency_jump();
@@ -2706,9 +3211,87 @@ module tbu_tb;
           bench.test_enable_toggle();
         join
       end
+      "fs_toggle": bench.test_fs_toggle();
+      "fs_write_hold": bench.test_fs_write_hold();
+      "fs_port_reset": bench.test_fs_port_reset();
+      "fs_read_reset": bench.test_fs_read_reset();
       "case": bench.test_case(case_name);
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Main
+  initial begin
+    string tests [$];
+    int start;
+    int default_seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "basic";
+
+    // A run may name several tests separated by commas. They follow each
+    // other in one simulation, each from a unit reset, with the first one's
+    // seed.
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    // Each run has its own seed unless it is given
+    case (tests[0])
+      "backpressure": default_seed = 2;
+      "latency_jump": default_seed = 3;
+      "unequal_bands": default_seed = 5;
+      "param_switch": default_seed = 7;
+      "core_reset": default_seed = 8;
+      "hreset": default_seed = 9;
+      "reset_crossing": default_seed = 10;
+      "malformed": default_seed = 11;
+      "fetch_reset": default_seed = 12;
+      "fs_toggle": default_seed = 13;
+      "fs_write_hold": default_seed = 14;
+      "fs_port_reset": default_seed = 15;
+      "fs_read_reset": default_seed = 16;
+      default: default_seed = 1;
+    endcase
+    if (!$value$plusargs("seed=%d", seed))
+      seed = default_seed;
+    if (!$value$plusargs("show=%d", error_display))
+      error_display = 30;
+    latency_phase = 0;
+    window_beats = 0;
+    measuring = 0;
+    addr_busy = 0;
+    data_busy = 0;
+    error_first = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int outcome = 0; outcome < 4; outcome++)
+        sweep_outcomes[kind][outcome] = 0;
+    max_cycles = 200000;
+    rng_state = 64'h9e3779b97f4a7c15 ^ longint'(seed);
+    for (int i = 0; i < 4; i++)
+      void'(rnd());
+    for (int ch = 0; ch < 48; ch++)
+      for (int set = 0; set < 2; set++)
+        for (int field = 0; field < 7; field++)
+          param_shadow[ch][set][field] = '0;
+    bench.clear_sources();
+    bench.model_core_reset();
+    reset_generation = 0;
+    last_due = 0;
+    epoch_valid = 0;
+
+    foreach (tests[i]) begin
+      if (tests.size() > 1)
+        $display("test %s", tests[i]);
+      bench.clear_sources();
+      test_settings(tests[i]);
+      run_test(tests[i]);
+    end
     finish_run();
   end
 
