@@ -7,7 +7,9 @@ could show (R1 to R13). A second review of the plan added the cases D1 to D5,
 the protocol models added M1 and M2, the top bench B1, and the top's first
 whole sign-off run S1. After the first full pass, R14 changed the clock tree
 and R15 the planned sizes, and the changed clock plan had a review of its
-own, by working the same kind of cases (C1 to C6). The table keeps
+own, by working the same kind of cases (C1 to C6). The register slices
+on the frame-store ports changed the block's boundary after RTL freeze, and
+that change had a review of its own as well (P1 to P6). The table keeps
 each failing case, its
 severity, what we changed (or why nothing), and the test or run that covers
 it. ``bench:NAME`` is the top bench's run ``+test=NAME`` (``tb/tbu_tb.sv``);
@@ -46,7 +48,8 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
      - medium
      - Requests paced at one line per four cycles per slice, a two-line
        buffer per slice, ``fs_rd_ready`` low only while the head line's slice
-       is full.
+       is full (since the frame-store ports got register slices, only while a
+       second line waits behind it, see P3).
      - spine cell count at first synthesis (``runs/sizing.rst``);
        ``bench:latency_jump``
    * - R4
@@ -305,3 +308,68 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
      - No change: both modes use the one ``clk_core`` port and tree, with no
        clock mux.
      - sign-off ``slack`` in the shift mode
+   * - P1
+     - (port review) The four-bit epoch can wrap. The frame store holds its
+       returns while ``fs_rd_ready`` is 0, so with 64 reads outstanding and
+       sixteen minimum-length core resets three cycles apart (304 cycles in
+       all), 49 lines from before the first reset arrive with the current
+       epoch and would be taken as current rows.
+     - medium
+     - The exchange counts the reads outstanding at the port handshakes
+       through a core reset and drops exactly that many returns after it, the
+       epoch staying as a cross-check. The interface states the count and its
+       bound (255).
+     - ``bench:fs_reset_storm``, ``bench:fs_read_reset``
+   * - P2
+     - (port review) "Stopped ahead of a reset" named a period that the reset
+       rules do not define, so a checker could not tell whether
+       ``fs_rd_ready`` may be 0 in the two cycles before the ports stop.
+     - low
+     - The phrase is gone. The ports follow the core reset rules (quiet from
+       the third edge after ``rst_core_n`` is sampled low), and the interface
+       gives the edge at which ``fs_rd_ready`` may rise after the release.
+     - ``bench:fs_port_reset``; the reset check of every bench run
+   * - P3
+     - (port review) With a registered ready, ``fs_rd_ready`` stays 0 for one
+       cycle after the held line has moved on, while its slice's buffer holds
+       only one line, so "0 only while the head line's slice is full" was
+       broken once every four cycles under a burst to one slice.
+     - low
+     - The interface states the exact rule: 0 in a cycle only if, in the
+       cycle before, two lines waited and the older one's buffer was full and
+       not unpacking that line's last row.
+     - cycle model of the port in the bench, judged every cycle of every
+       run; ``bench:fs_toggle``
+   * - P4
+     - (port review) The far agent's ready reaches more than the output
+       registers' load enable (the skid entry's valid, the unit's ready, the
+       landed report), and the plan said both that synthesis gates every
+       enable of 16 bits or more and that these registers keep a
+       multiplexer.
+     - low
+     - The specification lists every endpoint of the ready and states the
+       exception in its clock-gating paragraph; the top's synthesis settings
+       keep the write and request output registers ungated.
+     - sign-off ``slack`` on the ``fs_wr_ready`` and ``fs_rdreq_ready``
+       paths; ``make flat-timing``
+   * - P5
+     - (port review) The plan did not say what a core reset does to a line
+       held in a port register: a write line kept through the reset would be
+       written afterwards and its landed report could free a slot of a new
+       tile. Outputs were unknown after power-up without being declared so.
+     - low
+     - The interface states that a core reset clears every port register's
+       valid at the third edge, that a discarded line makes no landed report,
+       and that address, tag and data are undefined while valid is 0
+       (``fs_wr_last`` is 0).
+     - ``bench:fs_port_reset``; ``make reset-x``
+   * - P6
+     - (port review) "When a tile's last line is accepted" now has two
+       meanings. If the slice were told when the line enters the register
+       slice and ``fs_wr_ready`` then stayed low, the tile could be fetched
+       again before its last line reached the frame store.
+     - low
+     - The specification says the handshake on ``fs_wr_*``, as the interface
+       did.
+     - ``bench:fs_write_hold`` (last line held on the port while the next
+       picture wants the tile)

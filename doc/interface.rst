@@ -292,7 +292,9 @@ inside the unit (the second one possibly taken in that cycle) and the older
 of them could not move on, because its slice's two-line buffer held two lines
 and was not unpacking the last row of the older one. This is never the case
 for more than a few cycles in normal operation. It is also 0 during a core reset, as given in
-`Clocks and resets`_.
+`Clocks and resets`_, and rises no earlier than the fifth ``clk_core`` edge
+after the one that samples ``rst_core_n`` high (two synchronizer flops, the
+two-flop reset pipeline to the spine, then the ready register).
 
 Every frame-store output comes straight from a register and every input goes
 straight into one. A core reset clears every register's valid at the third
