@@ -23,3 +23,6 @@ EQUIV_CMD = $(EQUIV_EXE) --config
 # at 30 ps, the spine's tree and the slices' taps came out about 5 ps apart once routed,
 # where the unbounded tree left the spine 21 ps late (runs/top-htree.rst).
 export TOP_CTS_SKEW_ARGS = -max_skew 30
+
+# Repair settings of the top from global route on
+export TOP_ROUTE_REPAIR_TCL = tools/route_repairs.tcl
