@@ -28,6 +28,12 @@ export HOLD_SLACK_MARGIN = 6
 # the overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose -allow_congestion
 
+# The repairs from here on take the tools' settings (tools.mk), which keep the stage's first
+# repair from burying the buses into the slices under buffers that no limit asks for. Without
+# them the setup repair after it started some 300 ps down, and its end moved by tens of ps with
+# any change upstream.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROUTE_REPAIR_TCL)
+
 # Detailed route
 # The slice's hook serves here too: it reroutes the nets that the router's report names.
 export POST_DETAIL_ROUTE_TCL = flow/tbu_slice/post_route.tcl
