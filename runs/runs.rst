@@ -561,6 +561,149 @@ this table.
      - 0 router
      - 59,695 spine (synthesis); hold cells 4.43%
      - 15,340
+   * - bus-trial-1
+     - tbu
+     - ``cebcb67`` (release-2's flow and RTL), release-2's slice
+     - global route
+     - -43.88 (repair's last row -17.92)
+     - -1.47
+     - +7.83
+     - 79 tracks at global route
+     - not routed
+     - 
+     - setup repair began at -354.6; worst bus path -43.9
+   * - bus-trial-2
+     - tbu
+     - as bus-trial-1, close-trial-6's repairs after global route
+     - global route
+     - -56.18
+     - -7.05
+     - +6.71
+     - 76 tracks at global route
+     - not routed
+     - 
+     - worst bus path -56.2
+   * - bus-trial-3
+     - tbu
+     - ``8a1e354`` (register slices on the frame-store ports), release-2's flow
+     - global route
+     - -64.96
+     - -11.64
+     - +7.92
+     - 213 tracks at global route
+     - not routed
+     - 
+     - setup repair began at -303.6; worst bus path -65.0
+   * - bus-trial-4
+     - tbu
+     - as bus-trial-3, frame-store port registers in a strip under their pins (working tree's floorplan step)
+     - global route
+     - -77.85
+     - -35.00
+     - -2.74
+     - 1,181 tracks at global route
+     - not routed
+     - 
+     - worst bus path -75.6
+   * - bus-trial-5
+     - tbu
+     - as bus-trial-1 and 3, tree step on global-route wires
+     - global route
+     - -117.13 and -107.08
+     - -33.46 and -28.78
+     - +7.89 and +7.84
+     - 369 and 316 tracks at global route
+     - not routed
+     - 
+     - 9,423 and 12,610 hold cells in the tree step; not kept
+   * - bus-trial-6
+     - tbu
+     - as bus-trial-5, crosstalk buffering off
+     - global route
+     - -21.25 and -1.73
+     - -0.10 and -0.00
+     - +7.26 and +6.92
+     - 101 and 240 tracks at global route
+     - not routed
+     - 
+     - not kept
+   * - bus-trial-7
+     - tbu
+     - as bus-trial-1, crosstalk buffering off from global route on
+     - ECO stage
+     - -7.71 at global route, +6.21 ECO
+     - -0.01 at global route, 0 ECO
+     - +7.83 at global route, +5.75 ECO
+     - 269 tracks at global route
+     - 0 router
+     - 
+     - setup repair began at -125.0; worst bus path +3.1
+   * - bus-trial-8
+     - tbu
+     - as bus-trial-2, crosstalk buffering off from global route on
+     - global route
+     - -9.03
+     - -0.01
+     - +7.83
+     - 353 tracks at global route
+     - not routed
+     - 
+     - worst bus path +2.8
+   * - bus-trial-9
+     - tbu
+     - as bus-trial-3, crosstalk buffering off from global route on
+     - ECO stage
+     - +0.21 at global route, +15.00 ECO
+     - 0
+     - +7.92 at global route, +9.23 ECO
+     - 97 tracks at global route
+     - 0 router
+     - 
+     - setup repair began at -90.3; worst bus path +0.2
+   * - bus-trial-10
+     - tbu
+     - as bus-trial-4, crosstalk buffering off from global route on
+     - global route
+     - -32.63
+     - -4.43
+     - -10.55
+     - 1,217 tracks at global route
+     - not routed
+     - 
+     - worst bus path +14.6; worst path in the port strip
+   * - bus-trial-11
+     - tbu
+     - as bus-trial-9, through ``make grt-top`` with the changed settings
+     - global route
+     - +0.21
+     - 0
+     - +7.92
+     - 97 tracks at global route
+     - not routed
+     - 
+     - figures equal to bus-trial-9
+   * - bus-trial-12
+     - tbu
+     - ``397efb1`` (register slices on the frame-store ports, lines dropped by count at a core reset), release-2's flow
+     - global route
+     - -91.81
+     - -25.83
+     - +6.77
+     - 1,089 tracks at global route
+     - not routed
+     - 
+     - setup repair began at -312.4; worst bus path -91.8
+   * - bus-trial-13
+     - tbu
+     - as bus-trial-12, crosstalk buffering off from global route on
+     - global route
+     - +0.42
+     - 0
+     - +7.77
+     - 1,077 tracks at global route
+     - not routed
+     - 
+     - setup repair began at -80.5; worst bus path +2.6
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -571,5 +714,5 @@ top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
 (the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
 ``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
 sign-off run), ``top-route-5.rst`` (the grid drawn again for the slices'
-current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``dontuse.rst`` (don't-use cells in the final
+current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``dontuse.rst`` (don't-use cells in the final
 layouts), ``mutants.rst`` (surviving mutants).
