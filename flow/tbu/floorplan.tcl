@@ -189,17 +189,20 @@ proc in_keepout {along layer edge} {
   expr {fmod($along - $start + 1000 * $pitch, $pitch) < $span}
 }
 
-proc place_pin_row {names edge line position direction layers} {
+proc place_pin_row {names edge line position direction layers {step ""}} {
   upvar track_offset track_offset track_pitch track_pitch pin_width pin_width pin_length pin_length pin_step pin_step
+  if {$step eq ""} {
+    set step $pin_step
+  }
   upvar notch_setback notch_setback strap_keepout strap_keepout
   set index 0
   set skipped 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set along [snap_to_track [expr {$position + $direction * ($index + $skipped) * $pin_step}] $layer]
+    set along [snap_to_track [expr {$position + $direction * ($index + $skipped) * $step}] $layer]
     while {[in_keepout $along $layer $edge]} {
       incr skipped [llength $layers]
-      set along [snap_to_track [expr {$position + $direction * ($index + $skipped) * $pin_step}] $layer]
+      set along [snap_to_track [expr {$position + $direction * ($index + $skipped) * $step}] $layer]
     }
     set half [expr {[dict get $pin_length $layer] / 2.0}]
     set width [dict get $pin_width $layer]
@@ -248,11 +251,17 @@ incr placed [place_pin_row $west_north west 0 [expr {$spine_axis + $pin_step}] 1
 incr placed [place_pin_row $west_south west 0 [expr {$spine_axis - $pin_step}] -1 {M4 M6}]
 
 # North: frame store above the east column, on M5 and M7
+# The pins stand two steps apart and span almost the whole column, so that the port registers
+# beneath them fit in a shallow strip (post_floorplan.tcl) and the wires from the pins spread out.
 set store [ports_like $block {fs_rdreq_valid fs_rdreq_ready fs_rdreq_* fs_rd_valid fs_rd_ready fs_rd_tag* fs_rd_data* \
   fs_wr_valid fs_wr_ready fs_wr_addr* fs_wr_last fs_wr_data*}]
+set store_step [expr {2 * $pin_step}]
 set column_middle [expr {($notch_x + $die_width) / 2.0}]
-set start [expr {$column_middle - [llength $store] * $pin_step / 2.0}]
-incr placed [place_pin_row $store north $die_height $start 1 {M5 M7}]
+set start [expr {$column_middle - [llength $store] * $store_step / 2.0}]
+if {$start < $notch_x + 1.0} {
+  error "frame-store pins do not fit above the east column"
+}
+incr placed [place_pin_row $store north $die_height $start 1 {M5 M7} $store_step]
 
 # Notch: levels on its north edge, the two run-length streams on its west edge next to the corner
 set levels {}
