@@ -71,7 +71,7 @@
       "+test=reset_crossing",
       "+test=hreset",
       "+test=malformed",
-      "+test=fs_toggle,fs_write_hold,fs_port_reset,fs_read_reset"
+      "+test=fs_toggle,fs_write_hold,fs_port_reset,fs_read_reset,fs_reset_storm"
     ]
   },
   "spec": "doc/specification.rst",

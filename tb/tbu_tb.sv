@@ -29,6 +29,11 @@ module tbu_tb;
   // release to the units, and the ready register itself
   localparam int RD_RELEASE_CYCLES = 5;
 
+  // Edges after the release of rst_core_n through which fs_rd_ready must
+  // stay 0: the two synchronizer edges and the two pipeline flops, after the
+  // second of which the slices leave reset
+  localparam int RD_QUIET_EDGES = 4;
+
   // Edges after rst_core_n falls at which a port may still complete a
   // transfer: the edge that samples it low and the two after it, while the
   // reset passes its synchronizer. From the third edge after the sampling
@@ -447,6 +452,20 @@ module tbu_tb;
   bit        release_rd_offered = 0;
   longint    last_stale_cycle = -2;
   int        stale_to_current = 0;
+
+  // Reset storm. The far agent inverts every line requested before the last
+  // core reset, so that one kept by mistake changes the levels and the
+  // written lines. The monitor counts the resets and gaps as sampled, and
+  // follows fs_rd_ready from each release until the next reset takes effect.
+  bit        storm_watch = 0;
+  bit        poison_stale = 0;
+  bit        rd_offer_stale = 0;
+  int        storm_resets = 0;
+  int        storm_odd_resets = 0;
+  int        storm_gaps [8];
+  int        release_edges = 0;
+  int        release_first_ready = 0;
+  int        storm_first_ready [8];
 
   function automatic bit pattern_allows(int port, longint at);
     if (pattern_on[port] == 0)
@@ -2690,6 +2709,152 @@ module tbu_tb;
       end
     endtask
 
+    // Minimum-length core resets in a row, one to six cycles apart, with 64
+    // reads outstanding at 64 cycles of latency. The far agent holds its
+    // lines while fs_rd_ready is 0, so after sixteen resets the oldest of
+    // them carry the current epoch again, and only the count of reads
+    // outstanding tells them from new ones. Two storms of 16 resets and one
+    // of 32, each gap length at least once in every storm. After the first
+    // storm the lines come back as soon as fs_rd_ready rises. An old line
+    // taken for a new one does harm only once fetches are running again, so
+    // in the other two the far agent keeps them back from one reset on until
+    // the unit has asked for new lines: from the first in the second storm,
+    // and from the sixteenth in the third. At most four lines can be taken
+    // in a gap, so 15 gaps leave some of the 64 to carry the current epoch.
+    task test_fs_reset_storm();
+      int storm_lengths [3] = '{16, 16, 32};
+      int storm_holds [3] = '{-1, 0, 15};
+      latency_mode = "fixed64";
+      poison_stale = 1;
+      power_up(20, 4);
+      for (int ch = 38; ch < 40; ch++) begin
+        write_random_set(ch, 0);
+        write_random_set(ch, 1);
+      end
+      reg_write(ADDR_CTRL, 32'd1);
+      foreach (storm_lengths[round]) begin
+        if (round > 0)
+          core_reset_between_cases();
+        for (int p = 0; p < 12; p++)
+          gen_picture(38 + p % 2, (p / 2) % 2, p % 2, 'h38000 + 'h1000 * (p % 2), 2, 0, 80, -1);
+        emit_all();
+        storm_round(round, storm_lengths[round], storm_holds[round]);
+      end
+      poison_stale = 0;
+    endtask
+
+    // Lines held back from reset number hold on, or not at all if it is -1
+    task storm_round(int round, int resets, int hold);
+      int gaps [$];
+      int requests;
+      int swap;
+      int other;
+      int waited = 0;
+      int outstanding_at_start;
+      int outstanding_at_end;
+      int stale_at_start;
+      int stale_at_end;
+      int aliased = 0;
+      int gap_lengths = 0;
+      int first_ready;
+      string what = $sformatf("storm %0d", round);
+
+      // One gap of each length, the rest drawn, in a random order
+      for (int k = 0; k < resets - 1; k++)
+        gaps.push_back(k < 6 ? k + 1 : pick(1, 6));
+      for (int k = resets - 2; k > 0; k--) begin
+        other = pick(0, k);
+        swap = gaps[k];
+        gaps[k] = gaps[other];
+        gaps[other] = swap;
+      end
+
+      // Full rate on all four ports, 64 cycles of latency
+      while (outstanding_reads < 64) begin
+        @(negedge clk_core);
+        waited++;
+        if (waited > 20000) begin
+          fail($sformatf("%s: never 64 reads outstanding, at most %0d", what, outstanding_reads));
+          finish_run();
+        end
+      end
+      outstanding_at_start = outstanding_reads;
+      stale_at_start = stale_delivered;
+      storm_resets = 0;
+      storm_odd_resets = 0;
+      foreach (storm_gaps[k])
+        storm_gaps[k] = 0;
+      foreach (storm_first_ready[k])
+        storm_first_ready[k] = 0;
+      storm_watch = 1;
+
+      for (int k = 0; k < resets; k++) begin
+        core_reset_count = CORE_RESET_CYCLES;
+        if (k == hold)
+          rd_blocked = 1;
+        core_cycles(CORE_RESET_CYCLES + (k < resets - 1 ? gaps[k] : 0));
+      end
+      requests = read_requests;
+      wait_core_reset_done();
+
+      // Lines held at the far agent across the storm, and those of them
+      // whose tag matches the epoch after it
+      core_cycles(1);
+      stale_at_end = stale_delivered;
+      outstanding_at_end = outstanding_of(0);
+      foreach (responses[i])
+        if (responses[i].generation != reset_generation && responses[i].tag[5:2] == epoch_expected)
+          aliased++;
+      core_cycles(RD_RELEASE_CYCLES + 4);
+      first_ready = release_first_ready;
+      storm_watch = 0;
+
+      // Old lines held until the slices have fetches running again
+      if (hold >= 0) begin
+        waited = 0;
+        while (read_requests < requests + 8) begin
+          @(negedge clk_core);
+          waited++;
+          if (waited > 20000) begin
+            fail($sformatf("%s: no new line requests after the storm", what));
+            finish_run();
+          end
+        end
+        rd_blocked = 0;
+      end
+
+      if (storm_resets != resets || storm_odd_resets != 0)
+        fail($sformatf("%s: %0d resets sampled, %0d of them not %0d cycles long", what, storm_resets, storm_odd_resets, CORE_RESET_CYCLES));
+      if (storm_gaps[7] != 0)
+        fail($sformatf("%s: gaps outside 1 to 6 cycles", what));
+      for (int g = 1; g < 7; g++)
+        if (storm_gaps[g] > 0)
+          gap_lengths++;
+      if (gap_lengths != 6)
+        fail($sformatf("%s: only %0d of the six gap lengths sampled", what, gap_lengths));
+      if (resets % 16 == 0 && aliased == 0)
+        fail($sformatf("%s: no line from before the storm carries the current epoch", what));
+      if (first_ready == 0 || first_ready > RD_RELEASE_CYCLES + 1)
+        fail($sformatf("%s: fs_rd_ready not 1 by edge %0d after the last release", what, RD_RELEASE_CYCLES + 1));
+      $display("%s: %0d resets with gaps of 1 to 6 cycles %0d %0d %0d %0d %0d %0d times, %0d reads outstanding at the first",
+               what, storm_resets, storm_gaps[1], storm_gaps[2], storm_gaps[3], storm_gaps[4], storm_gaps[5], storm_gaps[6],
+               outstanding_at_start);
+      $display("%s: %0d lines taken during the storm, %0d held across it, %0d of them with the current epoch %0d, %s",
+               what, stale_at_end - stale_at_start, outstanding_at_end, aliased, epoch_expected,
+               hold >= 0 ? $sformatf("returned after %0d new requests", read_requests - requests) : "returned at once");
+      $display("%s: fs_rd_ready first 1 at edge %0d after the last release; in the gaps at edge 5 %0d times, 6 %0d times, never %0d times",
+               what, first_ready, storm_first_ready[5], storm_first_ready[6], storm_first_ready[0]);
+
+      wait_drain(60000, what);
+      for (int s = 0; s < 4; s++)
+        if (normal_tiles[s] < 2)
+          fail($sformatf("%s: port %0d coded %0d tiles against the buffer after the storm", what, s, normal_tiles[s]));
+      check_counters(what);
+      $display("%s: %0d stale lines dropped, tiles coded against the buffer %0d %0d %0d %0d, %0d refreshed and %0d kept tiles",
+               what, stale_delivered - stale_at_start, normal_tiles[0], normal_tiles[1], normal_tiles[2], normal_tiles[3],
+               forced_tiles, kept_tiles);
+    endtask
+
     // CTRL.enable toggled in mid-tile
     task test_enable_toggle();
       wait_beats(0, 200);
@@ -2746,8 +2911,30 @@ module tbu_tb;
       released_from_reset = 1;
     else if (!rst_core_n)
       released_from_reset = 0;
+
+    // Storm resets and gaps as sampled
+    if (storm_watch) begin
+      if (rst_core_n && reset_low_cycles > 0) begin
+        storm_resets++;
+        if (reset_low_cycles != CORE_RESET_CYCLES)
+          storm_odd_resets++;
+      end
+      if (!rst_core_n && core_high_cycles > 0 && storm_resets > 0)
+        storm_gaps[core_high_cycles < 7 ? core_high_cycles : 7]++;
+    end
+
     reset_low_cycles = rst_core_n ? 0 : reset_low_cycles + 1;
     core_high_cycles = rst_core_n ? core_high_cycles + 1 : 0;
+
+    // Edges since the last release, until the next reset takes effect
+    if (reset_low_cycles > RESET_ASSERT_CYCLES) begin
+      if (storm_watch && storm_resets > 0 && release_edges > 0)
+        storm_first_ready[release_first_ready < 7 ? release_first_ready : 7]++;
+      release_edges = 0;
+      release_first_ready = 0;
+    end else if (rst_core_n || release_edges > 0) begin
+      release_edges++;
+    end
 
     // A unit reset clears the read epoch, and the end of the core reset
     // then advances it
@@ -2990,6 +3177,20 @@ module tbu_tb;
       rd_low_run = 0;
     end
 
+    // Read port between the releases of a storm and the resets after them.
+    // A reset takes effect only at the third edge after it is sampled, so in
+    // a gap of three cycles or more fs_rd_ready must be 1 again before that.
+    if (storm_watch && storm_resets > 0 && release_edges > 0) begin
+      if (fs_rd_ready && release_first_ready == 0)
+        release_first_ready = release_edges;
+      if (fs_rd_ready && release_edges <= RD_QUIET_EDGES)
+        fail($sformatf("fs_rd_ready is 1 at edge %0d after the release of a core reset, before the release has reached the slices",
+                       release_edges));
+      if (!fs_rd_ready && release_edges > RD_RELEASE_CYCLES && !rd_low_allowed)
+        fail($sformatf("fs_rd_ready is 0 at edge %0d after the release of a core reset, with no returned line held inside the unit",
+                       release_edges));
+    end
+
     if (reset_low_cycles == 1) begin
       reset_rdreq_waiting = fs_rdreq_valid && !fs_rdreq_ready;
       reset_rd_waiting = fs_rd_valid && !fs_rd_ready;
@@ -3030,8 +3231,10 @@ module tbu_tb;
           rd_buffer_row[s] = (rd_buffer_row[s] + 1) % 4;
         rd_buffer_lines[s] += (entering == s ? 1 : 0) - (done[s] ? 1 : 0);
       end
+      // A line is stale by when it was requested, not by its tag's epoch,
+      // which wraps after sixteen resets
       if (fs_rd_valid && fs_rd_ready)
-        rd_waiting.push_back(fs_rd_tag[5:2] == epoch_expected ? int'(fs_rd_tag[1:0]) : -1);
+        rd_waiting.push_back(responses.size() > 0 && responses[0].generation == reset_generation ? int'(fs_rd_tag[1:0]) : -1);
       rd_head_held = held;
       rd_low_allowed = held && rd_waiting.size() >= 2;
     end
@@ -3068,9 +3271,11 @@ module tbu_tb;
     // for the agent's pattern
     if (responses.size() > 0 && responses[0].due <= cycle + 1
         && (fs_rd_valid && !fs_rd_ready || !rd_blocked && pattern_allows(PORT_RD, cycle + 1))) begin
+      if (!(fs_rd_valid && !fs_rd_ready))
+        rd_offer_stale = poison_stale && responses[0].generation != reset_generation;
       fs_rd_valid <= 1'b1;
       fs_rd_tag <= responses[0].tag;
-      fs_rd_data <= responses[0].data;
+      fs_rd_data <= rd_offer_stale ? ~responses[0].data : responses[0].data;
     end else begin
       fs_rd_valid <= 1'b0;
     end
@@ -3185,6 +3390,8 @@ module tbu_tb;
     rdreq_pause = 0;
     wr_blocked = 0;
     rd_blocked = 0;
+    poison_stale = 0;
+    storm_watch = 0;
     for (int port = 0; port < 3; port++)
       pattern_on[port] = 0;
     forced_tiles = 0;
@@ -3215,6 +3422,7 @@ module tbu_tb;
       "fs_write_hold": bench.test_fs_write_hold();
       "fs_port_reset": bench.test_fs_port_reset();
       "fs_read_reset": bench.test_fs_read_reset();
+      "fs_reset_storm": bench.test_fs_reset_storm();
       "case": bench.test_case(case_name);
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -3256,6 +3464,7 @@ module tbu_tb;
       "fs_write_hold": default_seed = 14;
       "fs_port_reset": default_seed = 15;
       "fs_read_reset": default_seed = 16;
+      "fs_reset_storm": default_seed = 17;
       default: default_seed = 1;
     endcase
     if (!$value$plusargs("seed=%d", seed))
