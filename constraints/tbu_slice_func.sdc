@@ -25,19 +25,87 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
 # Port budgets
-# Every slice port goes straight to or from a flop inside the slice, and the spine keeps its own
-# flop for each slice port near the slice edge. A crossing is then one flop-to-flop path, which
-# we split evenly: the top gets half the period from its flop to the slice pin (input delay) and
-# from the slice pin to its flop (output delay), and the slice gets the other half for its port
-# buffer and the wire to the flop. The same budgets hold in all
-# four placements, mirrored ones included. The minimum delays are 0, so the slice meets hold on
-# its own for data that changes right at the mean clock edge, whatever the spine path.
+# A crossing is one flop-to-flop path between a spine register and a slice register. Each -max
+# below is the spine's side of it, counted from the slice's mean clock arrival, and the slice gets
+# the rest of the period. The budgets bound the latest spine side over the four placements with
+# 20 ps to spare and are never under half the period (TBU specification, Slice port budgets).
+# The minimum delays are 0, so the slice meets hold on its own for data that changes right at the
+# mean edge, except on the rows, which the spine holds longer, and on the outputs that the spine
+# needs held longer.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
-set port_budget [expr {0.5 * $period}]
-set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
-set_input_delay {*}$outside -max $port_budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $port_budget $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set half [expr {0.5 * $period}]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Ingress
+# The ingress stages of the east slices lie across the spine from their ports.
+set_input_delay {*}$outside -max 445 [get_ports {ing_data[*]}]
+set_input_delay {*}$outside -max 365 [get_ports {ing_param[*]}]
+set_input_delay {*}$outside -max $half [get_ports ing_valid]
+set_output_delay {*}$outside -max 385 [get_ports ing_ready]
+
+# Frame-store exchange
+# The exchange's stages and the row registers stand in the east half of the spine.
+set_output_delay {*}$outside -max 425 [get_ports {fsl_fetch_valid fsl_fetch_tile[*]}]
+set_input_delay {*}$outside -max 465 [get_ports fsl_fetch_ready]
+set_input_delay {*}$outside -max 460 [get_ports fsl_rd_valid]
+set_input_delay {*}$outside -max 505 [get_ports {fsl_rd_data[*]}]
+set_output_delay {*}$outside -max 430 [get_ports fsl_wr_valid]
+set_input_delay {*}$outside -max 415 [get_ports fsl_wr_ready]
+set_output_delay {*}$outside -max 485 [get_ports {fsl_wr_data[*]}]
+set_output_delay {*}$outside -max 465 [get_ports {fsl_wr_tile[*] fsl_wr_last}]
+set_input_delay {*}$outside -max 465 [get_ports fsl_landed]
+
+# The row registers change no earlier than 78.8 ps after the mean edge at FF, and later at the
+# other corners. The minimum delay keeps 20 ps of that for a rebuilt top, rounded down. With 0 the
+# rows took about 65 ps of hold cells, which cost them their setup share at SS.
+set_input_delay {*}$outside -min 55 [get_ports {fsl_rd_data[*]}]
+
+# The fetch stage of the R180 slice stands at its pins and is clocked after that slice's mean
+# arrival, so the tile must be held past the mean edge: 39.0 ps at SS, 21.5 ps at TT and 15.6 ps
+# at FF. Each corner asks its own need plus 20 ps, rounded up, because one value of -60 would ask
+# 24 ps more than needed at FF, which hold cells there could give only by missing setup at SS.
+# The corner is sign-off's, or else the flow's own, and SS where neither is named.
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set hold_corner $::env(SIGNOFF_ROLE)
+} elseif {[info exists ::env(SLICE_CORNER)]} {
+  set hold_corner $::env(SLICE_CORNER)
+} else {
+  set hold_corner slow
+}
+set fetch_hold [dict get {slow -60 typical -45 fast -40} $hold_corner]
+set_output_delay {*}$outside -min $fetch_hold [get_ports {fsl_fetch_tile[*]}]
+
+# Levels
+# The level stages of the output merge stand beside the notch, the farthest from the west slices.
+set_output_delay {*}$outside -max 420 [get_ports lvl_valid]
+set_input_delay {*}$outside -max 445 [get_ports lvl_ready]
+set_output_delay {*}$outside -max 470 [get_ports lvl_last]
+set_output_delay {*}$outside -max 495 [get_ports {lvl_data[*]}]
+
+# Temporal-signal words and refresh flags
+# Their stages stand mid-spine, between the two slice columns.
+set_output_delay {*}$outside -max $half [get_ports {tsr_valid tsr_last tsr_data[*]}]
+set_input_delay {*}$outside -max $half [get_ports {tsr_ready rfr_ready}]
+set_output_delay {*}$outside -max 395 [get_ports {rfr_valid rfr_data[*]}]
+
+# The segment stages also stand at the pins and are clocked after the slices' mean arrival, so the
+# words must be held 10 ps past the mean edge at SS.
+set_output_delay {*}$outside -min -35 [get_ports {tsr_last tsr_data[*]}]
+
+# Run-state ring
+# The hops from slice 0 to 1 and from 2 to 3 go straight across the spine to the next slice, so the
+# two budgets together must cover the wire between the slices.
+set_input_delay {*}$outside -max 455 [get_ports {run_in[*]}]
+set_output_delay {*}$outside -max 480 [get_ports {run_out[*]}]
+
+# Reset and frame error
+# The slice resets come from registers in the east half of the spine.
+set_input_delay {*}$outside -max 495 [get_ports rst_core_n]
+set_output_delay {*}$outside -max $half [get_ports err_frame]
+
+# Scan
+# Functional mode does not use these pins.
+set_input_delay {*}$outside -max $half [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$outside -max $half [get_ports {scan_out[*]}]

@@ -35,3 +35,8 @@ set_input_delay {*}$outside -max $port_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $port_budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# The rows keep their functional minimum delay. Their spine registers change no earlier in shift,
+# and the row flops' data pins are still timed here, while the flow repairs hold in functional
+# mode only.
+set_input_delay {*}$outside -min 55 [get_ports {fsl_rd_data[*]}]

@@ -801,30 +801,118 @@ margin. At 455 and 480 ps they leave 277.1 ps, 21.6 ps to spare. The even split 
 only the 20 ps of uncertainty. The per-placement spine sides of ``run_in`` and ``run_out`` in the
 table are those of this release's slices and have more to spare.
 
-The minimum delays stay 0 where the spine side allows it. Every input arrives from the spine at
-least 10.8 ps after the mean edge at FF (``ing_data``), and most outputs need nothing held past
-it. Two groups need more, because their spine registers stand beside the slice pins and are
-clocked after the slice's mean arrival. ``fsl_fetch_tile`` of the R180 slice must be held 39.0 ps
-past the mean at SS and 15.6 ps at FF, and ``tsr_data`` and ``tsr_last`` 10.1 ps at SS. Their
-minimum output delays are the requirement plus the same margin, rounded up, -60 and -35 ps. One
-value serves both corners, so at FF it asks about 24 ps more than the spine needs. The sign-off
-configuration caps the minimum input delays at 0.
+The minimum delays stay 0 where the spine side allows it. Every input but the rows arrives from
+the spine at least 10.8 ps after the mean edge at FF (``ing_data``), and most outputs need nothing
+held past it. Three groups differ. Their minimum delays come from the spine side of hold with the
+same margin of 20 ps, rounded to 5 ps in the slice's disfavour.
+
+.. list-table:: Minimum delays against the spine side of hold in run release-2 (ps past the slice's mean edge, worst placement)
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - SS
+     - TT
+     - FF
+     - minimum delay
+   * - ``fsl_rd_data``
+     - in
+     - 160.7
+     - 111.0
+     - 78.8
+     - 55
+   * - ``fsl_fetch_tile``
+     - out
+     - 39.0
+     - 21.5
+     - 15.6
+     - -60 at SS, -45 at TT, -40 at FF
+   * - ``tsr_data``, ``tsr_last``
+     - out
+     - 10.1
+     - 1.7
+     - 1.0
+     - -35
+
+On an input the spine side is the earliest arrival at the slice pin. On an output it is how long
+past the mean edge the spine needs the pin held, without the 8 ps of hold uncertainty, which the
+slice's own check charges. The TT column was measured on the same top with the slice's typical
+view, in the same way as the other two.
+
+The row registers change no earlier than 78.8 ps after the mean edge, so the rows' minimum input
+delay is that less the margin, rounded down to 55 ps. With a minimum of 0 the rows took about
+65 ps of hold cells, which cost them their setup share at SS. The sign-off configuration caps the
+minimum input delays at 0, and those of the rows at 58.8 ps. The shift-mode constraints give the
+rows the same 55 ps, because the row registers change no earlier in shift, and shift still times
+the row flops' data pins, which the flow repairs for functional mode only.
+
+The spine registers of the two output groups stand beside the slice pins and are clocked after
+the slice's mean arrival, so the slice must hold those pins past its mean edge. Their minimum
+output delays are the requirement plus the margin. ``fsl_fetch_tile`` gets its own value at each
+corner, because one value of -60 ps would ask 24 ps more than the spine needs at FF. A slice built
+with that single value came out 8.8 ps short of setup at SS on this group, with 1.2 ps of hold left
+at FF, because the hold cells that the FF check asks for also delay the pins at SS. The
+constraints take the corner from the sign-off session, or from the flow, and use the SS value
+where no corner is named. The flow times SS and FF in one session and takes the FF value, since at
+SS the tile is held far longer than asked. ``tsr_data`` and ``tsr_last`` keep one value, which the
+slice meets at every corner with room.
 
 The hand-off's timing report gives the spine side of every port group in each placement against
 its share, the ring hops against their room and the hold side against the minimum delays, and
-marks any that is over.
+marks any that is over. It reads the minimum delays of its SS session, so for ``fsl_fetch_tile``
+it holds both corners to the SS value.
 
-These shares are derived but not yet in force: the slice's constraints still split every port
-evenly, because a slice rebuilt against them (placed and routed with the new constraints, not
-signed off) missed its own share on six groups, by 10.6 ps on ``fsl_rd_data``, 4.4 ps on
-``lvl_ready`` (into a clock gate), 0.6 ps on ``ing_data`` and 0.1 ps on ``fsl_fetch_ready`` at
-SS, and on the FF hold of ``fsl_rd_data`` (7.9 ps) and ``fsl_fetch_tile`` (4.8 ps). The rows
-carry about 65 ps of hold buffers that a minimum input delay of 0 forces, although the spine's
-earliest row arrives 78.8 ps after the mean at FF, and a minimum delay of 55 ps on the rows alone
-closed them (+35.5 ps setup, +33.7 ps hold) in a trial. That needs the minimum input delays above
-0, which the slice's sign-off configuration does not yet allow, and ``lvl_ready`` needs its
-registers out of clock gating or a register ahead of the gate. Until then the even split stands,
-and the report marks the groups whose spine side is over half the period.
+The level registers and their skid copies (``u_writeback.lvl_data`` and
+``u_writeback.lvl_skid_data``, 224 bits) take ``lvl_ready`` into their enable, and synthesis gives
+them no clock gate. They keep an enable multiplexer instead. A clock gate checks the enable against
+its own clock pin, which the tree reaches about 35 ps before the registers', with a setup time of
+44 ps, and a slice built with the gates missed the ``lvl_ready`` share by 4.4 ps.
+
+Run slice-6 built the slice against these budgets. Its whole sign-off run passed every check but
+the comparison with the recorded figures, since synthesis now gives 3.5% fewer cells. The table
+gives the worst slack of the groups with the least room, from the flow's own report and from
+sign-off. Sign-off lists only the worst path of each endpoint, so its figure for an input group
+covers the endpoints whose worst path starts there.
+
+.. list-table:: Worst slack of the tightest port groups in run slice-6 (ps; flow / sign-off)
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - setup, SS
+     - hold, FF
+   * - ``lvl_ready``
+     - in
+     - +4.0 / +4.4
+     - +17.3 / +17.7
+   * - ``ing_data``
+     - in
+     - +9.8 / +10.7
+     - +5.4 / +4.0
+   * - ``fsl_fetch_ready``
+     - in
+     - +12.7 / +13.9
+     - +15.4 / +15.1
+   * - ``fsl_rd_data``
+     - in
+     - +19.3 / +23.5
+     - +29.1 / +28.9
+   * - ``rst_core_n``
+     - in
+     - +6.6 / +8.7
+     - +9.5 / +8.6
+   * - ``fsl_fetch_tile``
+     - out
+     - +3.4 / +40.0
+     - +19.6 / +27.6
+   * - ``lvl_data``
+     - out
+     - +3.8 / +38.1
+     - +20.6 / +38.7
+
+The flow's report reads the output groups up to 37 ps tighter than sign-off, and the input groups
+within 9 ps of it. Both count the budgets from a register near the mean arrival, and we have not
+traced the difference on the outputs.
 
 Clock structure
 ---------------

@@ -21,12 +21,14 @@ CHECK_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_PHYSICAL_CELLS = TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*
 
 # Layouts that the checks read
+# The hold-buffer check lists the buffers added since the floorplan, before any repair: the
+# repairs after placement may add hold cells too (six in the slice of run slice-6).
 SLVT_SLICE_DESIGN ?= $(CHECK_SLICE_DIR)/6_final.def
 SLVT_TOP_DESIGN ?= $(CHECK_TOP_DIR)/6_final.def
 HOLD_SLICE_FINAL ?= $(CHECK_SLICE_DIR)/6_final.def
-HOLD_SLICE_BEFORE ?= $(CHECK_SLICE_DIR)/3_place.def
+HOLD_SLICE_BEFORE ?= $(CHECK_SLICE_DIR)/2_floorplan.def
 HOLD_TOP_FINAL ?= $(CHECK_TOP_DIR)/6_final.def
-HOLD_TOP_BEFORE ?= $(CHECK_TOP_DIR)/3_place.def
+HOLD_TOP_BEFORE ?= $(CHECK_TOP_DIR)/2_floorplan.def
 UTILIZATION_SLICE_DESIGN ?= $(CHECK_SLICE_DIR)/2_floorplan.def
 SCAN_SLICE_LAYOUT ?= $(CHECK_SLICE_DIR)/6_final.odb
 SCAN_SLICE_CHAINS ?= $(CHECK_SLICE_DIR)/scan_chains.txt

@@ -24,18 +24,36 @@ sdc = ["constraints/tbu_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/tbu_slice_shift.sdc"]
 
-# Slice budgets: half the core period on each side of a slice port, 30% of the shift period
+# Slice budgets
+# In functional mode the spine's side of a crossing is at least half the core period, and in
+# shift 30% of the shift period. The slice's constraints give each port group its own split.
+# Minimum delays are at most 0, but for the rows: their spine registers change no earlier than
+# 78.8 ps after the slice's mean edge at FF in run release-2, and less the 20 ps margin of the
+# budgets that leaves 58.8 ps, which is 8.6% of the core period and 0.58% of the shift period.
+# The first entry of each mode allows that to every input, and the next holds the others to 0.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_pct = [0, 50]
+input_pct = [8.6, 50]
 output_pct = [0, 50]
+
+[[timing.port]]
+name = ["rst_core_n", "ing_valid", "ing_data*", "ing_param*", "fsl_fetch_ready", "fsl_rd_valid", "fsl_wr_ready",
+  "fsl_landed", "lvl_ready", "tsr_ready", "rfr_ready", "run_in*", "scan_en", "scan_in*", "test_mode"]
+modes = ["func"]
+input_pct = [0, 50]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0, 30]
+input_pct = [0.58, 30]
 output_pct = [0, 30]
+
+[[timing.port]]
+name = ["rst_core_n", "ing_valid", "ing_data*", "ing_param*", "fsl_fetch_ready", "fsl_rd_valid", "fsl_wr_ready",
+  "fsl_landed", "lvl_ready", "tsr_ready", "rfr_ready", "run_in*", "scan_en", "scan_in*", "test_mode"]
+modes = ["shift"]
+input_pct = [0, 30]
 
 [[timing.port]]
 name = ["*"]

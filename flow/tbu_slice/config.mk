@@ -23,7 +23,10 @@ export PRE_FLOORPLAN_TCL = flow/tbu_slice/dont_use.tcl
 export PRE_DETAIL_PLACE_TCL = flow/tbu_slice/dont_use.tcl
 
 # Constraints
+# The minimum delay on fsl_fetch_tile differs by corner, and the flow times SS and FF in one
+# session. It takes the FF value, where hold binds: at SS the tile holds far longer than asked.
 export SDC_FILE = constraints/tbu_slice_func.sdc
+export SLICE_CORNER = fast
 
 # Floorplan
 # Seven SRAM columns, 84 um deep, hang from the top of the core over one block of rows. Pin

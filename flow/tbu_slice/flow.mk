@@ -44,6 +44,11 @@ SLICE_UTILIZATION = SLICE_DIR=$(SLICE_DIR) SLICE_STAGE=$(1) \
 .PHONY: synth-slice floorplan-slice place-slice
 synth-slice floorplan-slice place-slice: NUM_CORES = $(SLICE_THREADS)
 
+# The level registers and their skid copies load on the merge's lvl_ready, which comes late.
+# They keep a multiplexer on the enable: a clock gate would check the ready against its own,
+# earlier clock and leave the slice too little of its share.
+SLICE_UNGATED = u_writeback.lvl_data* u_writeback.lvl_skid_data*
+
 synth-slice: $(SLICE_DIR)/1_2_yosys.v
 
 $(SLICE_DIR)/1_2_yosys.v: $(SLICE_RTL) constraints/tbu_slice_func.sdc $(SYNTH_SCRIPT)
@@ -51,7 +56,7 @@ $(SLICE_DIR)/1_2_yosys.v: $(SLICE_RTL) constraints/tbu_slice_func.sdc $(SYNTH_SC
 	SYNTH_TOP=tbu_slice SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC=constraints/tbu_slice_func.sdc \
 	  SYNTH_LIBS="$(SLICE_SYNTH_LIBS)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SLICE_DIR)/reports \
 	  SYNTH_EFFORT=medium NUM_CORES=$(SLICE_THREADS) TMPDIR=/tmp \
-	  SYNTH_STAGES=$(SLICE_DIR)/1_2_hints SYNTH_HINTS=$(SLICE_DIR)/1_2_hints \
+	  SYNTH_STAGES=$(SLICE_DIR)/1_2_hints SYNTH_HINTS=$(SLICE_DIR)/1_2_hints SYNTH_UNGATED="$(SLICE_UNGATED)" \
 	  $(SYNTH_CMD) > $(SLICE_DIR)/logs/1_2_synth.log 2>&1
 	cp constraints/tbu_slice_func.sdc $(SLICE_DIR)/1_2_yosys.sdc
 

@@ -6,17 +6,31 @@ foreach lib $::env(SLICE_CORNER_LIBS) {
   read_liberty $lib
 }
 read_db $::env(SLICE_DIR)/$stage.odb
+
+# Parasitics, then constraints
+# The wires are loaded before the constraints, so that the port budgets count from a register at
+# the mean arrival, as in sign-off. Read after them, they left the budgets on a register whose late
+# arrival was 8 ps past the mean's. They are loaded again for the constraints' set_load.
+set spef $::env(SLICE_DIR)/6_final.spef
+if {$stage eq "6_final" && ![file exists $spef]} {
+  error "no 6_final.spef"
+}
+proc load_parasitics {stage spef} {
+  if {$stage eq "6_final"} {
+    read_spef $spef
+  } else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+  }
+}
+load_parasitics $stage $spef
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
-if {$stage eq "6_final" && [file exists $::env(SLICE_DIR)/6_final.spef]} {
-  read_spef $::env(SLICE_DIR)/6_final.spef
+load_parasitics $stage $spef
+if {$stage eq "6_final"} {
   puts "parasitics: extracted (6_final.spef)"
-} elseif {$stage eq "6_final"} {
-  error "no 6_final.spef"
 } else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
   puts "parasitics: placement estimate"
 }
 puts "corner: $corner"
