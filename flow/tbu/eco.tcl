@@ -205,6 +205,24 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# A second round on the extracted wires
+# The first round times its new and changed nets by estimates, and once they were extracted an
+# end could fall a few picoseconds short of hold again (-1.66 ps at a frame-store output register
+# in run fsport-9). A hold repair alone then took a frame-store input 3 ps under setup, so the
+# second round repairs setup and hold as the first does, and only what it changed is routed again.
+remove_fillers
+set masters_before [cell_masters $block]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+place_and_route_changes $block $masters_before second
+
+extract_both $top_dir/eco_after.spef
+puts "eco: after the second round"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # Slew of the scan enable
 # The functional constraints hold scan_en at 0, and the repairs see no slew on a constant net,
 # so a BUFx2 left by a timing repair drove 34 SE pins, 49 fF, and sign-off read 321 ps there
