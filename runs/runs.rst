@@ -704,6 +704,116 @@ this table.
      - not routed
      - 
      - setup repair began at -80.5; worst bus path +2.6
+   * - fsport-1
+     - tbu
+     - ``4a41c0c`` (register slices on the frame-store ports), a strip of all port registers at half density under pins one step apart
+     - detailed route, stopped
+     - -165.5 (global route)
+     - not read
+     - not read
+     - none left
+     - 9,911 at the third iteration, in the strip
+     - 
+     - stopped: the router did not converge
+   * - fsport-2
+     - tbu
+     - as fsport-1, strip at a quarter density (69.9 x 45.6 um)
+     - ECO
+     - -65.15
+     - -11.92
+     - +3.37
+     - none left
+     - 0
+     - 
+     - frame-store write data -43.7 through a detoured wire
+   * - fsport-3
+     - tbu
+     - ``4bf359f`` (lines dropped by count), no strip, pins one step apart
+     - ECO
+     - -50.72
+     - -6.52
+     - +7.84
+     - none left
+     - 0
+     - 
+     - buses into the slices -50.7; every frame-store group met, outputs +3.1
+   * - fsport-4
+     - tbu
+     - as fsport-3, pins two steps apart and a strip of all port registers (139.8 x 23.2 um)
+     - ECO
+     - -6.95
+     - not read
+     - +6.49
+     - none left
+     - 0
+     - 
+     - fs_wr_ready -6.5: the strip's registers clocked about 80 ps before the budgets' reference
+   * - fsport-5
+     - tbu
+     - as fsport-3, pins two steps apart, no strip
+     - ECO
+     - +12.99
+     - 0
+     - +6.47
+     - none left
+     - 0
+     - 
+     - output registers 34 to 140 um from their pins; frame-store outputs +31.2
+   * - fsport-6
+     - tbu
+     - as fsport-4, the output ports' skid entries left out of the strip (139.8 x 17.3 um)
+     - global route
+     - -150.1
+     - -24.84
+     - not read
+     - not read
+     - not routed
+     - 
+     - buses into the slices, before the global-route setting
+   * - fsport-7
+     - tbu
+     - ``d36c3c9`` with the floorplan of ``6ab4c35`` (fsport-6 with the global-route setting)
+     - ECO
+     - +13.37
+     - 0
+     - +7.94
+     - none left
+     - 0
+     - 
+     - frame-store groups +13.2 or more in the top's view; flat setup met, flat hold -3.61 at fs_rdreq_ready
+   * - fsport-8
+     - tbu
+     - as fsport-7, the ECO seeing the core inputs 12 ps earlier for hold
+     - ECO
+     - +1.19
+     - 0
+     - +6.45
+     - none left
+     - 0
+     - 
+     - 3,358 hold cells; flat hold at fs_rdreq_ready -5.14, ingress and levels met; not kept
+   * - slice-6
+     - tbu_slice
+     - ``9951b9a`` with the per-group port budgets and the level registers ungated
+     - GDS; sign-off
+     - +1.23 (flow), +4.1 (sign-off)
+     - 0
+     - +5.41 (flow), +4.0 (sign-off)
+     - none left
+     - 0
+     - 58,739 (synthesis)
+     - 10,025; sign-off passed every check but ``record`` (synthesized cells 3.5% under release-2's)
+   * - fsport-9
+     - tbu
+     - as fsport-7 around the slice of slice-6
+     - ECO
+     - +2.53
+     - 0
+     - -1.66
+     - none left
+     - 0
+     - 
+     - a second ECO round on the extracted wires gave -0.57 / +2.83 (kept)
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -714,5 +824,5 @@ top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
 (the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
 ``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
 sign-off run), ``top-route-5.rst`` (the grid drawn again for the slices'
-current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``dontuse.rst`` (don't-use cells in the final
+current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``dontuse.rst`` (don't-use cells in the final
 layouts), ``mutants.rst`` (surviving mutants).
