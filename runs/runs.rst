@@ -814,6 +814,28 @@ this table.
      - 0
      - 
      - a second ECO round on the extracted wires gave -0.57 / +2.83 (kept)
+   * - release-3
+     - tbu_slice
+     - ``0cdc237``, make signoff on a clean checkout
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - +1.23 flow, +4.1 sign-off
+     - 0
+     - +5.41 flow, +4.0 sign-off
+     - 
+     - 0 router
+     - 58,739 (synthesis)
+     - 10,025
+   * - release-3
+     - tbu
+     - ``0cdc237``, make signoff on a clean checkout, views of release-3's slice
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - -0.57 flow, +1.2 sign-off, +1.23 flat
+     - -0.001 flow, 0 sign-off, 0 flat
+     - +2.83 flow, +0.8 sign-off, -2.26 flat
+     - 
+     - 0 router
+     - 61,740 spine (synthesis); hold cells 5.71%
+     - 15,457
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -824,5 +846,5 @@ top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
 (the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
 ``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
 sign-off run), ``top-route-5.rst`` (the grid drawn again for the slices'
-current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``dontuse.rst`` (don't-use cells in the final
+current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``dontuse.rst`` (don't-use cells in the final
 layouts), ``mutants.rst`` (surviving mutants).

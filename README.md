@@ -11,51 +11,57 @@ ASAP7 at 1.475 GHz.
 
 ## Status
 
-This is release 1.1. Its design is that of commit `cebcb67`, which built both
-levels in one `make signoff` from a clean checkout (run release-2, record in
-`runs/release-2.rst`). The commits after it change only documents, the
-recorded figures and the list of open items. Release 1.1 differs from 1.0
-(run release-1, commit `9c36213`) only in the top's ECO stage, which now
-reads the constraints after its extracted wires, so that the port budgets
-count from the right register (`runs/top-portref.rst`).
+This is release 1.2. Its design is that of commit `0cdc237`, which built both
+levels in one `make signoff` from a clean checkout (run release-3, record in
+`runs/release-3.rst`). The commits after it change only documents, the
+recorded figures and the list of open items. Against release 1.1 (run
+release-2, commit `cebcb67`) the frame-store ports have register slices with
+a skid entry, so that every frame-store output leaves a flop and every input
+lands in one, with their registers in a strip under the pins
+(`runs/top-fsports.rst`); reads outstanding at a core reset are dropped by
+count; the slice is constrained by a share of each crossing per port group,
+derived from the spine side (`runs/slice-6.rst`); and the top's repairs no
+longer buffer the buses into the slices against crosstalk, which had made
+their setup repair unstable (`runs/top-busrepair.rst`).
 
 Both levels are signed off: SIGNOFF PASS for the slice and for the top in
-that run. **Flat timing across both levels is open**: the frame-store
-outputs miss setup by up to 12.5 ps at SS there, because the flat view counts
-the port budgets from a slice register that shares only the trunk of the
-clock tree with the spine, and so gives the outputs less credit for their
-common clock path than the top's view does. Every path between the levels,
-the run-state ring included, meets setup and hold flat, and every other
-project check passes. The open item and what limits it stand in
-`signoff/pending`. The hand-off views (`make handoff`) are collected from this
-run, and `doc/integration.rst` gives the chip team what it needs to place the
-block.
+that run. Flat timing now meets setup everywhere, the frame-store outputs by
+16.4 ps where release 1.1 missed by 12.5 ps. **Flat hold is open**: it misses
+by 2.3 ps at FF on `fs_wr_ready` into the write port's output registers,
+because flat timing counts the port budgets from a slice register that
+arrives earlier at FF than the top's reference, and an input port gets no
+common-path credit. The top signs off with thin margins on the frame-store
+inputs (+1.2 ps setup, +0.8 ps hold). Four slice outputs need holding longer
+than the slice's minimum output delays promise, though their crossings meet
+hold flat. Every other project check passes. The open items stand in
+`signoff/pending`. The hand-off views (`make handoff`) are collected from
+this run, and `doc/integration.rst` takes its pin and `hclk` tables from it.
 
-| Target | Limit | Measured (run release-2) |
+| Target | Limit | Measured (run release-3) |
 |---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS |
 | Sustained throughput (`bench_coef_gps`) | at least 36.10 G coefficients/s | 45.16 |
-| Refresh latency (`bench_refresh_latency_cycles`) | at most 16 cycles | 14 |
-| Slice setup / hold, sign-off | no negative slack, SS and FF, both modes | +4.4 ps / +7.0 ps |
-| Top setup / hold, sign-off | no negative slack, SS and FF, both modes | +5.6 ps / +5.4 ps |
-| Flat timing across both levels | no negative slack | **setup -12.5 ps** at SS (frame-store outputs), hold +7.4 ps at FF |
-| Slice static IR drop | 1% (the slice's share of 3%) | 0.38% (VDD), 0.53% (VSS) |
+| Refresh latency (`bench_max_refresh_latency_cycles`) | at most 16 cycles | 16 (14 typical) |
+| Slice setup / hold, sign-off | no negative slack, SS and FF, both modes | +4.1 ps / +4.0 ps |
+| Top setup / hold, sign-off | no negative slack, SS and FF, both modes | +1.2 ps / +0.8 ps |
+| Flat timing across both levels | no negative slack | setup +1.2 ps at SS; **hold -2.3 ps** at FF (`fs_wr_ready`) |
+| Slice static IR drop | 1% (the slice's share of 3%) | 0.64% (VDD), 0.66% (VSS) |
 | Top static IR drop | 2% (the top's share of 3%) | 1.96% (VDD), 1.96% (VSS) |
-| IR drop of both levels together | 3% per rail | 2.34% (VDD), 2.48% (VSS) |
+| IR drop of both levels together | 3% per rail | 2.60% (VDD), 2.62% (VSS) |
 | DRC, LVS, routing | clean | clean at both levels (ASAP7 deck, on 69 of the slice's 342 windows and 496 of the top's 2,478, as sign-off draws them) |
-| Tap spread at SS with OCV | within 15 ps | 5.2 ps (late arrivals alone 2.5 ps) |
-| Insertion delay to any flop | at most 650 ps | 553.0 ps |
-| Skew across the hierarchy | at most 120 ps | 60.7 ps |
-| SLVT share | at most 28% of cells | 24.3% slice, 13.6% top |
-| Hold buffers | under 7% of cell area | 2.51% slice, 4.43% top |
+| Tap spread at SS with OCV | within 15 ps | 4.9 ps |
+| Insertion delay to any flop | at most 650 ps | 527.2 ps |
+| Skew across the hierarchy | at most 120 ps | 69.0 ps |
+| SLVT share | at most 28% of cells | 25.7% slice, 10.6% top |
+| Hold buffers | under 7% of cell area | 2.29% slice, 5.71% top |
 | Don't-use cells in the final layouts | none | none at either level |
 | Scan shift | every chain | 8 of 8 slice chains, 37 of 37 top chains |
 | Four-state reset | no control output unknown | passes at both levels |
 | Mutants caught | 85% (all), 70% (control) | slice 28 of 30, 20 of 20; top 30 of 30, 18 of 20 |
 | Line and branch coverage | 90% | slice 100%, 100%; top 99.7%, 99.6% |
-| Slice utilization at the floorplan | 62% | 62.0% |
-| Cells (synthesized) | estimate of the requirements 70,000 a slice and 30,000 for the spine; planned after first synthesis 60,000 and 60,000; locked ceiling 120,000 each | slice 60,839, spine 59,695 |
+| Slice utilization at the floorplan | 62% | 61.0% |
+| Cells (synthesized) | estimate of the requirements 70,000 a slice and 30,000 for the spine; planned after first synthesis 60,000 and 60,000; locked ceiling 120,000 each | slice 58,739, spine 61,740 |
 | Die area | slice at most 32,668 um2, top at most 245,200 um2 | 32,668 and 245,199 um2 |
 
 The tap spread is the late arrival at one slice's clock root less the early
@@ -68,7 +74,7 @@ with the proof or evidence for each (`make proofs`).
 ## RTL freeze
 
 The RTL was frozen at commit `cea8cd1`. Later RTL changes need a reason from
-a report, a review or a failing test. Two have been made since. Commit
+a report, a review or a failing test. Three have been made since. Commit
 `eea8a9e` removed the `flush_second` branch of slice buffer control, which no
 stimulus reaches, as a kept proof shows (`make proofs`). The frame-store ports
 then got register slices with a skid entry in place of the output FIFO and the
@@ -76,7 +82,10 @@ input register with a predicted ready, so that every frame-store output leaves
 a flop and every input lands in one. Its reason is release 1.1's flat timing
 report, where the frame-store outputs missed setup by 12.45 ps behind the
 output FIFO's 180 ps multiplexer, and the review of that change
-(`doc/design_review.rst`, frame-store ports). The outlines that 62% slice
+(`doc/design_review.rst`, frame-store ports). That review (P1) also showed
+that the four-bit read epoch could wrap under a storm of short core resets,
+so the exchange now counts the reads outstanding and drops that many returns
+after a core reset. The outlines that 62% slice
 utilization and the channels give, derived in the specification (Floorplan):
 
 | Level | Die (um) | Area (um2) | Derived from |
@@ -110,7 +119,7 @@ equivalence tools, whose versions and roles are in `tools/README.rst`.
 `make model` also needs Rumur (Debian package `rumur`). A whole `signoff` run
 of the top holds its routed layout in one process of over 40 GB; on a 48 GB
 machine run it alone and give the machine swap. With 32 GB of swap and
-`SIGNOFF_TOP_JOBS=8` (the default) it took 1 h 17 min in top-route-11, 1 h 36 min in release-1 with other timing sessions beside it, and 1 h 23 min alone in release-2.
+`SIGNOFF_TOP_JOBS=8` (the default) it took 1 h 17 min in top-route-11, 1 h 36 min in release-1 with other timing sessions beside it, 1 h 23 min alone in release-2 and 1 h 17 min in release-3; the whole `make signoff` of release-3 took 1 h 45 min.
 
 ## Commands
 
