@@ -144,3 +144,7 @@ Later runs
 
 ``.ci/run`` on a fresh clone of ``26e6a7d`` (release 1.1), with an empty home
 folder and no environment beyond ``PATH``, passed in 12.8 minutes.
+
+``.ci/run`` on a fresh clone of ``5221cb9`` (release 1.2), with an empty home
+folder and no environment beyond ``PATH``, passed in 12.5 minutes. Its lock
+check had nothing to compare in that clone's folder.
