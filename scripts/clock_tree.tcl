@@ -6,6 +6,7 @@ set corner $::env(FLAT_CORNER)
 set tap_limit $::env(CLOCK_TAP_SPREAD_LIMIT)
 set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set balance_limit $::env(CLOCK_BALANCE_LIMIT)
 set tap_checked [expr {$corner eq "slow"}]
 
 set failures 0
@@ -192,6 +193,20 @@ dict for {level times} $srams {
   puts [format "srams          %-24s %6d pins   min %7.1f  max %7.1f (no limit)" $level \
     [llength $times] [lindex $times 0] [lindex $times end]]
 }
+
+# Balance
+# The spine's flops against the slices' flops, mean late arrivals, at this corner
+set spine_times [lmap item [dict get $flops spine] {lindex $item 0}]
+set slice_times {}
+foreach slice $slices {
+  lappend slice_times {*}[lmap item [dict get $flops $slice] {lindex $item 0}]
+}
+set spine_mean [expr {[tcl::mathop::+ {*}$spine_times] / [llength $spine_times]}]
+set slice_mean [expr {[tcl::mathop::+ {*}$slice_times] / [llength $slice_times]}]
+set gap [expr {$spine_mean - $slice_mean}]
+verdict balance [expr {abs($gap) <= $balance_limit}] \
+  [format "spine mean %.1f ps, slices' mean %.1f ps, spine less slices %+.1f ps (limit %s either way)" \
+    $spine_mean $slice_mean $gap $balance_limit]
 
 # Insertion delay and skew over both levels
 set all_flops [lsort -real -index 0 $all_flops]

@@ -17,6 +17,8 @@ TIMING_TOP_DIR ?= build/tbu
 CLOCK_TAP_SPREAD_LIMIT = 15
 CLOCK_INSERTION_LIMIT = 650
 CLOCK_SKEW_LIMIT = 120
+# The spine's mean flop arrival against the slices', at SS and at FF (Clock structure)
+CLOCK_BALANCE_LIMIT = 5
 
 # Netlists and parasitics of both levels
 # The routed top brings its own extraction. Before routing, TIMING_TOP_STAGE names a placed
@@ -57,7 +59,7 @@ clock-tree: clock-tree-slow clock-tree-fast
 clock-tree-slow clock-tree-fast: clock-tree-%:
 	$(call FLAT_RUN,$*) CLOCK_TAP_SPREAD_LIMIT=$(CLOCK_TAP_SPREAD_LIMIT) \
 	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-	  $(PNR_CMD) scripts/clock_tree.tcl
+	  CLOCK_BALANCE_LIMIT=$(CLOCK_BALANCE_LIMIT) $(PNR_CMD) scripts/clock_tree.tcl
 
 # Setup at the slow corner and hold at the fast one, with the worst paths in TIMING_DIR
 flat-timing: flat-timing-slow flat-timing-fast

@@ -17,10 +17,21 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(TOP_CTS_SKEW_ARGS)
 export HTREE_CELL = BUFx16f_ASAP7_75t_L
 export HTREE_DELAY_CELL = BUFx4_ASAP7_75t_L
+# Clock balance (post_cts.tcl): the trims' first cell, the larger of the SS and FF gaps that the
+# trims aim for on the estimate (ps), and the estimate's error against the routed layout per corner
+# (ps). The trims' cells, CLOCK_TRIM_CELLS, come from flow.mk, since the ECO takes them too.
+export CLOCK_TRIM_BASE = BUFx8_ASAP7_75t_L
+export CLOCK_BALANCE_STEP = 1.5
+export CLOCK_BALANCE_ROUTE_ERROR = slow 23.8 fast 17.4
 
 # Timing repair
 # As in the slice, 6 ps of hold is kept in hand for flat timing across the levels (ps).
 export HOLD_SLACK_MARGIN = 6
+# Delay cells after the input port buffers (port_hold.tcl), the fastest first, and the setup
+# slack at SS that a port's paths keep (ps)
+export PORT_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export PORT_HOLD_SETUP_MARGIN = 10
+export PORT_HOLD_DEPTH = 0
 
 # Global route
 # The spine strip carries the buses from the east column to all four slices. The route goes on

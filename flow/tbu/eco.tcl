@@ -170,10 +170,11 @@ proc faster_registers {setup_margin hold_margin} {
   puts "eco: $candidates LVT registers under the setup margin, $swapped given their SLVT twin"
 }
 
-# Setup and hold
+# Clock balance, then setup and hold
 remove_fillers
 set masters_before [cell_masters $block]
 global_route -start_incremental
+source flow/tbu/eco_balance.tcl
 trim_hold_cells $::env(ECO_SETUP_MARGIN) $::env(ECO_TRIM_HOLD_MARGIN)
 puts "eco: after the hold cells"
 report_worst_slack -max
@@ -262,4 +263,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+foreach name {htree_trim spine_trim} {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 write_db $top_dir/5_route.odb

@@ -42,11 +42,15 @@ TOP_SYNTH_LIBS = $(call top_cell_libs,SS) $(SLICE_VIEWS)/tbu_slice_slow.lib
 TOP_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* H?xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
   O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
 
+# Cells of the two clock trims, for the tree step and the ECO (Clock structure)
+TOP_CLOCK_TRIM_CELLS = BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
 TOP_STAGES = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_DIR) \
   RESULTS_DIR=$(TOP_DIR) LOG_DIR=$(TOP_DIR)/logs REPORTS_DIR=$(TOP_DIR)/reports \
   OBJECTS_DIR=$(TOP_DIR)/objects NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
-  SLICE_VIEWS=$(SLICE_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  SLICE_VIEWS=$(SLICE_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)" CLOCK_TRIM_CELLS="$(TOP_CLOCK_TRIM_CELLS)" \
   -o $(TOP_DIR)/1_2_yosys.v -o $(TOP_DIR)/1_2_yosys.sdc
 
 TOP_TO_DEF = ODB_FILE=$(TOP_DIR)/$(1).odb DEF_FILE=$(TOP_DIR)/$(1).def \
@@ -149,7 +153,7 @@ eco-top: route-top
 	  ECO_SLOW_LIBS="$(TOP_SYNTH_LIBS)" ECO_FAST_LIBS="$(call top_cell_libs,FF) $(SLICE_VIEWS)/tbu_slice_fast.lib" \
 	  RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules FILL_CELLS="$(TOP_FILL_CELLS)" \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-	  ECO_TRIM_HOLD_MARGIN=$(TOP_ECO_TRIM_HOLD_MARGIN) \
+	  ECO_TRIM_HOLD_MARGIN=$(TOP_ECO_TRIM_HOLD_MARGIN) CLOCK_TRIM_CELLS="$(TOP_CLOCK_TRIM_CELLS)" \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  $(PNR_CMD) flow/tbu/eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1
 	test -f $(TOP_DIR)/reports/5_eco_drc.rpt && test ! -s $(TOP_DIR)/reports/5_eco_drc.rpt

@@ -2,8 +2,11 @@
 
 # Setup repair takes out buffers that it finds in the way, port buffers among them, and the
 # AHB write data then reached its holding flops straight from the pins. Inputs that lost their
-# buffer get one again, and every input's buffer is held from here on. Its nets stay free, so
-# the repairs can still buffer the wires on either side. Outputs are left to the repairs.
+# buffer get one again, and every input's buffer is held from here on, with the net from the pin.
+# A hold delay cell that a repair left as the first load of a pin becomes the port buffer's cell,
+# and hold delay then goes after the buffer: in run release-3 a weak HB1 cell took the pin of
+# fs_rd_data[367], and its delay traded the port's setup against its hold. Outputs are left to
+# the repairs.
 set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -26,6 +29,7 @@ proc port_buffer {net} {
 }
 
 set added 0
+set swapped 0
 set held 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} continue
@@ -36,8 +40,13 @@ foreach bterm [$block getBTerms] {
     set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
       -buffer_name port_buffer_$added -net_name port_net_$added]
     incr added
+  } elseif {[string match HB* [[$buffer getMaster] getName]]} {
+    unset_dont_touch [get_cells [$buffer getName]]
+    replace_cell [get_cells [$buffer getName]] $::env(PORT_BUFFER_CELL)
+    incr swapped
   }
   set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch [get_nets [$net getName]]
   incr held
 }
-puts "port buffers: $added inputs buffered again, $held input buffers held"
+puts "port buffers: $added inputs buffered again, $swapped hold cells made port buffers, $held input buffers held"

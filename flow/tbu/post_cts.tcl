@@ -7,53 +7,49 @@ estimate_parasitics -placement
 
 source flow/tbu/clock_arrivals.tcl
 
-# Mean flop arrival of the slices and of the spine
-# The slow view gives the earliest and latest flop of the slice behind its pin, derates included,
-# and the slice's mean is taken midway between them.
-set slice_lib ""
+# Clock balance
+# The spine's mean flop arrival is matched to the slices' at SS and FF, late arrivals as the flat
+# clock report reads them. A slice's mean is its tap's arrival plus its own mean from its routed
+# timing (the .clock file of each corner's view), at the slew that reaches the tap.
+set views ""
 foreach lib $::env(SLOW_LIB_FILES) {
   if {[string match *tbu_slice_slow.lib $lib]} {
-    set slice_lib $lib
+    set views [file dirname $lib]
   }
 }
-if {$slice_lib eq ""} {
+if {$views eq ""} {
   error "no slow view of tbu_slice among the libraries"
 }
-set earliest_table [slice_tree_table $slice_lib min_clock_tree_path]
-set latest_table [slice_tree_table $slice_lib max_clock_tree_path]
-set taps {}
-set spine_pins {}
-foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-  if {[get_property [$pin instance] is_macro]} {
-    lappend taps $pin
-  } else {
-    lappend spine_pins $pin
-  }
+set scenes {slow fast}
+foreach scene $scenes {
+  dict set figures $scene [slice_clock_file $views $scene]
+  dict set tables $scene [slice_tree_table $views/tbu_slice_$scene.lib max_clock_tree_path]
 }
-if {[llength $taps] != 4} {
-  error "expected 4 slice clock pins, found [llength $taps]"
+lassign [clock_sinks] spine_pins taps
+
+# The estimate's error is the routed layout's gap less the gap estimated here, per corner
+# (ps, measured in run balance-2, see the specification's Clock structure).
+set route_error [dict create {*}$::env(CLOCK_BALANCE_ROUTE_ERROR)]
+
+# The flow sources this file inside a procedure, so what the procedures below share is global.
+foreach name {spine_pins taps figures tables scenes route_error} {
+  set ::$name [set $name]
 }
 
-proc slice_mean {taps earliest_table latest_table} {
-  set sum 0.0
-  foreach pin $taps {
-    set slew [get_property $pin slew_max_rise]
-    set insertion [expr {([table_at $earliest_table $slew] + [table_at $latest_table $slew]) / 2.0}]
-    set sum [expr {$sum + [slow_arrival $pin] + $insertion}]
+proc expected_gaps {} {
+  global spine_pins taps figures tables scenes route_error
+  set gaps {}
+  foreach scene $scenes {
+    lassign [balance_means $spine_pins $taps [dict get $figures $scene] [dict get $tables $scene] $scene] spine slices
+    dict set gaps $scene [expr {$spine - $slices + [dict get $route_error $scene]}]
+    puts [format "cts: %s, spine mean %.1f ps, slices' mean %.1f ps, routed gap expected %+.1f ps" $scene \
+      $spine $slices [dict get $gaps $scene]]
   }
-  expr {$sum / [llength $taps]}
+  return $gaps
 }
 
-proc spine_mean {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [slow_arrival $pin]}]
-  }
-  expr {$sum / [llength $pins]}
-}
-
-# One delay stage after a buffer, driving all of its loads, or the given ones
-proc delay_stage {block master name driver {loads {}}} {
+# One clock buffer after a driver, driving all of its loads, or the given ones
+proc clock_stage {block master name driver {loads {}}} {
   set net [[$driver findITerm Y] getNet]
   if {[llength $loads] == 0} {
     foreach iterm [$net getITerms] {
@@ -76,55 +72,101 @@ proc delay_stage {block master name driver {loads {}}} {
   return $stage
 }
 
-# Spine latency
-# Delay stages go after the spine's head while the spine runs early, or after the H-tree root,
-# on the trunk ahead of the center, while the slices do. A stage is kept only if it brings the two means
-# closer.
-set stage_master [[ord::get_db] findMaster $::env(HTREE_DELAY_CELL)]
+# Trims
+# Two trim buffers set the balance in steps of a few ps: one on the trunk after the root, ahead
+# of the center, delays the slices, and one after the spine's head delays the spine. Each can
+# take any cell of CLOCK_TRIM_CELLS. Each cell's effect on the gap is read at the cells that the
+# trim drives, at both corners, and the pair of cells that leaves the larger of the two expected
+# gaps smallest is kept. Where no pair comes within CLOCK_BALANCE_STEP, a further stage goes
+# ahead of the trim on the early side and the cells are read again. Stages and trims sit on shared
+# paths only: the trunk carries all four taps, and the head all of the spine.
 set head [$block findInst spine_clock_head]
 set root [$block findInst htree_root]
-set trunk_loads [list [[$block findInst htree_center] findITerm A]]
-set gap [expr {[spine_mean $spine_pins] - [slice_mean $taps $earliest_table $latest_table]}]
-puts [format "cts: spine mean flop arrival %+.1f ps from the slices' at SS" $gap]
+set center [$block findInst htree_center]
 set held {htree_center htree_root_out}
 foreach name $held {
   unset_dont_touch $name
 }
-set stages {}
-for {set count 1} {$count <= 10} {incr count} {
-  if {$gap < 0} {
-    set driver [expr {[llength $stages] ? [lindex $stages end] : $head}]
-    set stage [delay_stage $block $stage_master spine_delay_$count $driver]
-  } else {
-    set driver [expr {[llength $stages] ? [lindex $stages end] : $root}]
-    set loads [expr {[llength $stages] ? {} : $trunk_loads}]
-    set stage [delay_stage $block $stage_master htree_delay_$count $driver $loads]
+set base_master [[ord::get_db] findMaster $::env(CLOCK_TRIM_BASE)]
+set stage_master [[ord::get_db] findMaster $::env(HTREE_DELAY_CELL)]
+set trim_masters {}
+foreach name $::env(CLOCK_TRIM_CELLS) {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no cell $name"
   }
-  detailed_placement
-  estimate_parasitics -placement
-  set new_gap [expr {[spine_mean $spine_pins] - [slice_mean $taps $earliest_table $latest_table]}]
-  if {abs($new_gap) >= abs($gap)} {
-    set net [[$stage findITerm Y] getNet]
-    set input_net [[$stage findITerm A] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input_net
-      }
+  lappend trim_masters $name
+}
+set slice_trim [clock_stage $block $base_master htree_trim $root [list [$center findITerm A]]]
+set spine_trim [clock_stage $block $base_master spine_trim $head]
+set stages {}
+estimate_parasitics -placement
+
+# A stage that left the balance no better is taken out again.
+proc remove_stage {block stage} {
+  set net [[$stage findITerm Y] getNet]
+  set input_net [[$stage findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
     }
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $net
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+}
+
+if {[lsearch -exact $trim_masters $::env(CLOCK_TRIM_BASE)] < 0} {
+  error "CLOCK_TRIM_BASE is none of CLOCK_TRIM_CELLS"
+}
+set limit $::env(CLOCK_BALANCE_STEP)
+set kept {}
+for {set round 1} {$round <= 8} {incr round} {
+  set gaps [expected_gaps]
+  set best [best_trims $gaps $slice_trim $spine_trim $trim_masters $scenes]
+  lassign $best worst slice_master spine_master result sum
+  puts [format "cts: round %d, %d stages, trims %s on the trunk and %s on the spine, gaps expected %+.1f ps at SS and %+.1f at FF" \
+    $round [llength $stages] $slice_master $spine_master [dict get $result slow] [dict get $result fast]]
+  if {[llength $kept] > 0 && $worst >= [lindex $kept 0]} {
+    set stage [lindex $stages end]
+    puts "cts: [$stage getName] taken out again"
+    remove_stage $block $stage
+    set stages [lrange $stages 0 end-1]
+    lassign $kept worst slice_master spine_master
+    replace_cell [get_cells htree_trim] $slice_master
+    replace_cell [get_cells spine_trim] $spine_master
     estimate_parasitics -placement
     break
   }
+  replace_cell [get_cells htree_trim] $slice_master
+  replace_cell [get_cells spine_trim] $spine_master
+  set kept [list $worst $slice_master $spine_master]
+  if {$worst <= $limit} {
+    break
+  }
+
+  # A stage ahead of the trim on the early side
+  set count [expr {[llength $stages] + 1}]
+  set trim [expr {$sum > 0 ? $slice_trim : $spine_trim}]
+  set name [expr {$sum > 0 ? "htree_delay_$count" : "spine_delay_$count"}]
+  set driver ""
+  foreach iterm [[[$trim findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set stage [clock_stage $block $stage_master $name $driver [list [$trim findITerm A]]]
   lappend stages $stage
-  set gap $new_gap
-  puts [format "cts: %s added, spine %+.1f ps from the slices" [$stage getName] $gap]
+  puts "cts: [$stage getName] added"
+  estimate_parasitics -placement
 }
+detailed_placement
+estimate_parasitics -placement
+set gaps [expected_gaps]
 foreach name $held {
   set_dont_touch $name
 }
-foreach stage $stages {
+foreach stage [concat $stages [list $slice_trim $spine_trim]] {
   $stage setPlacementStatus FIRM
   set_dont_touch [$stage getName]
   set_dont_touch [[[$stage findITerm Y] getNet] getName]
@@ -150,6 +192,7 @@ estimate_parasitics -placement
 # Setup, then hold
 source flow/tbu/port_buffers.tcl
 repair_timing_helper -setup
+source flow/tbu/port_hold.tcl
 repair_timing_helper -hold
 
 detailed_placement

@@ -25,6 +25,8 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 write_timing_model -library_name tbu_slice_$corner -cell_name tbu_slice $views/tbu_slice_$corner.lib
+source flow/tbu_slice/clock_mean.tcl
+write_clock_mean $views/tbu_slice_$corner.clock $corner
 
 # Abstract, once
 if {$corner eq "slow"} {

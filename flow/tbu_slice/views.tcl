@@ -22,6 +22,8 @@ read_spef $::env(SLICE_DIR)/6_final.spef
 # The top supplies the source latency of its own tree, so the model holds the slice's alone.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tbu_slice_$corner -cell_name tbu_slice $views/tbu_slice_$corner.lib
+source flow/tbu_slice/clock_mean.tcl
+write_clock_mean $views/tbu_slice_$corner.clock $corner
 
 # Abstract, once
 if {$corner eq "slow"} {
