@@ -70,7 +70,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
 # Reports
-export PRE_FINAL_REPORT_TCL = flow/tbu/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = flow/tbu/final_report.tcl
 
 # Clock tree, routing and finishing
 include flow/tbu/backend.mk

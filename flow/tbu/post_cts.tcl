@@ -28,7 +28,7 @@ foreach scene $scenes {
 lassign [clock_sinks] spine_pins taps
 
 # The estimate's error is the routed layout's gap less the gap estimated here, per corner
-# (ps, measured in run balance-2, see the specification's Clock structure).
+# (ps, measured in run balance-1, see the specification's Clock structure).
 set route_error [dict create {*}$::env(CLOCK_BALANCE_ROUTE_ERROR)]
 
 # The flow sources this file inside a procedure, so what the procedures below share is global.
