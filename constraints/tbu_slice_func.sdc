@@ -63,9 +63,10 @@ set_input_delay {*}$outside -max 465 [get_ports fsl_landed]
 set_input_delay {*}$outside -min 55 [get_ports {fsl_rd_data[*]}]
 
 # The fetch stage of the R180 slice stands at its pins and is clocked after that slice's mean
-# arrival, so the tile must be held past the mean edge: 39.0 ps at SS, 21.5 ps at TT and 15.6 ps
-# at FF. Each corner asks its own need plus 20 ps, rounded up, because one value of -60 would ask
-# 24 ps more than needed at FF, which hold cells there could give only by missing setup at SS.
+# arrival, so the tile must be held past the mean edge: 34.8 ps at SS and 11.8 ps at FF. Each
+# corner asks its own need plus 20 ps, rounded up, because one value of -55 would ask 23 ps more
+# than needed at FF, which hold cells there could give only by missing setup at SS. TT takes the
+# value between the two.
 # The corner is sign-off's, or else the flow's own, and SS where neither is named.
 if {[info exists ::env(SIGNOFF_ROLE)]} {
   set hold_corner $::env(SIGNOFF_ROLE)
@@ -74,13 +75,13 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 } else {
   set hold_corner slow
 }
-set fetch_hold [dict get {slow -60 typical -45 fast -40} $hold_corner]
+set fetch_hold [dict get {slow -55 typical -45 fast -35} $hold_corner]
 set_output_delay {*}$outside -min $fetch_hold [get_ports {fsl_fetch_tile[*]}]
 
 # Levels
 # The level stages of the output merge stand beside the notch, the farthest from the west slices.
 set_output_delay {*}$outside -max 420 [get_ports lvl_valid]
-set_input_delay {*}$outside -max 445 [get_ports lvl_ready]
+set_input_delay {*}$outside -max 440 [get_ports lvl_ready]
 set_output_delay {*}$outside -max 470 [get_ports lvl_last]
 set_output_delay {*}$outside -max 495 [get_ports {lvl_data[*]}]
 
@@ -91,8 +92,14 @@ set_input_delay {*}$outside -max $half [get_ports {tsr_ready rfr_ready}]
 set_output_delay {*}$outside -max 395 [get_ports {rfr_valid rfr_data[*]}]
 
 # The segment stages also stand at the pins and are clocked after the slices' mean arrival, so the
-# words must be held 10 ps past the mean edge at SS.
-set_output_delay {*}$outside -min -35 [get_ports {tsr_last tsr_data[*]}]
+# words must be held past the mean edge: tsr_data 35.8 ps and tsr_last 24.0 ps at SS, about half
+# that at FF. One value each serves both corners, since these outputs have setup to spare.
+set_output_delay {*}$outside -min -60 [get_ports {tsr_data[*]}]
+set_output_delay {*}$outside -min -45 [get_ports tsr_last]
+
+# The refresh-flag stages are clocked close to the slices' mean arrival. The spine needs the flag
+# held to within 0.6 ps of the mean edge, and the minimum delay adds the 20 ps to spare.
+set_output_delay {*}$outside -min -20 [get_ports rfr_valid]
 
 # Run-state ring
 # The hops from slice 0 to 1 and from 2 to 3 go straight across the spine to the next slice, so the
@@ -100,10 +107,17 @@ set_output_delay {*}$outside -min -35 [get_ports {tsr_last tsr_data[*]}]
 set_input_delay {*}$outside -max 455 [get_ports {run_in[*]}]
 set_output_delay {*}$outside -max 480 [get_ports {run_out[*]}]
 
+# The link registers of the hops through the spine need the run held to 7.9 ps before the mean
+# edge, and the minimum delay adds the 20 ps to spare.
+set_output_delay {*}$outside -min -15 [get_ports {run_out[*]}]
+
 # Reset and frame error
 # The slice resets come from registers in the east half of the spine.
 set_input_delay {*}$outside -max 495 [get_ports rst_core_n]
 set_output_delay {*}$outside -max $half [get_ports err_frame]
+
+# The spine needs the error bit held to 14.2 ps before the mean edge, with 20 ps to spare.
+set_output_delay {*}$outside -min -10 [get_ports err_frame]
 
 # Scan
 # Functional mode does not use these pins.
