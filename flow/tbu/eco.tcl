@@ -224,6 +224,70 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Hold ends that the repairs left
+# The hold repair leaves a few ends in every round (RSZ-0064), where its cells on the whole net
+# would cost another path its setup. The frame-store ready inputs reach the enable multiplexers
+# of their port registers by two branches, the ready and its complement, and the faster one missed
+# hold by up to 3.2 ps at FF in run balance-3 with 20 ps of setup left on it. Each such end gets a
+# delay cell on its own path, before the input pin nearest the end whose paths keep the setup
+# margin, the fastest cell that closes the miss.
+proc mend_hold {block hold_margin setup_margin cells} {
+  set mended 0
+  set left 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 200 -sort_by_slack -slack_max $hold_margin] {
+    set endpoint [get_property $end endpoint]
+    if {[get_property $endpoint slack_min] >= $hold_margin} continue
+    set done 0
+    foreach point [lreverse [get_property $end points]] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0 || [get_property $pin direction] ne "input"} continue
+      if {[get_property $pin slack_max] < $setup_margin} continue
+      set net [get_nets -of_objects $pin]
+      foreach cell $cells {
+        insert_buffer -net [get_full_name $net] -load_pins [list $pin] -buffer_cell $cell \
+          -buffer_name mend_hold_$mended -net_name mend_hold_net_$mended
+        # The new cell, whatever name the insertion gave it, drives the pin.
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {[get_property $endpoint slack_min] >= $hold_margin && [get_property $pin slack_max] >= $setup_margin} {
+          set done 1
+          break
+        }
+        set output_net [[$inst findITerm Y] getNet]
+        set input_net [[$inst findITerm A] getNet]
+        foreach iterm [$output_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input_net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+      }
+      if {$done} break
+    }
+    if {$done} {
+      incr mended
+    } else {
+      incr left
+    }
+  }
+  puts "eco: hold mended at $mended ends, $left left"
+}
+
+remove_fillers
+set masters_before [cell_masters $block]
+global_route -start_incremental
+mend_hold $block $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_MEND_CELLS)
+place_and_route_changes $block $masters_before mend
+
+extract_both $top_dir/eco_after.spef
+puts "eco: after the mended ends"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # Slew of the scan enable
 # The functional constraints hold scan_en at 0, and the repairs see no slew on a constant net,
 # so a BUFx2 left by a timing repair drove 34 SE pins, 49 fF, and sign-off read 321 ps there
