@@ -311,7 +311,7 @@ $(HANDOFF_WORK)/clock_tree_%.log:
 	mkdir -p $(@D)
 	$(call FLAT_RUN,$*) CLOCK_TAP_SPREAD_LIMIT=$(CLOCK_TAP_SPREAD_LIMIT) \
 	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-	  $(PNR_CMD) $(HANDOFF_CLOCK_SCRIPT) > $@ 2>&1; echo $$? > $(@D)/clock_tree_$*.rc
+	  CLOCK_BALANCE_LIMIT=$(CLOCK_BALANCE_LIMIT) $(PNR_CMD) $(HANDOFF_CLOCK_SCRIPT) > $@ 2>&1; echo $$? > $(@D)/clock_tree_$*.rc
 
 handoff-report: $(HANDOFF_SESSIONS) $(HANDOFF_WORK)/clock_tree_slow.log $(HANDOFF_WORK)/clock_tree_fast.log
 	mkdir -p $(HANDOFF_DIR)/budgets

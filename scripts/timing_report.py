@@ -82,6 +82,13 @@ def read_clock_tree(log, rc_file):
             if verdict:
                 verdicts.append(verdict)
             continue
+        match = re.match(r"^balance\s+(PASS|FAIL)\s+spine mean ([-0-9.]+) ps, slices' mean ([-0-9.]+) ps, "
+                         r"spine less slices ([-+0-9.]+) ps", line)
+        if match:
+            verdict, spine, slices, gap = match.groups()
+            found["balance"] = (float(gap), verdict, float(spine), float(slices))
+            verdicts.append(verdict)
+            continue
         match = re.match(r"^tap_late\s+([-0-9.]+) ps", line)
         if match:
             found["tap_late"] = float(match.group(1))
@@ -91,7 +98,7 @@ def read_clock_tree(log, rc_file):
         if match:
             level, count, low, mean, high = match.groups()
             found["levels"].append((level, int(count), float(low), float(mean), float(high)))
-    for name in ("tap_spread", "insertion_max", "skew"):
+    for name in ("tap_spread", "insertion_max", "skew", "balance"):
         if name not in found:
             fail(f"{log}: no {name} line")
     if len(found["levels"]) != 5:
@@ -460,6 +467,9 @@ def main():
         out.append(f"      insertion to {count} flops: min {low:.1f}, mean {mean:.1f}, max {high:.1f} ps; "
                    f"insertion_max {figures['insertion_max'][1] or '-'}, skew {figures['skew'][0]:.1f} ps "
                    f"{figures['skew'][1]}")
+        gap, verdict, spine, slices = figures["balance"]
+        out.append(f"      spine mean {spine:.1f} ps, slices' mean {slices:.1f} ps, spine less slices {gap:+.1f} ps, "
+                   f"balance {verdict}")
     out.append("")
 
     # Exceptions
