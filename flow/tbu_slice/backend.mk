@@ -11,11 +11,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/tbu_slice/cts.tcl
 export POST_CTS_TCL = flow/tbu_slice/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# The level registers, which take lvl_ready into their enable, get one buffer more of clock
+# latency after the tree (post_cts.tcl).
+export SLICE_SKEW_REGISTERS = u_writeback.lvl_*
+export SLICE_SKEW_CELL = BUFx2_ASAP7_75t_L
 
 # Timing repair
 # Hold inside a block can read 4 to 6 ps worse in flat timing across the levels than alone, so the
 # slice keeps 6 ps of hold in hand (ps, as the ASAP7 libraries).
 export HOLD_SLACK_MARGIN = 6
+
+# Global route
+# The hook repairs slew once more after the stage's hold repair (percent below a limit).
+export POST_GLOBAL_ROUTE_TCL = flow/tbu_slice/post_grt.tcl
+export SLICE_SLEW_MARGIN = 5
 
 # Detailed route
 export POST_DETAIL_ROUTE_TCL = flow/tbu_slice/post_route.tcl

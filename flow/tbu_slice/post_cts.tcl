@@ -10,6 +10,34 @@ read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Level registers
+# The level registers and their skid copies take lvl_ready into their enable. They are left
+# ungated (SLICE_UNGATED), so the tree reaches them about 13 ps before the slice's mean, and with
+# the 20 ps of OCV between the reference register and them, lvl_ready's share met by +4.4 ps in
+# release-3 and missed by 10.7 ps in a rebuild of the same RTL. One buffer ahead of them on each of
+# their leaf nets brings them to the mean. Their own outputs had 38 ps of setup to spare in
+# sign-off.
+set skew_loads {}
+foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  foreach pattern $::env(SLICE_SKEW_REGISTERS) {
+    if {[string match $pattern [get_full_name $cell]]} {
+      dict lappend skew_loads [get_full_name [get_nets -of_objects $pin]] $pin
+      break
+    }
+  }
+}
+set count 0
+dict for {net pins} $skew_loads {
+  insert_buffer -net $net -load_pins $pins -buffer_cell $::env(SLICE_SKEW_CELL) \
+    -buffer_name level_clock_$count -net_name level_clock_net_$count
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+  set_dont_touch [get_cells -of_objects $driver]
+  incr count
+}
+estimate_parasitics -placement
+puts "cts: [tcl::mathop::+ {*}[lmap {net pins} $skew_loads {llength $pins}]] level registers on $count leaf nets behind $::env(SLICE_SKEW_CELL)"
+
 # Setup, then hold
 repair_timing_helper -setup
 repair_timing_helper -hold
