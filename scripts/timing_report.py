@@ -40,8 +40,14 @@ def read_session(path):
             paths[(name, delay)] = (float(slack), start, end)
         elif kind == "own_mean" and len(fields) == 2:
             values["own_mean"] = float(fields[1])
+        elif kind == "own_slew" and len(fields) == 2:
+            values["own_slew"] = float(fields[1])
         elif kind == "slice_tap" and len(fields) == 3:
             values["taps"][int(fields[1])] = float(fields[2])
+        elif kind == "slice_tap_slew" and len(fields) == 3:
+            values.setdefault("tap_slews", {})[int(fields[1])] = float(fields[2])
+        elif kind == "slice_tree" and len(fields) == 3:
+            values["tree"] = ([float(x) for x in fields[1].split(",")], [float(x) for x in fields[2].split(",")])
         elif kind == "slice_pin" and len(fields) == 6 and fields[3] in ("input", "output"):
             index, port, direction, setup, hold = int(fields[1]), fields[2], fields[3], fields[4], fields[5]
             values["pins"][(index, port)] = (direction, None if setup == "-" else float(setup),
@@ -207,14 +213,29 @@ def bus_of(port):
     return port.split("[")[0]
 
 
+def table_at(table, x):
+    index, values = table
+    i = 0
+    while i < len(index) - 2 and x > index[i + 1]:
+        i += 1
+    return values[i] + (values[i + 1] - values[i]) * (x - index[i]) / (index[i + 1] - index[i])
+
+
 def spine_sides(sessions, corner, period, hold_uncertainty):
     top = sessions[("tbu", "func", corner)][1]
-    own_mean = sessions[("tbu_slice", "func", corner)][1].get("own_mean")
-    if own_mean is None:
-        fail(f"no mean clock arrival in the slice's func {corner} session")
+    own = sessions[("tbu_slice", "func", corner)][1]
+    own_mean = own.get("own_mean")
+    if own_mean is None or own.get("own_slew") is None:
+        fail(f"no mean clock arrival or clock slew in the slice's func {corner} session")
     if sorted(top["taps"]) != [0, 1, 2, 3] or not top["pins"]:
         fail(f"no slice taps or slice pins in the top's func {corner} session")
-    means = {index: tap + own_mean for index, tap in top["taps"].items()}
+    if sorted(top.get("tap_slews", {})) != [0, 1, 2, 3] or "tree" not in top:
+        fail(f"no tap slews or slice clock tree table in the top's func {corner} session")
+    # The slice's own mean was timed with its own clock driver. The slew that reaches a tap at the
+    # top moves every flop of that slice by the change of the view's clock tree path.
+    shifts = {index: table_at(top["tree"], slew) - table_at(top["tree"], own["own_slew"])
+              for index, slew in top["tap_slews"].items()}
+    means = {index: tap + own_mean + shifts[index] for index, tap in top["taps"].items()}
     sides = {}
     for (index, port), (direction, setup, hold) in top["pins"].items():
         mean = means[index]
@@ -225,7 +246,7 @@ def spine_sides(sessions, corner, period, hold_uncertainty):
             setup_side = None if setup is None else mean + period - setup
             hold_side = None if hold is None else hold - mean - hold_uncertainty
         sides[(index, port)] = (direction, setup_side, hold_side)
-    return sides, means, own_mean
+    return sides, means, own_mean, shifts
 
 
 def port_budget_tables(sessions, folder):
@@ -235,7 +256,7 @@ def port_budget_tables(sessions, folder):
     setup_uncertainty = read_uncertainty(slice_sdc, "setup")
     hold_uncertainty = read_uncertainty(slice_sdc, "hold")
     corners = {corner: spine_sides(sessions, corner, period, hold_uncertainty) for corner in CORNERS}
-    sides, means, own_mean = corners["slow"]
+    sides, means, own_mean, shifts = corners["slow"]
 
     # Setup at SS, per placement
     # The spine's share is the slice's max delay, plus the setup uncertainty on outputs, where the
@@ -259,7 +280,9 @@ def port_budget_tables(sessions, folder):
         if row["margin"] is None or margin < row["margin"][0]:
             row["margin"] = (margin, share)
     lines = [f"Slice port budgets, func: spine side against its share, SS, top with views (ps from the slice's "
-             f"mean flop arrival, its tap plus its own {own_mean:.1f} ps)",
+             f"mean flop arrival, its tap plus its own {own_mean:.1f} ps and {min(shifts.values()):.1f} to "
+             f"{max(shifts.values()):.1f} ps for the slew at the tap; "
+             f"FF {min(corners['fast'][3].values()):.1f} to {max(corners['fast'][3].values()):.1f} ps)",
              f"  {'port':<16} {'dir':<3} {'share':>7} {'of T':>5} " +
              " ".join(f"{name:>7}" for name in SLICE_ORIENTATIONS) + f" {'margin':>8}"]
     over = 0

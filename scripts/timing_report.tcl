@@ -117,11 +117,36 @@ if {$level eq "tbu_slice" && $mode eq "func"} {
     exit 1
   }
   puts $out [format "own_mean\t%.2f" $mean]
+
+  # The slew at the clock pin, which the top's taps differ from
+  set slews {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk_core]] -filter "direction == input"] {
+    lappend slews [get_property $pin slew_max_rise]
+  }
+  if {[llength $slews] == 0} {
+    puts "timing_report FAIL  no load on the clk_core port"
+    exit 1
+  }
+  puts $out [format "own_slew\t%.2f" [tcl::mathfunc::max {*}$slews]]
 }
 # Each slice pin's spine side: the latest setup arrival and earliest hold arrival at an input, the
 # earliest setup and latest hold required time at an output. Both required times come with the
 # spine's clock uncertainty, since it is charged at the spine flop.
 if {$level eq "tbu" && $mode eq "func"} {
+  # The slice view's latest clock tree path against the slew at the pin, without derates
+  source flow/tbu/clock_arrivals.tcl
+  set view ""
+  foreach lib $::env(REPORT_LIBS) {
+    if {[string match *tbu_slice_*.lib $lib]} {
+      set view $lib
+    }
+  }
+  if {$view eq ""} {
+    puts "timing_report FAIL  no slice view among the libraries"
+    exit 1
+  }
+  lassign [slice_tree_table $view max_clock_tree_path] index values
+  puts $out "slice_tree\t[join $index ,]\t[join $values ,]"
   foreach slice $slices index {0 1 2 3} {
     with_output_to_variable text [list report_arrival [get_pins $slice/clk_core]]
     if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -129,6 +154,7 @@ if {$level eq "tbu" && $mode eq "func"} {
       exit 1
     }
     puts $out [format "slice_tap\t%d\t%.2f" $index [expr {($early + $late) / 2.0}]]
+    puts $out [format "slice_tap_slew\t%d\t%.2f" $index [get_property [get_pins $slice/clk_core] slew_max_rise]]
 
     set timed 0
     foreach pin [get_pins $slice/* -filter "direction != internal"] {
