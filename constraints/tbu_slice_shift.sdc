@@ -24,6 +24,12 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
+# Input load
+# Each input drives a buffer beside its pin. The spine's drivers see the pin's load, which is part
+# of the crossing, and a repair that had taken the buffers of some ing_param pins away left up to
+# 13.6 fF of wire on them, which took 42 ps of the spine's share.
+set_max_capacitance 5 [all_inputs -no_clocks]
+
 # Port budgets
 # The tester and the top share the shift period as at the top pins: 30% on each side.
 source /opt/signoff/sdc.tcl
