@@ -27,6 +27,8 @@ export CLOCK_BALANCE_ROUTE_ERROR = slow 23.8 fast 17.4
 # Timing repair
 # As in the slice, 6 ps of hold is kept in hand for flat timing across the levels (ps).
 export HOLD_SLACK_MARGIN = 6
+# Hold uncertainty added at the slices' clock pins while the flow repairs (slice_hold.tcl, ps)
+export TOP_SLICE_HOLD_MARGIN = 10
 # Delay cells after the input port buffers (port_hold.tcl), the fastest first, and the setup
 # slack at SS that a port's paths keep (ps)
 export PORT_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

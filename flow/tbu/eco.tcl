@@ -36,6 +36,7 @@ extract_both $top_dir/eco_before.spef
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+source flow/tbu/slice_hold.tcl
 puts "eco: port budgets from [get_full_name [lindex $core 3]]"
 
 puts "eco: before"

@@ -14,7 +14,9 @@ write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
+# The stages' constraints carry the repairs' hold margin on the slices' clock pins, which goes first.
 set ::clock_tree_built 1
+unset_clock_uncertainty -hold [get_pins -of_objects [get_cells -filter "ref_name == tbu_slice" *] -filter "name == clk_core"]
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 puts "port budgets from [get_full_name [lindex $::core 3]]"

@@ -146,6 +146,8 @@ TOP_ECO_HOLD_MARGIN ?= 4
 TOP_ECO_SLEW_MARGIN ?= 5
 # Hold slack that a hold cell must leave at FF when the ECO gives it a faster delay cell (ps)
 TOP_ECO_TRIM_HOLD_MARGIN ?= 10
+# Hold uncertainty added at the slices' clock pins while the ECO repairs (ps), as in backend.mk
+TOP_SLICE_HOLD_MARGIN ?= 10
 # Delay cells for the hold ends that the repairs left (eco.tcl), the fastest first
 TOP_ECO_MEND_CELLS = BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 
@@ -156,7 +158,7 @@ eco-top: route-top
 	  RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules FILL_CELLS="$(TOP_FILL_CELLS)" \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	  ECO_TRIM_HOLD_MARGIN=$(TOP_ECO_TRIM_HOLD_MARGIN) CLOCK_TRIM_CELLS="$(TOP_CLOCK_TRIM_CELLS)" \
-	  ECO_MEND_CELLS="$(TOP_ECO_MEND_CELLS)" \
+	  ECO_MEND_CELLS="$(TOP_ECO_MEND_CELLS)" TOP_SLICE_HOLD_MARGIN=$(TOP_SLICE_HOLD_MARGIN) \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  $(PNR_CMD) flow/tbu/eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1
 	test -f $(TOP_DIR)/reports/5_eco_drc.rpt && test ! -s $(TOP_DIR)/reports/5_eco_drc.rpt

@@ -187,6 +187,7 @@ foreach net [$block getNets] {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+source flow/tbu/slice_hold.tcl
 estimate_parasitics -placement
 
 # Setup, then hold
