@@ -160,7 +160,7 @@ SIGNOFF_TOP_BUILD ?= views-slice final-top
 # status at the end. A failed build stops everything, since the checks would read an old layout.
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) || echo "signoff $(1)" >> $(SIGNOFF_FAILURES)
 signoff_checks = for check in $(1); do \
-	  $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILURES); \
+	  $(MAKE) --no-print-directory $$check FLAT_PARASITICS=signoff || echo $$check >> $(SIGNOFF_FAILURES); \
 	done
 signoff_start = mkdir -p $(dir $(SIGNOFF_FAILURES)) && rm -f $(SIGNOFF_FAILURES)
 signoff_status = if [ -s $(SIGNOFF_FAILURES) ]; then \
@@ -205,12 +205,14 @@ HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --po
 handoff-files handoff-top-views handoff-view-timing handoff-tables: NUM_CORES = $(HANDOFF_THREADS)
 $(HANDOFF_WORK)/%.txt $(HANDOFF_WORK)/clock_tree_%.log: NUM_CORES = $(HANDOFF_THREADS)
 
-# Every hand-off starts from an empty folder, so nothing from an earlier build is handed over.
+# Every hand-off starts from an empty folder, so nothing from an earlier build is handed over. Its
+# flat sessions read sign-off's extraction, as make signoff's flat checks do.
 handoff:
 	@test -n "$(HANDOFF_SLICE_RUN)" -a -n "$(HANDOFF_TOP_RUN)" || \
 	  { echo "handoff: name the runs, HANDOFF_SLICE_RUN and HANDOFF_TOP_RUN"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
-	$(MAKE) --no-print-directory handoff-files handoff-top-views handoff-view-timing handoff-tables handoff-report
+	$(MAKE) --no-print-directory handoff-files handoff-top-views handoff-view-timing handoff-tables handoff-report \
+	  FLAT_PARASITICS=signoff
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --slice-run $(HANDOFF_SLICE_RUN) \
 	  --top-run $(HANDOFF_TOP_RUN) --slice-dir $(SLICE_DIR) --slice-views $(SLICE_VIEWS) --top-dir $(TOP_DIR) \
 	  --signoff $(HANDOFF_SIGNOFF_DIR)

@@ -37,9 +37,17 @@ FLAT_SDC ?= constraints/tbu_func.sdc
 
 timing_corner_lib = $(if $(filter slow,$(1)),SS,FF)
 
+# Whose extraction: the flow's (flow), or sign-off's of the same layouts, one file a corner
+# (signoff), which make signoff takes once both levels' sign-off runs have written them. The
+# flow's extraction read setup up to 6.5 ps worse and hold up to 2 ps better than sign-off's.
+FLAT_PARASITICS ?= flow
+FLAT_SIGNOFF_DIR ?= build/signoff
+flat_slice_spef = $(if $(filter signoff,$(FLAT_PARASITICS)),$(FLAT_SIGNOFF_DIR)/tbu_slice/parasitics/$(call timing_corner_lib,$(1)).spef,$(FLAT_SLICE_SPEF))
+flat_top_spef = $(if $(filter signoff,$(FLAT_PARASITICS)),$(FLAT_SIGNOFF_DIR)/tbu/parasitics/$(call timing_corner_lib,$(1)).spef,$(FLAT_TOP_SPEF))
+
 FLAT_RUN = FLAT_CORNER=$(1) FLAT_LIBS="$(call slice_corner_libs,$(call timing_corner_lib,$(1)))" \
-  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
-  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_SDC=$(FLAT_SDC)
+  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(call flat_slice_spef,$(1)) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF="$(call flat_top_spef,$(1))" FLAT_SDC=$(FLAT_SDC)
 
 .PHONY: clock-tree clock-tree-slow clock-tree-fast flat-timing flat-timing-slow flat-timing-fast
 clock-tree-slow clock-tree-fast flat-timing-slow flat-timing-fast: NUM_CORES = $(TIMING_THREADS)
