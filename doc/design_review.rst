@@ -9,7 +9,9 @@ whole sign-off run S1. After the first full pass, R14 changed the clock tree
 and R15 the planned sizes, and the changed clock plan had a review of its
 own, by working the same kind of cases (C1 to C6). The register slices
 on the frame-store ports changed the block's boundary after RTL freeze, and
-that change had a review of its own as well (P1 to P6). The table keeps
+that change had a review of its own as well (P1 to P6), and so did the
+clock balance by trim buffers and the minimum delays derived from it (K1 to
+K8). The table keeps
 each failing case, its
 severity, what we changed (or why nothing), and the test or run that covers
 it. ``bench:NAME`` is the top bench's run ``+test=NAME`` (``tb/tbu_tb.sv``);
@@ -373,3 +375,80 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
        did.
      - ``bench:fs_write_hold`` (last line held on the port while the next
        picture wants the tile)
+   * - K1
+     - (balance review) The 20 ps margin on the slice's max shares came from
+       release-2, whose spine sat 4.9 ps before the slices. A top that passes
+       the balance check at +5 ps moves every input's spine side by up to
+       9.9 ps, and with the 15 ps of tap spread that is more than 20. Run
+       balance-4 passed every clock check with ``ing_param`` in R0 at
+       365.2 ps against its 365 ps share.
+     - high
+     - Not closed. The top's repairs time a crossing by the slice's view, not
+       by the share, so a spine side wanders by tens of ps between builds
+       (``fsl_rd_data`` in MX: 502.1 ps in balance-4, 562.0 ps in
+       balance-3), and no margin that the slice can give bounds that. The
+       hand-off report marks every share that is over, and the release record
+       lists them.
+     - hand-off timing report, ``runs/clock-balance.rst``
+   * - K2
+     - (balance review) The hand-off report held ``fsl_fetch_tile`` at FF to
+       its SS bound of 55 ps, while the slice is signed off to 35 ps at FF, so
+       a spine need of 40 ps at FF would show +15 ps and miss by 5.
+     - medium
+     - No change to the report. The FF need is read against the SS bound
+       only as long as it lies under the FF bound, which the release record
+       checks by hand (-14.2 ps against 35 ps in balance-4).
+     - ``runs/clock-balance.rst``
+   * - K3
+     - (balance review) The report counted a slice's mean from the slice's own
+       session, whose clock pin has its own driver, while the H-tree brings
+       about 79 ps of slew to a tap at SS, which moves every flop of the
+       slice. Input hold sides read that much too easy, and output setup
+       sides too.
+     - medium
+     - The report adds to each tap the change of the view's clock tree path
+       between the two slews (12.5 to 12.9 ps at SS, 6.7 to 7.1 ps at FF).
+     - hand-off timing report
+   * - K4
+     - (balance review) Flat timing counts the top's port budgets from the
+       mean over both levels, 0.626 times the gap away from the spine's mean.
+       A gap of +5 ps at FF passes the balance check and costs every top
+       input 3.1 ps of hold flat.
+     - medium
+     - The limit stays at 5 ps, as asked. The top's ECO keeps 4 ps of hold
+       in hand and mends the ends that its repairs leave, and flat timing
+       fails on what is left.
+     - ``make flat-timing``
+   * - K5
+     - (balance review) ``ing_data`` keeps a minimum input delay of 0 though
+       its spine side lies within the 20 ps margin of the mean edge.
+     - low
+     - No change: a negative minimum input delay asks the slice for hold
+       cells on the pins whose setup it needs most (``ing_data`` has about
+       10 ps left in the slice). The inputs keep 0, and the margin on them is
+       what the report shows.
+     - hand-off timing report
+   * - K6
+     - (balance review) The specification said a trim moves the gap at FF by
+       about 0.63 times what it moves it at SS. The ECO's pick in balance-3
+       moved it by +3.6 ps at SS and +0.8 ps at FF.
+     - low
+     - The specification gives the measured spread and says that the pick is
+       made at both corners at once, so the ratio need not be known.
+     - ``make clock-tree`` at both corners
+   * - K7
+     - (balance review) The specification's budget table gave ``lvl_ready``
+       445 ps where the constraints have 440 ps, and the rows' cap as 58.8 ps
+       where the sign-off configuration's 8.6% of the period is 58.3 ps.
+     - low
+     - Corrected.
+     - none (documents)
+   * - K8
+     - (balance review) "The flow's final figure is a bound on the safe side"
+       holds for setup only: the router's extraction reads hold up to 1.4 ps
+       better than sign-off's (slice-6), and flat hold runs on the router's
+       wires.
+     - low
+     - The specification says so, and the top's ECO keeps 4 ps of hold in
+       hand.
+     - ``make flat-timing``, sign-off ``slack``

@@ -355,7 +355,12 @@ picked a register 26 ps early and padded the frame-store inputs for hold until
 they missed setup (``runs/top-portref.rst``). Flat timing picks its register
 from both levels, mostly a slice register, which shares only the trunk of the
 tree with the spine, so a spine port path gets less credit for its common
-clock path there than at the top.
+clock path there than at the top. With the spine's tree matched to the slices'
+(`Clock structure`_) the two references lie within a few ps of each other.
+In ``make signoff`` flat timing and the clock report read the wires that
+sign-off extracted from each level's layout, one file a corner, since the
+flow's own extraction reads setup up to 6.5 ps worse and hold up to 2 ps
+better (`Timing in the flow against sign-off`_).
 
 Floorplan
 ---------
@@ -725,10 +730,10 @@ rows of release-2 cost about 40 ps more than the top saw. We count none of that 
      - 20.2
    * - ``lvl_ready``
      - in
-     - 445
-     - 232.9
+     - 440
+     - 237.9
      - 421.5, MX
-     - 23.5
+     - 18.5
    * - ``lvl_last``
      - out
      - 490
@@ -784,6 +789,10 @@ rows of release-2 cost about 40 ps more than the top saw. We count none of that 
      - 240.5, MX
      - 118.5
 
+``lvl_ready``'s share is 440 ps, not the 445 ps that release-2 gave it, because the slice could
+not meet 445 ps on a rebuild and the balanced top's spine side came to 417.0 ps at most (balance-3,
+R0), which the margin takes to 440 ps.
+
 The spine shares of outputs include the 20 ps of uncertainty. The latest spine sides belong to
 the ports whose spine registers stand far from the slice. The exchange's row registers and write
 stages are at x = 330 to 440 um and the level stages of the output merge at x = 440 to 485 um
@@ -801,72 +810,114 @@ margin. At 455 and 480 ps they leave 277.1 ps, 21.6 ps to spare. The even split 
 only the 20 ps of uncertainty. The per-placement spine sides of ``run_in`` and ``run_out`` in the
 table are those of this release's slices and have more to spare.
 
-The minimum delays stay 0 where the spine side allows it. Every input but the rows arrives from
-the spine at least 10.8 ps after the mean edge at FF (``ing_data``), and most outputs need nothing
-held past it. Three groups differ. Their minimum delays come from the spine side of hold with the
-same margin of 20 ps, rounded to 5 ps in the slice's disfavour.
+The minimum delays stay 0 where the spine side allows it. They were derived again from the spine
+side of hold once the spine's tree had been matched to the slices' (run balance-3, see `Clock
+structure`_). They had come from release-2, whose spine was clocked 4.9 ps before the slices at SS,
+and release-3's spine, clocked 21.1 ps after them, needed four slice outputs held 4 to 19 ps
+longer than that. An output group whose spine side comes within 20 ps of the mean edge gets the
+spine side plus that margin, rounded to 5 ps in the slice's disfavour.
 
-.. list-table:: Minimum delays against the spine side of hold in run release-2 (ps past the slice's mean edge, worst placement)
+The inputs other than the rows keep a minimum delay of 0, and the spine keeps them there. A negative
+minimum input delay would ask the slice for hold cells on the pins whose setup it needs most
+(``ing_data`` has about 10 ps left in the slice). The top's repairs, on the other hand, meet each
+slice's view, whose hold need at an input can lie before the mean edge, so while the flow repairs,
+the slices' clock pins carry 10 ps more hold uncertainty than the constraints' 8 ps
+(``flow/tbu/slice_hold.tcl``). Sign-off and the reports read the constraints alone. On balance-4's
+placement rebuilt from the tree with that margin, every input's spine side of hold lay at or past
+its bound, ``ing_data`` nearest at 1.8 ps past the mean edge at FF (run balance-5).
+
+Each slice input drives at most 5 fF (``set_max_capacitance`` in the slice's constraints), a buffer
+beside its pin. The pin's load is part of the crossing, since the spine's driver sees it. A repair
+had moved the input buffers of six ``ing_param`` pins away from the pins and left up to 15.7 fF of
+wire on them, which took 42 ps of the spine's share. With the limit the largest input load is
+2.6 fF.
+
+.. list-table:: Minimum delays against the spine side of hold in run balance-3 (ps past the slice's mean edge, worst placement)
    :header-rows: 1
 
    * - ports
      - dir
      - SS
-     - TT
      - FF
      - minimum delay
    * - ``fsl_rd_data``
      - in
-     - 160.7
-     - 111.0
-     - 78.8
+     - 157.5
+     - 83.9
      - 55
    * - ``fsl_fetch_tile``
      - out
-     - 39.0
-     - 21.5
-     - 15.6
-     - -60 at SS, -45 at TT, -40 at FF
-   * - ``tsr_data``, ``tsr_last``
+     - 34.8
+     - 11.8
+     - -55 at SS, -45 at TT, -35 at FF
+   * - ``tsr_data``
      - out
-     - 10.1
-     - 1.7
-     - 1.0
-     - -35
+     - 35.8
+     - 17.4
+     - -60
+   * - ``tsr_last``
+     - out
+     - 24.0
+     - 12.6
+     - -45
+   * - ``rfr_valid``
+     - out
+     - -0.6
+     - -0.2
+     - -20
+   * - ``err_frame``
+     - out
+     - -14.2
+     - -7.8
+     - -10
+   * - ``run_out``
+     - out
+     - -7.9
+     - -4.5
+     - -15
 
 On an input the spine side is the earliest arrival at the slice pin. On an output it is how long
 past the mean edge the spine needs the pin held, without the 8 ps of hold uncertainty, which the
-slice's own check charges. The TT column was measured on the same top with the slice's typical
-view, in the same way as the other two.
+slice's own check charges. The hand-off's timing report has no TT session, so TT was not measured
+in balance-3, and ``fsl_fetch_tile`` takes the value between its SS and FF ones there.
 
-The row registers change no earlier than 78.8 ps after the mean edge, so the rows' minimum input
-delay is that less the margin, rounded down to 55 ps. With a minimum of 0 the rows took about
-65 ps of hold cells, which cost them their setup share at SS. The sign-off configuration caps the
-minimum input delays at 0, and those of the rows at 58.8 ps. The shift-mode constraints give the
-rows the same 55 ps, because the row registers change no earlier in shift, and shift still times
-the row flops' data pins, which the flow repairs for functional mode only.
+The row registers change no earlier than 83.9 ps after the mean edge, so the rows could take
+60 ps. They keep 55 ps, the value that release-2's spine side gave, because the sign-off
+configuration caps the rows' minimum input delay at 58.3 ps and the lower value only asks the
+slice for more. With a minimum of 0 the rows took about 65 ps of hold cells, which cost them their
+setup share at SS. The sign-off configuration caps every other minimum input delay at 0. The
+shift-mode constraints give the rows the same 55 ps, because the row registers change no earlier
+in shift, and shift still times the row flops' data pins, which the flow repairs for functional
+mode only.
 
-The spine registers of the two output groups stand beside the slice pins and are clocked after
-the slice's mean arrival, so the slice must hold those pins past its mean edge. Their minimum
-output delays are the requirement plus the margin. ``fsl_fetch_tile`` gets its own value at each
-corner, because one value of -60 ps would ask 24 ps more than the spine needs at FF. A slice built
-with that single value came out 8.8 ps short of setup at SS on this group, with 1.2 ps of hold left
-at FF, because the hold cells that the FF check asks for also delay the pins at SS. The
-constraints take the corner from the sign-off session, or from the flow, and use the SS value
+The spine registers of these output groups stand beside the slice pins or are clocked after the
+slice's mean arrival, so the slice must hold those pins past its mean edge. ``fsl_fetch_tile``
+keeps its own value at each corner, because one value of -55 ps would ask 23 ps more than the
+spine needs at FF. A slice built in release-2 with a single value came out 8.8 ps short of setup
+at SS on this group, because the hold cells that the FF check asks for also delay the pins at SS.
+The constraints take the corner from the sign-off session, or from the flow, and use the SS value
 where no corner is named. The flow times SS and FF in one session and takes the FF value, since at
-SS the tile is held far longer than asked. ``tsr_data`` and ``tsr_last`` keep one value, which the
-slice meets at every corner with room.
+SS the tile is held far longer than asked. The others keep one value for every corner. The
+temporal-signal words ask twice as much at SS as at FF as well, but their outputs have well over
+100 ps of setup to spare in the slice, so the hold cells that one value adds cost nothing that is
+short.
 
 The hand-off's timing report gives the spine side of every port group in each placement against
 its share, the ring hops against their room and the hold side against the minimum delays, and
-marks any that is over. It reads the minimum delays of its SS session, so for ``fsl_fetch_tile``
+marks any that is over. It counts each slice's mean from the slice's own timing, plus the change
+of the view's clock tree path between the slew of the slice's own clock driver and the slew that
+reaches the tap at the top (12.5 to 12.9 ps at SS and 6.7 to 7.1 ps at FF in balance-4). It reads the minimum delays of its SS session, so for ``fsl_fetch_tile``
 it holds both corners to the SS value.
 
 The level registers and their skid copies (``u_writeback.lvl_data`` and
 ``u_writeback.lvl_skid_data``, 224 bits) take ``lvl_ready`` into their enable, and synthesis gives
 them no clock gate. They keep an enable multiplexer instead. A clock gate checks the enable against
 its own clock pin, which the tree reaches about 35 ps before the registers', with a setup time of
-44 ps, and a slice built with the gates missed the ``lvl_ready`` share by 4.4 ps.
+44 ps, and a slice built with the gates missed the ``lvl_ready`` share by 4.4 ps. Being ungated,
+the 228 level registers sit about 13 ps before the slice's mean on the tree, and a rebuild missed
+the share by 10.7 ps. After the tree, one BUFx2 goes ahead of them on each of their 20 leaf nets,
+which brings them to the mean. Their outputs had 38 ps of setup to spare in sign-off, and a register
+on a port path must lie within 30 ps of the mean anyway.
 
 Run slice-6 built the slice against these budgets. Its whole sign-off run passed every check but
 the comparison with the recorded figures, since synthesis now gives 3.5% fewer cells. The table
@@ -911,8 +962,41 @@ covers the endpoints whose worst path starts there.
      - +20.6 / +38.7
 
 The flow's report reads the output groups up to 37 ps tighter than sign-off, and the input groups
-within 9 ps of it. Both count the budgets from a register near the mean arrival, and we have not
-traced the difference on the outputs.
+within 9 ps of it. The difference on the outputs is the router's timer (see `Timing in the flow
+against sign-off`_).
+
+Timing in the flow against sign-off
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The flow's own figures are read in the router's timer on the router's extraction, with both
+corners in one session. Sign-off reads each corner in a session of its own, in OpenSTA, on its own
+extraction. We traced both levels on release-3's layouts by timing the same endpoints in sessions
+that differ in one thing at a time.
+
+In the slice, the router's timer counts an output delay with a reference register from that
+register's early arrival, and credits the common clock path, where OpenSTA counts it from the late
+arrival. On ``lvl_data[3]`` at SS that is 33.2 ps: the same layout and wires give +3.75 ps in the
+router's timer and +36.82 ps in OpenSTA, and sign-off's wires add 1.2 ps more, to its +38.06 ps.
+Inputs count from the late arrival in both and land within 1 to 4 ps. We found no setting that
+changes this, and the slice's repairs run in the same timer, so they see every output budget about
+33 ps tighter than sign-off does. That costs the output paths some area, not correctness, and the
+flow's slice figures for output groups are read with that in mind.
+
+At the top, three things part the flow's final report from sign-off. The stock final report
+read the constraints that the stages carry on from the clock tree, whose port budgets count from
+the register that was nearest the mean on the placement estimate, 40.6 ps after the mean on the
+extracted wires in release-3. It read -5.85 ps at ``u_read_stage.spare_data[367]``. The final report
+now extracts, reads the wires of each corner and then the constraints (``flow/tbu/final_report.tcl``),
+which picks the register again, and the same layout reads -0.57 ps. The rest is the two
+extractions and the shared session. The router's extraction holds 7.9% more wire capacitance than
+sign-off's, which sets the via resistances as well, so the spine's mean comes 7.6 ps earlier and
+the port net of ``fs_rd_data[367]`` has 31.1 ps of slew against 23.2 ps, worth 4.9 to 6.5 ps on
+these paths in sign-off's favour. One set of constraints in a two-corner session also holds one
+reference register for both corners, worth 0.6 to 0.85 ps either way. The flow cannot close these
+without running sign-off's extraction, so its final setup figure is a bound on the safe side, not
+a prediction. Hold goes the other way: the router's extraction read input hold up to 1.4 ps better
+than sign-off in slice-6, so the top's ECO keeps 4 ps of hold in hand. On release-3's layout sign-off read +3.76 ps at that endpoint and +1.22 ps at its
+worst.
 
 Clock structure
 ---------------
@@ -939,24 +1023,100 @@ script moves the center along the axis until the east and west taps arrive
 together on the placement estimate. The mirrored slices put their pins on
 the same columns, so the center stayed at the midpoint in every run.
 
-The spine's own tree hangs from a head buffer beside the root. Its latency
-is matched to the slices' mean flop arrival (tap arrival plus the slice's own
-insertion delay, 243 to 273 ps at SS on the routed slice). Delay stages go
-after the head while the spine runs early, or on the trunk ahead of the
-center while the slices run early, so a stage never lies on one tap's path
-alone. The tree builder bounds the spine's skew at 30 ps, because unbounded
-it spent skew on timing at the placement estimate that routing did not keep
-(``runs/top-htree.rst``). One BUFx4 stage moves the slices by about 65 ps,
-so the match on the estimate is coarse. In release-1 the estimate had the
-spine 30.6 ps ahead after one stage, and once routed the spine and the slices
-came out about 5 ps apart.
+The spine's own tree hangs from a head buffer beside the root. Its mean flop
+arrival is matched to the slices' mean flop arrival as the flat clock report
+measures it: the mean late arrival over the 25,480 spine flops against the
+mean late arrival over the 42,712 flops of the four slices. The two means
+must lie within 5 ps of each other at SS and at FF on the extracted release
+layout, and ``make clock-tree`` fails outside that. The match matters
+because flat timing counts the port budgets from the mean over both levels
+and the top alone from the mean over the spine, and because the crossings
+and the slice budgets assume that the spine's registers and the slices'
+registers see the same edge. The tree builder bounds the spine's skew at
+30 ps, because unbounded it spent skew on timing at the placement estimate
+that routing did not keep (``runs/top-htree.rst``).
+
+A slice's mean is its tap's arrival plus the slice's own mean flop arrival
+from its clock pin. The slice's own mean comes from its routed timing: each
+corner's view session writes it beside the view (``tbu_slice_slow.clock``,
+``tbu_slice_fast.clock``), with the pin driven at no slew. The slew that
+reaches a tap is large (about 80 ps at SS, since the center drives the whole H
+as one net), and it delays every flop of the slice by the same amount, which
+the view's clock tree table gives (16.9 ps at SS, 8.4 ps at FF in run
+release-3). Taking the slice's mean midway between its earliest and latest
+flop, as before, read it 3.7 ps early at SS.
+
+Two trim buffers set the match, both on shared paths: ``htree_trim`` on the
+trunk after the root delays all four taps, and ``spine_trim`` after the head
+delays the whole spine. Each takes one of nine cells from BUFx4f to BUFx24,
+whose delays on these loads lie 1 to 4 ps apart. After the tree is built,
+``flow/tbu/post_cts.tcl`` reads each cell's effect at both corners at the cells
+that the trims drive, and keeps the pair that leaves the larger of the two
+expected gaps smallest. Where no pair comes within 1.5 ps, a BUFx4 stage
+goes ahead of the trim on the early side, and it stays only if it makes the
+balance better. The placement estimate times the trunk and the H slower than
+the router builds them on M6 and M7 at double width, so the expected gap adds
+the estimate's error, which run balance-1 measured as 23.8 ps at SS and
+17.4 ps at FF (routed gap less the estimated one, with the trunk driven by a
+BUFx4f). The ECO then picks the two trims' cells again on the extracted
+wires (``flow/tbu/eco_balance.tcl``), so the balance that the release keeps
+is set from the routed layout. Only the trims' cells change there, and the
+ECO's repairs that follow time the new balance.
+
+A trim's effect at FF is not a fixed share of its effect at SS: the ECO's
+pick in balance-3 moved the gap by +3.6 ps at SS and +0.8 ps at FF, where the
+trees as a whole scale by about 0.63. The pick therefore reads every pair at
+both corners and keeps the one whose worse corner is best, and no ratio needs
+to be known. In every run so far one pair brought both corners within 2.6 ps,
+so neither corner binds.
+
+.. list-table:: Spine mean less slices' mean, late arrivals, routed and extracted (ps)
+   :header-rows: 1
+
+   * - Run
+     - How the balance was set
+     - SS
+     - FF
+   * - release-2
+     - one BUFx4 stage on the trunk, estimate
+     - -4.9
+     -
+   * - release-3
+     - no stage (estimate +22.5 ps, under half a stage)
+     - +21.1
+     - +7.5
+   * - balance-1
+     - trims and one spine stage, estimate without its error
+     - +27.5
+     - +17.8
+   * - balance-2
+     - trims, estimate with its error
+     - -3.2
+     - -0.8
+   * - balance-3
+     - as balance-2, trims picked again on the extracted wires
+     - +0.3
+     - -0.1
+
+The release-2 to release-3 drift came from the old adjustment, not from the
+tree. It added a whole BUFx4 stage on the trunk only where the estimate put
+the spine more than half a stage (about 32 ps) late. Release-2's estimate
+read +34.2 ps, so it got the stage, and release-3's read +22.5 ps, after the
+frame-store register slices had added 511 spine flops under the north pins,
+so it got none. The stage also drove the whole trunk, where the estimate and
+the route part most: it moved the routed taps by 40.2 ps against the 64.8 ps
+estimated. With the stage gone the slices came out 40.2 ps earlier, and the
+spine itself 13.8 ps earlier, so the gap moved from -4.9 to +21.1 ps. Runs
+balance-3 and release-4 differ upstream of the tree (release-3's placement and
+slice against this release's), and their routed gaps are given in
+``runs/clock-balance.rst``.
 
 Tap spread is the figure that a path between two slices sees at SS with the
 5% derates: for every ordered pair of taps, the late arrival at one less the
 early arrival at the other, with the common path credited back (the late
 less the early arrival at the last pin both share, here the center's
 output), and the largest over the pairs. ``scripts/clock_tree.tcl``
-measures it across both levels' netlists and parasitics and fails above
+measures it across both levels' netlists and sign-off's extraction of each and fails above
 15 ps. It also prints the late arrivals' spread, for information only.
 
 .. list-table::

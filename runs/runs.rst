@@ -836,6 +836,138 @@ this table.
      - 0 router
      - 61,740 spine (synthesis); hold cells 5.71%
      - 15,457
+   * - balance-1
+     - tbu
+     - after ``2a668a7``, release-3's placement and slice, from the tree
+     - ECO
+     - -1.14 flow
+     - not read
+     - -2.80 flow
+     - not read
+     - 0 router
+     - not read
+     - routed means +27.5 / +17.8 ps at SS / FF, the estimate's error measured
+   * - balance-2
+     - tbu
+     - as balance-1, the estimate's error added
+     - ECO
+     - -1.16 flow
+     - not read
+     - +1.08 flow
+     - not read
+     - 0 router
+     - not read
+     - routed means -3.2 / -0.8 ps
+   * - balance-3
+     - tbu
+     - as balance-2, trims picked again in the ECO
+     - GDS
+     - -1.55 flow (final report on extracted wires)
+     - -0.005 flow
+     - -2.74 flow, -2.80 flat
+     - not read
+     - 0 router
+     - not read
+     - means +0.3 / -0.1 ps; flat setup -1.75 ps (``fs_rdreq_ready``)
+   * - slice-7
+     - tbu_slice
+     - minimum delays from balance-3, release-3's placement, from the tree
+     - GDS; sign-off timing only
+     - -11.29 flow, -8.6 sign-off
+     - -0.87 flow
+     - sign-off passed
+     - not read
+     - not read
+     - not read
+     - ``lvl_ready`` into ``lvl_skid_data``, 127 endpoints
+   * - slice-8
+     - tbu_slice
+     - as slice-7, ``lvl_ready`` share 440 ps
+     - GDS; sign-off timing only
+     - 0.00 flow, +4.6 sign-off
+     - 0
+     - +2.5 sign-off
+     - not read
+     - not read
+     - not read
+     - 
+   * - balance-4
+     - tbu
+     - ``620fb78`` working tree, top synthesized and placed again around slice-7
+     - GDS
+     - +0.79 flow (ECO)
+     - 0
+     - +4.12 flow
+     - not read
+     - 0 router
+     - not read
+     - means -1.4 / -2.6 ps; hold cells 4.90%; ECO mended no end
+   * - close-4
+     - tbu_slice
+     - ``ed827cf``, make signoff on a clean checkout (stopped after the slice)
+     - GDS; whole slice sign-off run, FAIL
+     - -10.7 sign-off
+     - -1.00 sign-off
+     - passed
+     - not read
+     - not read
+     - not read
+     - ``lvl_ready`` into ``lvl_skid_last``, 213 endpoints; the run was stopped
+   * - slice-9
+     - tbu_slice
+     - close-4's slice from the tree, level registers one BUFx2 later
+     - GDS; sign-off timing only
+     - -18.96 flow (``lvl_data`` output), +2.2 sign-off
+     - not read
+     - +6.8 sign-off
+     - not read
+     - not read
+     - not read
+     - ``lvl_ready`` +10.2 ps; one slew over (321.2 ps against 320)
+   * - slice-10
+     - tbu_slice
+     - as slice-9 from global route, slew repaired after the stage
+     - GDS; sign-off timing only
+     - +2.7 sign-off
+     - 0
+     - +4.8 sign-off
+     - not read
+     - 0 router
+     - not read
+     - electrical passed
+   * - balance-5
+     - tbu
+     - ``4625500`` working tree, balance-4's placement with slice-10's views, from the tree, 10 ps of hold in hand at the slices' inputs
+     - GDS
+     - +3.75 flow (ECO)
+     - 0
+     - +4.46 flow, +6.56 flat (flow's wires)
+     - not read
+     - 0 router
+     - not read
+     - routed means -6.2 / -3.2 ps, after the ECO's pick -0.5 / 0.0 ps; flat setup -0.34 ps (flow's wires); hold budgets none over
+   * - close-5
+     - tbu_slice
+     - ``4625500``, make signoff on a clean checkout (stopped during the slice's sign-off)
+     - GDS; slice sign-off up to DRC
+     - sign-off passed
+     - 0
+     - sign-off passed
+     - not read
+     - not read
+     - not read
+     - stopped to take the next three commits into the release
+   * - slice-11
+     - tbu_slice
+     - ``300b557``, from synthesis, at most 5 fF on each input
+     - GDS; sign-off timing only
+     - +4.7 sign-off
+     - 0
+     - +4.7 sign-off
+     - not read
+     - not read
+     - not read
+     - largest input load 2.6 fF (15.7 fF before)
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
