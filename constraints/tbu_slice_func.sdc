@@ -61,7 +61,7 @@ set_output_delay {*}$outside -max 430 [get_ports fsl_wr_valid]
 set_input_delay {*}$outside -max 415 [get_ports fsl_wr_ready]
 set_output_delay {*}$outside -max 485 [get_ports {fsl_wr_data[*]}]
 set_output_delay {*}$outside -max 465 [get_ports {fsl_wr_tile[*] fsl_wr_last}]
-set_input_delay {*}$outside -max 465 [get_ports fsl_landed]
+set_input_delay {*}$outside -max 440 [get_ports fsl_landed]
 
 # The row registers change no earlier than 78.8 ps after the mean edge at FF, and later at the
 # other corners. The minimum delay keeps 20 ps of that for a rebuilt top, rounded down. With 0 the

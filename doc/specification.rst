@@ -680,12 +680,18 @@ rows of release-2 cost about 40 ps more than the top saw. We count none of that 
      - 232.9
      - 422.9, R0
      - 22.1
-   * - ``fsl_fetch_ready``, ``fsl_landed``
+   * - ``fsl_fetch_ready``
      - in
      - 465
      - 212.9
-     - 443.3, MX
+     - 443.3, MX (with ``fsl_landed``)
      - 21.7
+   * - ``fsl_landed``
+     - in
+     - 440
+     - 237.9
+     - 416.7, R0 (balance-4)
+     - 23.3
    * - ``fsl_rd_valid``
      - in
      - 460
@@ -791,7 +797,9 @@ rows of release-2 cost about 40 ps more than the top saw. We count none of that 
 
 ``lvl_ready``'s share is 440 ps, not the 445 ps that release-2 gave it, because the slice could
 not meet 445 ps on a rebuild and the balanced top's spine side came to 417.0 ps at most (balance-3,
-R0), which the margin takes to 440 ps.
+R0), which the margin takes to 440 ps. ``fsl_landed`` went from 465 to 440 ps for the same reason:
+a whole ``make signoff`` (close-6) missed it by 4.2 ps in the slice, and the balanced tops put its
+spine side at 416.7 ps at most (balance-4, R0).
 
 The spine shares of outputs include the 20 ps of uncertainty. The latest spine sides belong to
 the ports whose spine registers stand far from the slice. The exchange's row registers and write

@@ -968,6 +968,17 @@ this table.
      - not read
      - not read
      - largest input load 2.6 fF (15.7 fF before)
+   * - close-6
+     - tbu_slice
+     - ``961730a``, make signoff on a clean checkout (stopped after the slice's timing)
+     - GDS; slice sign-off, FAIL
+     - -4.2 sign-off
+     - -0.005 sign-off
+     - passed
+     - not read
+     - not read
+     - not read
+     - ``fsl_landed`` into ``u_bufctl.landed_q``, 2 endpoints; slice-11 had met at 6 threads, and the flow differs by thread count
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
