@@ -414,8 +414,9 @@ def main():
     out = []
     out.append(f"TBU timing at hand-off: slice run {arguments.slice_run}, top run {arguments.top_run}, "
                f"commit {arguments.commit}")
-    out.append("Slack in ps at SS and FF with 5% derates and the flow's extracted parasitics of each level. Levels: "
-               "the slice alone, the top with the slices' views, flat (both netlists).")
+    out.append("Slack in ps at SS and FF with 5% derates. Levels: the slice alone and the top with the slices' "
+               "views, on the flow's extraction of each level, and flat (both netlists), on the extraction that make "
+               "handoff gives it, sign-off's.")
     out.append("")
 
     # Worst paths
