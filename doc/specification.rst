@@ -922,10 +922,11 @@ The level registers and their skid copies (``u_writeback.lvl_data`` and
 them no clock gate. They keep an enable multiplexer instead. A clock gate checks the enable against
 its own clock pin, which the tree reaches about 35 ps before the registers', with a setup time of
 44 ps, and a slice built with the gates missed the ``lvl_ready`` share by 4.4 ps. Being ungated,
-the 228 level registers sit about 13 ps before the slice's mean on the tree, and a rebuild missed
+the 228 level registers sat about 13 ps before the slice's mean on the tree, and a rebuild missed
 the share by 10.7 ps. After the tree, one BUFx2 goes ahead of them on each of their 20 leaf nets,
-which brings them to the mean. Their outputs had 38 ps of setup to spare in sign-off, and a register
-on a port path must lie within 30 ps of the mean anyway.
+which moves them about 40 ps later: in release-4's slice the latest of them arrives 27 ps after the
+mean (flow report, SS). Their outputs had 38 ps of setup to spare in sign-off, and sign-off's clock
+check holds registers on port paths near the mean, which they pass.
 
 Run slice-6 built the slice against these budgets. Its whole sign-off run passed every check but
 the comparison with the recorded figures, since synthesis now gives 3.5% fewer cells. The table
@@ -1075,8 +1076,10 @@ A trim's effect at FF is not a fixed share of its effect at SS: the ECO's
 pick in balance-3 moved the gap by +3.6 ps at SS and +0.8 ps at FF, where the
 trees as a whole scale by about 0.63. The pick therefore reads every pair at
 both corners and keeps the one whose worse corner is best, and no ratio needs
-to be known. In every run so far one pair brought both corners within 2.6 ps,
-so neither corner binds.
+to be known. In every run the pick left both corners within 2.6 ps on the
+flow's extraction. On sign-off's, release-4 read -2.7 ps at SS and -4.0 ps at
+FF, so FF comes nearer the limit, since sign-off's extraction moves the FF gap
+more than the SS one.
 
 .. list-table:: Spine mean less slices' mean, late arrivals, routed and extracted (ps)
    :header-rows: 1
@@ -1105,6 +1108,10 @@ so neither corner binds.
      - as balance-2, trims picked again on the extracted wires
      - +0.3
      - -0.1
+   * - release-4
+     - as balance-3, on a clean build (flow's extraction / sign-off's)
+     - -1.7 / -2.7
+     - -2.3 / -4.0
 
 The release-2 to release-3 drift came from the old adjustment, not from the
 tree. It added a whole BUFx4 stage on the trunk only where the estimate put
@@ -1116,8 +1123,12 @@ the route part most: it moved the routed taps by 40.2 ps against the 64.8 ps
 estimated. With the stage gone the slices came out 40.2 ps earlier, and the
 spine itself 13.8 ps earlier, so the gap moved from -4.9 to +21.1 ps. Runs
 balance-3 and release-4 differ upstream of the tree (release-3's placement and
-slice against this release's), and their routed gaps are given in
-``runs/clock-balance.rst``.
+slice against this release's), and their gaps lie within 2.0 ps at SS and
+2.2 ps at FF of each other on the flow's extraction (``runs/clock-balance.rst``).
+The ECO times the slices by their views and reads the gap about 2.5 ps higher
+than the flat report does, and sign-off's extraction reads it a further 1.0 ps
+(SS) and 1.7 ps (FF) lower, so release-4's ECO left +0.9 and +0.1 ps where the
+flat report on sign-off's wires reads -2.7 and -4.0 ps.
 
 Tap spread is the figure that a path between two slices sees at SS with the
 5% derates: for every ordered pair of taps, the late arrival at one less the

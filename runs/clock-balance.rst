@@ -68,6 +68,8 @@ balance-3  as balance-2, ECO: spine trim BUFx6f       -1.3 / -0.3      -3.2 / -0
 balance-4  BUFx6f, BUFx5, two trunk stages            -0.1 / +0.2      -1.4 / -2.1      -1.4 / -2.6
 balance-5  BUFx12, BUFx24, two trunk stages; ECO:     +0.1 / +0.1      -6.2 / -3.2      -0.5 / 0.0
            trunk trim BUFx12f
+release-4  BUFx8, BUFx12f, one trunk stage; ECO:      +0.7 / +2.0      -7.5 / -1.0      -1.7 / -2.3
+           BUFx24 and BUFx6f
 =========  =========================================  ===============  ===============  ===============
 
 Balance-1 had no error term, and the router built the trunk and the H 23.8 ps faster at SS and
@@ -80,7 +82,17 @@ since the post-tree step had picked a BUFx12 for the trunk and a BUFx24 for the 
 whose estimate error differs from balance-1's BUFx4f, and the ECO's pick brought it back to -0.5
 and 0.0 ps. The after-ECO figures are the flat clock report's,
 except balance-3's ECO line, which read +0.4 and +0.2 ps in the ECO's own session. Balance-3 and
-balance-4 land within 1.7 ps of each other at SS and 2.5 ps at FF.
+balance-4 land within 1.7 ps of each other at SS and 2.5 ps at FF, and release-4, built from a
+clean checkout of the final constraints, within 2.0 and 2.2 ps of both.
+
+Three views of the same gap part by a few ps. Release-4's ECO read +0.9 and +0.1 ps after its pick,
+timing the slices by their views (tap plus the slice's own mean at the tap's slew). The flat clock
+report of the same layout on the flow's extraction read -1.7 and -2.3 ps, and on sign-off's
+extraction, which make signoff's checks now use, -2.7 and -4.0 ps. The view-based means thus lie
+about 2.5 ps above the flat ones, and sign-off's extraction puts the spine a further 1.0 ps (SS) and
+1.7 ps (FF) earlier. All pass the 5 ps limit, but the FF figure used most of it, and the flat setup
+miss of release-4 (``release-4.rst``) comes from this offset. Setting the ECO's pick against the
+flat figure on sign-off's extraction, or by this measured offset, is the next step.
 
 Skew across the hierarchy fell from 69.0 ps (release-3) to 46.0 ps (balance-3) and 45.0 ps
 (balance-4). The insertion delay to the latest flop rose from 527.2 to 538.9 and 581.3 ps

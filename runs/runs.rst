@@ -979,6 +979,28 @@ this table.
      - not read
      - not read
      - ``fsl_landed`` into ``u_bufctl.landed_q``, 2 endpoints; slice-11 had met at 6 threads, and the flow differs by thread count
+   * - release-4
+     - tbu_slice
+     - ``dd0b348``, make signoff on a clean checkout
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - 0.00 flow at placement, -18.37 flow final (``lvl_data`` outputs in the router's timer), +5.5 sign-off
+     - 0 sign-off
+     - +3.47 flow, +2.4 sign-off
+     - 
+     - 0 router
+     - 58,542 (synthesis)
+     - 10,043
+   * - release-4
+     - tbu
+     - ``dd0b348``, make signoff on a clean checkout, views of release-4's slice
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - +0.60 flow, +1.26 sign-off, -1.60 flat (sign-off's wires)
+     - 0 flow, 0 sign-off
+     - +6.81 flow, +5.79 sign-off, +6.41 flat
+     - 
+     - 0 router
+     - 61,991 spine (synthesis); hold cells 4.42%
+     - 15,430
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -989,5 +1011,5 @@ top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
 (the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
 ``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
 sign-off run), ``top-route-5.rst`` (the grid drawn again for the slices'
-current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``dontuse.rst`` (don't-use cells in the final
+current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``clock-balance.rst`` (the spine's tree against the slices', and the slice budgets derived from it), ``release-4.rst`` (the closing run of release 1.3), ``dontuse.rst`` (don't-use cells in the final
 layouts), ``mutants.rst`` (surviving mutants).

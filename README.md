@@ -11,57 +11,65 @@ ASAP7 at 1.475 GHz.
 
 ## Status
 
-This is release 1.2. Its design is that of commit `0cdc237`, which built both
-levels in one `make signoff` from a clean checkout (run release-3, record in
-`runs/release-3.rst`). The commits after it change only documents, the
-recorded figures and the list of open items. Against release 1.1 (run
-release-2, commit `cebcb67`) the frame-store ports have register slices with
-a skid entry, so that every frame-store output leaves a flop and every input
-lands in one, with their registers in a strip under the pins
-(`runs/top-fsports.rst`); reads outstanding at a core reset are dropped by
-count; the slice is constrained by a share of each crossing per port group,
-derived from the spine side (`runs/slice-6.rst`); and the top's repairs no
-longer buffer the buses into the slices against crosstalk, which had made
-their setup repair unstable (`runs/top-busrepair.rst`).
+This is release 1.3. Its design is that of commit `dd0b348`, which built both
+levels in one `make signoff` from a clean checkout (run release-4, record in
+`runs/release-4.rst`). The commits after it change only documents, the
+recorded figures, the list of open items and the header of the hand-off
+timing report. Against release 1.2 (run release-3, commit `0cdc237`) the
+spine's clock is matched to the slices' mean flop arrival by two trim
+buffers, chosen on the placement estimate plus its measured error and again on
+the extracted wires in the ECO, and `make clock-tree` fails where the two means
+differ by more than 5 ps at SS or FF (`runs/clock-balance.rst`). The slice's
+minimum delays were derived again from the balanced top, its level registers
+sit one buffer later on its tree, each slice input drives at most 5 fF, and
+slew is repaired once more after the slice's global route. The top's input
+port buffers are the flow's own with hold delay after them, its repairs keep
+10 ps of hold in hand at the slices' inputs, its ECO mends the hold ends that
+the repairs leave, and its final report reads the constraints again on the
+extracted wires. Flat timing and the clock report in `make signoff` read
+sign-off's extraction.
 
 Both levels are signed off: SIGNOFF PASS for the slice and for the top in
-that run. Flat timing now meets setup everywhere, the frame-store outputs by
-16.4 ps where release 1.1 missed by 12.5 ps. **Flat hold is open**: it misses
-by 2.3 ps at FF on `fs_wr_ready` into the write port's output registers,
-because flat timing counts the port budgets from a slice register that
-arrives earlier at FF than the top's reference, and an input port gets no
-common-path credit. The top signs off with thin margins on the frame-store
-inputs (+1.2 ps setup, +0.8 ps hold). Four slice outputs need holding longer
-than the slice's minimum output delays promise, though their crossings meet
-hold flat. Every other project check passes. The open items stand in
-`signoff/pending`. The hand-off views (`make handoff`) are collected from
-this run, and `doc/integration.rst` takes its pin and `hclk` tables from it.
+that run. Flat hold now passes (+6.4 ps, where release 1.2 missed by 2.3 ps),
+and the hand-off report's hold budgets are clean. **Flat setup is open**: it
+misses by 1.6 ps at SS on `fs_rd_data[249]`, which the top signs off at
++1.3 ps, because the spine's mean came out 2.7 ps before the slices' on
+sign-off's extraction (inside the 5 ps limit), which moves flat timing's
+reference later than the top's. One slice input group's spine side is over
+its setup share in the hand-off report (`fsl_rd_data` in MX, 510.3 ps against
+505), though the crossing meets setup flat by 57.5 ps, and the flow's own
+report of the routed slice reads its `lvl_data` outputs 18.4 ps short, where
+sign-off meets them (the router's timer counts output budgets about 33 ps
+tighter). Every other project check passes. The open items stand in
+`signoff/pending`. The hand-off views (`make handoff`) are collected from this
+run, and `doc/integration.rst` takes its pin and `hclk` tables from it.
 
-| Target | Limit | Measured (run release-3) |
+| Target | Limit | Measured (run release-4) |
 |---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS |
 | Sustained throughput (`bench_coef_gps`) | at least 36.10 G coefficients/s | 45.16 |
 | Refresh latency (`bench_max_refresh_latency_cycles`) | at most 16 cycles | 16 (14 typical) |
-| Slice setup / hold, sign-off | no negative slack, SS and FF, both modes | +4.1 ps / +4.0 ps |
-| Top setup / hold, sign-off | no negative slack, SS and FF, both modes | +1.2 ps / +0.8 ps |
-| Flat timing across both levels | no negative slack | setup +1.2 ps at SS; **hold -2.3 ps** at FF (`fs_wr_ready`) |
-| Slice static IR drop | 1% (the slice's share of 3%) | 0.64% (VDD), 0.66% (VSS) |
-| Top static IR drop | 2% (the top's share of 3%) | 1.96% (VDD), 1.96% (VSS) |
-| IR drop of both levels together | 3% per rail | 2.60% (VDD), 2.62% (VSS) |
+| Slice setup / hold, sign-off | no negative slack, SS and FF, both modes | +5.5 ps / +2.4 ps |
+| Top setup / hold, sign-off | no negative slack, SS and FF, both modes | +1.3 ps / +5.8 ps |
+| Flat timing across both levels | no negative slack | **setup -1.6 ps** at SS (`fs_rd_data[249]`); hold +6.4 ps at FF |
+| Slice static IR drop | 1% (the slice's share of 3%) | 0.76% (VDD), 0.82% (VSS) |
+| Top static IR drop | 2% (the top's share of 3%) | 1.97% (VDD), 1.97% (VSS) |
+| IR drop of both levels together | 3% per rail | 2.73% (VDD), 2.79% (VSS) |
 | DRC, LVS, routing | clean | clean at both levels (ASAP7 deck, on 69 of the slice's 342 windows and 496 of the top's 2,478, as sign-off draws them) |
-| Tap spread at SS with OCV | within 15 ps | 4.9 ps |
-| Insertion delay to any flop | at most 650 ps | 527.2 ps |
-| Skew across the hierarchy | at most 120 ps | 69.0 ps |
-| SLVT share | at most 28% of cells | 25.7% slice, 10.6% top |
-| Hold buffers | under 7% of cell area | 2.29% slice, 5.71% top |
+| Tap spread at SS with OCV | within 15 ps | 5.8 ps |
+| Spine's mean flop arrival against the slices' | within 5 ps at SS and FF | -2.7 ps (SS), -4.0 ps (FF) |
+| Insertion delay to any flop | at most 650 ps | 583.3 ps |
+| Skew across the hierarchy | at most 120 ps | 51.4 ps |
+| SLVT share | at most 28% of cells | 25.3% slice, 9.2% top |
+| Hold buffers | under 7% of cell area | 2.54% slice, 4.42% top |
 | Don't-use cells in the final layouts | none | none at either level |
 | Scan shift | every chain | 8 of 8 slice chains, 37 of 37 top chains |
 | Four-state reset | no control output unknown | passes at both levels |
 | Mutants caught | 85% (all), 70% (control) | slice 28 of 30, 20 of 20; top 30 of 30, 18 of 20 |
 | Line and branch coverage | 90% | slice 100%, 100%; top 99.7%, 99.6% |
-| Slice utilization at the floorplan | 62% | 61.0% |
-| Cells (synthesized) | estimate of the requirements 70,000 a slice and 30,000 for the spine; planned after first synthesis 60,000 and 60,000; locked ceiling 120,000 each | slice 58,739, spine 61,740 |
+| Slice utilization at the floorplan | 62% | 60.9% |
+| Cells (synthesized) | estimate of the requirements 70,000 a slice and 30,000 for the spine; planned after first synthesis 60,000 and 60,000; locked ceiling 120,000 each | slice 58,542, spine 61,991 |
 | Die area | slice at most 32,668 um2, top at most 245,200 um2 | 32,668 and 245,199 um2 |
 
 The tap spread is the late arrival at one slice's clock root less the early
@@ -119,7 +127,7 @@ equivalence tools, whose versions and roles are in `tools/README.rst`.
 `make model` also needs Rumur (Debian package `rumur`). A whole `signoff` run
 of the top holds its routed layout in one process of over 40 GB; on a 48 GB
 machine run it alone and give the machine swap. With 32 GB of swap and
-`SIGNOFF_TOP_JOBS=8` (the default) it took 1 h 17 min in top-route-11, 1 h 36 min in release-1 with other timing sessions beside it, 1 h 23 min alone in release-2 and 1 h 17 min in release-3; the whole `make signoff` of release-3 took 1 h 45 min.
+`SIGNOFF_TOP_JOBS=8` (the default) it took 1 h 17 min in top-route-11, 1 h 36 min in release-1 with other timing sessions beside it, 1 h 23 min alone in release-2, 1 h 17 min in release-3 and 1 h 11 min in release-4, and the whole `make signoff` took 1 h 45 min in release-3 and 1 h 39 min in release-4.
 
 ## Commands
 
@@ -137,5 +145,5 @@ machine run it alone and give the machine swap. With 32 GB of swap and
 | `make check-floorplan` | floorplan rules on both placed levels |
 | `make check-dont-use` | no don't-use cell in either final layout |
 | `make checks` | four-state reset, SLVT share, hold-buffer area, utilization, scan shift |
-| `make clock-tree`, `make flat-timing` | tap spread, insertion delay and skew across the levels; flat timing of both levels |
+| `make clock-tree`, `make flat-timing` | tap spread, insertion delay, skew and the spine's balance against the slices (within 5 ps at SS and FF) across the levels; flat timing of both levels (`FLAT_PARASITICS=signoff` reads sign-off's extraction, as `make signoff` does) |
 | `make equiv` | equivalence of each level's last netlist with the RTL |
