@@ -23,8 +23,9 @@ release-2                  +34.2 ps            one, on the trunk   -4.9 ps
 release-3                  +22.5 ps            none                +21.1 ps
 =========================  ==================  ==================  ==================
 
-Release-3's frame-store register slices added 511 spine flops under the north pins and moved the
-estimate from +34.2 to +22.5 ps, under half a stage, so the stage went away. On the routed layout
+Release-3's changes, above all the frame-store register slices, which added 511 spine flops under
+the north pins, moved the estimate from +34.2 to +22.5 ps, under half a stage, so the stage went
+away. On the routed layout
 that stage had moved the taps by 40.2 ps (taps 262.6 to 265.1 ps in release-2, 222.4 to 224.6 ps in
 release-3), not the 64.8 ps that the estimate gave it, because it drove the whole trunk, where the
 estimate and the router part most. The spine's own mean also came 13.8 ps earlier (518.6 to
@@ -80,8 +81,10 @@ balance-3 took the spine trim from BUFx12f to BUFx6f (+3.6 ps at SS, +0.8 ps at 
 no other pair was better than the routed one. In balance-5 the estimate missed by 6.3 ps at SS,
 since the post-tree step had picked a BUFx12 for the trunk and a BUFx24 for the spine, cells
 whose estimate error differs from balance-1's BUFx4f, and the ECO's pick brought it back to -0.5
-and 0.0 ps. The after-ECO figures are the flat clock report's,
-except balance-3's ECO line, which read +0.4 and +0.2 ps in the ECO's own session. Balance-3 and
+and 0.0 ps. The routed figures of balance-1 and 2 are the flat clock report's on the flow's
+extraction, and the others the ECO's own reading before its pick. The after-ECO figures are the
+flat clock report's on the flow's extraction, except balance-5's, which the ECO read in its own
+session (balance-3's ECO read +0.4 and +0.2 ps). Balance-3 and
 balance-4 land within 1.7 ps of each other at SS and 2.5 ps at FF, and release-4, built from a
 clean checkout of the final constraints, within 2.0 and 2.2 ps of both.
 
@@ -94,9 +97,11 @@ about 2.5 ps above the flat ones, and sign-off's extraction puts the spine a fur
 miss of release-4 (``release-4.rst``) comes from this offset. Setting the ECO's pick against the
 flat figure on sign-off's extraction, or by this measured offset, is the next step.
 
-Skew across the hierarchy fell from 69.0 ps (release-3) to 46.0 ps (balance-3) and 45.0 ps
-(balance-4). The insertion delay to the latest flop rose from 527.2 to 538.9 and 581.3 ps
-(limit 650), since the trims and balance-4's stages add to both trees.
+Skew across the hierarchy fell from 69.0 ps (release-3) to 46.0 ps (balance-3), 45.0 ps
+(balance-4) and 51.4 ps (release-4, sign-off's extraction). The insertion delay to the latest flop
+rose from 527.2 to 538.9, 581.3 and 583.3 ps (limit 650), since the trims and the stages add to
+both trees, and in release-4 the latest flop is a slice's level register, which now sits one buffer
+later on the slice's tree.
 
 Slice outputs and flat timing
 -----------------------------
