@@ -148,3 +148,9 @@ folder and no environment beyond ``PATH``, passed in 12.8 minutes.
 ``.ci/run`` on a fresh clone of ``5221cb9`` (release 1.2), with an empty home
 folder and no environment beyond ``PATH``, passed in 12.5 minutes. Its lock
 check had nothing to compare in that clone's folder.
+
+``.ci/run`` on a fresh clone of ``eb87fc9`` (release 1.3), with an empty home
+folder and no environment beyond ``PATH``, passed in 11.8 minutes. Its lock
+check had nothing to compare in that clone's folder. A run on ``dd0b348``, the
+design commit, had failed on the slice's flow slack before the open items
+listed it.
