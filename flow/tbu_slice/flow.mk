@@ -60,7 +60,9 @@ $(SLICE_DIR)/1_2_yosys.v: $(SLICE_RTL) constraints/tbu_slice_func.sdc $(SYNTH_SC
 	  $(SYNTH_CMD) > $(SLICE_DIR)/logs/1_2_synth.log 2>&1
 	cp constraints/tbu_slice_func.sdc $(SLICE_DIR)/1_2_yosys.sdc
 
+# The stages take the netlist as given, so a newer netlist must clear the database read from it.
 floorplan-slice: $(SLICE_DIR)/1_2_yosys.v
+	if [ $(SLICE_DIR)/1_synth.odb -ot $(SLICE_DIR)/1_2_yosys.v ]; then rm -f $(SLICE_DIR)/1_synth.odb; fi
 	$(SLICE_STAGES) floorplan
 	$(call SLICE_TO_DEF,2_floorplan)
 	$(call SLICE_UTILIZATION,2_floorplan)

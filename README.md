@@ -14,8 +14,9 @@ ASAP7 at 1.475 GHz.
 This is release 1.3. Its design is that of commit `dd0b348`, which built both
 levels in one `make signoff` from a clean checkout (run release-4, record in
 `runs/release-4.rst`). The commits after it change only documents, the
-recorded figures, the list of open items and the header of the hand-off
-timing report. Against release 1.2 (run release-3, commit `0cdc237`) the
+recorded figures, the list of open items, the header of the hand-off
+timing report and a rule that makes an incremental slice build place a newer
+netlist again, which a clean build never needs. Against release 1.2 (run release-3, commit `0cdc237`) the
 spine's clock is matched to the slices' mean flop arrival by two trim
 buffers, chosen on the placement estimate plus its measured error and again on
 the extracted wires in the ECO, and `make clock-tree` fails where the two means
