@@ -43,7 +43,7 @@ Verdicts
     SIGNOFF PASS tbu_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tbu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-``lock`` had nothing to compare beside the clean clone; CI compares it. The
+``lock`` had nothing to compare beside the clean clone, and CI compares it. The
 worst items of the slack checks::
 
     tbu_slice  setup/func/SS  +5.532 ps  u_cost.g_lane[7].u_qlane.square_low_6[0][0] to u_cost.g_lane[7].u_qlane.dist_diff[31]
@@ -94,7 +94,7 @@ hold +24.04 ps).
 
 Flow slack: slice 0.00 ps setup at placement and -18.37 ps on the routed slice at SS, which is the
 ``lvl_data`` outputs as the router's timer reads them (specification, Timing in the flow against
-sign-off), with +3.47 ps of hold; top 0.00 ps at placement and +0.60 ps setup, +6.81 ps hold in the
+sign-off), with +3.47 ps of hold. The top stands at 0.00 ps at placement and +0.60 ps setup, +6.81 ps hold in the
 final report, which now reads the constraints again on the extracted wires.
 
 The frame-store inputs, before and after:
