@@ -154,3 +154,5 @@ folder and no environment beyond ``PATH``, passed in 11.8 minutes. Its lock
 check had nothing to compare in that clone's folder. A run on ``dd0b348``, the
 design commit, had failed on the slice's flow slack before the open items
 listed it.
+The same on ``5b8ee18``, which adds the slice's floorplan rebuild rule, passed
+in 12.8 minutes.
