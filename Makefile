@@ -162,7 +162,13 @@ signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_ARGS) || echo "
 signoff_checks = for check in $(1); do \
 	  $(MAKE) --no-print-directory $$check FLAT_PARASITICS=signoff || echo $$check >> $(SIGNOFF_FAILURES); \
 	done
-signoff_start = mkdir -p $(dir $(SIGNOFF_FAILURES)) && rm -f $(SIGNOFF_FAILURES)
+# The build's commit and the state of its work tree are recorded before anything is built, for the
+# hand-off, since a --record run rewrites runs/signoff.csv.
+signoff_start = mkdir -p $(dir $(SIGNOFF_FAILURES)) $(dir $(HANDOFF_BUILD_COMMIT)) && rm -f $(SIGNOFF_FAILURES) && \
+	commit=$$(git rev-parse HEAD) && git status --porcelain > $(HANDOFF_BUILD_COMMIT).status && \
+	awk -v commit=$$commit '/^\?\?/ {untracked++; next} {changed++} \
+	  END {printf "commit %s\nchanged %d\nuntracked %d\n", commit, changed, untracked}' \
+	  $(HANDOFF_BUILD_COMMIT).status > $(HANDOFF_BUILD_COMMIT) && rm $(HANDOFF_BUILD_COMMIT).status
 signoff_status = if [ -s $(SIGNOFF_FAILURES) ]; then \
 	  echo "$@ FAIL  $$(paste -sd, $(SIGNOFF_FAILURES) | sed 's/,/, /g')"; exit 1; \
 	fi; echo "$@ PASS  every check"
@@ -199,7 +205,8 @@ HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_THREADS ?= 2
 HANDOFF_CLOCK_SCRIPT ?= scripts/clock_tree.tcl
 HANDOFF_WORK = $(HANDOFF_DIR)/work
-HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain),+changes)
+# Written by make signoff; without it the report and the manifest name the work tree as it is now.
+HANDOFF_BUILD_COMMIT ?= $(CHECKS_DIR)/build_commit.txt
 
 .PHONY: handoff handoff-files handoff-top-views handoff-view-timing handoff-tables handoff-report
 handoff-files handoff-top-views handoff-view-timing handoff-tables: NUM_CORES = $(HANDOFF_THREADS)
@@ -215,7 +222,7 @@ handoff:
 	  FLAT_PARASITICS=signoff
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --slice-run $(HANDOFF_SLICE_RUN) \
 	  --top-run $(HANDOFF_TOP_RUN) --slice-dir $(SLICE_DIR) --slice-views $(SLICE_VIEWS) --top-dir $(TOP_DIR) \
-	  --signoff $(HANDOFF_SIGNOFF_DIR)
+	  --signoff $(HANDOFF_SIGNOFF_DIR) --build-record $(HANDOFF_BUILD_COMMIT)
 
 # Layouts and the slice's views as built
 # A view older than the routed slice would describe an earlier layout.
@@ -293,18 +300,18 @@ handoff_level = $(patsubst %_$(call handoff_mode,$(1))_$(call handoff_corner,$(1
 handoff_sdc = constraints/$(if $(filter tbu_slice,$(call handoff_level,$(1))),tbu_slice,tbu)_$(call handoff_mode,$(1)).sdc
 
 handoff_design_tbu_slice = REPORT_LIBS="$(call slice_corner_libs,$(call timing_corner_lib,$(1)))" \
-  REPORT_DB=$(SLICE_DIR)/6_final.odb REPORT_SPEF=$(SLICE_DIR)/6_final.spef
+  REPORT_DB=$(SLICE_DIR)/6_final.odb REPORT_SPEF=$(SLICE_DIR)/6_final.spef SLICE_CORNER=$(1)
 handoff_design_tbu = REPORT_LIBS="$(call top_cell_libs,$(call timing_corner_lib,$(1))) $(SLICE_VIEWS)/tbu_slice_$(1).lib" \
   REPORT_DB=$(TOP_DIR)/6_final.odb REPORT_SPEF=$(TOP_DIR)/6_final.spef
 handoff_design_flat = $(call FLAT_RUN,$(1))
 
-# The constraints as the timer read them go to the budget tables, from the slow sessions.
+# The slice's constraints pick some minimum delays by corner, so each session reads them at its
+# own corner and writes them as the timer read them, for the budget tables.
 $(HANDOFF_WORK)/%.txt:
 	mkdir -p $(@D)
 	$(call handoff_design_$(call handoff_level,$*),$(call handoff_corner,$*)) \
 	  REPORT_LEVEL=$(call handoff_level,$*) REPORT_MODE=$(call handoff_mode,$*) REPORT_CORNER=$(call handoff_corner,$*) \
-	  REPORT_SDC=$(call handoff_sdc,$*) REPORT_OUT=$@ \
-	  $(if $(filter slow,$(call handoff_corner,$*)),REPORT_WRITE_SDC=$(@D)/$(call handoff_level,$*)_$(call handoff_mode,$*).sdc) \
+	  REPORT_SDC=$(call handoff_sdc,$*) REPORT_OUT=$@ REPORT_WRITE_SDC=$(@D)/$*.sdc \
 	  $(PNR_CMD) scripts/timing_report.tcl > $(@D)/$*.log 2>&1
 
 # The script's exit status is kept beside its output, since a limit it fails is a figure of the
@@ -318,5 +325,6 @@ $(HANDOFF_WORK)/clock_tree_%.log:
 handoff-report: $(HANDOFF_SESSIONS) $(HANDOFF_WORK)/clock_tree_slow.log $(HANDOFF_WORK)/clock_tree_fast.log
 	mkdir -p $(HANDOFF_DIR)/budgets
 	$(PYTHON) scripts/timing_report.py --sessions $(HANDOFF_WORK) --slice-run $(HANDOFF_SLICE_RUN) \
-	  --top-run $(HANDOFF_TOP_RUN) --commit $(HANDOFF_COMMIT) --report $(HANDOFF_DIR)/timing_report.txt \
+	  --top-run $(HANDOFF_TOP_RUN) --build-record $(HANDOFF_BUILD_COMMIT) \
+	  --layouts $(SLICE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb --report $(HANDOFF_DIR)/timing_report.txt \
 	  --budgets $(HANDOFF_DIR)/budgets/port_budgets.txt

@@ -31,6 +31,39 @@ def git(*arguments):
     return subprocess.run(["git", *arguments], check=True, capture_output=True, text=True).stdout.strip()
 
 
+# Commit of the build
+# make signoff records the commit and the work tree's state before it builds, because its --record
+# run rewrites runs/signoff.csv and the tree is no longer clean at hand-off. The timing report names
+# the commit through this function as well.
+def work_tree():
+    changes = git("status", "--porcelain").splitlines()
+    untracked = sum(line.startswith("??") for line in changes)
+    return git("rev-parse", "HEAD"), len(changes) - untracked, untracked
+
+
+def build_commit(record, layouts):
+    if record.is_file():
+        try:
+            fields = dict(line.split(None, 1) for line in record.read_text().splitlines() if line.strip())
+            commit, changed, untracked = fields["commit"], int(fields["changed"]), int(fields["untracked"])
+        except (KeyError, ValueError):
+            fail(f"{record}: unreadable build record")
+        if not re.fullmatch(r"[0-9a-f]{40}", commit):
+            fail(f"{record}: no commit in the build record")
+        # A layout older than the record was not built by the make signoff that wrote it.
+        older = [str(path) for path in layouts if path.stat().st_mtime < record.stat().st_mtime]
+        if older:
+            fail(f"{', '.join(older)} older than the build record {record}, so not built at its commit")
+        source = f"recorded by make signoff before it built, {record}"
+    else:
+        commit, changed, untracked = work_tree()
+        source = f"the work tree at hand-off, since there is no build record {record}"
+    tree = ("clean work tree" if not changed and not untracked
+            else f"{changed} changed and {untracked} untracked files in the work tree")
+    name = git("rev-parse", "--short", commit) + ("+changes" if changed or untracked else "")
+    return {"commit": commit, "name": name, "tree": tree, "source": source}
+
+
 # Sign-off runs
 def signoff_run(folder, level):
     path = folder / level / "report.json"
@@ -178,10 +211,13 @@ def main():
     parser.add_argument("--slice-views", type=Path, required=True)
     parser.add_argument("--top-dir", type=Path, required=True)
     parser.add_argument("--signoff", type=Path, required=True)
+    parser.add_argument("--build-record", type=Path, required=True)
     arguments = parser.parse_args()
     folder = arguments.dir
     slice_run, top_run = arguments.slice_run, arguments.top_run
 
+    layouts = [arguments.slice_dir / "6_final.odb", arguments.top_dir / "6_final.odb"]
+    built = build_commit(arguments.build_record, layouts)
     commit = git("rev-parse", "HEAD")
     changes = git("status", "--porcelain").splitlines()
     changed = [line for line in changes if not line.startswith("??")]
@@ -261,12 +297,14 @@ def main():
         fail(f"files not in the manifest's table: {extra}; files missing: {missing}")
 
     lines = [f"TBU hand-off, slice run {slice_run}, top run {top_run}",
-             f"commit {commit}" + (f", with {len(changed)} changed and {len(untracked)} untracked files in the work tree"
-                                   if changes else ", clean work tree"),
+             f"build commit {built['name']}: {built['commit']}, {built['tree']} ({built['source']})",
+             f"hand-off written at commit {commit}" +
+             (f", with {len(changed)} changed and {len(untracked)} untracked files in the work tree"
+              if changes else ", clean work tree"),
              f"sign-off: tbu_slice {runs['tbu_slice']['verdict']}, tbu {runs['tbu']['verdict']} "
              f"({arguments.signoff}/*/report.json)",
-             "The run table gives the commit that built each layout. Files the flow made are the run's; files "
-             "written by make handoff are this commit's.",
+             "The run table gives the commit that built each layout. Files the flow made are the build's, and files "
+             "written by make handoff are the hand-off commit's.",
              "work/ holds the report's sessions and logs and is not handed over.", ""]
     for name in sorted(files):
         source, made, checked, unchecked = files[name]

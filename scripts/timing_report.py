@@ -3,10 +3,13 @@
 
 import argparse
 import re
+import subprocess
 import sys
 import textwrap
 from collections import Counter, OrderedDict
 from pathlib import Path
+
+from handoff_manifest import ManifestError, build_commit
 
 LEVELS = ("tbu_slice", "tbu", "flat")
 MODES = ("func", "shift")
@@ -121,6 +124,9 @@ def insertion(levels):
 
 
 # Constraints as read
+BUDGET_COMMANDS = ("create_clock", "set_input_delay", "set_output_delay", "set_driving_cell", "set_load")
+
+
 def read_written_sdc(path):
     if not path.is_file():
         fail(f"no written constraints {path}")
@@ -154,6 +160,9 @@ def read_written_sdc(path):
             entry = ports.setdefault(match.group(2), {})
             entry["load"] = float(match.group(1))
             entry.setdefault("direction", "output")
+            continue
+        if line.startswith(BUDGET_COMMANDS):
+            fail(f"{path}: unparsed line: {line[:200]}")
     if not periods:
         fail(f"{path}: no clock")
     return ports, periods
@@ -174,16 +183,27 @@ def interface_of(port):
     return name.split("_")[0] + "_*"
 
 
-def budget_rows(ports, periods):
+def budget_rows(corners, periods):
     groups = OrderedDict()
-    for port in sorted(ports):
-        entry = ports[port]
-        if "max" not in entry and "min" not in entry:
-            entry.update(clock="-", max=None, min=None, reference="no delay")
-        elif "max" not in entry or "min" not in entry:
-            fail(f"port {port} has only one of its delays")
-        clock = entry["clock"]
-        key = (interface_of(port), entry["direction"], clock, entry["max"], entry["min"], entry["reference"],
+    for port in sorted(set().union(*corners.values())):
+        entries = {}
+        for corner, ports in corners.items():
+            if port not in ports:
+                fail(f"port {port} is missing from the {CORNER_NAMES[corner]} constraints")
+            entry = dict(ports[port])
+            if "max" not in entry and "min" not in entry:
+                entry.update(clock="-", max=None, min=None, reference="no delay")
+            elif "max" not in entry or "min" not in entry:
+                fail(f"port {port} has only one of its delays at {CORNER_NAMES[corner]}")
+            entries[corner] = entry
+        entry = entries["slow"]
+        for corner, other in entries.items():
+            for field in ("direction", "clock", "reference", "driver", "load"):
+                if other.get(field) != entry.get(field):
+                    fail(f"port {port}: {field} differs between SS and {CORNER_NAMES[corner]}")
+        key = (interface_of(port), entry["direction"], entry["clock"],
+               tuple(entries[corner]["max"] for corner in CORNERS), tuple(entries[corner]["min"] for corner in CORNERS),
+               entry["reference"],
                entry.get("driver", "-") if entry["direction"] == "input" else "-",
                entry.get("load", "-") if entry["direction"] == "output" else "-")
         groups.setdefault(key, []).append(port)
@@ -198,11 +218,13 @@ def budget_rows(ports, periods):
     width = max([12] + [len(label) for label in labels.values()])
     rows = []
     for key, members in groups.items():
-        interface, direction, clock, high, low, reference, driver, load = key
-        if high is None:
-            delays = f"{'-':>8} {'-':>6} {'-':>6}"
+        interface, direction, clock, highs, lows, reference, driver, load = key
+        if highs[0] is None:
+            delays = f"{'-':>8} {'-':>6} {'-':>7} {'-':>7}"
         else:
-            delays = f"{high:8.2f} {high / periods[clock]:6.1%} {low:6.2f}"
+            # A max delay that differs by corner is shown as SS/FF.
+            high = f"{highs[0]:.2f}" if len(set(highs)) == 1 else "/".join(f"{value:g}" for value in highs)
+            delays = f"{high:>8} {highs[0] / periods[clock]:6.1%} " + " ".join(f"{low:7.2f}" for low in lows)
         rows.append(f"  {labels[key]:<{width}} {direction:<6} {len(members):>5}  {clock:<8} {delays}  {reference:<13} "
                     f"{driver:<18} {load}")
     return rows, width
@@ -250,13 +272,20 @@ def spine_sides(sessions, corner, period, hold_uncertainty):
 
 
 def port_budget_tables(sessions, folder):
-    slice_sdc = folder / "tbu_slice_func.sdc"
-    budgets, periods = read_written_sdc(slice_sdc)
-    period = periods["clk_core"]
-    setup_uncertainty = read_uncertainty(slice_sdc, "setup")
-    hold_uncertainty = read_uncertainty(slice_sdc, "hold")
-    corners = {corner: spine_sides(sessions, corner, period, hold_uncertainty) for corner in CORNERS}
+    budgets = {}
+    hold_uncertainty = {}
+    for corner in CORNERS:
+        slice_sdc = folder / f"tbu_slice_func_{corner}.sdc"
+        budgets[corner], periods = read_written_sdc(slice_sdc)
+        hold_uncertainty[corner] = read_uncertainty(slice_sdc, "hold")
+        if corner == "slow":
+            period = periods["clk_core"]
+            setup_uncertainty = read_uncertainty(slice_sdc, "setup")
+        elif periods["clk_core"] != period:
+            fail(f"{slice_sdc}: clk_core period {periods['clk_core']:g} ps, {period:g} ps at SS")
+    corners = {corner: spine_sides(sessions, corner, period, hold_uncertainty[corner]) for corner in CORNERS}
     sides, means, own_mean, shifts = corners["slow"]
+    over = []
 
     # Setup at SS, per placement
     # The spine's share is the slice's max delay, plus the setup uncertainty on outputs, where the
@@ -264,11 +293,13 @@ def port_budget_tables(sessions, folder):
     rows = OrderedDict()
     untimed = OrderedDict()
     for (index, port), (direction, setup_side, _) in sorted(sides.items(), key=lambda item: (item[1][0], item[0][1])):
-        entry = budgets.get(port)
-        if entry is None or entry.get("max") is None or entry.get("min") is None:
-            fail(f"slice port {port} has no port budget in {slice_sdc}")
-        if entry["direction"] != direction:
-            fail(f"slice port {port} is an {direction} at the top and an {entry['direction']} in the slice")
+        for corner in CORNERS:
+            entry = budgets[corner].get(port)
+            if entry is None or entry.get("max") is None or entry.get("min") is None:
+                fail(f"slice port {port} has no port budget in the {CORNER_NAMES[corner]} constraints")
+            if entry["direction"] != direction:
+                fail(f"slice port {port} is an {direction} at the top and an {entry['direction']} in the slice")
+        entry = budgets["slow"][port]
         bus = bus_of(port)
         row = rows.setdefault(bus, {"direction": direction, "sides": {}, "margin": None})
         if setup_side is None:
@@ -278,26 +309,26 @@ def port_budget_tables(sessions, folder):
         row["sides"][index] = max(row["sides"].get(index, -1e9), setup_side)
         margin = share - setup_side
         if row["margin"] is None or margin < row["margin"][0]:
-            row["margin"] = (margin, share)
+            row["margin"] = (margin, share, index)
     lines = [f"Slice port budgets, func: spine side against its share, SS, top with views (ps from the slice's "
              f"mean flop arrival, its tap plus its own {own_mean:.1f} ps and {min(shifts.values()):.1f} to "
              f"{max(shifts.values()):.1f} ps for the slew at the tap; "
              f"FF {min(corners['fast'][3].values()):.1f} to {max(corners['fast'][3].values()):.1f} ps)",
              f"  {'port':<16} {'dir':<3} {'share':>7} {'of T':>5} " +
              " ".join(f"{name:>7}" for name in SLICE_ORIENTATIONS) + f" {'margin':>8}"]
-    over = 0
     for bus, row in rows.items():
         if row["margin"] is None:
+            over.append(f"{bus} setup untimed")
             lines.append(f"  {bus:<16} {row['direction'][:3]:<3} {'-':>7} {'-':>5} " +
-                         " ".join(f"{'-':>7}" for _ in SLICE_ORIENTATIONS) + f" {'untimed':>8}")
+                         " ".join(f"{'-':>7}" for _ in SLICE_ORIENTATIONS) + f" {'untimed':>8}*")
             continue
-        margin, share = row["margin"]
-        mark = "*" if margin < 0 else " "
-        over += margin < 0
+        margin, share, index = row["margin"]
+        if margin < 0:
+            over.append(f"{bus} setup in {SLICE_ORIENTATIONS[index]} (margin {margin:+.1f} ps)")
         placements = " ".join(f"{row['sides'][index]:7.1f}" if index in row["sides"] else f"{'-':>7}"
                               for index in range(4))
         lines.append(f"  {bus:<16} {row['direction'][:3]:<3} {share:7.1f} {share / period:5.0%} {placements} "
-                     f"{margin:+8.1f}{mark}")
+                     f"{margin:+8.1f}{'*' if margin < 0 else ' '}")
     lines.append(f"  The share is the slice's max delay of the port, plus the {setup_uncertainty:g} ps setup uncertainty "
                  f"on outputs, which the spine side includes. The slice gets the rest of the {period:g} ps.")
     if untimed:
@@ -311,8 +342,8 @@ def port_budget_tables(sessions, folder):
     top = sessions[("tbu", "func", "slow")][1]
     if sorted(top["ring"]) != [(0, 1), (1, 2), (2, 3), (3, 0)]:
         fail("the top's func slow session lacks some ring hop")
-    run_in = min(entry["max"] for port, entry in budgets.items() if bus_of(port) == "run_in")
-    run_out = min(entry["max"] for port, entry in budgets.items() if bus_of(port) == "run_out")
+    run_in = min(entry["max"] for port, entry in budgets["slow"].items() if bus_of(port) == "run_in")
+    run_out = min(entry["max"] for port, entry in budgets["slow"].items() if bus_of(port) == "run_out")
     allowance = run_in + run_out + setup_uncertainty - period
     direct = [(hop, wire) for hop, wire in sorted(top["ring"].items()) if wire is not None]
     if not direct:
@@ -320,40 +351,52 @@ def port_budget_tables(sessions, folder):
     for (sender, receiver), wire in direct:
         time = wire + means[sender] - means[receiver]
         margin = allowance - time
-        over += margin < 0
+        if margin < 0:
+            over.append(f"ring {sender} to {receiver} (margin {margin:+.1f} ps)")
         lines.append(f"  ring {sender} to {receiver}: run_out to run_in {time:.1f} ps against {allowance:.1f} ps "
                      f"(run_in {run_in:g} + run_out {run_out:g} + {setup_uncertainty:g} - {period:g}), margin "
                      f"{margin:+.1f}{' *' if margin < 0 else ''}")
 
-    # Hold, worst placement at each corner
+    # Hold, worst placement at each corner against that corner's bound
     lines.append("")
-    lines.append("Slice port budgets, func: spine side of hold against the minimum delays, top with views (ps past the "
-                 "mean; outputs: how long the spine needs them held)")
-    lines.append(f"  {'port':<16} {'dir':<3} {'bound':>7} {'SS':>7} {'':<4} {'FF':>7} {'':<4} {'margin':>8}")
+    lines.append("Slice port budgets, func: spine side of hold against the minimum delays of each corner, top with "
+                 "views (ps past the mean; outputs: how long the spine needs them held)")
+    columns = " ".join(f"{'bound ' + CORNER_NAMES[corner]:>8} {CORNER_NAMES[corner]:>7} {'':<4}" for corner in CORNERS)
+    lines.append(f"  {'port':<16} {'dir':<3} {columns} {'margin':>8}")
     for bus, row in rows.items():
         direction = row["direction"]
-        ports = [port for port in budgets if bus_of(port) == bus]
-        bounds = [budgets[port]["min"] if direction == "input" else -budgets[port]["min"] for port in ports]
-        bound = (max(bounds) if direction == "input" else min(bounds)) + 0.0
-        worst = {}
+        cells = []
+        margins = []
         for corner in CORNERS:
+            ports = [port for port in budgets[corner] if bus_of(port) == bus]
+            bounds = [budgets[corner][port]["min"] if direction == "input" else -budgets[corner][port]["min"]
+                      for port in ports]
+            bound = (max(bounds) if direction == "input" else min(bounds)) + 0.0
             found = [(value[2], index) for (index, port), value in corners[corner][0].items()
                      if bus_of(port) == bus and value[2] is not None]
-            if found:
-                worst[corner] = min(found) if direction == "input" else max(found)
-        if not worst:
-            lines.append(f"  {bus:<16} {direction[:3]:<3} {bound:7.1f} {'untimed':>7}")
-            continue
-        margins = [(value - bound) if direction == "input" else (bound - value) for value, _ in worst.values()]
-        margin = min(margins)
-        over += margin < 0
-        cells = " ".join(f"{worst[corner][0]:7.1f} {SLICE_ORIENTATIONS[worst[corner][1]]:<4}" if corner in worst
-                         else f"{'-':>7} {'':<4}" for corner in CORNERS)
-        lines.append(f"  {bus:<16} {direction[:3]:<3} {bound:7.1f} {cells} {margin:+8.1f}{'*' if margin < 0 else ' '}")
-    lines.append(f"  The bound is the slice's min input delay, or its min output delay negated. The spine side of an "
-                 f"output leaves out the {hold_uncertainty:g} ps hold uncertainty, which the slice's own check charges.")
-    lines.append(f"  * over the share or the bound: {over}")
-    return lines
+            if not found:
+                over.append(f"{bus} hold untimed at {CORNER_NAMES[corner]}")
+                cells.append(f"{bound:8.1f} {'untimed':>7} {'':<4}")
+                continue
+            value, index = min(found) if direction == "input" else max(found)
+            margin = (value - bound) if direction == "input" else (bound - value)
+            if margin < 0:
+                over.append(f"{bus} hold at {CORNER_NAMES[corner]} in {SLICE_ORIENTATIONS[index]} "
+                            f"(margin {margin:+.1f} ps)")
+            margins.append(margin)
+            cells.append(f"{bound:8.1f} {value:7.1f} {SLICE_ORIENTATIONS[index]:<4}")
+        short = len(margins) < len(CORNERS) or min(margins) < 0
+        margin = f"{'-':>8}" if len(margins) < len(CORNERS) else f"{min(margins):+8.1f}"
+        lines.append(f"  {bus:<16} {direction[:3]:<3} {' '.join(cells)} {margin}{'*' if short else ' '}")
+    uncertainty = " and ".join(f"{hold_uncertainty[corner]:g} ps at {CORNER_NAMES[corner]}" for corner in CORNERS)
+    if len(set(hold_uncertainty.values())) == 1:
+        uncertainty = f"{hold_uncertainty['slow']:g} ps"
+    lines.append("  The bound is the slice's min input delay, or its min output delay negated, as the constraints give "
+                 "it at that corner.")
+    lines.append(f"  The margin is the smaller of the two corners'. The spine side of an output leaves out the "
+                 f"{uncertainty} hold uncertainty, which the slice's own check charges.")
+    lines.append(f"  * over the share or the bound, or untimed: {len(over)}")
+    return lines, over
 
 
 # Exceptions and their reasons
@@ -394,13 +437,15 @@ def main():
     parser.add_argument("--sessions", type=Path, required=True)
     parser.add_argument("--slice-run", required=True)
     parser.add_argument("--top-run", required=True)
-    parser.add_argument("--commit", required=True)
+    parser.add_argument("--build-record", type=Path, required=True)
+    parser.add_argument("--layouts", type=Path, nargs="+", required=True)
     parser.add_argument("--constraints", type=Path, default=Path("constraints"))
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--budgets", type=Path, required=True)
     arguments = parser.parse_args()
     if not arguments.slice_run or not arguments.top_run:
         fail("name the slice's and the top's run")
+    commit = build_commit(arguments.build_record, arguments.layouts)
 
     sessions = {}
     for level in LEVELS:
@@ -413,7 +458,7 @@ def main():
 
     out = []
     out.append(f"TBU timing at hand-off: slice run {arguments.slice_run}, top run {arguments.top_run}, "
-               f"commit {arguments.commit}")
+               f"commit {commit['name']} ({commit['source']})")
     out.append("Slack in ps at SS and FF with 5% derates. Levels: the slice alone and the top with the slices' "
                "views, on the flow's extraction of each level, and flat (both netlists), on the extraction that make "
                "handoff gives it, sign-off's.")
@@ -476,7 +521,8 @@ def main():
     out.append("")
 
     # Slice port budgets against the spine side
-    out += port_budget_tables(sessions, arguments.sessions)
+    budget_lines, over = port_budget_tables(sessions, arguments.sessions)
+    out += budget_lines
     out.append("")
 
     # Clock
@@ -507,27 +553,38 @@ def main():
 
     # Budgets
     table = [f"Port budgets as read by the timer: slice run {arguments.slice_run}, top run {arguments.top_run}, "
-             f"commit {arguments.commit}",
+             f"commit {commit['name']} ({commit['source']})",
              "Delays in ps from the clock's mean arrival at the level's registers (or from the clock pin), "
-             "fraction of the clock's period, driver of inputs and load (fF) of outputs.",
+             "fraction of the clock's period, minimum delays as read at SS and at FF, driver of inputs and load (fF) "
+             "of outputs.",
              "The slice's set is one for all four placements (R0, MY, R180, MX).", ""]
     for level in ("tbu_slice", "tbu"):
         for mode in MODES:
-            ports, periods = read_written_sdc(arguments.sessions / f"{level}_{mode}.sdc")
-            rows, width = budget_rows(ports, periods)
+            ports = {}
+            for corner in CORNERS:
+                ports[corner], periods = read_written_sdc(arguments.sessions / f"{level}_{mode}_{corner}.sdc")
+                if corner == "slow":
+                    clocks = periods
+                elif periods != clocks:
+                    fail(f"the {level} {mode} constraints give other clocks at SS and FF")
+            rows, width = budget_rows(ports, clocks)
             if not rows:
                 fail(f"no port budget in the {level} {mode} constraints")
-            clocks = ", ".join(f"{name} {value:g} ps" for name, value in periods.items())
+            names = ", ".join(f"{name} {value:g} ps" for name, value in clocks.items())
             header = (f"  {'interface':<{width}} {'dir':<6} {'ports':>5}  {'clock':<8} {'max':>8} {'of T':>6} "
-                      f"{'min':>6}  {'counted from':<13} {'driver':<18} load")
-            table += [f"{level}, {mode} ({clocks})", header] + rows + [""]
+                      f"{'min SS':>7} {'min FF':>7}  {'counted from':<13} {'driver':<18} load")
+            table += [f"{level}, {mode} ({names})", header] + rows + [""]
     arguments.budgets.write_text("\n".join(table))
     print(f"timing report in {arguments.report}, budgets in {arguments.budgets}")
+
+    # A row over its share or bound fails the hand-off once both files are written.
+    if over:
+        fail(f"{len(over)} over the share or the bound, or untimed: {'; '.join(over)}")
 
 
 if __name__ == "__main__":
     try:
         main()
-    except (ReportError, OSError, ValueError, KeyError) as error:
+    except (ReportError, ManifestError, OSError, ValueError, KeyError, subprocess.CalledProcessError) as error:
         print(f"timing_report FAIL  {error}", file=sys.stderr)
         sys.exit(1)

@@ -5,6 +5,15 @@ set mode $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
 set sdc $::env(REPORT_SDC)
 
+# The slice's constraints take their corner from sign-off's role or else from SLICE_CORNER, and
+# a session that read another corner's minimum delays would compare hold against the wrong bound.
+if {$level eq "tbu_slice"} {
+  if {[info exists ::env(SIGNOFF_ROLE)] || ![info exists ::env(SLICE_CORNER)] || $::env(SLICE_CORNER) ne $corner} {
+    puts "timing_report FAIL  the slice's constraints must be read at the $corner corner (SLICE_CORNER, no SIGNOFF_ROLE)"
+    exit 1
+  }
+}
+
 # Design
 switch $level {
   tbu_slice - tbu {
