@@ -10,14 +10,18 @@ export PLATFORM = asap7
 # SRAM of its own.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
-SLICE_VIEWS ?= build/tbu_slice/views
+export SLICE_VIEWS ?= build/tbu_slice/views
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/tbu_slice.lef
-export ADDITIONAL_LIBS = $(SLICE_VIEWS)/tbu_slice_slow.lib
 # The slice's own layout goes into the top's GDS in place of its abstract.
 export ADDITIONAL_GDS = $(dir $(SLICE_VIEWS))6_final.gds
+# The stages time each slice by its budget model, the view with every port arc made at least as
+# hard as the slice's port budgets (flow.mk), so that the repairs keep the spine's side of each
+# crossing within its share and minimum delay.
+SLICE_BUDGET_VIEWS ?= $(SLICE_VIEWS)/budget
+export ADDITIONAL_LIBS = $(SLICE_BUDGET_VIEWS)/tbu_slice_slow.lib
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/tbu_slice_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_BUDGET_VIEWS)/tbu_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_BUDGET_VIEWS)/tbu_slice_fast.lib
 
 # Don't-use cells
 # As in the slice, the floorplan and detailed placement steps get the list from a hook.

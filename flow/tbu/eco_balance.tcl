@@ -7,15 +7,7 @@
 source flow/tbu/clock_arrivals.tcl
 
 set balance_scenes {slow fast}
-set balance_views ""
-foreach lib $::env(ECO_SLOW_LIBS) {
-  if {[string match *tbu_slice_slow.lib $lib]} {
-    set balance_views [file dirname $lib]
-  }
-}
-if {$balance_views eq ""} {
-  error "no slow view of tbu_slice among the libraries"
-}
+set balance_views $::env(SLICE_VIEWS)
 foreach scene $balance_scenes {
   dict set balance_figures $scene [slice_clock_file $balance_views $scene]
   dict set balance_tables $scene [slice_tree_table $balance_views/tbu_slice_$scene.lib max_clock_tree_path]
@@ -42,12 +34,24 @@ foreach trim [list $slice_trim $spine_trim] {
   unset_dont_touch [$trim getName]
 }
 set gaps [routed_gaps $balance_spine_pins $balance_taps $balance_figures $balance_tables $balance_scenes before]
-set best [best_trims $gaps $slice_trim $spine_trim $::env(CLOCK_TRIM_CELLS) $balance_scenes]
+
+# Sign-off extracts the final wires on its own and reads the spine's mean earlier than this view
+# does, by the offset of each corner (ECO_BALANCE_OFFSET), so the trims aim at that gap here.
+set offset [dict create {*}$::env(ECO_BALANCE_OFFSET)]
+set aims {}
+foreach scene $balance_scenes {
+  dict set aims $scene [expr {[dict get $gaps $scene] - [dict get $offset $scene]}]
+}
+set best [best_trims $aims $slice_trim $spine_trim $::env(CLOCK_TRIM_CELLS) $balance_scenes]
 lassign $best worst slice_master spine_master
 puts "eco: balance, trims [[$slice_trim getMaster] getName] to $slice_master on the trunk, [[$spine_trim getMaster] getName] to $spine_master on the spine"
 replace_cell [get_cells htree_trim] $slice_master
 replace_cell [get_cells spine_trim] $spine_master
-routed_gaps $balance_spine_pins $balance_taps $balance_figures $balance_tables $balance_scenes after
+set gaps [routed_gaps $balance_spine_pins $balance_taps $balance_figures $balance_tables $balance_scenes after]
+foreach scene $balance_scenes {
+  puts [format "eco: balance, %s, expected at sign-off %+.1f ps" $scene \
+    [expr {[dict get $gaps $scene] - [dict get $offset $scene]}]]
+}
 foreach trim [list $slice_trim $spine_trim] {
   set_dont_touch [$trim getName]
   $trim setPlacementStatus PLACED

@@ -36,6 +36,12 @@ SLICE_MACRO_LIBS = $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_LIB_DIR)/fakeram_256x
 # Slow corner for synthesis, with the slice's own view
 TOP_SYNTH_LIBS = $(call top_cell_libs,SS) $(SLICE_VIEWS)/tbu_slice_slow.lib
 
+# Budget models of the slice, which the stages and the ECO repair against (config.mk)
+SLICE_BUDGET_VIEWS ?= $(SLICE_VIEWS)/budget
+SLICE_BUDGET_LIBS = $(SLICE_BUDGET_VIEWS)/tbu_slice_slow.lib $(SLICE_BUDGET_VIEWS)/tbu_slice_fast.lib
+TOP_REPAIR_SLOW_LIBS = $(call top_cell_libs,SS) $(SLICE_BUDGET_VIEWS)/tbu_slice_slow.lib
+TOP_REPAIR_FAST_LIBS = $(call top_cell_libs,FF) $(SLICE_BUDGET_VIEWS)/tbu_slice_fast.lib
+
 # Every weak xp cell is barred except the HB hold buffers, the kit's delay cells, which the
 # platform's *xp* pattern bars only by their name. Without them hold repair builds its delays
 # from BUF cells, which took the top's hold cells from 6.8% to 7.3% of cell area.
@@ -56,10 +62,10 @@ TOP_STAGES = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_TO_DEF = ODB_FILE=$(TOP_DIR)/$(1).odb DEF_FILE=$(TOP_DIR)/$(1).def \
   $(PNR_CMD) $(FLOW_HOME)/scripts/write_def.tcl > $(TOP_DIR)/logs/$(1)_def.log 2>&1
 
-.PHONY: slice-views synth-top floorplan-top place-top power-sources check-floorplan check-floorplan-top check-floorplan-slice \
+.PHONY: slice-views slice-budget-views synth-top floorplan-top place-top power-sources check-floorplan check-floorplan-top check-floorplan-slice \
   check-dont-use check-dont-use-top check-dont-use-slice
-slice-views synth-top floorplan-top place-top power-sources check-floorplan-top check-floorplan-slice \
-  check-dont-use-top check-dont-use-slice: NUM_CORES = $(TOP_THREADS)
+slice-views slice-budget-views synth-top floorplan-top place-top power-sources check-floorplan-top \
+  check-floorplan-slice check-dont-use-top check-dont-use-slice: NUM_CORES = $(TOP_THREADS)
 
 # Slice views
 # Each corner is written in a session of its own, from the slice's constraints without
@@ -85,6 +91,15 @@ $(SLICE_VIEWS)/tbu_slice.lef: $(SLICE_VIEW_DB) constraints/tbu_slice_func.sdc fl
 	  $(PNR_CMD) flow/tbu/slice_views.tcl > $(SLICE_VIEWS)/slow.log 2>&1
 endif
 
+# Budget model of each corner, from the slice's view, its mean flop arrival and its constraints
+slice-budget-views: $(SLICE_BUDGET_LIBS)
+
+$(SLICE_BUDGET_VIEWS)/tbu_slice_%.lib: $(SLICE_VIEWS)/tbu_slice.lef constraints/tbu_slice_func.sdc flow/tbu/budget_view.tcl
+	mkdir -p $(SLICE_BUDGET_VIEWS)
+	BUDGET_VIEW=$(SLICE_VIEWS)/tbu_slice_$*.lib BUDGET_CLOCK=$(SLICE_VIEWS)/tbu_slice_$*.clock \
+	  BUDGET_SDC=constraints/tbu_slice_func.sdc BUDGET_CORNER=$* BUDGET_OUT=$@ \
+	  $(PNR_CMD) flow/tbu/budget_view.tcl > $(SLICE_BUDGET_VIEWS)/$*.log 2>&1 || { tail -3 $(SLICE_BUDGET_VIEWS)/$*.log; exit 1; }
+
 # Synthesis of the spine, the slices as black boxes with their slow view
 # The frame-store output registers load on the far agent's ready, which comes late. They keep a
 # multiplexer on the enable: a clock gate would check the ready against its own, earlier clock.
@@ -102,7 +117,7 @@ $(TOP_DIR)/1_2_yosys.v: $(TOP_SYNTH_FILES) constraints/tbu_func.sdc $(SYNTH_SCRI
 	cp constraints/tbu_func.sdc $(TOP_DIR)/1_2_yosys.sdc
 
 # The stages take the netlist as given, so a newer netlist must clear the database read from it.
-floorplan-top: $(TOP_DIR)/1_2_yosys.v
+floorplan-top: $(TOP_DIR)/1_2_yosys.v $(SLICE_BUDGET_LIBS)
 	if [ $(TOP_DIR)/1_synth.odb -ot $(TOP_DIR)/1_2_yosys.v ]; then rm -f $(TOP_DIR)/1_synth.odb; fi
 	$(TOP_STAGES) floorplan
 	$(call TOP_TO_DEF,2_floorplan)
@@ -110,7 +125,7 @@ floorplan-top: $(TOP_DIR)/1_2_yosys.v
 place-top: floorplan-top
 	$(TOP_STAGES) place
 	$(call TOP_TO_DEF,3_place)
-	TOP_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) TOP_SLOW_LIBS="$(TOP_SYNTH_LIBS)" FLOW_HOME=$(FLOW_HOME) \
+	TOP_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) TOP_SLOW_LIBS="$(TOP_REPAIR_SLOW_LIBS)" FLOW_HOME=$(FLOW_HOME) \
 	  $(PNR_CMD) flow/tbu/report_place.tcl > $(TOP_DIR)/reports/3_place_timing.rpt 2>&1
 	TOP_DIR=$(TOP_DIR) SLICE_VIEWS=$(SLICE_VIEWS) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  $(VIEW_CMD) flow/tbu/image.tcl > $(TOP_DIR)/logs/3_place_image.log 2>&1
@@ -148,17 +163,22 @@ TOP_ECO_SLEW_MARGIN ?= 5
 TOP_ECO_TRIM_HOLD_MARGIN ?= 10
 # Hold uncertainty added at the slices' clock pins while the ECO repairs (ps), as in backend.mk
 TOP_SLICE_HOLD_MARGIN ?= 10
+# Gap between the spine's mean and the slices' (spine less slices, ps) that this view reads above
+# sign-off's extraction of the final layout, per corner: +0.9 and +0.1 ps in the ECO against -2.7
+# and -4.0 ps at sign-off in run release-4 (eco_balance.tcl)
+TOP_ECO_BALANCE_OFFSET ?= slow 3.6 fast 4.1
 # Delay cells for the hold ends that the repairs left (eco.tcl), the fastest first
 TOP_ECO_MEND_CELLS = BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 
 eco-top: route-top
 	cp $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route_before_eco.odb
-	TOP_DIR=$(TOP_DIR) TOP_SDC=constraints/tbu_func.sdc FLOW_HOME=$(FLOW_HOME) REPORTS_DIR=$(TOP_DIR)/reports \
-	  ECO_SLOW_LIBS="$(TOP_SYNTH_LIBS)" ECO_FAST_LIBS="$(call top_cell_libs,FF) $(SLICE_VIEWS)/tbu_slice_fast.lib" \
+	TOP_DIR=$(TOP_DIR) TOP_SDC=constraints/tbu_func.sdc FLOW_HOME=$(FLOW_HOME) REPORTS_DIR=$(TOP_DIR)/reports SLICE_VIEWS=$(SLICE_VIEWS) \
+	  ECO_SLOW_LIBS="$(TOP_REPAIR_SLOW_LIBS)" ECO_FAST_LIBS="$(TOP_REPAIR_FAST_LIBS)" \
 	  RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules FILL_CELLS="$(TOP_FILL_CELLS)" \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	  ECO_TRIM_HOLD_MARGIN=$(TOP_ECO_TRIM_HOLD_MARGIN) CLOCK_TRIM_CELLS="$(TOP_CLOCK_TRIM_CELLS)" \
 	  ECO_MEND_CELLS="$(TOP_ECO_MEND_CELLS)" TOP_SLICE_HOLD_MARGIN=$(TOP_SLICE_HOLD_MARGIN) \
+	  ECO_BALANCE_OFFSET="$(TOP_ECO_BALANCE_OFFSET)" \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  $(PNR_CMD) flow/tbu/eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1
 	test -f $(TOP_DIR)/reports/5_eco_drc.rpt && test ! -s $(TOP_DIR)/reports/5_eco_drc.rpt

@@ -11,15 +11,7 @@ source flow/tbu/clock_arrivals.tcl
 # The spine's mean flop arrival is matched to the slices' at SS and FF, late arrivals as the flat
 # clock report reads them. A slice's mean is its tap's arrival plus its own mean from its routed
 # timing (the .clock file of each corner's view), at the slew that reaches the tap.
-set views ""
-foreach lib $::env(SLOW_LIB_FILES) {
-  if {[string match *tbu_slice_slow.lib $lib]} {
-    set views [file dirname $lib]
-  }
-}
-if {$views eq ""} {
-  error "no slow view of tbu_slice among the libraries"
-}
+set views $::env(SLICE_VIEWS)
 set scenes {slow fast}
 foreach scene $scenes {
   dict set figures $scene [slice_clock_file $views $scene]
