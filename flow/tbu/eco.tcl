@@ -245,6 +245,10 @@ proc mend_hold {block hold_margin setup_margin cells} {
       if {[string first / $name] < 0 || [get_property $pin direction] ne "input"} continue
       if {[get_property $pin slack_max] < $setup_margin} continue
       set net [get_nets -of_objects $pin]
+      # Held cells and nets, such as the port buffers and their pin nets, take no delay cell.
+      set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set db_net [$block findNet [get_full_name $net]]
+      if {$load eq "NULL" || [$load isDoNotTouch] || $db_net eq "NULL" || [$db_net isDoNotTouch]} continue
       foreach cell $cells {
         insert_buffer -net [get_full_name $net] -load_pins [list $pin] -buffer_cell $cell \
           -buffer_name mend_hold_$mended -net_name mend_hold_net_$mended
