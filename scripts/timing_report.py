@@ -287,54 +287,67 @@ def port_budget_tables(sessions, folder):
     sides, means, own_mean, shifts = corners["slow"]
     over = []
 
-    # Setup at SS, per placement
+    # Setup per placement, at SS and at FF
     # The spine's share is the slice's max delay, plus the setup uncertainty on outputs, where the
-    # spine side counts it too.
-    rows = OrderedDict()
-    untimed = OrderedDict()
-    for (index, port), (direction, setup_side, _) in sorted(sides.items(), key=lambda item: (item[1][0], item[0][1])):
-        for corner in CORNERS:
-            entry = budgets[corner].get(port)
-            if entry is None or entry.get("max") is None or entry.get("min") is None:
-                fail(f"slice port {port} has no port budget in the {CORNER_NAMES[corner]} constraints")
-            if entry["direction"] != direction:
-                fail(f"slice port {port} is an {direction} at the top and an {entry['direction']} in the slice")
-        entry = budgets["slow"][port]
-        bus = bus_of(port)
-        row = rows.setdefault(bus, {"direction": direction, "sides": {}, "margin": None})
-        if setup_side is None:
-            untimed.setdefault(bus, set()).add((index, port))
-            continue
-        share = entry["max"] + (setup_uncertainty if direction == "output" else 0.0)
-        row["sides"][index] = max(row["sides"].get(index, -1e9), setup_side)
-        margin = share - setup_side
-        if row["margin"] is None or margin < row["margin"][0]:
-            row["margin"] = (margin, share, index)
-    lines = [f"Slice port budgets, func: spine side against its share, SS, top with views (ps from the slice's "
-             f"mean flop arrival, its tap plus its own {own_mean:.1f} ps and {min(shifts.values()):.1f} to "
-             f"{max(shifts.values()):.1f} ps for the slew at the tap; "
-             f"FF {min(corners['fast'][3].values()):.1f} to {max(corners['fast'][3].values()):.1f} ps)",
-             f"  {'port':<16} {'dir':<3} {'share':>7} {'of T':>5} " +
-             " ".join(f"{name:>7}" for name in SLICE_ORIENTATIONS) + f" {'margin':>8}"]
-    for bus, row in rows.items():
-        if row["margin"] is None:
-            over.append(f"{bus} setup untimed")
-            lines.append(f"  {bus:<16} {row['direction'][:3]:<3} {'-':>7} {'-':>5} " +
-                         " ".join(f"{'-':>7}" for _ in SLICE_ORIENTATIONS) + f" {'untimed':>8}*")
-            continue
-        margin, share, index = row["margin"]
-        if margin < 0:
-            over.append(f"{bus} setup in {SLICE_ORIENTATIONS[index]} (margin {margin:+.1f} ps)")
-        placements = " ".join(f"{row['sides'][index]:7.1f}" if index in row["sides"] else f"{'-':>7}"
-                              for index in range(4))
-        lines.append(f"  {bus:<16} {row['direction'][:3]:<3} {share:7.1f} {share / period:5.0%} {placements} "
-                     f"{margin:+8.1f}{'*' if margin < 0 else ' '}")
-    lines.append(f"  The share is the slice's max delay of the port, plus the {setup_uncertainty:g} ps setup uncertainty "
-                 f"on outputs, which the spine side includes. The slice gets the rest of the {period:g} ps.")
-    if untimed:
-        lines.append("  Pins without a spine path at the top, over the four slices: " +
-                     ", ".join(f"{bus} {len(pins)} ({len({port for _, port in pins})} ports)"
-                               for bus, pins in untimed.items()) + ".")
+    # spine side counts it too. The shares were derived at SS, and FF is held to them as well.
+    lines = []
+    for corner in CORNERS:
+        corner_sides, _, _, corner_shifts = corners[corner]
+        rows = OrderedDict()
+        untimed = OrderedDict()
+        for (index, port), (direction, setup_side, _) in sorted(corner_sides.items(),
+                                                                 key=lambda item: (item[1][0], item[0][1])):
+            for budget_corner in CORNERS:
+                entry = budgets[budget_corner].get(port)
+                if entry is None or entry.get("max") is None or entry.get("min") is None:
+                    fail(f"slice port {port} has no port budget in the {CORNER_NAMES[budget_corner]} constraints")
+                if entry["direction"] != direction:
+                    fail(f"slice port {port} is an {direction} at the top and an {entry['direction']} in the slice")
+            entry = budgets[corner][port]
+            bus = bus_of(port)
+            row = rows.setdefault(bus, {"direction": direction, "sides": {}, "margin": None})
+            if setup_side is None:
+                untimed.setdefault(bus, set()).add((index, port))
+                continue
+            share = entry["max"] + (setup_uncertainty if direction == "output" else 0.0)
+            row["sides"][index] = max(row["sides"].get(index, -1e9), setup_side)
+            margin = share - setup_side
+            if row["margin"] is None or margin < row["margin"][0]:
+                row["margin"] = (margin, share, index)
+        name = CORNER_NAMES[corner]
+        if corner == "slow":
+            lines.append(f"Slice port budgets, func: spine side against its share, SS, top with views (ps from the "
+                         f"slice's mean flop arrival, its tap plus its own {own_mean:.1f} ps and "
+                         f"{min(shifts.values()):.1f} to {max(shifts.values()):.1f} ps for the slew at the tap; "
+                         f"FF {min(corners['fast'][3].values()):.1f} to {max(corners['fast'][3].values()):.1f} ps)")
+        else:
+            lines.append(f"Slice port budgets, func: spine side against its share, {name}, top with views "
+                         f"(the slice's own mean at {name} and {min(corner_shifts.values()):.1f} to "
+                         f"{max(corner_shifts.values()):.1f} ps for the slew at the tap)")
+        lines.append(f"  {'port':<16} {'dir':<3} {'share':>7} {'of T':>5} " +
+                     " ".join(f"{orientation:>7}" for orientation in SLICE_ORIENTATIONS) + f" {'margin':>8}")
+        for bus, row in rows.items():
+            if row["margin"] is None:
+                over.append(f"{bus} setup untimed at {name}")
+                lines.append(f"  {bus:<16} {row['direction'][:3]:<3} {'-':>7} {'-':>5} " +
+                             " ".join(f"{'-':>7}" for _ in SLICE_ORIENTATIONS) + f" {'untimed':>8}*")
+                continue
+            margin, share, index = row["margin"]
+            if margin < 0:
+                over.append(f"{bus} setup at {name} in {SLICE_ORIENTATIONS[index]} (margin {margin:+.1f} ps)")
+            placements = " ".join(f"{row['sides'][index]:7.1f}" if index in row["sides"] else f"{'-':>7}"
+                                  for index in range(4))
+            lines.append(f"  {bus:<16} {row['direction'][:3]:<3} {share:7.1f} {share / period:5.0%} {placements} "
+                         f"{margin:+8.1f}{'*' if margin < 0 else ' '}")
+        if corner == "slow":
+            lines.append(f"  The share is the slice's max delay of the port, plus the {setup_uncertainty:g} ps setup "
+                         f"uncertainty on outputs, which the spine side includes. The slice gets the rest of the "
+                         f"{period:g} ps.")
+        if untimed:
+            lines.append("  Pins without a spine path at the top, over the four slices: " +
+                         ", ".join(f"{bus} {len(pins)} ({len({port for _, port in pins})} ports)"
+                                   for bus, pins in untimed.items()) + ".")
+        lines.append("")
 
     # Ring hops from slice to slice
     # The two budgets together cover the hop: the sender's share and the receiver's share leave
