@@ -825,14 +825,50 @@ and release-3's spine, clocked 21.1 ps after them, needed four slice outputs hel
 longer than that. An output group whose spine side comes within 20 ps of the mean edge gets the
 spine side plus that margin, rounded to 5 ps in the slice's disfavour.
 
-The inputs other than the rows keep a minimum delay of 0, and the spine keeps them there. A negative
-minimum input delay would ask the slice for hold cells on the pins whose setup it needs most
-(``ing_data`` has about 10 ps left in the slice). The top's repairs, on the other hand, meet each
-slice's view, whose hold need at an input can lie before the mean edge, so while the flow repairs,
-the slices' clock pins carry 10 ps more hold uncertainty than the constraints' 8 ps
-(``flow/tbu/slice_hold.tcl``). Sign-off and the reports read the constraints alone. On balance-4's
-placement rebuilt from the tree with that margin, every input's spine side of hold lay at or past
-its bound, ``ing_data`` nearest at 1.8 ps past the mean edge at FF (run balance-5).
+The inputs other than the rows keep a minimum delay of 0. A negative minimum input delay would ask
+the slice for hold cells on the pins whose setup it needs most (``ing_data`` has about 10 ps left
+in the slice).
+
+How the top keeps the budgets
+"""""""""""""""""""""""""""""
+
+A budget binds only if the top is built to it. Until release 1.4 the top's repairs timed each
+crossing against the slice's view, which says how much of the crossing the slice itself uses, and
+a spine side could wander past its share whenever the slice left room: ``fsl_rd_data`` in MX came
+to 510.3 ps against 505 ps in release-4, and such rows moved between 494 and 562 ps from build to
+build (review K1). The top's flow now times each slice by a budget model of it
+(``flow/tbu/budget_view.tcl``, written by ``make slice-budget-views`` for SS and FF). The model is
+the slice's view with every port arc made at least as hard as the budgets:
+
+* an input's setup arc puts its latest arrival at the slice's mean plus the spine's share, and
+  its hold arc its earliest arrival at the mean plus the minimum delay,
+* an output's late clock-to-output delay reaches the mean plus the period less the share, and its
+  early delay the mean plus the minimum delay negated and the 8 ps of hold uncertainty.
+
+The mean is the slice's own mean flop arrival from its view's clock file (its late mean over the
+late derate, which is the mean midway between early and late that the budgets count from), moved by
+the change of the view's clock tree path at the clock slew of each table row, as the hand-off's
+report counts it. Delays are divided by the derate that the timer applies to them, and checks are
+not derated. Where the view's own arc is harder it stays, so the top meets the slice as built and
+any slice that meets its budgets. Each corner takes the minimum delays that the constraints give
+there (``fsl_fetch_tile``: 55 ps at SS, 35 ps at FF).
+
+Placement, the tree step, global route, the ECO and the flow's final report read the model at both
+corners. Synthesis, sign-off, flat timing and the hand-off read the real views, so every figure
+that signs the design off comes from the slice as built. We chose a model over constraints at the
+slice pins because a maximum delay to a macro pin replaces that pin's own check, and the top would
+then no longer see the view at all, and because one model serves all four placements, as one set
+of budgets does. The timer checks the model from the capture tap's early arrival with the common
+path credited, where the report counts from the tap's mean arrival, so the two differ by the
+on-chip variation on the unshared part of the tap's path, a few ps either way.
+
+While the flow repairs, the slices' clock pins also carry 10 ps more hold uncertainty than the
+constraints' 8 ps (``flow/tbu/slice_hold.tcl``), and the repairs keep 6 ps of hold and the ECO
+15 ps of setup in hand, all of which land on the model's arcs. On the first build with the model
+(run budget-1) every group's spine side kept at least 24.2 ps of its share (``fsl_rd_data``, MX)
+and at least 20.1 ps past its hold bound (``fsl_fetch_tile`` at FF), so every group now keeps the
+20 ps margin that the budgets were derived with. ``ing_data``'s hold side, 4.8 ps past the mean edge
+at FF in release-4, came to 30.0 ps.
 
 Each slice input drives at most 5 fF (``set_max_capacitance`` in the slice's constraints), a buffer
 beside its pin. The pin's load is part of the crossing, since the spine's driver sees it. A repair
@@ -911,11 +947,11 @@ temporal-signal words ask twice as much at SS as at FF as well, but their output
 short.
 
 The hand-off's timing report gives the spine side of every port group in each placement against
-its share, the ring hops against their room and the hold side against the minimum delays, and
-marks any that is over. It counts each slice's mean from the slice's own timing, plus the change
-of the view's clock tree path between the slew of the slice's own clock driver and the slew that
-reaches the tap at the top (12.5 to 12.9 ps at SS and 6.7 to 7.1 ps at FF in balance-4). It reads the minimum delays of its SS session, so for ``fsl_fetch_tile``
-it holds both corners to the SS value.
+its share, the ring hops against their room and the hold side at each corner against that corner's
+minimum delays, and fails on any that is over. It counts each slice's mean from the slice's own
+timing, plus the change of the view's clock tree path between the slew of the slice's own clock
+driver and the slew that reaches the tap at the top (12.5 to 12.9 ps at SS and 6.7 to 7.1 ps at FF
+in balance-4). On release-4's figures it stops at ``fsl_rd_data`` in MX, 5.3 ps over.
 
 The level registers and their skid copies (``u_writeback.lvl_data`` and
 ``u_writeback.lvl_skid_data``, 224 bits) take ``lvl_ready`` into their enable, and synthesis gives
@@ -1070,7 +1106,11 @@ the estimate's error, which run balance-1 measured as 23.8 ps at SS and
 BUFx4f). The ECO then picks the two trims' cells again on the extracted
 wires (``flow/tbu/eco_balance.tcl``), so the balance that the release keeps
 is set from the routed layout. Only the trims' cells change there, and the
-ECO's repairs that follow time the new balance.
+ECO's repairs that follow time the new balance. The ECO's view reads the
+gap higher than sign-off's extraction of the final layout does, by 3.6 ps at
+SS and 4.1 ps at FF in release-4 (ECO +0.9 and +0.1 ps, sign-off -2.7 and
+-4.0 ps), so the pick aims at that offset (``TOP_ECO_BALANCE_OFFSET``) and
+sign-off should read a gap near zero.
 
 A trim's effect at FF is not a fixed share of its effect at SS: the ECO's
 pick in balance-3 moved the gap by +3.6 ps at SS and +0.8 ps at FF, where the
@@ -1171,6 +1211,78 @@ Skew across the hierarchy is the latest less the earliest late arrival over
 the flops of both levels. The spine and a slice share only the tree up to the
 root, so a path between them carries about 30 ps of OCV on top of that skew,
 which its own timing includes.
+
+Frame-store input windows
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame-store inputs arrive 55% of the period after the clock edge, counted like every port
+budget from the register nearest the mean clock arrival, and with a minimum delay of 0. Each one
+lands in a port register beside its pin (``u_fs_exchange.u_read_stage``), so its path at the top is
+the pin, the port buffer and the register, with hold delay in between. The window of such an input
+is the sum of its setup slack at SS and its hold slack at FF, which the hold delay shares out. The
+table takes both checks apart on release-4's sign-off timing, at the worst input of each.
+
+.. list-table:: Frame-store input window in release-4, sign-off's timing (ps)
+   :header-rows: 1
+
+   * - term
+     - setup at SS, ``fs_rd_data[249]``
+     - hold at FF, ``fs_rd_data[511]``
+   * - period less uncertainty
+     - 677.9 - 20
+     - 8 (added)
+   * - input delay
+     - 372.8
+     - 0
+   * - reference register, mean arrival
+     - 512.9
+     - 327.9
+   * - capture register against the reference, mean arrivals
+     - +0.5
+     - +0.8
+   * - OCV on the two latencies
+     - 75.8
+     - 46.4
+   * - pin, port buffer and wire
+     - 42.0
+     - 31.2
+   * - skid multiplexer
+     - 40.3
+     - none on this path
+   * - hold delay cells
+     - 108.2 (HB1xp67 27.7, HB4xp67 80.5)
+     - 35.3 (HB4xp67)
+   * - register setup or hold time
+     - 18.0
+     - 5.5
+   * - slack
+     - +1.26
+     - +5.79
+
+The capture registers sit at the reference within 1 ps at both corners, so the strip's place on
+the tree does not narrow the window. What narrows it is the on-chip variation on the two clock
+latencies, about 7.4% either side of the mean arrival at SS and 7.1% at FF, which the timer
+charges in full: an input delay's reference register gets no credit for the clock path that it
+shares with the capture register. At FF the hold check then needs 60.7 ps of data delay past the
+reference's early arrival, the pin and buffer give 31.2 ps, and the rest comes from hold cells.
+The HB4xp67 that the repair likes best falls in 75.5 ps at SS and 39.2 ps at FF (20 ps of slew,
+0.72 fF), and with the derates on either side that is a ratio of 2.1, where the clock tree scales
+by about 1.6, so each picosecond of hold bought at FF takes about two of setup at SS. On the other frame-store inputs the sums were 14.3 ps
+(``fs_wr_ready``), 17.9 ps (``fs_rdreq_ready``) and 15.2 ps (``fs_rd_valid``) on the flow's
+extraction of the same layout.
+
+The window could be widened at its cause only by clocking the capture registers ahead of the
+reference, so that less hold delay is needed, or by hold cells that scale less between the corners.
+Both were tried and neither is kept (``runs/budget-model.rst``). A clock head of the strip's own,
+25 ps ahead at FF, came out 22.4 ps ahead once routed, but the repairs before the route had padded
+the inputs against the estimated arrival, and the least window on ``fs_rd_data`` fell to 6.7 ps.
+Barring HB3 and HB4 and taking SLVT port hold cells gave 14.8 ps, and taking surplus hold cells out
+in the ECO 19.2 ps, against 21.2 ps for the same flow without them. The windows of one flow move by
+several ps from build to build, and the builds with the budget model gave 21.2 and 23.8 ps, where
+release-4 gave 13.2 ps on the same extraction. What the design does set is the reference: the ECO
+aims the spine's balance at the gap that sign-off's extraction reads (see above), so flat timing
+and the top count the port budgets from nearly the same edge, and a few ps of move between them no
+longer come on top of a window this narrow.
 
 Protocol models
 ---------------

@@ -1001,6 +1001,94 @@ this table.
      - 0 router
      - 61,991 spine (synthesis); hold cells 4.42%
      - 15,430
+   * - budget-1
+     - tbu
+     - working tree as ``d64b9d6``, top from release-4's netlist and slice, stages and ECO against the slice's budget model, ECO balance aimed at sign-off
+     - GDS
+     - +7.33 flow (budget model)
+     - 0 flow
+     - +3.83 flow
+     - 135 (global route, left to the router)
+     - 0 router
+     - hold cells 5.52%
+     - 146,480 design
+   * - strip-1
+     - tbu
+     - working tree, budget-1 with a clock head of its own for the frame-store read strip, unbuffered from the root
+     - ECO, stopped (RSZ-3017)
+     - -
+     - -
+     - -
+     - not read
+     - not read
+     - strip 128 ps late at FF once routed (222 ps of wire)
+     - not read
+   * - strip-2
+     - tbu
+     - working tree, as strip-1 with the strip's head beside the root
+     - clock tree, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - strip only 2.3 ps ahead at FF, aim 25
+     - -
+   * - strip-3
+     - tbu
+     - working tree, as strip-1 with a buffered feed from the root to the strip
+     - GDS
+     - -9.71 flow
+     - -0.02 flow
+     - +4.01 flow
+     - 205
+     - 0 router
+     - strip 22.4 ps ahead at FF routed; balance +5.0 / +11.9 ps after the ECO
+     - 146,332 design
+   * - strip-4
+     - tbu
+     - working tree, as strip-3 with the write and request stages in the strip
+     - clock tree, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - strip of 683 sinks only 8.9 ps ahead at FF
+     - -
+   * - holdcells-1
+     - tbu
+     - working tree, budget-1 with HB3 and HB4 barred and SLVT port hold cells
+     - GDS
+     - +2.94 flow
+     - 0 flow
+     - +4.25 flow
+     - 115
+     - 0 router
+     - hold cells 4.39%
+     - 146,338 design
+   * - trim-1
+     - tbu
+     - working tree, budget-1's routed layout, ECO taking out surplus hold cells on late paths
+     - GDS
+     - +6.90 flow
+     - 0 flow
+     - +3.92 flow
+     - 135
+     - 0 router
+     - 54 hold cells faster, 8 taken out
+     - 146,479 design
+   * - budget-2
+     - tbu
+     - working tree as ``c98cdb9``, as budget-1 at 8 threads, so placed differently
+     - GDS
+     - +14.32 flow
+     - 0 flow
+     - +5.39 flow
+     - 153
+     - 0 router
+     - 
+     - 146,488 design
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -1011,5 +1099,5 @@ top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
 (the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
 ``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
 sign-off run), ``top-route-5.rst`` (the grid drawn again for the slices'
-current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``clock-balance.rst`` (the spine's tree against the slices', and the slice budgets derived from it), ``release-4.rst`` (the closing run of release 1.3), ``dontuse.rst`` (don't-use cells in the final
+current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``clock-balance.rst`` (the spine's tree against the slices', and the slice budgets derived from it), ``release-4.rst`` (the closing run of release 1.3), ``budget-model.rst`` (the top repaired against the slice's budgets, and the frame-store input windows), ``dontuse.rst`` (don't-use cells in the final
 layouts), ``mutants.rst`` (surviving mutants).
