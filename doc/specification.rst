@@ -845,22 +845,28 @@ the slice's view with every port arc made at least as hard as the budgets:
 * an output's late clock-to-output delay reaches the mean plus the period less the share, and its
   early delay the mean plus the minimum delay negated and the 8 ps of hold uncertainty.
 
-The mean is the slice's own mean flop arrival from its view's clock file (its late mean over the
-late derate, which is the mean midway between early and late that the budgets count from), moved by
-the change of the view's clock tree path at the clock slew of each table row, as the hand-off's
-report counts it. Delays are divided by the derate that the timer applies to them, and checks are
-not derated. Where the view's own arc is harder it stays, so the top meets the slice as built and
-any slice that meets its budgets. Each corner takes the minimum delays that the constraints give
-there (``fsl_fetch_tile``: 55 ps at SS, 35 ps at FF).
+The mean is the slice's own mean flop arrival, midway between early and late, which its view's
+clock file gives at no clock slew, moved by the change of the view's clock tree path at the clock
+slew of each table row, as the hand-off's report counts it. An output's rows grow with the load as
+the view's rows do, from the 4 fF that the slice is signed off with, so that a heavier net at the
+top slows the budget as much as it slows the slice. An input's rows do not follow the data slew,
+and where the view's own row is harder at a slow edge, that row stays. Delays are divided by the
+derate that the timer applies to them, and checks are not derated. Where the view's own arc is
+harder it stays, so the top meets the slice as built and any slice that meets its budgets at the
+slews and loads that it is signed off with. Each corner takes the minimum delays that the
+constraints give there (``fsl_fetch_tile``: 55 ps at SS, 35 ps at FF).
 
 Placement, the tree step, global route, the ECO and the flow's final report read the model at both
 corners. Synthesis, sign-off, flat timing and the hand-off read the real views, so every figure
 that signs the design off comes from the slice as built. We chose a model over constraints at the
 slice pins because a maximum delay to a macro pin replaces that pin's own check, and the top would
 then no longer see the view at all, and because one model serves all four placements, as one set
-of budgets does. The timer checks the model from the capture tap's early arrival with the common
-path credited, where the report counts from the tap's mean arrival, so the two differ by the
-on-chip variation on the unshared part of the tap's path, a few ps either way.
+of budgets does. The timer and the report count from different points on the tap's clock. On an
+input the timer takes the tap's early arrival and credits the path that the tap shares with the
+launching spine register, which comes out about 2 ps easier than the report's mean arrival at SS.
+On an output it launches from the tap's late arrival for setup and its early arrival for hold, about
+5% of the tap's latency (13 ps at SS, 9 ps at FF) harder than the report, so the repairs keep the
+output groups further inside their shares than the report asks.
 
 While the flow repairs, the slices' clock pins also carry 10 ps more hold uncertainty than the
 constraints' 8 ps (``flow/tbu/slice_hold.tcl``), and the repairs keep 6 ps of hold and the ECO
@@ -949,9 +955,10 @@ short.
 The hand-off's timing report gives the spine side of every port group in each placement against
 its share, the ring hops against their room and the hold side at each corner against that corner's
 minimum delays, and fails on any that is over. It counts each slice's mean from the slice's own
-timing, plus the change of the view's clock tree path between the slew of the slice's own clock
-driver and the slew that reaches the tap at the top (12.5 to 12.9 ps at SS and 6.7 to 7.1 ps at FF
-in balance-4). On release-4's figures it stops at ``fsl_rd_data`` in MX, 5.3 ps over.
+timing, from the arrival at the clock pin's loads, since the tap's arrival at the top already
+holds what drives the pin (the slice session's driving cell takes 3.5 ps at SS), plus the change
+of the view's clock tree path between the slew of the slice's own clock driver and the slew that
+reaches the tap at the top (12.5 to 12.9 ps at SS and 6.7 to 7.1 ps at FF in balance-4). On release-4's figures it stops at ``fsl_rd_data`` in MX, 5.3 ps over.
 
 The level registers and their skid copies (``u_writeback.lvl_data`` and
 ``u_writeback.lvl_skid_data``, 224 bits) take ``lvl_ready`` into their enable, and synthesis gives

@@ -41,8 +41,8 @@ def read_session(path):
         if kind == "path" and len(fields) == 6:
             name, delay, slack, start, end = fields[1:]
             paths[(name, delay)] = (float(slack), start, end)
-        elif kind == "own_mean" and len(fields) == 2:
-            values["own_mean"] = float(fields[1])
+        elif kind in ("own_mean", "own_pin") and len(fields) == 2:
+            values[kind] = float(fields[1])
         elif kind == "own_slew" and len(fields) == 2:
             values["own_slew"] = float(fields[1])
         elif kind == "slice_tap" and len(fields) == 3:
@@ -247,7 +247,7 @@ def spine_sides(sessions, corner, period, hold_uncertainty):
     top = sessions[("tbu", "func", corner)][1]
     own = sessions[("tbu_slice", "func", corner)][1]
     own_mean = own.get("own_mean")
-    if own_mean is None or own.get("own_slew") is None:
+    if own_mean is None or own.get("own_pin") is None or own.get("own_slew") is None:
         fail(f"no mean clock arrival or clock slew in the slice's func {corner} session")
     if sorted(top["taps"]) != [0, 1, 2, 3] or not top["pins"]:
         fail(f"no slice taps or slice pins in the top's func {corner} session")
@@ -317,7 +317,7 @@ def port_budget_tables(sessions, folder):
         name = CORNER_NAMES[corner]
         if corner == "slow":
             lines.append(f"Slice port budgets, func: spine side against its share, SS, top with views (ps from the "
-                         f"slice's mean flop arrival, its tap plus its own {own_mean:.1f} ps and "
+                         f"slice's mean flop arrival, its tap plus its own {own_mean:.1f} ps from its clock pin and "
                          f"{min(shifts.values()):.1f} to {max(shifts.values()):.1f} ps for the slew at the tap; "
                          f"FF {min(corners['fast'][3].values()):.1f} to {max(corners['fast'][3].values()):.1f} ps)")
         else:

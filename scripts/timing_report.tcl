@@ -118,14 +118,31 @@ if {$level ne "tbu_slice" && $mode eq "func"} {
 
 # Slice port budgets against the top
 # The slice's budgets count from the mean clock arrival at its own flops. At the top that is the
-# tap at the slice's clk_core pin plus the slice's own mean, which its own session writes.
+# tap at the slice's clk_core pin plus the slice's own mean from that pin, which its own session
+# writes. The session's driving cell delays the pin's loads, and the tap's arrival at the top
+# already holds what drives the pin, so the mean is counted from the arrival at those loads.
 if {$level eq "tbu_slice" && $mode eq "func"} {
   set mean [mean_clock_arrival clk_core]
   if {![string is double -strict $mean] || $mean <= 0} {
     puts "timing_report FAIL  no mean clock arrival: '$mean'"
     exit 1
   }
-  puts $out [format "own_mean\t%.2f" $mean]
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk_core]] -filter "direction == input"] {
+    with_output_to_variable text [list report_arrival $pin]
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      puts "timing_report FAIL  no clk_core arrival at [get_full_name $pin]"
+      exit 1
+    }
+    lappend arrivals [expr {($early + $late) / 2.0}]
+  }
+  if {[llength $arrivals] == 0} {
+    puts "timing_report FAIL  no load on the clk_core port"
+    exit 1
+  }
+  set pin_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $out [format "own_pin\t%.2f" $pin_arrival]
+  puts $out [format "own_mean\t%.2f" [expr {$mean - $pin_arrival}]]
 
   # The slew at the clock pin, which the top's taps differ from
   set slews {}

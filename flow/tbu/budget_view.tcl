@@ -46,7 +46,10 @@ $sdc eval {
   proc get_lib_cells {pattern} { return $pattern }
   proc all_inputs {args} { list inputs [expr {"-no_clocks" in $args}] }
   proc all_outputs {} { list outputs 0 }
-  foreach command {set_case_analysis set_driving_cell set_load set_max_capacitance set_max_transition} {
+  proc set_load {value objects} {
+    dict set ::figures load $value
+  }
+  foreach command {set_case_analysis set_driving_cell set_max_capacitance set_max_transition} {
     proc $command {args} {}
   }
   proc source {path} {
@@ -91,7 +94,7 @@ $sdc eval [read $stream]
 close $stream
 set delays [$sdc eval {set delays}]
 set figures [$sdc eval {set figures}]
-foreach key {period uncertainty_setup uncertainty_hold derate-late derate-early} {
+foreach key {period uncertainty_setup uncertainty_hold derate-late derate-early load} {
   if {![dict exists $figures $key]} {
     error "budget view: no $key in $sdc_file"
   }
@@ -101,14 +104,21 @@ set setup_uncertainty [dict get $figures uncertainty_setup]
 set hold_uncertainty [dict get $figures uncertainty_hold]
 set late [dict get $figures derate-late]
 set early [dict get $figures derate-early]
+set output_load [dict get $figures load]
 
 # The view and its pins
 set stream [open $view_file]
 set text [read $stream]
 close $stream
 set templates {}
-foreach {all name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
-  dict set templates $name [split $index ,]
+set loads {}
+foreach {all name body} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{([^\}]*)\}} $text] {
+  if {[regexp {index_1\("([^"]*)"\)} $body -> index]} {
+    dict set templates $name [split $index ,]
+  }
+  if {[regexp {variable_2 : total_output_net_capacitance;} $body] && [regexp {index_2\("([^"]*)"\)} $body -> index]} {
+    dict set loads $name [split $index ,]
+  }
 }
 set pins {}
 foreach {all name direction} [regexp -all -inline {\mpin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(\w+);} $text] {
@@ -151,14 +161,13 @@ foreach entry $delays {
 }
 
 # The slice's mean flop arrival against the slew at its clock pin
-# The clock file holds the late mean at no slew. Every flop's late arrival is its nominal one
-# times the late derate, so the mean midway between early and late is the late mean over the
-# derate. A slew at the pin moves every flop by the change of the view's clock tree path.
+# The clock file holds the mean midway between early and late flop arrivals at no slew, which the
+# budgets count from. A slew at the pin moves every flop by the change of the view's clock tree path.
 set stream [open $clock_file]
 set clock_text [read $stream]
 close $stream
-if {![regexp -line {^mean (\S+)$} $clock_text -> late_mean]} {
-  error "budget view: no mean in $clock_file"
+if {![regexp -line {^middle (\S+)$} $clock_text -> mean_at_zero]} {
+  error "budget view: no middle mean in $clock_file"
 }
 if {![regexp {pin\("clk_core"\).*?timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} \
         $text -> tree_template tree_values]} {
@@ -175,7 +184,6 @@ proc interpolate {index values x} {
   set y1 [lindex $values [expr {$i + 1}]]
   expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
 }
-set mean_at_zero [expr {$late_mean / $late}]
 proc mean_at {slew} {
   global mean_at_zero tree_index tree_values
   expr {$mean_at_zero + [interpolate $tree_index $tree_values $slew] \
@@ -201,18 +209,37 @@ proc budget_at {pin arc slew} {
 }
 
 # One table of a timing group, each row at one clock slew
+# An output's budget holds at the load that the slice is signed off with, and a heavier load at
+# the top slows the pin as it does the view, so each row of an output's budget grows with the load
+# as the view's row does.
 proc bound_table {pin arc template rows} {
-  global templates tightened
+  global templates loads output_load tightened
   set slews [dict get $templates $template]
   if {[llength $rows] != [llength $slews]} {
     error "budget view: $pin $arc table of [llength $rows] rows against [llength $slews] slews"
   }
+  set load_index {}
+  if {$arc in {late early}} {
+    if {![dict exists $loads $template]} {
+      error "budget view: $pin $arc table $template has no load index"
+    }
+    set load_index [dict get $loads $template]
+  }
   set result {}
   foreach row $rows slew $slews {
     set budget [budget_at $pin $arc $slew]
+    set row [split $row ,]
+    set at_load 0.0
+    if {[llength $load_index] > 0} {
+      set at_load [interpolate $load_index $row $output_load]
+    }
     set values {}
-    foreach value [split $row ,] {
-      set bounded [expr {$arc eq "early" ? min($value, $budget) : max($value, $budget)}]
+    foreach value $row load [expr {[llength $load_index] > 0 ? $load_index : [lrepeat [llength $row] 0]}] {
+      set bound $budget
+      if {[llength $load_index] > 0} {
+        set bound [expr {$budget + $value - $at_load}]
+      }
+      set bounded [expr {$arc eq "early" ? min($value, $bound) : max($value, $bound)}]
       if {$bounded != $value} {
         dict incr tightened $pin
       }
@@ -323,5 +350,5 @@ file mkdir [file dirname $out_file]
 set stream [open $out_file w]
 puts -nonewline $stream $result
 close $stream
-puts [format "budget view: %s, %d pins budgeted, %d tightened (%d table entries), mean %.1f ps at no slew" \
-  $corner $budgeted [dict size $tightened] [tcl::mathop::+ 0 {*}[dict values $tightened]] $mean_at_zero]
+puts [format "budget view: %s, %d pins budgeted, %d tightened (%d table entries), mean %.1f ps at no slew, outputs at %g fF" \
+  $corner $budgeted [dict size $tightened] [tcl::mathop::+ 0 {*}[dict values $tightened]] $mean_at_zero $output_load]

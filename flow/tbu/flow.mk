@@ -73,11 +73,12 @@ slice-views slice-budget-views synth-top floorplan-top place-top power-sources c
 slice-views: $(SLICE_VIEWS)/tbu_slice.lef
 
 ifneq ($(SLICE_ROUTED),)
-$(SLICE_VIEWS)/tbu_slice.lef: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef constraints/tbu_slice_func.sdc flow/tbu_slice/views.tcl
+$(SLICE_VIEWS)/tbu_slice.lef: $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.spef constraints/tbu_slice_func.sdc flow/tbu_slice/views.tcl \
+  flow/tbu_slice/clock_mean.tcl
 	test "$(SLICE_VIEWS)" = "$(SLICE_FINAL_VIEWS)"
 	$(MAKE) --no-print-directory views-slice SLICE_THREADS=$(TOP_THREADS)
 else
-$(SLICE_VIEWS)/tbu_slice.lef: $(SLICE_VIEW_DB) constraints/tbu_slice_func.sdc flow/tbu/slice_views.tcl
+$(SLICE_VIEWS)/tbu_slice.lef: $(SLICE_VIEW_DB) constraints/tbu_slice_func.sdc flow/tbu/slice_views.tcl flow/tbu_slice/clock_mean.tcl
 	mkdir -p $(SLICE_VIEWS)
 	grep -v '^set_driving_cell' constraints/tbu_slice_func.sdc > $(SLICE_VIEWS)/tbu_slice_views.sdc
 	FLOW_HOME=$(FLOW_HOME) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(SLICE_VIEWS)/tbu_slice_views.sdc \
