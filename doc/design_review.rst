@@ -11,7 +11,8 @@ own, by working the same kind of cases (C1 to C6). The register slices
 on the frame-store ports changed the block's boundary after RTL freeze, and
 that change had a review of its own as well (P1 to P6), and so did the
 clock balance by trim buffers and the minimum delays derived from it (K1 to
-K8). The table keeps
+K8), and the budget model that the top now repairs against, with the
+ECO's aim at sign-off's balance (L1 to L6). The table keeps
 each failing case, its
 severity, what we changed (or why nothing), and the test or run that covers
 it. ``bench:NAME`` is the top bench's run ``+test=NAME`` (``tb/tbu_tb.sv``);
@@ -452,3 +453,61 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
      - The specification says so, and the top's ECO keeps 4 ps of hold in
        hand.
      - ``make flat-timing``, sign-off ``slack``
+   * - L1
+     - (budget model review) The model took the slice's mean as its late mean
+       over the late derate, 235.6 ps at SS, where the mean midway between
+       early and late is 227.9 ps (early arrivals are not the late ones
+       scaled by the derates) and the hand-off report counted 231.1 ps at no
+       slew. On ``fsl_rd_data[0]`` the model's setup row read -82.7 ps where
+       the report's mean gives -78.2 ps, so a top that met the model with
+       under 6.5 ps of slack would fail the hand-off.
+     - medium
+     - The view's clock file gives the middle mean and the model counts from
+       it. The report counts the slice's own mean from the arrival at its
+       clock pin's loads, leaving out the slice session's driving cell
+       (3.5 ps), and the two agree within 0.4 ps.
+     - budget view log, hand-off timing report (``runs/release-5.rst``)
+   * - L2
+     - (budget model review) An output's budget rows were flat in the load,
+       though the slice is signed off at 4 fF and the top loads its outputs
+       more: ``fsl_fetch_tile[11]`` drives 23.6 fF, where a rebuilt slice
+       that just met its budget at 4 fF would be 21.4 ps later than the
+       model showed.
+     - medium
+     - Each output row grows with the load as the view's row does, from
+       4 fF. Input rows do not follow the data slew, which the specification
+       says; the view's own rows stay where they are harder.
+     - budget view, hand-off timing report
+   * - L3
+     - (budget model review) The specification said the timer and the report
+       differ by a few ps either way. On outputs the timer launches from the
+       tap's late (setup) or early (hold) arrival, 13 ps at SS harder than the
+       report's mean arrival.
+     - low
+     - Corrected in the specification (How the top keeps the budgets).
+     - none (documents)
+   * - L4
+     - (budget model review) The ECO's trial removal of surplus hold cells
+       moved only instance pins to the input net, so a hold cell that drives
+       a port (``hold42871`` drives ``scan_out[34]``) would leave the port
+       undriven.
+     - low
+     - The removal was not kept: run trim-1 showed no gain. No stage takes
+       cells out.
+     - run trim-1 (``runs/budget-model.rst``)
+   * - L5
+     - (budget model review) The trial removal predicted the hold slack that
+       would remain and never timed the result, and a removed buffer hands
+       its load to a weak driver (26 ps slower for an HB1 into 10 fF).
+     - low
+     - Not kept, as L4.
+     - run trim-1
+   * - L6
+     - (budget model review) The ECO's balance offset (3.6 ps at SS, 4.1 ps
+       at FF) comes from one run, release-4, with other trim cells; a pick
+       that moves the gap differently at the two corners lands elsewhere.
+     - low
+     - No change to the method. Release-5 records the gap that sign-off's
+       extraction reads after the aimed pick, and ``make clock-tree`` fails
+       outside 5 ps.
+     - ``make clock-tree`` in ``make signoff`` (``runs/release-5.rst``)

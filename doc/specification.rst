@@ -1285,8 +1285,8 @@ Both were tried and neither is kept (``runs/budget-model.rst``). A clock head of
 the inputs against the estimated arrival, and the least window on ``fs_rd_data`` fell to 6.7 ps.
 Barring HB3 and HB4 and taking SLVT port hold cells gave 14.8 ps, and taking surplus hold cells out
 in the ECO 19.2 ps, against 21.2 ps for the same flow without them. The windows of one flow move by
-several ps from build to build, and the builds with the budget model gave 21.2 and 23.8 ps, where
-release-4 gave 13.2 ps on the same extraction. What the design does set is the reference: the ECO
+several ps from build to build: three builds with the budget model gave 12.7 to 23.8 ps at the least,
+where release-4 gave 13.2 ps on the same extraction. What the design does set is the reference: the ECO
 aims the spine's balance at the gap that sign-off's extraction reads (see above), so flat timing
 and the top count the port budgets from nearly the same edge, and a few ps of move between them no
 longer come on top of a window this narrow.

@@ -39,6 +39,13 @@ hold bound (group, corner)        +4.8 ing_data FF          +20.1 fsl_fetch_tile
 over the share or bound           1                         0                         0
 ================================  ========================  ========================  ========================
 
+A review of the model then found that it counted from the slice's late mean over the late derate
+(235.6 ps at SS) rather than the mean midway between early and late (227.9 ps), and that its output
+rows did not follow the load that the top puts on a slice output (review L1 and L2). Budget-3, at
+8 threads, is the top on the corrected model: least setup margin +33.0 ps (``fsl_rd_data`` in MX,
+472.0 ps), least hold margin +25.4 ps (``ing_param`` at FF), none over. Release-5 is the same flow
+at 4 threads.
+
 The flow's final setup reads the model, so it includes the budgets: +7.33 ps in budget-1 and
 +14.32 ps in budget-2. Top hold cells came to 5.52% of cell area in budget-1 against 4.42% in
 release-4, since the inputs now keep their hold margin past the mean edge. On release-4's figures
@@ -81,13 +88,14 @@ run             fs_rd_data   fs_rd_data   fs_rd_tag    fs_rd_valid  fs_wr_ready 
 release-4       13.2         31.9         21.3         15.2         14.3         17.9
 budget-1        21.2         35.7         32.1         42.2         13.4         19.6
 budget-2        23.8         36.4         33.8         35.4         19.4         35.2
+budget-3        12.7         28.4         19.2         17.9         15.8         20.9
 strip-3         6.7          25.5         11.0         22.8         7.8          10.5
 holdcells-1     14.8         30.9         20.3         28.1         11.1         19.7
 trim-1          19.2         34.8         30.4         40.9         12.6         18.7
 ==============  ===========  ===========  ===========  ===========  ===========  ===========
 
-The windows of one flow change by several ps between builds, and none of the three changes widened
-them beyond that. What stays is what the ECO can set: its balance now aims at the gap that
+The windows of one flow change by several ps between builds (budget-1 to budget-3 on the same
+design: 12.7 to 23.8 ps at the least), and none of the three changes widened them beyond that. What stays is what the ECO can set: its balance now aims at the gap that
 sign-off's extraction reads, so that flat timing and the top count the port budgets from nearly the
 same reference. Budget-1's ECO expected -1.4 ps at SS and +1.7 ps at FF at sign-off, budget-2's
 -1.2 and +1.9 ps, where release-4 read -2.7 and -4.0 ps.

@@ -1089,6 +1089,17 @@ this table.
      - 0 router
      - 
      - 146,488 design
+   * - budget-3
+     - tbu
+     - ``bd01f7d`` flow at 8 threads, the budget model counting from the slice's middle mean and following the load on outputs
+     - GDS
+     - +0.66 flow (budget model)
+     - 0 flow
+     - +5.78 flow
+     - left to the router
+     - 0 router
+     - hold cells 5.84%
+     - 146,518 design
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
