@@ -384,22 +384,23 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
        balance-4 passed every clock check with ``ing_param`` in R0 at
        365.2 ps against its 365 ps share.
      - high
-     - Not closed. The top's repairs time a crossing by the slice's view, not
-       by the share, so a spine side wanders by tens of ps between builds
-       (``fsl_rd_data`` in MX: 502.1 ps in balance-4, 562.0 ps in
-       balance-3), and no margin that the slice can give bounds that. The
-       hand-off report marks every share that is over, and the release record
-       lists them.
-     - hand-off timing report, ``runs/clock-balance.rst``
+     - Closed in release 1.4. The top's repairs had timed a crossing by the
+       slice's view, not by the share, so a spine side wandered by tens of ps
+       between builds (``fsl_rd_data`` in MX: 502.1 ps in balance-4, 562.0 ps
+       in balance-3). The top's stages and ECO now repair against a budget
+       model of the slice (specification, How the top keeps the budgets), and
+       the hand-off report fails on any share that is over.
+     - hand-off timing report, runs budget-1 to budget-3 and release-5
+       (``runs/budget-model.rst``)
    * - K2
      - (balance review) The hand-off report held ``fsl_fetch_tile`` at FF to
        its SS bound of 55 ps, while the slice is signed off to 35 ps at FF, so
        a spine need of 40 ps at FF would show +15 ps and miss by 5.
      - medium
-     - No change to the report. The FF need is read against the SS bound
-       only as long as it lies under the FF bound, which the release record
-       checks by hand (-14.2 ps against 35 ps in balance-4).
-     - ``runs/clock-balance.rst``
+     - Closed in release 1.4: each corner's slice session reads the
+       constraints at its own corner, and the report compares each corner's
+       hold side with that corner's bound and fails on a row over it.
+     - hand-off timing report
    * - K3
      - (balance review) The report counted a slice's mean from the slice's own
        session, whose clock pin has its own driver, while the H-tree brings
@@ -424,10 +425,12 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
      - (balance review) ``ing_data`` keeps a minimum input delay of 0 though
        its spine side lies within the 20 ps margin of the mean edge.
      - low
-     - No change: a negative minimum input delay asks the slice for hold
-       cells on the pins whose setup it needs most (``ing_data`` has about
-       10 ps left in the slice). The inputs keep 0, and the margin on them is
-       what the report shows.
+     - The minimum input delay stays 0: a negative one asks the slice for
+       hold cells on the pins whose setup it needs most (``ing_data`` has
+       about 10 ps left in the slice). Since release 1.4 the top repairs
+       against the bound with 16 ps of hold in hand (its 6 ps margin and the
+       10 ps at the slices' clock pins), and every group's hold side keeps the
+       20 ps margin (``ing_data``: 4.8 ps in release-4, 30.0 ps in budget-1).
      - hand-off timing report
    * - K6
      - (balance review) The specification said a trim moves the gap at FF by
