@@ -1214,6 +1214,14 @@ measures it across both levels' netlists and sign-off's extraction of each and f
      - 55.3 ps
      - 60.8 ps
 
+The insertion delay to the latest flop rose from 527.2 ps in release-3 to
+583.3 ps in release-4, and the latest flop is now a slice's level register.
+On release-4's path to it (SS, sign-off's extraction) the trunk stage adds
+28.5 ps, the trunk trim 28.2 ps and the level registers' BUFx2 40.0 ps, and
+the rest of the path is 40.6 ps shorter than release-3's path to its latest
+flop, another register. That leaves 66.7 ps under the 650 ps limit for a
+later change.
+
 Skew across the hierarchy is the latest less the earliest late arrival over
 the flops of both levels. The spine and a slice share only the tree up to the
 root, so a path between them carries about 30 ps of OCV on top of that skew,
