@@ -510,7 +510,10 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
        at FF) comes from one run, release-4, with other trim cells; a pick
        that moves the gap differently at the two corners lands elsewhere.
      - low
-     - No change to the method. Release-5 records the gap that sign-off's
-       extraction reads after the aimed pick, and ``make clock-tree`` fails
-       outside 5 ps.
+     - Not fixed in this release, and the finding held: after the aimed
+       pick release-5's sign-off extraction read +6.4 ps at SS and +4.5 ps
+       at FF, 2.3 and 1.9 ps above the ECO's view where release-4 had read
+       below it, so the SS gap fails the 5 ps limit (open item). The next
+       step picks the trims after the ECO's last route, on sign-off's
+       extraction.
      - ``make clock-tree`` in ``make signoff`` (``runs/release-5.rst``)

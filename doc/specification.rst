@@ -870,11 +870,15 @@ output groups further inside their shares than the report asks.
 
 While the flow repairs, the slices' clock pins also carry 10 ps more hold uncertainty than the
 constraints' 8 ps (``flow/tbu/slice_hold.tcl``), and the repairs keep 6 ps of hold and the ECO
-15 ps of setup in hand, all of which land on the model's arcs. On the first build with the model
-(run budget-1) every group's spine side kept at least 24.2 ps of its share (``fsl_rd_data``, MX)
-and at least 20.1 ps past its hold bound (``fsl_fetch_tile`` at FF), so every group now keeps the
-20 ps margin that the budgets were derived with. ``ing_data``'s hold side, 4.8 ps past the mean edge
-at FF in release-4, came to 30.0 ps.
+15 ps of setup in hand, all of which land on the model's arcs. In release-5 every group's spine
+side kept at least 33.0 ps of its share (``fsl_rd_data``, MX, 472.0 ps against 505) at SS, far more
+at FF, and at least 25.4 ps past its hold bound (``ing_param`` at FF). Run budget-4, placed
+differently, kept 22.8 ps of share (``rfr_data``) and 9.8 ps past a hold bound (``fsl_fetch_tile``
+at FF, 25.2 ps against 35), every input at least 26.8 ps. ``ing_data``'s hold side, 4.8 ps past the
+mean edge at FF in release-4, came to 29.0 ps in release-5, so the inputs keep the 20 ps margin
+that the budgets were derived with. The outputs' hold sides keep only the repairs' own 6 ps of
+hold in hand, so they can come nearer their bounds than 20 ps, as ``fsl_fetch_tile`` did in
+budget-4.
 
 Each slice input drives at most 5 fF (``set_max_capacitance`` in the slice's constraints), a buffer
 beside its pin. The pin's load is part of the crossing, since the spine's driver sees it. A repair
@@ -958,7 +962,8 @@ minimum delays, and fails on any that is over. It counts each slice's mean from 
 timing, from the arrival at the clock pin's loads, since the tap's arrival at the top already
 holds what drives the pin (the slice session's driving cell takes 3.5 ps at SS), plus the change
 of the view's clock tree path between the slew of the slice's own clock driver and the slew that
-reaches the tap at the top (12.5 to 12.9 ps at SS and 6.7 to 7.1 ps at FF in balance-4). On release-4's figures it stops at ``fsl_rd_data`` in MX, 5.3 ps over.
+reaches the tap at the top (12.5 to 12.9 ps at SS and 6.7 to 7.1 ps at FF in balance-4). It checks the setup shares at SS and at FF. On release-4's figures it stops at
+``fsl_rd_data`` in MX, 5.3 ps over.
 
 The level registers and their skid copies (``u_writeback.lvl_data`` and
 ``u_writeback.lvl_skid_data``, 224 bits) take ``lvl_ready`` into their enable, and synthesis gives
@@ -1116,8 +1121,13 @@ is set from the routed layout. Only the trims' cells change there, and the
 ECO's repairs that follow time the new balance. The ECO's view reads the
 gap higher than sign-off's extraction of the final layout does, by 3.6 ps at
 SS and 4.1 ps at FF in release-4 (ECO +0.9 and +0.1 ps, sign-off -2.7 and
--4.0 ps), so the pick aims at that offset (``TOP_ECO_BALANCE_OFFSET``) and
-sign-off should read a gap near zero.
+-4.0 ps), so the pick aims at that offset (``TOP_ECO_BALANCE_OFFSET``).
+In release-5 the offset went the other way: the ECO expected +0.5 ps at SS
+and -1.5 ps at FF, and sign-off read +6.4 and +4.5 ps, 2.3 and 1.9 ps above
+the ECO's own view, so the aim moved the gap about 6 ps the wrong way and
+the SS gap misses the 5 ps limit. The ECO's later repairs and routes also
+move the clock after the pick. Picking the trims after the ECO's last route,
+on sign-off's extraction, is the next step (open item).
 
 A trim's effect at FF is not a fixed share of its effect at SS: the ECO's
 pick in balance-3 moved the gap by +3.6 ps at SS and +0.8 ps at FF, where the
@@ -1159,6 +1169,10 @@ more than the SS one.
      - as balance-3, on a clean build (flow's extraction / sign-off's)
      - -1.7 / -2.7
      - -2.3 / -4.0
+   * - release-5
+     - the ECO's pick aimed at release-4's offset (ECO's view / sign-off's)
+     - +4.1 / +6.4
+     - +2.6 / +4.5
 
 The release-2 to release-3 drift came from the old adjustment, not from the
 tree. It added a whole BUFx4 stage on the trunk only where the estimate put
@@ -1219,8 +1233,11 @@ The insertion delay to the latest flop rose from 527.2 ps in release-3 to
 On release-4's path to it (SS, sign-off's extraction) the trunk stage adds
 28.5 ps, the trunk trim 28.2 ps and the level registers' BUFx2 40.0 ps, and
 the rest of the path is 40.6 ps shorter than release-3's path to its latest
-flop, another register. That leaves 66.7 ps under the 650 ps limit for a
-later change.
+flop, another register. In release-5 the latest flop is a spine register of
+the exchange's line buffer at 599.5 ps, since the spine came out 6.4 ps after
+the slices at SS: its path holds the spine trim (40.5 ps, a BUFx5) and, past
+its clock gate, two buffers in series (40.0 and 57.2 ps). That leaves 50.5 ps
+under the 650 ps limit for a later change.
 
 Skew across the hierarchy is the latest less the earliest late arrival over
 the flops of both levels. The spine and a slice share only the tree up to the
@@ -1294,10 +1311,12 @@ the inputs against the estimated arrival, and the least window on ``fs_rd_data``
 Barring HB3 and HB4 and taking SLVT port hold cells gave 14.8 ps, and taking surplus hold cells out
 in the ECO 19.2 ps, against 21.2 ps for the same flow without them. The windows of one flow move by
 several ps from build to build: three builds with the budget model gave 12.7 to 23.8 ps at the least,
-where release-4 gave 13.2 ps on the same extraction. What the design does set is the reference: the ECO
-aims the spine's balance at the gap that sign-off's extraction reads (see above), so flat timing
-and the top count the port budgets from nearly the same edge, and a few ps of move between them no
-longer come on top of a window this narrow.
+where release-4 gave 13.2 ps on the same extraction. The window therefore stays narrow, and what
+decides flat timing is the reference: flat timing counts the top's port budgets from the mean over
+both levels, which the balance between the spine and the slices moves. The ECO aims that balance at
+the gap that sign-off's extraction reads (see above), but in release-5 sign-off read it 6.4 ps at
+SS and 4.5 ps at FF with the spine late, the top signed ``fs_rd_data`` off at +0.70 ps of setup and
++3.49 ps of hold, and flat timing read +4.43 ps of setup and -0.32 ps of hold, an open item.
 
 Protocol models
 ---------------

@@ -24,31 +24,34 @@ The first fast model took ``fsl_fetch_tile``'s SS bound, because the constraints
 child interpreter that read ``SLICE_CORNER`` before it was set there. The model now sets the corner
 inside that interpreter, and the fast model holds the tile to 35 ps.
 
-Budget-1 and budget-2 differ upstream of the tree: budget-2 ran the same flow at 8 threads, which
-places the top differently. Both keep every group within its share and past its bound with at
-least the 20 ps margin that the budgets were derived with (hand-off timing sessions, flow's
-extraction, top with the real views).
+Budget-1 is the top on the first model. A review then found that the model counted from the
+slice's late mean over the late derate (235.6 ps at SS) rather than the mean midway between early
+and late (227.9 ps), and that its output rows did not follow the load that the top puts on a slice
+output (review L1 and L2). Release-5 is the top on the corrected model. Budget-4 takes budget-1's
+placement, which the first model's placement repair made, and runs the corrected flow from the tree
+on, so it differs from release-5 upstream of the tree. The thread count did not serve for that:
+budget-2 ran budget-1's flow at 8 threads and came out with budget-1's placement and tree, and
+budget-3 ran release-5's flow at 8 threads and came out with release-5's final layout, bit for bit;
+budget-2 differs from budget-1 only in its ECO, which has the hold mend's fix. On the corrected model
+both builds keep every group within its share and past its bound (hand-off timing sessions, flow's
+extraction, top with the real views; release-5's from its hand-off report).
 
 ================================  ========================  ========================  ========================
-least margin over the groups      release-4                 budget-1                  budget-2
+least margin over the groups      release-4                 release-5                 budget-4
 ================================  ========================  ========================  ========================
-setup share (group, placement)    -5.3 fsl_rd_data MX       +24.2 fsl_rd_data MX      +40.2 fsl_rd_data MX
-``fsl_rd_data`` in MX             510.3 ps                  480.8 ps                  464.8 ps
-hold bound (group, corner)        +4.8 ing_data FF          +20.1 fsl_fetch_tile FF   +26.8 ing_data FF
-``ing_data`` hold side, FF        4.8 ps                    30.0 ps                   26.8 ps
+setup share at SS (group)         -5.3 fsl_rd_data MX       +33.0 fsl_rd_data MX      +22.8 rfr_data
+``fsl_rd_data`` in MX             510.3 ps                  472.0 ps                  437.1 ps
+hold bound, inputs                +4.8 ing_data FF          +25.4 ing_param FF        +26.8 ing_param FF
+hold bound, outputs               +3.1 ing_ready FF         +32.8 fsl_fetch_tile FF   +9.8 fsl_fetch_tile FF
 over the share or bound           1                         0                         0
 ================================  ========================  ========================  ========================
 
-A review of the model then found that it counted from the slice's late mean over the late derate
-(235.6 ps at SS) rather than the mean midway between early and late (227.9 ps), and that its output
-rows did not follow the load that the top puts on a slice output (review L1 and L2). Budget-3, at
-8 threads, is the top on the corrected model: least setup margin +33.0 ps (``fsl_rd_data`` in MX,
-472.0 ps), least hold margin +25.4 ps (``ing_param`` at FF), none over. Release-5 is the same flow
-at 4 threads.
+Budget-1 and budget-2, on the first model, kept 24.2 and 40.2 ps of share and 20.1 and 26.8 ps past a
+bound. At FF every spine side keeps more than 170 ps of its share.
 
-The flow's final setup reads the model, so it includes the budgets: +7.33 ps in budget-1 and
-+14.32 ps in budget-2. Top hold cells came to 5.52% of cell area in budget-1 against 4.42% in
-release-4, since the inputs now keep their hold margin past the mean edge. On release-4's figures
+The flow's final setup reads the model, so it includes the budgets: +7.33 ps in budget-1, +0.66 ps
+in release-5 and +9.78 ps in budget-4. Top hold cells came to 5.52%, 5.84% and 5.61% of cell area
+against 4.42% in release-4, since the inputs now keep their hold margin past the mean edge. On release-4's figures
 the hand-off report now fails::
 
     timing_report FAIL  1 over the share or the bound, or untimed: fsl_rd_data setup in MX (margin -5.3 ps)
@@ -88,21 +91,24 @@ run             fs_rd_data   fs_rd_data   fs_rd_tag    fs_rd_valid  fs_wr_ready 
 release-4       13.2         31.9         21.3         15.2         14.3         17.9
 budget-1        21.2         35.7         32.1         42.2         13.4         19.6
 budget-2        23.8         36.4         33.8         35.4         19.4         35.2
-budget-3        12.7         28.4         19.2         17.9         15.8         20.9
+release-5       12.7         28.4         19.2         17.9         15.8         20.9
+budget-4        19.8         34.8         29.0         33.1         21.8         23.5
 strip-3         6.7          25.5         11.0         22.8         7.8          10.5
 holdcells-1     14.8         30.9         20.3         28.1         11.1         19.7
 trim-1          19.2         34.8         30.4         40.9         12.6         18.7
 ==============  ===========  ===========  ===========  ===========  ===========  ===========
 
-The windows of one flow change by several ps between builds (budget-1 to budget-3 on the same
-design: 12.7 to 23.8 ps at the least), and none of the three changes widened them beyond that. What stays is what the ECO can set: its balance now aims at the gap that
-sign-off's extraction reads, so that flat timing and the top count the port budgets from nearly the
-same reference. Budget-1's ECO expected -1.4 ps at SS and +1.7 ps at FF at sign-off, budget-2's
--1.2 and +1.9 ps, where release-4 read -2.7 and -4.0 ps.
+The windows of one flow change by several ps between builds (budget-1, budget-2, budget-4 and
+release-5: 12.7 to 23.8 ps at the least), and none of the three changes widened them beyond that.
+What the ECO can set is the reference that flat timing counts from, through the balance. Its pick
+now aims at the gap that sign-off's extraction reads, by the offset that release-4 showed. Budget-1's
+ECO expected -1.4 ps at SS and +1.7 ps at FF at sign-off, release-5's +0.5 and -1.5 ps, but
+release-5's sign-off read +6.4 and +4.5 ps (``release-5.rst``): the offset changed sign between the
+two releases, and the aim moved the gap the wrong way.
 
 Not checked
 -----------
 
-None of these runs went through sign-off; their figures are the flow's and the hand-off
+Only release-5 went through sign-off; the other runs' figures are the flow's and the hand-off
 sessions'. The windows are on the flow's extraction, which reads setup up to 6.5 ps worse and hold
 up to 2 ps better than sign-off's. The code of the three attempts is not in the repository.

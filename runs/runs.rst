@@ -1080,7 +1080,7 @@ this table.
      - 146,479 design
    * - budget-2
      - tbu
-     - working tree as ``c98cdb9``, as budget-1 at 8 threads, so placed differently
+     - working tree as ``c98cdb9`` at 8 threads: budget-1's placement and tree (the thread count changed neither), the ECO with the hold mend's fix
      - GDS
      - +14.32 flow
      - 0 flow
@@ -1091,7 +1091,7 @@ this table.
      - 146,488 design
    * - budget-3
      - tbu
-     - ``bd01f7d`` flow at 8 threads, the budget model counting from the slice's middle mean and following the load on outputs
+     - ``bd01f7d`` flow at 8 threads, the budget model counting from the slice's middle mean and following the load on outputs; its final layout is release-5's, bit for bit
      - GDS
      - +0.66 flow (budget model)
      - 0 flow
@@ -1100,6 +1100,39 @@ this table.
      - 0 router
      - hold cells 5.84%
      - 146,518 design
+   * - budget-4
+     - tbu
+     - ``d830cb0`` flow from the tree on budget-1's placement, which the first model made, so it differs from release-5 upstream of the tree
+     - GDS
+     - +9.78 flow (budget model)
+     - 0 flow
+     - +6.80 flow
+     - left to the router
+     - 0 router
+     - hold cells 5.61%
+     - 146,563 design
+   * - release-5
+     - tbu_slice
+     - ``bd01f7d``, make signoff on a clean checkout
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - -18.37 flow final (``lvl_data`` outputs in the router's timer), +5.5 sign-off
+     - 0 sign-off
+     - +2.4 sign-off
+     - 
+     - 0 router
+     - 58,542 (synthesis)
+     - 10,043
+   * - release-5
+     - tbu
+     - ``bd01f7d``, make signoff on a clean checkout, views of release-5's slice
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - +0.66 flow (budget model), +0.70 sign-off, +4.43 flat (sign-off's wires)
+     - 0 flow, 0 sign-off
+     - +3.49 sign-off, -0.32 flat
+     - 
+     - 0 router
+     - 61,991 spine (synthesis); hold cells 5.84%; balance +6.4 / +4.5 ps
+     - 15,571
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -1110,5 +1143,5 @@ top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
 (the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
 ``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
 sign-off run), ``top-route-5.rst`` (the grid drawn again for the slices'
-current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``clock-balance.rst`` (the spine's tree against the slices', and the slice budgets derived from it), ``release-4.rst`` (the closing run of release 1.3), ``budget-model.rst`` (the top repaired against the slice's budgets, and the frame-store input windows), ``dontuse.rst`` (don't-use cells in the final
+current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``clock-balance.rst`` (the spine's tree against the slices', and the slice budgets derived from it), ``release-4.rst`` (the closing run of release 1.3), ``budget-model.rst`` (the top repaired against the slice's budgets, and the frame-store input windows), ``release-5.rst`` (the closing run of release 1.4), ``dontuse.rst`` (don't-use cells in the final
 layouts), ``mutants.rst`` (surviving mutants).
