@@ -17,15 +17,16 @@ levels in one `make signoff` from a clean checkout (run release-5, record in
 recorded figures and the list of open items. Against release 1.3 (run
 release-4, commit `dd0b348`) the top's stages, ECO and final report repair
 against a budget model of the slice, the slice's view with every port arc made
-at least as hard as the slice's port budgets, so no build can leave a spine
-side over its share while the crossing happens to meet (`runs/budget-model.rst`).
+at least as hard as the slice's port budgets, so the repairs keep each spine
+side within its share and past its hold bound, not only within what the slice
+as built happens to leave (`runs/budget-model.rst`).
 The hand-off timing report holds each corner to its own bounds, checks the
 setup shares at SS and FF, fails on any row that is over, and names the commit
 that `make signoff` built from. The ECO aims its clock-balance pick at the gap
 that sign-off's extraction reads, by an offset measured in release-4.
 
-Both levels are signed off: SIGNOFF PASS for the slice and for the top in that
-run. Every slice port group now lies within its share and past its hold bound
+The run gave SIGNOFF PASS for the slice and for the top, but two of the
+project's own checks fail, so the design is not signed off. Every slice port group now lies within its share and past its hold bound
 in the hand-off report, so the slice budgets hold in all four placements, and
 flat setup passes (+4.4 ps, where release 1.3 missed by 1.6 ps). **Two project
 checks are open.** Flat hold misses by 0.32 ps at FF on `fs_rd_data[510]`,
