@@ -156,3 +156,10 @@ design commit, had failed on the slice's flow slack before the open items
 listed it.
 The same on ``5b8ee18``, which adds the slice's floorplan rebuild rule, passed
 in 12.8 minutes.
+
+``.ci/run`` on a fresh clone of ``4fbaccc`` (release 1.4), with an empty home
+folder and no environment beyond ``PATH``, passed in 15.5 minutes on an idle
+machine. A run on ``fdc4cc4`` beside the slice's sign-off run of release-5
+had passed in 18.2 minutes. The top's flow now also writes the slice's budget
+models and repairs against them, and its flow slack passed (+0.66 ps at SS
+after the ECO).
