@@ -7,9 +7,14 @@ design = "designs/tbu.json"
 # 20 minutes a mode, so every tool gets three times its usual time.
 patience = 3
 
+# The routed layout that the checks read. The last ECO round reads sign-off's extraction of the
+# routed top before finishing (-D layout=build/tbu/5_route, with --only parasitics).
+[vars]
+layout = "build/tbu/6_final"
+
 [files]
 synth = "build/tbu/1_2_yosys.v"
-def = "build/tbu/6_final.def"
+def = "$layout.def"
 gds = "build/tbu/6_final.gds"
 
 # Bus inputs that the register bridge has no use for

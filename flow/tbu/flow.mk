@@ -164,10 +164,6 @@ TOP_ECO_SLEW_MARGIN ?= 5
 TOP_ECO_TRIM_HOLD_MARGIN ?= 10
 # Hold uncertainty added at the slices' clock pins while the ECO repairs (ps), as in backend.mk
 TOP_SLICE_HOLD_MARGIN ?= 10
-# Gap between the spine's mean and the slices' (spine less slices, ps) that this view reads above
-# sign-off's extraction of the final layout, per corner: +0.9 and +0.1 ps in the ECO against -2.7
-# and -4.0 ps at sign-off in run release-4 (eco_balance.tcl)
-TOP_ECO_BALANCE_OFFSET ?= slow 3.6 fast 4.1
 # Delay cells for the hold ends that the repairs left (eco.tcl), the fastest first
 TOP_ECO_MEND_CELLS = BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 
@@ -179,13 +175,66 @@ eco-top: route-top
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	  ECO_TRIM_HOLD_MARGIN=$(TOP_ECO_TRIM_HOLD_MARGIN) CLOCK_TRIM_CELLS="$(TOP_CLOCK_TRIM_CELLS)" \
 	  ECO_MEND_CELLS="$(TOP_ECO_MEND_CELLS)" TOP_SLICE_HOLD_MARGIN=$(TOP_SLICE_HOLD_MARGIN) \
-	  ECO_BALANCE_OFFSET="$(TOP_ECO_BALANCE_OFFSET)" \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  $(PNR_CMD) flow/tbu/eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1
 	test -f $(TOP_DIR)/reports/5_eco_drc.rpt && test ! -s $(TOP_DIR)/reports/5_eco_drc.rpt
 	$(call TOP_TO_DEF,5_route)
 
-final-top: eco-top
+# Last ECO round on sign-off's extraction of both levels (eco_final.tcl)
+# Sign-off's extraction reads the spine's mean some ps away from the flow's, so the clock trims and
+# the frame-store input windows are set on sign-off's own parasitics of the routed top, with the
+# slices' own mean arrivals on sign-off's parasitics of the routed slice.
+SIGNOFF ?= signoff
+EXTRACTION_JOBS ?= 6
+SLICE_EXTRACTION ?= $(SLICE_DIR)/extraction
+TOP_EXTRACTION ?= $(TOP_DIR)/extraction
+# Cells that a frame-store input's delay cells and port buffer may take, and the narrower side of
+# a window under which the round sets them (ps, Frame-store input windows in the specification)
+TOP_WINDOW_DELAY_CELLS = $(foreach flavour,L SL,BUFx2_ASAP7_75t_$(flavour) HB1xp67_ASAP7_75t_$(flavour) \
+  HB2xp67_ASAP7_75t_$(flavour) HB3xp67_ASAP7_75t_$(flavour) HB4xp67_ASAP7_75t_$(flavour))
+TOP_WINDOW_PORT_CELLS = $(foreach flavour,L SL,BUFx2_ASAP7_75t_$(flavour) BUFx3_ASAP7_75t_$(flavour) BUFx4f_ASAP7_75t_$(flavour))
+TOP_WINDOW_MARGIN ?= 8
+# Least narrowing of the larger balance gap for which the second round changes the trims (ps)
+TOP_BALANCE_GAIN ?= 1.0
+
+slice_clock_run = FLOW_HOME=$(FLOW_HOME) SLICE_DIR=$(SLICE_DIR) VIEW_SDC=$(SLICE_VIEWS)/tbu_slice_views.sdc VIEW_CORNER=$(1) \
+  VIEW_LIBS="$(call slice_corner_libs,$(2))" CLOCK_SPEF=$(SLICE_EXTRACTION)/signoff/parasitics/$(2).spef \
+  CLOCK_FILE=$(SLICE_EXTRACTION)/tbu_slice_$(1).clock $(PNR_CMD) flow/tbu/slice_clock.tcl > $(SLICE_EXTRACTION)/$(1).log 2>&1
+
+$(SLICE_EXTRACTION)/tbu_slice_slow.clock: $(SLICE_DIR)/6_final.def $(SLICE_VIEWS)/tbu_slice.lef flow/tbu/slice_clock.tcl \
+  flow/tbu_slice/clock_mean.tcl
+	rm -rf $(SLICE_EXTRACTION)
+	mkdir -p $(SLICE_EXTRACTION)
+	$(SIGNOFF) run signoff/tbu_slice.toml --only parasitics -j $(EXTRACTION_JOBS) --out $(SLICE_EXTRACTION)/signoff \
+	  > $(SLICE_EXTRACTION)/signoff.log 2>&1 || { tail -3 $(SLICE_EXTRACTION)/signoff.log; exit 1; }
+	$(call slice_clock_run,fast,FF)
+	$(call slice_clock_run,slow,SS)
+
+# Each round reads sign-off's extraction of the routed top as it stands. The second round reads the
+# first one's routes and picks the trims again.
+top_extraction = rm -rf $(TOP_EXTRACTION)/$(1) && mkdir -p $(TOP_EXTRACTION) && \
+  $(SIGNOFF) run signoff/tbu.toml --only parasitics -D layout=$(TOP_DIR)/5_route -j $(EXTRACTION_JOBS) \
+  --out $(TOP_EXTRACTION)/$(1) > $(TOP_EXTRACTION)/$(1).log 2>&1 || { tail -3 $(TOP_EXTRACTION)/$(1).log; exit 1; }
+eco_final_run = TOP_DIR=$(TOP_DIR) TOP_SDC=constraints/tbu_func.sdc FLOW_HOME=$(FLOW_HOME) REPORTS_DIR=$(TOP_DIR)/reports \
+  SLICE_VIEWS=$(SLICE_VIEWS) ECO_SLOW_LIBS="$(TOP_SYNTH_LIBS)" ECO_FAST_LIBS="$(call top_cell_libs,FF) $(SLICE_VIEWS)/tbu_slice_fast.lib" \
+  EXTRACTION_DIR=$(TOP_EXTRACTION)/$(1)/parasitics BALANCE_CLOCK_DIR=$(SLICE_EXTRACTION) ECO_FINAL_ROUND=$(1) \
+  ECO_FINAL_STEPS="$(2)" ECO_BALANCE_GAIN=$(TOP_BALANCE_GAIN) CLOCK_TRIM_CELLS="$(TOP_CLOCK_TRIM_CELLS)" \
+  FILL_CELLS="$(TOP_FILL_CELLS)" DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_WINDOW_DELAY_CELLS="$(TOP_WINDOW_DELAY_CELLS)" \
+  ECO_WINDOW_PORT_CELLS="$(TOP_WINDOW_PORT_CELLS)" ECO_WINDOW_MARGIN=$(TOP_WINDOW_MARGIN) \
+  $(PNR_CMD) flow/tbu/eco_final.tcl > $(TOP_DIR)/logs/5_5_eco_final_$(1).log 2>&1
+
+.PHONY: eco-final-top
+eco-final-top: NUM_CORES = $(TOP_THREADS)
+eco-final-top: eco-top $(SLICE_EXTRACTION)/tbu_slice_slow.clock
+	cp $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route_before_final_eco.odb
+	$(call top_extraction,1)
+	$(call eco_final_run,1,trims windows)
+	$(call TOP_TO_DEF,5_route)
+	$(call top_extraction,2)
+	$(call eco_final_run,2,trims)
+	$(call TOP_TO_DEF,5_route)
+
+final-top: eco-final-top
 	rm -f $(TOP_DIR)/6_*
 	$(TOP_STAGES) finish
 
