@@ -73,6 +73,42 @@ foreach slice $slices {
   group ${check}_run_state_out_$index -through [get_pins $slice/run_out*]
 }
 
+# Frame-store input windows
+# The least and the median over the ports of each group, each port's slack being that of its worst
+# path. A port with no timed path fails.
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  if {$count % 2} {
+    return [lindex $sorted [expr {$count / 2}]]
+  }
+  expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}
+}
+
+set store_data [get_ports {fs_rd_data[*]}]
+set store_other [delete_from_list [get_ports fs_* -filter "direction == input"] $store_data]
+foreach {name ports} [list fs_rd_data $store_data fs_other_inputs $store_other] {
+  if {[llength $ports] == 0} {
+    puts [format "%-24s FAIL  no ports" ${check}_window_$name]
+    incr failures
+    continue
+  }
+  set values {}
+  foreach port $ports {
+    set slack [get_property $port slack_$delay]
+    if {$slack eq "" || abs($slack) > 1e20} {
+      puts [format "%-24s FAIL  no timed path from %s" ${check}_window_$name [get_full_name $port]]
+      incr failures
+      continue
+    }
+    lappend values $slack
+  }
+  if {[llength $values] > 0} {
+    puts [format "%-30s %9.2f ps  least, median %.2f ps over %d ports" ${check}_window_$name \
+      [tcl::mathfunc::min {*}$values] [median $values] [llength $values]]
+  }
+}
+
 # Paths
 set paths $::env(FLAT_PATHS)
 close [open $paths w]
