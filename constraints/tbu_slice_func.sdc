@@ -27,7 +27,7 @@ set_load 4.0 [all_outputs]
 # Input load
 # Each input drives a buffer beside its pin. The spine's drivers see the pin's load, which is part
 # of the crossing, and a repair that had taken the buffers of some ing_param pins away left up to
-# 13.6 fF of wire on them, which took 42 ps of the spine's share.
+# 15.7 fF of wire on them in run slice-10, which took 42 ps of the spine's share.
 set_max_capacitance 5 [all_inputs -no_clocks]
 
 # Port budgets
@@ -63,9 +63,10 @@ set_output_delay {*}$outside -max 485 [get_ports {fsl_wr_data[*]}]
 set_output_delay {*}$outside -max 465 [get_ports {fsl_wr_tile[*] fsl_wr_last}]
 set_input_delay {*}$outside -max 440 [get_ports fsl_landed]
 
-# The row registers change no earlier than 78.8 ps after the mean edge at FF, and later at the
-# other corners. The minimum delay keeps 20 ps of that for a rebuilt top, rounded down. With 0 the
-# rows took about 65 ps of hold cells, which cost them their setup share at SS.
+# The row registers change no earlier than 83.9 ps after the mean edge at FF in run balance-3
+# (78.8 ps on release-2's top in run slice-6), and later at the other corners. The minimum delay
+# keeps 20 ps of the smaller figure for a rebuilt top, rounded down. With 0 the rows took about
+# 65 ps of hold cells, which cost them their setup share at SS.
 set_input_delay {*}$outside -min 55 [get_ports {fsl_rd_data[*]}]
 
 # The fetch stage of the R180 slice stands at its pins and is clocked after that slice's mean

@@ -27,7 +27,7 @@ set_load 4.0 [all_outputs]
 # Input load
 # Each input drives a buffer beside its pin. The spine's drivers see the pin's load, which is part
 # of the crossing, and a repair that had taken the buffers of some ing_param pins away left up to
-# 13.6 fF of wire on them, which took 42 ps of the spine's share.
+# 15.7 fF of wire on them in run slice-10, which took 42 ps of the spine's share.
 set_max_capacitance 5 [all_inputs -no_clocks]
 
 # Port budgets
