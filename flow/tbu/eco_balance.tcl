@@ -47,14 +47,20 @@ foreach trim [list $slice_trim $spine_trim] {
 }
 set gaps [routed_gaps $balance_spine_pins $balance_taps $balance_figures $balance_tables $balance_scenes before]
 
-# The trims aim at no gap, the middle of the band, at both corners together. A caller may ask
-# for a least gain (balance_min_gain, ps) on the larger gap before the present cells change.
+# The trims aim at no gap, the middle of the band, at both corners together. A caller may keep the
+# present cells while the larger gap lies within balance_band, or while the pick would narrow it by
+# less than balance_min_gain (ps).
 set best [best_trims $gaps $slice_trim $spine_trim $::env(CLOCK_TRIM_CELLS) $balance_scenes]
 lassign $best worst slice_master spine_master
 set present [tcl::mathfunc::max {*}[lmap scene $balance_scenes {expr {abs([dict get $gaps $scene])}}]]
-if {[info exists balance_min_gain] && $present - $worst < $balance_min_gain} {
-  puts [format "%s: balance, the best pair (%s, %s) would leave %.1f ps against %.1f ps now, under the gain asked" \
-    $balance_prefix $slice_master $spine_master $worst $present]
+foreach name {balance_band balance_min_gain} {
+  if {![info exists $name]} {
+    set $name 0.0
+  }
+}
+if {$present <= $balance_band || $present - $worst < $balance_min_gain} {
+  puts [format "%s: balance, the best pair (%s, %s) would leave %.1f ps against %.1f ps now, kept (band %.1f ps, gain %.1f ps)" \
+    $balance_prefix $slice_master $spine_master $worst $present $balance_band $balance_min_gain]
   set slice_master [[$slice_trim getMaster] getName]
   set spine_master [[$spine_trim getMaster] getName]
 }

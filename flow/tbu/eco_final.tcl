@@ -4,8 +4,9 @@
 # the flow's extraction (run release-5). This round reads sign-off's parasitics of the routed top,
 # picks the two clock trims again, shares each frame-store input's window out between setup and
 # hold, and routes only the nets on the cells that it changed. ECO_FINAL_STEPS names what it does:
-# "trims windows" in the first round, "trims" in the second, which reads the first round's routes
-# on sign-off's extraction again, and nothing for a report of the balance and the windows.
+# "trims windows" in the first two rounds, the second of which reads the first one's routes on
+# sign-off's extraction again and changes less, and nothing for a report of the balance and the
+# windows.
 set top_dir $::env(TOP_DIR)
 set steps $::env(ECO_FINAL_STEPS)
 set round $::env(ECO_FINAL_ROUND)
@@ -108,27 +109,26 @@ global_route -start_incremental
 foreach name {htree_trim spine_trim} {
   [$block findInst $name] setPlacementStatus PLACED
 }
-# In the second round the trims change only where that narrows the larger gap by
-# ECO_BALANCE_GAIN, since each change routes the trims' nets again, and that alone moved the gap
-# by up to 2 ps in the first round on release-5's layout.
+# In the second round the trims change only where the larger gap lies outside ECO_BALANCE_BAND and
+# the pick narrows it by ECO_BALANCE_GAIN, since each change routes the trims' nets again, and that
+# alone moved the gap by up to 2 ps in the first round on release-5's layout. The band is the limit
+# less that 2 ps.
 set balance_prefix $label
-set balance_min_gain [expr {"windows" in $steps ? 0.0 : $::env(ECO_BALANCE_GAIN)}]
+if {$round > 1} {
+  set balance_band $::env(ECO_BALANCE_BAND)
+  set balance_min_gain $::env(ECO_BALANCE_GAIN)
+}
 source flow/tbu/eco_balance.tcl
 report_windows "$label after the trims" $window_groups
-
-if {"windows" ni $steps} {
-  if {[unchanged $slice_trim $masters_before] && [unchanged $spine_trim $masters_before]} {
-    puts "$label: the trims stay, nothing to route"
-    exit
-  }
-}
 
 # Each input bit passes its port buffer and the buffers and delay cells that the repairs put after
 # it. The port buffer and the delay cells take, one at a time and over two passes, whichever cell
 # of their kind gives the port's narrower side the most: delay cells the fastest buffer or a hold
 # buffer, the port buffer a buffer of another drive, each in either flavour, since the SLVT ones
 # fill the steps between the LVT ones. Only bits whose narrower side lies under ECO_WINDOW_MARGIN
-# are touched, and a cell changes only for a gain of 0.1 ps or more.
+# are touched, and a cell changes only for a gain of 0.1 ps or more. The second round takes a lower
+# margin, the 4.5 ps that each bit must keep at sign-off and the 1.5 ps by which this view can read
+# it better, so that it touches only bits that the first round's route left short.
 set delay_cells $::env(ECO_WINDOW_DELAY_CELLS)
 set port_cells $::env(ECO_WINDOW_PORT_CELLS)
 
@@ -163,12 +163,7 @@ proc window_score {port} {
 set window_margin $::env(ECO_WINDOW_MARGIN)
 set centred 0
 set changed 0
-if {"windows" ni $steps} {
-  set window_groups_edit {}
-} else {
-  set window_groups_edit $window_groups
-}
-foreach {group ports} $window_groups_edit {
+foreach {group ports} $window_groups {
   foreach port $ports {
     if {[window_score $port] >= $window_margin} continue
     set cells [window_cells $block $port $delay_cells $port_cells]
@@ -213,6 +208,11 @@ report_windows "$label after the windows" $window_groups
 report_worst_slack -max
 report_worst_slack -min
 
+if {$changed == 0 && [unchanged $slice_trim $masters_before] && [unchanged $spine_trim $masters_before]} {
+  puts "$label: nothing changed, nothing to route"
+  exit
+}
+
 set drc_report 5_eco_final_${round}_drc.rpt
 place_and_route_changes $block $masters_before "final $round" $drc_report
 if {![file exists $::env(REPORTS_DIR)/$drc_report] || [file size $::env(REPORTS_DIR)/$drc_report] > 0} {
@@ -223,3 +223,4 @@ foreach name {htree_trim spine_trim} {
   [$block findInst $name] setPlacementStatus FIRM
 }
 write_db $top_dir/5_route.odb
+close [open $top_dir/eco_final_$round.routed w]

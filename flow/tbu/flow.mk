@@ -189,12 +189,16 @@ EXTRACTION_JOBS ?= 6
 SLICE_EXTRACTION ?= $(SLICE_DIR)/extraction
 TOP_EXTRACTION ?= $(TOP_DIR)/extraction
 # Cells that a frame-store input's delay cells and port buffer may take, and the narrower side of
-# a window under which the round sets them (ps, Frame-store input windows in the specification)
+# a window under which the first and the second round set them (ps, Frame-store input windows in
+# the specification)
 TOP_WINDOW_DELAY_CELLS = $(foreach flavour,L SL,BUFx2_ASAP7_75t_$(flavour) HB1xp67_ASAP7_75t_$(flavour) \
   HB2xp67_ASAP7_75t_$(flavour) HB3xp67_ASAP7_75t_$(flavour) HB4xp67_ASAP7_75t_$(flavour))
 TOP_WINDOW_PORT_CELLS = $(foreach flavour,L SL,BUFx2_ASAP7_75t_$(flavour) BUFx3_ASAP7_75t_$(flavour) BUFx4f_ASAP7_75t_$(flavour))
 TOP_WINDOW_MARGIN ?= 8
-# Least narrowing of the larger balance gap for which the second round changes the trims (ps)
+TOP_WINDOW_RECHECK ?= 6
+# The second round keeps the trims while the larger balance gap lies within the band, or while a
+# change would narrow it by less than the gain (ps)
+TOP_BALANCE_BAND ?= 3.0
 TOP_BALANCE_GAIN ?= 1.0
 
 slice_clock_run = FLOW_HOME=$(FLOW_HOME) SLICE_DIR=$(SLICE_DIR) VIEW_SDC=$(SLICE_VIEWS)/tbu_slice_views.sdc VIEW_CORNER=$(1) \
@@ -211,28 +215,32 @@ $(SLICE_EXTRACTION)/tbu_slice_slow.clock: $(SLICE_DIR)/6_final.def $(SLICE_VIEWS
 	$(call slice_clock_run,slow,SS)
 
 # Each round reads sign-off's extraction of the routed top as it stands. The second round reads the
-# first one's routes and picks the trims again.
+# first one's routes, and where it changes anything a third extraction reads the result, which
+# the log then gives.
 top_extraction = rm -rf $(TOP_EXTRACTION)/$(1) && mkdir -p $(TOP_EXTRACTION) && \
   $(SIGNOFF) run signoff/tbu.toml --only parasitics -D layout=$(TOP_DIR)/5_route -j $(EXTRACTION_JOBS) \
   --out $(TOP_EXTRACTION)/$(1) > $(TOP_EXTRACTION)/$(1).log 2>&1 || { tail -3 $(TOP_EXTRACTION)/$(1).log; exit 1; }
 eco_final_run = TOP_DIR=$(TOP_DIR) TOP_SDC=constraints/tbu_func.sdc FLOW_HOME=$(FLOW_HOME) REPORTS_DIR=$(TOP_DIR)/reports \
   SLICE_VIEWS=$(SLICE_VIEWS) ECO_SLOW_LIBS="$(TOP_SYNTH_LIBS)" ECO_FAST_LIBS="$(call top_cell_libs,FF) $(SLICE_VIEWS)/tbu_slice_fast.lib" \
   EXTRACTION_DIR=$(TOP_EXTRACTION)/$(1)/parasitics BALANCE_CLOCK_DIR=$(SLICE_EXTRACTION) ECO_FINAL_ROUND=$(1) \
-  ECO_FINAL_STEPS="$(2)" ECO_BALANCE_GAIN=$(TOP_BALANCE_GAIN) CLOCK_TRIM_CELLS="$(TOP_CLOCK_TRIM_CELLS)" \
-  FILL_CELLS="$(TOP_FILL_CELLS)" DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_WINDOW_DELAY_CELLS="$(TOP_WINDOW_DELAY_CELLS)" \
-  ECO_WINDOW_PORT_CELLS="$(TOP_WINDOW_PORT_CELLS)" ECO_WINDOW_MARGIN=$(TOP_WINDOW_MARGIN) \
+  ECO_FINAL_STEPS="$(2)" ECO_WINDOW_MARGIN=$(3) ECO_BALANCE_BAND=$(TOP_BALANCE_BAND) ECO_BALANCE_GAIN=$(TOP_BALANCE_GAIN) \
+  CLOCK_TRIM_CELLS="$(TOP_CLOCK_TRIM_CELLS)" FILL_CELLS="$(TOP_FILL_CELLS)" DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  ECO_WINDOW_DELAY_CELLS="$(TOP_WINDOW_DELAY_CELLS)" ECO_WINDOW_PORT_CELLS="$(TOP_WINDOW_PORT_CELLS)" \
   $(PNR_CMD) flow/tbu/eco_final.tcl > $(TOP_DIR)/logs/5_5_eco_final_$(1).log 2>&1
 
 .PHONY: eco-final-top
 eco-final-top: NUM_CORES = $(TOP_THREADS)
 eco-final-top: eco-top $(SLICE_EXTRACTION)/tbu_slice_slow.clock
 	cp $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route_before_final_eco.odb
+	rm -f $(TOP_DIR)/eco_final_*.routed
 	$(call top_extraction,1)
-	$(call eco_final_run,1,trims windows)
+	$(call eco_final_run,1,trims windows,$(TOP_WINDOW_MARGIN))
 	$(call TOP_TO_DEF,5_route)
 	$(call top_extraction,2)
-	$(call eco_final_run,2,trims)
-	$(call TOP_TO_DEF,5_route)
+	$(call eco_final_run,2,trims windows,$(TOP_WINDOW_RECHECK))
+	if [ -f $(TOP_DIR)/eco_final_2.routed ]; then \
+	  $(call TOP_TO_DEF,5_route) && $(call top_extraction,3) && $(call eco_final_run,3,,0); \
+	fi
 
 final-top: eco-final-top
 	rm -f $(TOP_DIR)/6_*
