@@ -12,7 +12,8 @@ on the frame-store ports changed the block's boundary after RTL freeze, and
 that change had a review of its own as well (P1 to P6), and so did the
 clock balance by trim buffers and the minimum delays derived from it (K1 to
 K8), and the budget model that the top now repairs against, with the
-ECO's aim at sign-off's balance (L1 to L6). The table keeps
+ECO's aim at sign-off's balance (L1 to L6), and the last ECO round on
+sign-off's extraction (E1 to E5). The table keeps
 each failing case, its
 severity, what we changed (or why nothing), and the test or run that covers
 it. ``bench:NAME`` is the top bench's run ``+test=NAME`` (``tb/tbu_tb.sv``);
@@ -517,3 +518,52 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
        step picks the trims after the ECO's last route, on sign-off's
        extraction.
      - ``make clock-tree`` in ``make signoff`` (``runs/release-5.rst``)
+   * - E1
+     - (last-round review) The second round changed the trims for any gain of
+       1 ps and routed them again with nothing reading the result. At +4.2 ps
+       with a pair expecting +3.1 ps, a route that moves the gap by 2 ps, as
+       the first round's did, gives +5.1 ps, where keeping the trims passed.
+     - high
+     - The second round keeps the trims while the larger gap lies within
+       3 ps (the limit less that 2 ps), changes them otherwise only for a
+       gain of 1 ps, and where it changes anything a third extraction reads
+       the result. ``make clock-tree`` judges it in ``make signoff``.
+     - runs final-eco-1 and final-eco-2 (``runs/final-eco.rst``), release-6
+   * - E2
+     - (last-round review) The specification's 4 ps on each side of a
+       frame-store input rested on a reference move of at most 1 ps beyond
+       the gap's share, where release-5's own figures show 1.13 ps at FF
+       (3.81 ps of flat hold lost at a gap of 4.5 ps). At the 5 ps limit
+       that is 4.1 ps, so a bit with 4.0 ps fails flat.
+     - medium
+     - The specification asks 4.5 ps at the top's sign-off. The second
+       round sets again every input that it reads under 6 ps, which allows
+       for the 1.5 ps by which its view can read better than sign-off.
+     - ``make flat-timing`` (its window lines), ``runs/release-6.rst``
+   * - E3
+     - (last-round review) The specification said the slice outputs' hold
+       sides keep the repairs' 6 ps past their bounds in every build, but the
+       last round moves the spine against the slices after the last hold
+       repair: final-eco-2 moved the FF gap by 4.6 ps.
+     - medium
+     - The specification gives the margin as 6 ps less the trims' move, and
+       the hand-off report, which fails a row over its bound, gives what is
+       left in each build.
+     - hand-off timing report
+   * - E4
+     - (last-round review) Neither pass read the windows after the route of
+       the cells that it changed, and the first pass's "after" figures time
+       new cells on the old extraction.
+     - medium
+     - The second round reads the first one's route on sign-off's
+       extraction and sets again the inputs under 6 ps, and a third
+       extraction reads any change of the second. Flat timing prints the
+       least and median window slack of the frame-store inputs.
+     - round logs, ``make flat-timing``
+   * - E5
+     - (last-round review) The specification cited figures of runs that had
+       no record.
+     - low
+     - ``runs/final-eco.rst`` records final-eco-1 and final-eco-2, and
+       ``runs/release-6.rst`` the release.
+     - none (documents)

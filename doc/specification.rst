@@ -878,12 +878,20 @@ at FF, 25.2 ps against 35), every input at least 26.8 ps. ``ing_data``'s hold si
 mean edge at FF in release-4, came to 29.0 ps in release-5, so the inputs keep the 20 ps margin
 that the budgets were derived with. The outputs' hold sides keep only the repairs' own 6 ps of
 hold in hand, so they can come nearer their bounds than 20 ps, as ``fsl_fetch_tile`` did in
-budget-4.
+budget-4 (9.8 ps). That is safe, because the 20 ps margin serves a different purpose. It was put on
+the budgets when they were derived from one top and had to hold for tops not yet built, whose spine
+sides could move. Every top is now repaired to the bounds themselves through the model, and the
+hand-off's report fails a build whose hold side crosses one, so each build meets its bounds by
+construction. The repairs leave 6 ps past them, less what the last ECO round's clock trims then move
+the spine against the slices (4.6 ps at FF in run final-eco-2, where the gap went from -4.0 to
++0.6 ps), and the hand-off report gives what is left in each build. The slice meets its minimum output delays at its
+own sign-off, with its own 8 ps of hold uncertainty, so the crossing at the top keeps that
+remainder on top of both levels' own checks, and flat timing times it as built in every release.
 
 Each slice input drives at most 5 fF (``set_max_capacitance`` in the slice's constraints), a buffer
 beside its pin. The pin's load is part of the crossing, since the spine's driver sees it. A repair
 had moved the input buffers of six ``ing_param`` pins away from the pins and left up to 15.7 fF of
-wire on them, which took 42 ps of the spine's share. With the limit the largest input load is
+wire on them in run slice-10, which took 42 ps of the spine's share. With the limit the largest input load is
 2.6 fF.
 
 .. list-table:: Minimum delays against the spine side of hold in run balance-3 (ps past the slice's mean edge, worst placement)
@@ -935,7 +943,8 @@ past the mean edge the spine needs the pin held, without the 8 ps of hold uncert
 slice's own check charges. The hand-off's timing report has no TT session, so TT was not measured
 in balance-3, and ``fsl_fetch_tile`` takes the value between its SS and FF ones there.
 
-The row registers change no earlier than 83.9 ps after the mean edge, so the rows could take
+The row registers change no earlier than 83.9 ps after the mean edge at FF in run balance-3 (78.8 ps
+on release-2's top in run slice-6), so the rows could take
 60 ps. They keep 55 ps, the value that release-2's spine side gave, because the sign-off
 configuration caps the rows' minimum input delay at 58.3 ps and the lower value only asks the
 slice for more. With a minimum of 0 the rows took about 65 ps of hold cells, which cost them their
@@ -1115,19 +1124,60 @@ balance better. The placement estimate times the trunk and the H slower than
 the router builds them on M6 and M7 at double width, so the expected gap adds
 the estimate's error, which run balance-1 measured as 23.8 ps at SS and
 17.4 ps at FF (routed gap less the estimated one, with the trunk driven by a
-BUFx4f). The ECO then picks the two trims' cells again on the extracted
-wires (``flow/tbu/eco_balance.tcl``), so the balance that the release keeps
-is set from the routed layout. Only the trims' cells change there, and the
-ECO's repairs that follow time the new balance. The ECO's view reads the
-gap higher than sign-off's extraction of the final layout does, by 3.6 ps at
-SS and 4.1 ps at FF in release-4 (ECO +0.9 and +0.1 ps, sign-off -2.7 and
--4.0 ps), so the pick aims at that offset (``TOP_ECO_BALANCE_OFFSET``).
-In release-5 the offset went the other way: the ECO expected +0.5 ps at SS
-and -1.5 ps at FF, and sign-off read +6.4 and +4.5 ps, 2.3 and 1.9 ps above
-the ECO's own view, so the aim moved the gap about 6 ps the wrong way and
-the SS gap misses the 5 ps limit. The ECO's later repairs and routes also
-move the clock after the pick. Picking the trims after the ECO's last route,
-on sign-off's extraction, is the next step (open item).
+BUFx4f). The ECO then picks the two trims' cells again on its extracted wires
+(``flow/tbu/eco_balance.tcl``), aiming at no gap, so that its repairs time a
+balance near the final one.
+
+That pick does not decide the release's balance, for two reasons that
+release-4 and release-5 showed. Sign-off extracts the layout on its own and
+reads the clock several ps away from the flow's extraction (see `Timing in
+the flow against sign-off`_), and the ECO's later rounds route hundreds of
+nets again after the pick. Release-4's ECO left +0.9 and +0.1 ps where
+sign-off read -2.7 and -4.0 ps. Release-5 aimed the pick at that offset, and
+sign-off read +6.4 and +4.5 ps, 2.3 and 1.9 ps above the ECO's own view, so
+the aim moved the gap the wrong way and missed the limit at SS.
+
+The balance is therefore picked last, where it is measured. The last ECO
+round (``flow/tbu/eco_final.tcl``, ``make eco-final-top``) runs sign-off's
+extraction of the routed top (``signoff run --only parasitics`` on the ECO's
+DEF) and reads its SPEF at each corner. Each slice's own mean comes from
+sign-off's extraction of the routed slice, which reads it 1.7 ps earlier at
+SS and 0.4 ps earlier at FF than the view's session on the flow's extraction.
+The round picks the trims again, aiming at no gap at both corners together,
+and routes only the trims' nets and those of the frame-store cells that it
+changes (see `Frame-store input windows`_). A second round reads sign-off's
+extraction of that route. It keeps the trims while the larger gap lies within
+3 ps, the limit less the 2 ps by which the first round's route moved the gap
+on release-5's layout, and otherwise changes them only where that narrows the
+larger gap by at least 1 ps. Where it changes anything, a third extraction
+reads the result, which the stage's log gives, and ``make clock-tree`` in
+``make signoff`` judges it.
+
+On release-5's layout (run final-eco-1) the round's view read +6.5 and
++4.6 ps before the pick, where the flat report on the same wires read +6.4
+and +4.5 ps, so the view and the report agree within 0.1 ps. It expected
++1.5 and +1.2 ps after the pick, and the flat report read +3.0 and +3.2 ps
+once the trims' nets were routed: the spine trim went from a BUFx5 to a
+BUFx4f, and its net of about 30 fF, routed again, came out 1.6 ps slower at
+SS and 2.0 ps at FF. In the second round the best pair would have left
+2.4 ps against 3.2 ps, less than the 1 ps of gain asked, so it kept the
+trims.
+
+The gaps at SS and FF move together but not by the same amount, so the pick
+cannot set both to zero. Where the two gaps differ by d ps for every pair of
+cells, the best pick leaves d/2 at both, and the band leaves 5 - d/2 ps for
+the route after the pick. Sign-off's extraction put d at 1.9 ps in release-5
+and 0.2 ps after the last round on release-5's layout, so the route's 2 ps
+fits the band with room.
+
+In release-6 the gap stood at +2.6 ps (SS) and +1.7 ps (FF) on sign-off's
+extraction before the last round, already within the band, since the ECO's
+own pick now aims at no gap. The first round took the same trims as
+final-eco-1 and expected +1.4 and +1.1 ps, the route moved the gap to +2.8 and
++2.8 ps, and the second round kept the trims. ``make clock-tree`` read +2.6
+and +2.8 ps (``runs/release-6.rst``). The first round has no band, since the
+ECO's pick on the flow's extraction can leave the gap anywhere, and here it
+changed trims that would have passed.
 
 A trim's effect at FF is not a fixed share of its effect at SS: the ECO's
 pick in balance-3 moved the gap by +3.6 ps at SS and +0.8 ps at FF, where the
@@ -1173,6 +1223,18 @@ more than the SS one.
      - the ECO's pick aimed at release-4's offset (ECO's view / sign-off's)
      - +4.1 / +6.4
      - +2.6 / +4.5
+   * - final-eco-1
+     - release-5's layout, the last round on sign-off's extraction (expected / flat report)
+     - +1.5 / +3.0
+     - +1.2 / +3.2
+   * - final-eco-2
+     - release-4's layout, as final-eco-1
+     - -0.0 / +0.8
+     - -0.2 / +0.6
+   * - release-6
+     - the last round in the flow (expected / flat report)
+     - +1.4 / +2.6
+     - +1.1 / +2.8
 
 The release-2 to release-3 drift came from the old adjustment, not from the
 tree. It added a whole BUFx4 stage on the trunk only where the estimate put
@@ -1311,12 +1373,81 @@ the inputs against the estimated arrival, and the least window on ``fs_rd_data``
 Barring HB3 and HB4 and taking SLVT port hold cells gave 14.8 ps, and taking surplus hold cells out
 in the ECO 19.2 ps, against 21.2 ps for the same flow without them. The windows of one flow move by
 several ps from build to build: three builds with the budget model gave 12.7 to 23.8 ps at the least,
-where release-4 gave 13.2 ps on the same extraction. The window therefore stays narrow, and what
-decides flat timing is the reference: flat timing counts the top's port budgets from the mean over
-both levels, which the balance between the spine and the slices moves. The ECO aims that balance at
-the gap that sign-off's extraction reads (see above), but in release-5 sign-off read it 6.4 ps at
-SS and 4.5 ps at FF with the spine late, the top signed ``fs_rd_data`` off at +0.70 ps of setup and
-+3.49 ps of hold, and flat timing read +4.43 ps of setup and -0.32 ps of hold, an open item.
+where release-4 gave 13.2 ps on the same extraction.
+
+The window therefore stays narrow, and where the top leaves its margin inside it decides flat
+timing, because flat timing counts the port budgets from another register. The top counts them
+from the spine register nearest the spine's mean arrival, since sign-off's clock helper leaves
+hardened blocks out of the mean. Flat timing counts them from the register nearest the mean over
+all 68,192 flops of both levels, 42,712 of them in the slices. Both means are midway between the
+early and late arrivals. Flat timing's reference therefore lies 42,712 / 68,192 = 0.63 of the
+spine-to-slice gap away from the top's, on midway arrivals, which come to about 0.95 of the late
+arrivals that the balance limit reads. At the limit of 5 ps either way that is 3.0 ps, earlier
+when the spine is late and later when it is early. The choice of the nearest register at each
+level adds to that: in release-5 flat hold came out 3.81 ps below the top's at FF, where the gap of
+4.5 ps accounts for 2.68 ps, and flat setup 3.73 ps above the top's at SS, where the gap of 6.4 ps
+accounts for 3.81 ps. Taking the larger remainder, 1.13 ps, at the limit gives 4.1 ps.
+
+So every frame-store input bit must keep at least 4.5 ps on both sides at the top's sign-off, setup
+at SS and hold at FF, and flat timing then passes wherever the balance lies within its limit. A bit
+whose window is under 9 ps cannot keep 4.5 ps on both sides.
+
+The last ECO round sets each bit's delay on sign-off's extraction (``flow/tbu/eco_final.tcl``).
+For each frame-store input whose narrower side lies under 8 ps, its port buffer and every delay
+cell on its paths take in turn the cell of their kind that gives the narrower side the most: the
+delay cells a BUFx2 or an HB1xp67 to HB4xp67, the port buffer a BUFx2 to BUFx4f, each in LVT or
+SLVT, since the SLVT cells fill the steps between the LVT ones. Only those cells change, and only
+their nets are routed again. The round's view counts the budgets from one reference register for
+both corners, where sign-off picks one for each, so its figures lie within about 1.5 ps of
+sign-off's. The second round reads that route on sign-off's extraction and sets again the bits whose
+narrower side it reads under 6 ps, the 4.5 ps asked at sign-off and the view's 1.5 ps, and where it
+changes anything a third extraction reads the result.
+
+.. list-table:: Frame-store inputs before and after the last ECO round, on sign-off's extraction (ps, least / median over the ports)
+   :header-rows: 1
+
+   * - inputs
+     - check
+     - top, release-5
+     - top, final-eco-1
+     - flat, release-5
+     - flat, final-eco-1
+   * - ``fs_rd_data`` (512)
+     - setup, SS
+     - +0.92 / 18.55
+     - +5.15 / 16.23
+     - +4.43 / 22.06
+     - +5.97 / 17.05
+   * - ``fs_rd_data`` (512)
+     - hold, FF
+     - +3.04 / 8.71
+     - +5.59 / 10.36
+     - -0.32 / 5.36
+     - +3.35 / 8.12
+   * - other ``fs_`` inputs (9)
+     - setup, SS
+     - +3.21 / 10.35
+     - +7.74 / 11.58
+     - +6.72 / 13.86
+     - +8.56 / 12.40
+   * - other ``fs_`` inputs (9)
+     - hold, FF
+     - +3.36 / 12.36
+     - +5.04 / 12.97
+     - +0.01 / 9.01
+     - +2.80 / 10.73
+
+The top's columns are the last round's view in a two-corner session on sign-off's extraction. On
+final-eco-1's layout sign-off itself read +4.6 ps of setup (``fs_rd_data[406]``) and +5.8 ps of
+hold (``fs_rd_data[451]``), and in release-5 +0.70 and +3.49 ps. Final-eco-1 is the last round
+applied to release-5's routed top, with the spine 3.0 ps (SS) and 3.2 ps (FF) after the slices.
+
+In release-6 the round set 239 inputs and then one more, and sign-off read every frame-store input
+at +6.23 ps of setup or more and +4.47 ps of hold or more. That least hold, at ``fs_rd_data[455]``,
+is 0.03 ps under the 4.5 ps asked above, an open item: its hold cells are already the slowest of
+their kind and the round does not insert cells. Flat timing passes it by +2.71 ps at release-6's
+balance of +2.8 ps at FF. The narrowest window of release-6 is 12.3 ps (``fs_wr_ready``, in the
+round's view), so every bit could keep 4.5 ps on both sides.
 
 Protocol models
 ---------------
