@@ -1133,6 +1133,50 @@ this table.
      - 0 router
      - 61,991 spine (synthesis); hold cells 5.84%; balance +6.4 / +4.5 ps
      - 15,571
+   * - final-eco-1
+     - tbu
+     - ``e546f85`` last ECO round on release-5's routed top, sign-off's extraction
+     - routed (no finish); sign-off's extraction and top timing, flat timing
+     - +4.6 sign-off, +5.49 flat
+     - 0 sign-off
+     - +5.8 sign-off, +2.80 flat
+     - 
+     - 0 router
+     - balance +3.0 / +3.2 ps (was +6.4 / +4.5)
+     - not read
+   * - final-eco-2
+     - tbu
+     - ``e546f85`` working tree, last ECO round on release-4's routed top, so it differs from release-5 upstream of the tree
+     - routed (no finish); sign-off's extraction and top timing, flat timing
+     - +6.0 sign-off, +5.49 flat
+     - 0 sign-off
+     - +5.4 sign-off, +4.88 flat
+     - 
+     - 0 router
+     - balance +0.8 / +0.6 ps (was -2.7 / -4.0)
+     - not read
+   * - release-6
+     - tbu_slice
+     - ``c7fb57b``, make signoff on a clean checkout
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - -18.37 flow final (``lvl_data`` outputs in the router's timer), +5.5 sign-off
+     - 0 sign-off
+     - +2.4 sign-off
+     - 
+     - 0 router
+     - 58,542 (synthesis)
+     - 10,043
+   * - release-6
+     - tbu
+     - ``c7fb57b``, make signoff on a clean checkout, views of release-6's slice, last ECO round on sign-off's extraction
+     - GDS; whole sign-off run, SIGNOFF PASS; every project check passes
+     - +6.23 sign-off, +5.49 flat (sign-off's wires)
+     - 0 sign-off
+     - +4.47 sign-off, +2.71 flat
+     - 
+     - 0 router
+     - 61,991 spine (synthesis); hold cells 5.86%; balance +2.6 / +2.8 ps
+     - 15,573
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -1143,5 +1187,5 @@ top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
 (the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
 ``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
 sign-off run), ``top-route-5.rst`` (the grid drawn again for the slices'
-current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``clock-balance.rst`` (the spine's tree against the slices', and the slice budgets derived from it), ``release-4.rst`` (the closing run of release 1.3), ``budget-model.rst`` (the top repaired against the slice's budgets, and the frame-store input windows), ``release-5.rst`` (the closing run of release 1.4), ``dontuse.rst`` (don't-use cells in the final
+current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``clock-balance.rst`` (the spine's tree against the slices', and the slice budgets derived from it), ``release-4.rst`` (the closing run of release 1.3), ``budget-model.rst`` (the top repaired against the slice's budgets, and the frame-store input windows), ``release-5.rst`` (the closing run of release 1.4), ``final-eco.rst`` (the last ECO round on sign-off's extraction, tried on release-5's and release-4's layouts), ``release-6.rst`` (the closing run of release 1.5), ``dontuse.rst`` (don't-use cells in the final
 layouts), ``mutants.rst`` (surviving mutants).
