@@ -11,58 +11,53 @@ ASAP7 at 1.475 GHz.
 
 ## Status
 
-This is release 1.4. Its design is that of commit `bd01f7d`, which built both
-levels in one `make signoff` from a clean checkout (run release-5, record in
-`runs/release-5.rst`). The commits after it change only documents, the
-recorded figures and the list of open items. Against release 1.3 (run
-release-4, commit `dd0b348`) the top's stages, ECO and final report repair
-against a budget model of the slice, the slice's view with every port arc made
-at least as hard as the slice's port budgets, so the repairs keep each spine
-side within its share and past its hold bound, not only within what the slice
-as built happens to leave (`runs/budget-model.rst`).
-The hand-off timing report holds each corner to its own bounds, checks the
-setup shares at SS and FF, fails on any row that is over, and names the commit
-that `make signoff` built from. The ECO aims its clock-balance pick at the gap
-that sign-off's extraction reads, by an offset measured in release-4.
+This is release 1.5. Its design is that of commit `c7fb57b`, which built both
+levels in one `make signoff` from a clean checkout (run release-6, record in
+`runs/release-6.rst`). The commits after it change only documents, the
+recorded figures and the list of open items. Against release 1.4 (run
+release-5, commit `bd01f7d`) the top's flow has a last ECO round that works on
+sign-off's own extraction of the routed top (`make eco-final-top`,
+`runs/final-eco.rst`). It picks the two clock trims that match the spine's
+mean flop arrival to the slices', and sets the delay cells and port buffer of
+each frame-store input so that its margin is shared between setup at SS and
+hold at FF, and then reads its own route on sign-off's extraction again.
 
-The run gave SIGNOFF PASS for the slice and for the top, but two of the
-project's own checks fail, so the design is not signed off. Every slice port group now lies within its share and past its hold bound
-in the hand-off report, so the slice budgets hold in all four placements, and
-flat setup passes (+4.4 ps, where release 1.3 missed by 1.6 ps). **Two project
-checks are open.** Flat hold misses by 0.32 ps at FF on `fs_rd_data[510]`,
-which the top signs off at +3.5 ps, and the spine's mean flop arrival came out
-6.4 ps after the slices' at SS (limit 5 ps; FF +4.5 ps passes). Both have one
-cause: the ECO's aimed offset moved the balance the wrong way in this build,
-since sign-off's extraction read the gap above the ECO's view this time and
-below it in release 1.3. The frame-store inputs keep only 13 to 24 ps of window
-between setup at SS and hold at FF, which the specification takes apart term by
-term (Frame-store input windows), so a few ps of reference decide flat timing.
-The flow's own report of the routed slice reads its `lvl_data` outputs 18.4 ps
-short, where sign-off meets them (the router's timer counts output budgets
-about 33 ps tighter). Every other project check passes. The open items stand
-in `signoff/pending`. The hand-off views (`make handoff`) are collected from
-this run, and `doc/integration.rst` takes its pin and `hclk` tables from it.
+The run gave SIGNOFF PASS for the slice and for the top, and every project
+check passed, so **the design is signed off**. Flat timing across both levels
+meets setup (+5.5 ps) and hold (+2.7 ps), and the spine's mean flop arrival
+lies 2.6 ps (SS) and 2.8 ps (FF) after the slices' (limit 5 ps). Every slice
+port group lies within its share and past its hold bound in all four
+placements in the hand-off report. Two items stay open in `signoff/pending`,
+neither a check of the sign-off run or of `make signoff`. One frame-store
+input, `fs_rd_data[455]`, keeps 4.47 ps of hold at the top's sign-off, 0.03 ps
+under the 4.5 ps that the specification asks of each frame-store input so
+that flat timing passes anywhere within the balance limit (flat it passes by
+2.7 ps at this balance). The flow's own report of the routed slice reads its
+`lvl_data` outputs 18.4 ps short, where sign-off meets them (the router's
+timer counts output budgets about 33 ps tighter). The hand-off views (`make
+handoff`) are collected from this run, and `doc/integration.rst` takes its
+tables from it.
 
-| Target | Limit | Measured (run release-5) |
+| Target | Limit | Measured (run release-6) |
 |---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS |
 | Sustained throughput (`bench_coef_gps`) | at least 36.10 G coefficients/s | 45.16 |
 | Refresh latency (`bench_max_refresh_latency_cycles`) | at most 16 cycles | 16 (14 typical) |
 | Slice setup / hold, sign-off | no negative slack, SS and FF, both modes | +5.5 ps / +2.4 ps |
-| Top setup / hold, sign-off | no negative slack, SS and FF, both modes | +0.7 ps / +3.5 ps |
-| Flat timing across both levels | no negative slack | setup +4.4 ps at SS; **hold -0.32 ps** at FF (`fs_rd_data[510]`) |
-| Slice port budgets in all four placements | every spine side within its share and past its hold bound, SS and FF | none over; least margin +33.0 ps of setup share (`fsl_rd_data`, MX) and +25.4 ps past a hold bound (`ing_param`, FF); on a second placement (run budget-4) +22.8 and +9.8 ps |
+| Top setup / hold, sign-off | no negative slack, SS and FF, both modes | +6.2 ps / +4.5 ps |
+| Flat timing across both levels | no negative slack | setup +5.5 ps at SS, hold +2.7 ps at FF (`fs_rd_data[455]`) |
+| Slice port budgets in all four placements | every spine side within its share and past its hold bound, SS and FF | none over; least margin +30.5 ps of setup share (`rfr_valid`) and +26.5 ps past a hold bound (`run_in`, FF) |
 | Slice static IR drop | 1% (the slice's share of 3%) | 0.76% (VDD), 0.82% (VSS) |
 | Top static IR drop | 2% (the top's share of 3%) | 1.97% (VDD), 1.97% (VSS) |
 | IR drop of both levels together | 3% per rail | 2.73% (VDD), 2.79% (VSS) |
 | DRC, LVS, routing | clean | clean at both levels (ASAP7 deck, on 69 of the slice's 342 windows and 496 of the top's 2,478, as sign-off draws them) |
 | Tap spread at SS with OCV | within 15 ps | 3.8 ps |
-| Spine's mean flop arrival against the slices' | within 5 ps at SS and FF | **+6.4 ps (SS)**, +4.5 ps (FF) |
-| Insertion delay to any flop | at most 650 ps | 599.5 ps |
-| Skew across the hierarchy | at most 120 ps | 54.0 ps |
-| SLVT share | at most 28% of cells | 25.3% slice, 8.8% top |
-| Hold buffers | under 7% of cell area | 2.54% slice, 5.84% top |
+| Spine's mean flop arrival against the slices' | within 5 ps at SS and FF | +2.6 ps (SS), +2.8 ps (FF) |
+| Insertion delay to any flop | at most 650 ps | 603.6 ps |
+| Skew across the hierarchy | at most 120 ps | 50.5 ps |
+| SLVT share | at most 28% of cells | 25.3% slice, 9.1% top |
+| Hold buffers | under 7% of cell area | 2.54% slice, 5.86% top |
 | Don't-use cells in the final layouts | none | none at either level |
 | Scan shift | every chain | 8 of 8 slice chains, 37 of 37 top chains |
 | Four-state reset | no control output unknown | passes at both levels |
@@ -127,7 +122,7 @@ equivalence tools, whose versions and roles are in `tools/README.rst`.
 `make model` also needs Rumur (Debian package `rumur`). A whole `signoff` run
 of the top holds its routed layout in one process of over 40 GB; on a 48 GB
 machine run it alone and give the machine swap. With 32 GB of swap and
-`SIGNOFF_TOP_JOBS=8` (the default) it took 1 h 17 min in top-route-11, 1 h 36 min in release-1 with other timing sessions beside it, 1 h 23 min alone in release-2, 1 h 17 min in release-3, 1 h 11 min in release-4 and 1 h 52 min in release-5 with other runs beside it, and the whole `make signoff` took 1 h 45 min in release-3, 1 h 39 min in release-4 and 2 h 30 min in release-5.
+`SIGNOFF_TOP_JOBS=8` (the default) it took 1 h 17 min in top-route-11, 1 h 36 min in release-1 with other timing sessions beside it, 1 h 23 min alone in release-2, 1 h 17 min in release-3, 1 h 11 min in release-4, 1 h 52 min in release-5 with other runs beside it and 2 h 16 min in release-6, and the whole `make signoff` took 1 h 45 min in release-3, 1 h 39 min in release-4, 2 h 30 min in release-5 and 3 h 18 min in release-6, whose top flow also runs sign-off's extraction of each level (`--only parasitics`, about 6 minutes a round at the top).
 
 ## Commands
 
@@ -141,7 +136,8 @@ machine run it alone and give the machine swap. With 32 GB of swap and
 | `make model` | Murphi models of the slot protocol (about 2 minutes, outside CI) |
 | `make proofs` | formal proofs of the hint queue and of two surviving mutants, each also run on a faulty copy that must fail (outside CI) |
 | `make place-slice`, `make final-slice` | the slice through placement, or to GDS |
-| `make place-top`, `make final-top` | the top through placement, or to GDS with its ECO stage |
+| `make place-top`, `make final-top` | the top through placement, or to GDS with its ECO stages |
+| `make eco-final-top` | the last ECO round: sign-off's extraction of the routed slice and top, the clock trims and the frame-store input windows set on it, read back on a second extraction |
 | `make slice-budget-views` | the budget models of the slice at SS and FF that the top's stages repair against |
 | `make check-floorplan` | floorplan rules on both placed levels |
 | `make check-dont-use` | no don't-use cell in either final layout |
