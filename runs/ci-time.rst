@@ -163,3 +163,14 @@ machine. A run on ``fdc4cc4`` beside the slice's sign-off run of release-5
 had passed in 18.2 minutes. The top's flow now also writes the slice's budget
 models and repairs against them, and its flow slack passed (+0.66 ps at SS
 after the ECO).
+
+``.ci/run`` on a fresh clone of ``35bd2eb`` (release 1.5), with an empty home
+folder and no environment beyond ``PATH``, passed in 37.1 minutes on an idle
+machine, over the 30 minutes that CI aims at. The top's flow now runs the last
+ECO round, which asks sign-off for its extraction of the routed slice (5
+minutes) and of the routed top once a round, three times in this build
+(about 6 minutes each, of which the SPEF takes 1.5 and the rest is sign-off's
+own timing of the parasitics check). Its three rounds gave release-6's
+figures to the last digit (balance +2.8 ps at both corners in the round's
+view). The slice's extraction could run beside the top's stages instead of
+ahead of the round, which would take about 5 minutes off; that was not tried.
