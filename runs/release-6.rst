@@ -121,3 +121,15 @@ Hand-off
 
 ``make handoff`` passed on this build, so no slice port group was over its share or bound in any
 placement at SS or FF.
+
+Flat timing's new window lines were seen to fail once on a bad input: on release-6's layout, with
+the frame-store inputs' two ``set_input_delay`` lines taken out of a copy of the constraints,
+``make flat-timing-slow`` printed ``setup_window_fs_rd_data  FAIL  no timed path from
+fs_rd_data[511]`` and the like for all 521 inputs and failed.
+
+Not checked
+-----------
+
+The slice's layout was not compared cell by cell with release-5's; its sign-off figures, cell count
+and clock figures are the same to the last digit. The 4.5 ps rule on the frame-store inputs has no
+script of its own; the figure above is read from sign-off's hold report.
