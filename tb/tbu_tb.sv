@@ -213,7 +213,16 @@ module tbu_tb;
       $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
+  // fs_wr_last outside a write line, watched from the first core reset on,
+  // and last lines after which the port fell idle
+  bit  wr_last_watch = 0;
+  int  wr_last_idle = 0;
+  bit  wr_last_taken = 0;
+  int  wr_idle_after_last = 0;
+
   function automatic void finish_run();
+    if (wr_last_idle > 0)
+      $display("fs_wr_last was 1 with fs_wr_valid 0 in %0d cycles", wr_last_idle);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -441,6 +450,7 @@ module tbu_tb;
   bit        reset_rdreq_waiting;
   bit        reset_rd_waiting;
   bit        reset_wr_waiting;
+  bit        reset_wr_last_waiting;
   int        reset_lines_inside;
   bit        reset_line_held;
   int        reset_outstanding;
@@ -510,6 +520,49 @@ module tbu_tb;
   localparam int HRESET_STOP_CYCLES = 6;
   int  hreset_low_edges = 0;
   bit  ingress_stopped = 0;
+
+  // Ingress ports that are offered beats in runs of one to three cycles
+  // between gaps of up to 50 cycles
+  bit  ing_runs [4] = '{0, 0, 0, 0};
+  int  run_left [4] = '{0, 0, 0, 0};
+  int  gap_left [4] = '{0, 0, 0, 0};
+
+  function automatic bit port_offers(int s);
+    if (!ing_runs[s])
+      return !chance(ing_gap_pct);
+    if (run_left[s] > 0) begin
+      run_left[s]--;
+      return 1;
+    end
+    if (gap_left[s] > 0) begin
+      gap_left[s]--;
+      return 0;
+    end
+    run_left[s] = pick(1, 3) - 1;
+    gap_left[s] = pick(1, 50);
+    return 1;
+  endfunction
+
+  // Percentage of cycles with fs_wr_ready low, or stall_pct if negative
+  int  wr_stall_pct = -1;
+
+  // QRECIP_Y of every tile of the probed channel by step and band, and the
+  // values that each of its sets has held
+  bit          probe_active = 0;
+  int          probe_channel = 0;
+  logic [15:0] probe_qrecip [64][4];
+  bit          probe_seen [64][4];
+  logic [15:0] probe_history [2][$];
+
+  // Pictures of the probed channel that each port has started, counted at
+  // the header handshake, and the last cycle at which two ports were less
+  // than two pictures apart. The unit counts a header when it reads the
+  // set, which is later, but with 128-beat tiles a port holds at most one
+  // header that has not been read, so ports two pictures apart here are
+  // apart in the unit too.
+  int          probe_count [4];
+  bit          probe_parity [4];
+  longint      probe_close_cycle = 0;
 
   // Output handshake bookkeeping
   bit           lvl_hold [4];
@@ -774,6 +827,55 @@ module tbu_tb;
       rate = m == 0 ? 0 : 2 * msb_index(m) + 2;
     endfunction
 
+    // Levels of one TU of port s's tile for both candidates
+    function void tu_levels(input int s, input int tu, input logic [67:0] param, input logic [127:0] old_rows [TILE_ROWS],
+                            output logic [255:0] intra, output logic [255:0] temporal);
+      int q;
+      int dq;
+      longint dd;
+      int rr;
+      for (int k = 0; k < 16; k++) begin
+        int r = 2 * tu + k / 8;
+        int j = k % 8;
+        int c = sext16(entry_rows[s][r][16 * j +: 16]);
+        int b = sext16(old_rows[r][16 * j +: 16]);
+        quantize(c, param, q, dq, dd, rr);
+        intra[16 * k +: 16] = 16'(q);
+        quantize(sat16(c - b), param, q, dq, dd, rr);
+        temporal[16 * k +: 16] = 16'(q);
+      end
+    endfunction
+
+    // Note the QRECIP_Y of a tile of the probed channel. Every other value
+    // that its set has held must change the levels of some TU whichever
+    // candidate each value picks there, so that the level check tells which
+    // value the unit used.
+    function void probe_tile(int s, int step, logic [67:0] param, logic [127:0] old_rows [TILE_ROWS]);
+      int set = int'(entry_sb0[s][28]);
+      logic [67:0] other;
+      logic [255:0] intra;
+      logic [255:0] temporal;
+      logic [255:0] other_intra;
+      logic [255:0] other_temporal;
+      bit apart;
+      probe_qrecip[step][s] = param[55:40];
+      probe_seen[step][s] = 1;
+      for (int i = 0; i < probe_history[set].size(); i++) begin
+        if (probe_history[set][i] == param[55:40])
+          continue;
+        other = param;
+        other[55:40] = probe_history[set][i];
+        apart = 0;
+        for (int tu = 0; tu < TILE_TUS && !apart; tu++) begin
+          tu_levels(s, tu, param, old_rows, intra, temporal);
+          tu_levels(s, tu, other, old_rows, other_intra, other_temporal);
+          apart = intra != other_intra && intra != other_temporal && temporal != other_intra && temporal != other_temporal;
+        end
+        if (!apart)
+          fail($sformatf("step %0d band %0d: QRECIP_Y %0d and %0d give the same levels", step, s, param[55:40], probe_history[set][i]));
+      end
+    endfunction
+
     // Evaluate one complete tile of port s and queue everything it must produce
     function void evaluate_tile(int s, bit force_spine, bit force_with_discards);
       int channel = int'(entry_sb0[s][25:20]);
@@ -839,6 +941,9 @@ module tbu_tb;
         j_ref += j_intra[tu];
         j_keep += j_intra[tu] < j_temporal[tu] ? j_intra[tu] : j_temporal[tu];
       end
+
+      if (probe_active && channel == probe_channel)
+        probe_tile(s, int'(entry_sb1[s][25:20]), param, old_rows);
 
       by_cost = j_ref - j_keep <= (bias << 8);
       refresh = header_forced || force_spine || by_cost;
@@ -1827,6 +1932,206 @@ module tbu_tb;
       $display("core reset: %0d tiles forced only because the discarded first-of-picture tile did not count, %0d refreshed and %0d kept tiles",
                discard_sensitive, forced_tiles, kept_tiles);
       skew_after_reset();
+    endtask
+
+    // Channel 7 in one-step Y pictures with port 0 at full rate and the
+    // other ports in short runs, so that port 0 runs pictures ahead of them.
+    // Software reads SET_FREE between two reads of CUR_PARITY and, once each
+    // time the set frees with the parity unchanged, writes QRECIP_Y of the
+    // set that the current picture does not use. Every tile of a picture
+    // must then have been quantized with one value.
+    task test_set_free_skew();
+      int pictures = 24;
+      int writes = 0;
+      int mixed = 0;
+      int polls = 0;
+      int free_polls = 0;
+      int apart_polls = 0;
+      int used_writes = 0;
+      bit used;
+      longint issued;
+      int lead;
+      int lead_max = 0;
+      int done;
+      int step;
+      int set;
+      int value;
+      bit armed = 0;
+      bit same;
+      logic [31:0] parity_before;
+      logic [31:0] free;
+      logic [31:0] parity_after;
+      power_up(20, 4);
+      write_random_set(7, 0);
+      write_random_set(7, 1);
+      reg_write(ADDR_CTRL, 32'd1);
+      probe_channel = 7;
+      probe_active = 1;
+      for (int k = 0; k < 2; k++) begin
+        probe_history[k].delete();
+        probe_history[k].push_back(param_shadow[7][k][1]);
+      end
+      foreach (probe_seen[i, j])
+        probe_seen[i][j] = 0;
+      for (int s = 0; s < 4; s++) begin
+        probe_count[s] = 0;
+        probe_parity[s] = 0;
+      end
+      for (int p = 0; p < pictures; p++)
+        gen_picture(7, (p + 1) % 2, 0, 'h07000, 1, 0, 60, -1);
+      emit_all();
+      for (int s = 1; s < 4; s++)
+        ing_runs[s] = 1;
+
+      // Software
+      while (!sources_done()) begin
+        reg_read(ADDR_CUR_PARITY0, parity_before);
+        issued = cycle;
+        reg_read(ADDR_SET_FREE0, free);
+        reg_read(ADDR_CUR_PARITY0, parity_after);
+        polls++;
+
+        // Ports two pictures apart from before the read until its end
+        if (probe_close_cycle < issued - 16) begin
+          apart_polls++;
+          if (free[7])
+            fail($sformatf("SET_FREE0 bit 7 read 1 while the ports had started %0d %0d %0d %0d pictures of channel 7",
+                           probe_count[0], probe_count[1], probe_count[2], probe_count[3]));
+        end
+
+        lead = entries_in(0, source_next[0]);
+        for (int s = 1; s < 4; s++) begin
+          done = entries_in(s, source_next[s]);
+          if (lead - done > lead_max)
+            lead_max = lead - done;
+        end
+        if (!free[7]) begin
+          armed = 1;
+        end else begin
+          free_polls++;
+          if (armed && parity_before[7] == parity_after[7]) begin
+            set = parity_after[7] ? 0 : 1;
+            value = new_qrecip(7);
+            reg_write(param_address(7, set, 1), value);
+            probe_history[set].push_back(16'(value));
+            writes++;
+            armed = 0;
+          end
+        end
+      end
+      wait_drain(60000, "set free skew");
+      for (int s = 1; s < 4; s++)
+        ing_runs[s] = 0;
+      probe_active = 0;
+
+      // One value for every tile of a picture
+      for (int p = 0; p < pictures; p++) begin
+        step = int'(gen_list[0][p].step);
+        same = 1;
+        for (int s = 0; s < 4; s++) begin
+          if (!probe_seen[step][s])
+            fail($sformatf("picture %0d: no tile on band %0d was evaluated", p + 1, s));
+          else if (probe_qrecip[step][s] != probe_qrecip[step][0])
+            same = 0;
+        end
+        if (!same) begin
+          mixed++;
+          fail($sformatf("picture %0d (parity %0d) was quantized with QRECIP_Y %0d %0d %0d %0d on bands 0 to 3",
+                         p + 1, gen_list[0][p].parity, probe_qrecip[step][0], probe_qrecip[step][1],
+                         probe_qrecip[step][2], probe_qrecip[step][3]));
+        end
+      end
+      check_counters("set free skew");
+
+      // Written values that some tile was quantized with
+      for (int k = 0; k < 2; k++) begin
+        for (int i = 1; i < probe_history[k].size(); i++) begin
+          used = 0;
+          for (int p = 0; p < pictures; p++)
+            for (int s = 0; s < 4; s++)
+              if (probe_qrecip[int'(gen_list[0][p].step)][s] == probe_history[k][i])
+                used = 1;
+          used_writes += used;
+        end
+      end
+      $display("set free skew: %0d pictures, %0d writes of QRECIP_Y (%0d of them used by a tile), %0d pictures mixed, port 0 up to %0d pictures ahead",
+               pictures, writes, used_writes, mixed, lead_max);
+      $display("set free skew: SET_FREE bit 7 read 1 in %0d of %0d polls, %0d polls with the ports two or more pictures apart",
+               free_polls, polls, apart_polls);
+      if (writes == 0)
+        fail("set free skew: software never saw the set free, so no parameter was written");
+      if (apart_polls == 0)
+        fail("set free skew: the ports were never two pictures apart during a poll");
+    endtask
+
+    // A QRECIP_Y at least an eighth away from both sets' values
+    function int new_qrecip(int channel);
+      int value;
+      int current [2];
+      bit crowded;
+      for (int set = 0; set < 2; set++)
+        current[set] = int'(param_shadow[channel][set][1]);
+      do begin
+        value = pick(1200, 7000);
+        crowded = 0;
+        for (int set = 0; set < 2; set++)
+          if ((value > current[set] ? value - current[set] : current[set] - value) < current[set] / 8)
+            crowded = 1;
+      end while (crowded);
+      return value;
+    endfunction
+
+    // Two small channels with fs_wr_ready low in half the cycles, one of
+    // them on band 0 alone, so that the write port often falls idle straight
+    // after a tile's last line. Each round ends in a core reset while a last
+    // line waits on the port.
+    task test_fs_wr_last();
+      int idle_before;
+      int waited;
+      power_up(20, 4);
+      for (int ch = 34; ch < 36; ch++) begin
+        write_random_set(ch, 0);
+        write_random_set(ch, 1);
+      end
+      reg_write(ADDR_CTRL, 32'd1);
+      wr_stall_pct = 50;
+      idle_before = wr_idle_after_last;
+      for (int round = 0; round < 3; round++) begin
+        if (round > 0)
+          core_reset_between_cases();
+        for (int p = 0; p < 8; p++) begin
+          gen_picture(34, p % 2, 0, 'h34000, 2, 0, 80, -1);
+          gen_band0_picture(35, p % 2, 'h35000, 2, 80);
+        end
+        emit_all();
+
+        // Hold a last line that the port offers with ready low, and reset
+        waited = 0;
+        while (model_tiles[0] < 4 + round || !(fs_wr_valid && fs_wr_last && !fs_wr_ready)) begin
+          @(negedge clk_core);
+          waited++;
+          if (waited > 20000) begin
+            fail($sformatf("fs_wr_last round %0d: no last line waited on the write port", round));
+            finish_run();
+          end
+        end
+        wr_blocked = 1;
+        core_reset_count = CORE_RESET_CYCLES;
+        while (reset_low_cycles <= RESET_ASSERT_CYCLES)
+          @(negedge clk_core);
+        wr_blocked = 0;
+        if (reset_wr_last_waiting)
+          $display("fs_wr_last round %0d: core reset at cycle %0d with a last line waiting on the write port", round, cycle);
+        else
+          fail($sformatf("fs_wr_last round %0d: no last line waited on the write port when rst_core_n fell", round));
+        wait_core_reset_done();
+        wait_drain(60000, $sformatf("fs_wr_last round %0d", round));
+        check_counters($sformatf("fs_wr_last round %0d", round));
+      end
+      $display("fs_wr_last: %0d last lines followed by an idle write port, %0d cycles with fs_wr_last 1 and fs_wr_valid 0",
+               wr_idle_after_last - idle_before, wr_last_idle);
+      if (wr_idle_after_last == idle_before)
+        fail("fs_wr_last: the write port never fell idle after a last line");
     endtask
 
     // Entries of port s that the given number of beats completes
@@ -2974,6 +3279,10 @@ module tbu_tb;
       if (ing_valid[s] && ing_ready[s]) begin
         beat = ing_data[160 * s +: 160];
         bench.take_beat(s, beat);
+        if (probe_active && beat[159] && int'(beat[153:148]) == probe_channel && beat[156] != probe_parity[s]) begin
+          probe_count[s]++;
+          probe_parity[s] = beat[156];
+        end
         source_next[s]++;
         beat_cycle[s].push_back(cycle);
         activity = 1;
@@ -2982,12 +3291,25 @@ module tbu_tb;
       end
       if (ing_valid[s] && !ing_ready[s]) begin
         ing_valid[s] <= 1'b1;
-      end else if (source_next[s] < source[s].size() && source_next[s] < source_limit[s] && !chance(ing_gap_pct)) begin
+      end else if (source_next[s] < source[s].size() && source_next[s] < source_limit[s] && port_offers(s)) begin
         ing_valid[s] <= 1'b1;
         ing_data[160 * s +: 160] <= source[s][source_next[s]];
       end else begin
         ing_valid[s] <= 1'b0;
       end
+    end
+
+    if (probe_active) begin
+      int low;
+      int high;
+      low = probe_count[0];
+      high = probe_count[0];
+      for (int s = 1; s < 4; s++) begin
+        low = probe_count[s] < low ? probe_count[s] : low;
+        high = probe_count[s] > high ? probe_count[s] : high;
+      end
+      if (high - low < 2)
+        probe_close_cycle = cycle;
     end
 
     // Level streams
@@ -3089,6 +3411,20 @@ module tbu_tb;
       fail("frame-store write changed or dropped before its handshake");
     wr_hold = fs_wr_valid && !fs_wr_ready;
     wr_prev = {fs_wr_last, fs_wr_addr, fs_wr_data};
+
+    // fs_wr_last is 0 while fs_wr_valid is 0. The outputs are known from the
+    // first core reset's effect on, so the check starts there and then runs
+    // through every later reset.
+    if (reset_low_cycles > RESET_ASSERT_CYCLES)
+      wr_last_watch = 1;
+    if (wr_last_watch && fs_wr_valid !== 1'b1 && fs_wr_last !== 1'b0) begin
+      wr_last_idle++;
+      fail($sformatf("fs_wr_last is %b while fs_wr_valid is %b (rst_core_n %b, %0d cycles low)",
+                     fs_wr_last, fs_wr_valid, rst_core_n, reset_low_cycles));
+    end
+    if (wr_last_taken && !fs_wr_valid)
+      wr_idle_after_last++;
+    wr_last_taken = fs_wr_valid && fs_wr_ready && fs_wr_last;
     if (fs_wr_valid && fs_wr_ready && judging) begin
       activity = 1;
       store[int'(fs_wr_addr)] = fs_wr_data;
@@ -3107,7 +3443,7 @@ module tbu_tb;
           fail($sformatf("frame-store line %07x: last %0d, expected %0d", fs_wr_addr, fs_wr_last, expected_write[537]));
       end
     end
-    fs_wr_ready <= !wr_blocked && pattern_allows(PORT_WR, cycle + 1) && !chance(stall_pct);
+    fs_wr_ready <= !wr_blocked && pattern_allows(PORT_WR, cycle + 1) && !chance(wr_stall_pct >= 0 ? wr_stall_pct : stall_pct);
 
     // Frame-store read requests, answered in order after 8 to 64 cycles
     if (rst_core_n && judging && rdreq_hold && (!fs_rdreq_valid || {fs_rdreq_tag, fs_rdreq_addr} != rdreq_prev))
@@ -3195,6 +3531,7 @@ module tbu_tb;
       reset_rdreq_waiting = fs_rdreq_valid && !fs_rdreq_ready;
       reset_rd_waiting = fs_rd_valid && !fs_rd_ready;
       reset_wr_waiting = fs_wr_valid && !fs_wr_ready;
+      reset_wr_last_waiting = fs_wr_valid && !fs_wr_ready && fs_wr_last;
     end
     if (reset_low_cycles == RESET_ASSERT_CYCLES + 1) begin
       reset_lines_inside = rd_waiting.size() + rd_buffer_lines[0] + rd_buffer_lines[1] + rd_buffer_lines[2] + rd_buffer_lines[3];
@@ -3392,6 +3729,10 @@ module tbu_tb;
     rd_blocked = 0;
     poison_stale = 0;
     storm_watch = 0;
+    wr_stall_pct = -1;
+    probe_active = 0;
+    for (int s = 0; s < 4; s++)
+      ing_runs[s] = 0;
     for (int port = 0; port < 3; port++)
       pattern_on[port] = 0;
     forced_tiles = 0;
@@ -3423,6 +3764,8 @@ module tbu_tb;
       "fs_port_reset": bench.test_fs_port_reset();
       "fs_read_reset": bench.test_fs_read_reset();
       "fs_reset_storm": bench.test_fs_reset_storm();
+      "set_free_skew": bench.test_set_free_skew();
+      "fs_wr_last": bench.test_fs_wr_last();
       "case": bench.test_case(case_name);
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -3465,6 +3808,8 @@ module tbu_tb;
       "fs_port_reset": default_seed = 15;
       "fs_read_reset": default_seed = 16;
       "fs_reset_storm": default_seed = 17;
+      "set_free_skew": default_seed = 18;
+      "fs_wr_last": default_seed = 19;
       default: default_seed = 1;
     endcase
     if (!$value$plusargs("seed=%d", seed))
