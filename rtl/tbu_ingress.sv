@@ -232,9 +232,14 @@ module tbu_ingress (
     commit_parity  <= grant_parity;
   end
 
-  // Parity of each port's most recent header and of the channel
-  logic [CHANNELS-1:0] port_parity [PORTS];
+  // Channel parity and picture count of each port's most recent header.
+  // Consecutive pictures of a channel alternate in parity, so a header whose
+  // parity differs from the port's previous one starts its next picture. A set
+  // is free only while all four ports count the same picture. Parity alone
+  // would take ports two pictures apart for ports on one picture, and six bits
+  // keep apart ports up to 63 pictures apart, beyond the 31-step skew.
   logic [CHANNELS-1:0] parity_q;
+  logic [5:0]          picture [PORTS][CHANNELS];
   logic [CHANNELS-1:0] free_q;
 
   always_ff @(posedge clk) begin
@@ -251,9 +256,10 @@ module tbu_ingress (
     for (int s = 0; s < PORTS; s++) begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (!reset_n) begin
-          port_parity[s][c] <= 1'b0;
-        end else if (commit_valid && commit_port == 2'(s) && commit_channel == 6'(c)) begin
-          port_parity[s][c] <= commit_parity;
+          picture[s][c] <= 6'd0;
+        end else if (commit_valid && commit_port == 2'(s) && commit_channel == 6'(c)
+                     && commit_parity != picture[s][c][0]) begin
+          picture[s][c] <= picture[s][c] + 6'd1;
         end
       end
     end
@@ -264,8 +270,8 @@ module tbu_ingress (
       free_q <= '1;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        free_q[c] <= (port_parity[0][c] == parity_q[c]) & (port_parity[1][c] == parity_q[c])
-                   & (port_parity[2][c] == parity_q[c]) & (port_parity[3][c] == parity_q[c]);
+        free_q[c] <= (picture[1][c] == picture[0][c]) & (picture[2][c] == picture[0][c])
+                   & (picture[3][c] == picture[0][c]);
       end
     end
   end

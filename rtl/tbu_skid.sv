@@ -1,7 +1,7 @@
 // Two-entry pipeline stage with registered valid, data and ready
 //
-// The top FLAGS bits of the data are control flags (a last bit, say), which
-// are reset so that the port shows them known from reset on.
+// The top FLAGS bits of the data are control flags (a last bit, say). They
+// are 0 whenever out_valid is 0, from reset on.
 module tbu_skid #(
   parameter int WIDTH = 32,
   parameter int FLAGS = 0
@@ -48,12 +48,19 @@ module tbu_skid #(
     end
   end
 
+  // Flags follow main_valid, so they read 0 whenever the output is idle
   if (FLAGS > 0) begin : gen_flags
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
+      if (!reset_n || !out_enable) begin
         main_data[WIDTH-1:DATA] <= '0;
       end else if (main_free) begin
-        main_data[WIDTH-1:DATA] <= spare_valid ? spare_data[WIDTH-1:DATA] : in_data[WIDTH-1:DATA];
+        if (spare_valid) begin
+          main_data[WIDTH-1:DATA] <= spare_data[WIDTH-1:DATA];
+        end else if (take) begin
+          main_data[WIDTH-1:DATA] <= in_data[WIDTH-1:DATA];
+        end else begin
+          main_data[WIDTH-1:DATA] <= '0;
+        end
       end
     end
   end
