@@ -14,7 +14,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Test controls
-# Scan shift and the reset bypass are off in functional mode.
+# Scan shift is off in functional mode. test_mode reaches no logic, since the reset
+# synchronizers have no test-mode path, and is held at its functional value.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

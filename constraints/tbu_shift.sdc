@@ -14,7 +14,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Test controls
-# Shift with every clock gate open and the reset synchronizers bypassed.
+# Shift with scan_en high, which opens every clock gate through its test enable. test_mode
+# reaches no logic, since the reset synchronizers have no test-mode path, so the resets stay
+# synchronized in shift.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

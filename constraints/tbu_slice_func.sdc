@@ -16,7 +16,8 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x*]
 
 # Test controls
-# Scan shift and the reset bypass are off in functional mode.
+# Scan shift is off in functional mode. test_mode reaches no logic, since the reset
+# synchronizers have no test-mode path, and is held at its functional value.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -16,7 +16,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x*]
 
 # Test controls
-# Shift with every clock gate open and the reset synchronizers bypassed.
+# Shift with scan_en high, which opens every clock gate through its test enable. test_mode
+# reaches no logic, since the reset synchronizers have no test-mode path, so the resets stay
+# synchronized in shift.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
