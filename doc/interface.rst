@@ -47,7 +47,8 @@ Clocks and resets
      - Scan chains: chains 8s to 8s+7 belong to slice s, chains 32 to 35 to
        the spine's core logic and chain 36 to its ``hclk`` logic.
 
-Both clocks must run while their reset is asserted.
+Both clocks must run while their reset is asserted. Outside its reset either
+clock may stop, and an AHB access waits while ``clk_core`` is stopped.
 
 ``rst_core_n`` must stay low for at least 16 ``clk_core`` cycles. A core reset
 alone clears the four slices, the spine's data paths, tile slots, the
@@ -55,28 +56,38 @@ run-state ring, the output merge and both run-length coders, STATUS and the
 counters. It does not clear CTRL, the parameter table, the frame-store read
 epoch or either end of the register handshake. ``rst_core_n`` passes through
 a two-flop synchronizer first, so the unit sees it two ``clk_core`` edges
-late. From the third edge after ``rst_core_n`` is sampled low until the
-synchronized release has reached every unit, no core port accepts or offers a
-transfer: ``ing_ready``, ``fs_rd_ready``, ``fs_rdreq_valid``, ``fs_wr_valid``
-and every ``ec_*_valid`` are 0. A transfer in the two cycles before that is
-completed normally. An AHB access that reaches the core side while the
-synchronized reset is asserted ends with an ERROR response and has no
-effect. The first beat offered in the first cycle that
-``ing_ready`` is 1 again is taken normally.
+late. From the third edge after the one that first samples ``rst_core_n`` low
+through the fourth edge after the one that samples it high, no core port
+accepts or offers a transfer: ``ing_ready``, ``fs_rd_ready``,
+``fs_rdreq_valid``, ``fs_wr_valid`` and every ``ec_*_valid`` are 0. A transfer
+in the two cycles before that is completed normally. ``fs_rd_ready``, and
+``ing_ready`` while CTRL.enable is 1, are 1 again at the fifth edge after the
+one that samples ``rst_core_n`` high (two synchronizer flops, the two-flop
+reset pipeline to the units, then the ready registers), and the first beat
+offered then is taken normally. An AHB access that reaches the core side
+while the synchronized reset is asserted ends with an ERROR response and has
+no effect.
 
 ``hresetn`` must stay low for at least 2 ``hclk`` cycles and 8 ``clk_core``
 cycles. It resets the AHB slave, both ends of the register handshake and
-CTRL, so the ingress ports stop taking beats until software sets
-CTRL.enable again. Tiles already taken complete. An access in flight when
-``hresetn`` is asserted is dropped. ``hresetn`` alone does not touch the
-frame-store read epoch or any tile in flight.
+CTRL, so ``ing_ready`` is 0 from the fourth ``clk_core`` edge after the one
+that first samples ``hresetn`` low until software sets CTRL.enable again.
+Tiles already taken complete. An access in flight when ``hresetn`` is
+asserted is dropped. ``hresetn`` alone does not touch the frame-store read
+epoch or any tile in flight.
 
-Both resets asserted together form a unit reset, which also clears the read
-epoch. A unit reset is allowed only while no frame-store read is outstanding,
-as at power-up or after the frame store itself has been reset, because lines
-requested before it could otherwise carry the new epoch. A NONSEQ transfer in the first ``hclk`` cycle after ``hresetn``
-rises is taken normally, because the slave is reset by ``hresetn`` directly
-and is not held by a release synchronizer.
+Both resets asserted at the same time form a unit reset, for any overlap (one
+``clk_core`` edge that samples both low is enough). A unit reset also clears
+the frame-store read epoch and the count of outstanding reads, and the
+release leaves the epoch at 1 in either order of the two resets. A unit reset
+is therefore allowed only while no frame-store read is outstanding, as at
+power-up or after the frame store itself has been reset. With reads
+outstanding, a line returned after the unit reset whose tag carries epoch 1
+is taken as a new line, and the count is wrong from then on.
+
+A NONSEQ transfer in the first ``hclk`` cycle after ``hresetn`` rises is
+taken normally, because the slave is reset by ``hresetn`` directly and is not
+held by a release synchronizer.
 
 After a core reset the unit is usable without any action from software. The
 four ingress ports restart at a common tile step (see `Ingress`_), every tile
@@ -201,7 +212,8 @@ of a tile, or the skip marker), discarding whole tiles or skip markers on the
 ports that are behind. From then on the ports run freely. STATUS.aligned is
 1 from that point. The step number must therefore not wrap (64 steps) within
 the largest skew between ports, which the transform block keeps below 32
-steps.
+steps. Beats discarded while the ports align are not counted in
+FRAME_ERRORS.
 
 Entropy coder
 -------------
@@ -242,7 +254,8 @@ surface of each picture as RUN and LIT words (EMPTY words are not sent on
 this port). The refresh-flag surface holds one bit per tile in the same order
 (bands 0 to 3 of each step, skip markers giving none), and ``ec_rfr`` carries
 it as RUN words only. Both close their open run at the end of each picture,
-so a picture's words never run into the next picture's.
+so a picture's words never run into the next picture's. A picture of skip
+markers only sends no word on either port.
 
 Frame store
 -----------
@@ -291,10 +304,8 @@ it is 0 in a cycle only if in the cycle before two returned lines waited
 inside the unit (the second one possibly taken in that cycle) and the older
 of them could not move on, because its slice's two-line buffer held two lines
 and was not unpacking the last row of the older one. This is never the case
-for more than a few cycles in normal operation. It is also 0 during a core reset, as given in
-`Clocks and resets`_, and rises no earlier than the fifth ``clk_core`` edge
-after the one that samples ``rst_core_n`` high (two synchronizer flops, the
-two-flop reset pipeline to the spine, then the ready register).
+for more than a few cycles in normal operation. It is also 0 during a core
+reset, as given in `Clocks and resets`_.
 
 Every frame-store output comes straight from a register and every input goes
 straight into one. A core reset clears every register's valid at the third
@@ -314,11 +325,11 @@ line arrives behind it.
 Each slice asks for at most one line every four cycles, and the four slices
 share the request port round robin. The unit counts the reads outstanding at
 the frame store (request handshakes less line handshakes), and a core reset
-does not clear the count. Because the frame store answers in order, the
-lines still outstanding when a core reset ends are the first ones returned
-after it, and the unit accepts and drops exactly that many. The epoch in the
-tag advances by one at the end of every core reset, and a returned line whose
-epoch differs from the current one is dropped as well. The count is eight
+does not clear the count (a unit reset does). Because the frame store answers
+in order, the lines still outstanding when a core reset ends are the first
+ones returned after it, and the unit accepts and drops exactly that many.
+The epoch in the tag advances by one at the end of every core reset, and a
+returned line whose epoch differs from the current one is dropped as well. The count is eight
 bits wide, so at most 255 reads may be outstanding, far more than the 64
 cycles of latency allow.
 
@@ -359,9 +370,11 @@ Only 32-bit accesses are supported. A NONSEQ or SEQ transfer with HSIZE other
 than 2, or with ``haddr[1:0]`` not 0, gets a two-cycle ERROR response and has
 no effect. IDLE and BUSY transfers get a zero-wait OKAY. HBURST and HPROT are
 ignored. Every other access waits (HREADYOUT low) while it crosses into the
-core clock domain and back, which takes about 3 core cycles plus 3 ``hclk``
-cycles. Reads of unmapped addresses return 0 and writes to them are ignored,
-both with OKAY.
+core clock domain and back. At the rated clocks a register read has 4 or 5
+wait states, and a register write, a parameter read and a parameter write
+have 5 or 6. Reads of unmapped addresses return 0 and writes to them are
+ignored, both with OKAY. Writes to read-only registers are ignored with OKAY,
+and bits that a register does not define read 0.
 
 .. list-table::
    :header-rows: 1
@@ -391,13 +404,14 @@ both with OKAY.
      - SET_FREE0, SET_FREE1
      - RO
      - all 1, by the core reset
-     - bit ``ch`` of channels 0 to 31, then 32 to 47 in bits 15:0: the
-       parameter set that the channel's current picture does not use is free
+     - bit ``ch`` of channels 0 to 31, then 32 to 47 in bits 15:0: the four
+       ports' most recently read headers of the channel belong to one
+       picture, so the set that CUR_PARITY does not name is free
    * - 0x0018, 0x001C
      - CUR_PARITY0, CUR_PARITY1
      - RO
      - 0, by the core reset
-     - the parity of each channel's current picture, same layout
+     - the parity of each channel's most recently read header, same layout
    * - 0x0020 + 4s
      - TILES0 to TILES3
      - RO
@@ -456,19 +470,54 @@ both with OKAY.
      - 15:0
      - refresh bias, in units of 256
 
-Field 7 and channels 48 to 63 are unmapped. Unused upper bits read 0. The
-parameter table is not reset, so software must write both sets of every
-channel that it uses before it sets CTRL.enable.
+Field 7 and channels 48 to 63 are unmapped. The parameter table is not
+reset, so software must write both sets of every channel that it uses before
+it sets CTRL.enable.
 
-Parameter sets. Each channel has two sets, and the picture parity in a tile's
-header selects one. A tile reads its set once, with beat 0, and carries it
-through the unit, so a write after that read never affects the tile. Software
-writes the next picture's set while the current picture runs. A channel's
-current parity is the parity of its most recent header on any port, and
-SET_FREE is 1 for a channel when every port's most recent header of that
-channel has the current parity, so no port is still on the previous picture.
-A parameter write and an ingress read of the same set in the same core cycle
-give the read the old value.
+Parameter sets. Each channel has two sets, and the picture parity in a
+header (a tile's beat 0 or a skip marker) selects one. Consecutive pictures
+of a channel must alternate in parity, which is required of the transform
+block. A header reads its set only once it is at the head of its port's
+two-beat input buffer, so after its handshake it can wait there behind a
+stalled tile for as long as that tile is held, often hundreds of cycles. A
+tile reads its set once, after the handshake of beat 0 and by the sixth
+``clk_core`` edge after that of beat 1 (or after the ports align, if that is
+later), and carries it through the unit, so a write after that read never
+affects the tile. A parameter write and a read of the same set in the same
+core cycle give the read the old value.
+
+CUR_PARITY and SET_FREE count a header when it reads its set, not at its
+handshake. CUR_PARITY counts it from the cycle of the read and SET_FREE from
+the cycle after. A channel's CUR_PARITY is the parity of its most recently
+read header on any port, so a port that lags and reads a header of the
+previous picture sets it back. For each port and channel the unit counts
+pictures, and a header whose parity differs from that of the port's previous
+header of the channel starts the port's next picture. SET_FREE is 1 for a
+channel exactly while the four ports' most recently read headers of the
+channel belong to the same picture (the same count), so no port is still on
+the previous picture and none has started the next one. CUR_PARITY is then
+that picture's parity, and no tile reads the set of the other parity until
+the next picture starts. The count has six bits, enough for ports up to 63
+pictures apart, far more than the skew that the transform block keeps (see
+the alignment after a core reset, under `Ingress`_).
+
+Software writes the set that CUR_PARITY does not name while SET_FREE is 1.
+The write must land before any port reads the first header of the next
+picture, or that picture can mix the old and the new values. For example, to
+update channel 5 software reads CUR_PARITY0 (bit 5 is 0), SET_FREE0 (bit 5 is
+1) and CUR_PARITY0 again (bit 5 is still 0), and then writes set 1 of channel
+5 at 0x1160 to 0x1178. If the set reads busy or the parity has changed, it
+tries again later.
+
+After a core reset SET_FREE reads all 1 and CUR_PARITY 0, whatever picture
+is in progress, and both describe only the headers read since the reset. The
+ports restart at a common step, so they are on the same picture of every
+channel, but a channel whose interrupted picture has parity 1 shows set 1 as
+free until its first header after the reset is read. After a core reset
+software therefore rewrites a set of a channel on the strength of these
+registers only once it has seen the channel's first header counted
+(CUR_PARITY changed) or knows the interrupted picture's parity from its own
+records.
 
 Register accesses and tiles in flight. An access is carried out in the core
 domain in one cycle. Counters and status bits read the value at that cycle,

@@ -290,9 +290,10 @@ full. The port registers are placed beside their pins on the north edge.
 
 Parameter table. Each of the 48 channels has two parameter sets of seven
 fields, 96 bits a set, 9,216 flops in all. The picture parity in the header
-selects the set, so software writes the next picture's set while the current
-picture runs, and every tile of a picture uses one set. The four ingress ports
-share one read port, since each needs one read per 128-cycle tile.
+selects the set, so software writes the next picture's set once every port
+has started the current picture (SET_FREE), and every tile of a picture uses
+one set. The four ingress ports share one read port, since each needs one
+read per 128-cycle tile.
 
 Clocks, resets and modes
 ------------------------
