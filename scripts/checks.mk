@@ -21,14 +21,10 @@ CHECK_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_PHYSICAL_CELLS = TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*
 
 # Layouts that the checks read
-# The hold-buffer check lists the buffers added since the floorplan, before any repair: the
-# repairs after placement may add hold cells too (six in the slice of run slice-6).
 SLVT_SLICE_DESIGN ?= $(CHECK_SLICE_DIR)/6_final.def
 SLVT_TOP_DESIGN ?= $(CHECK_TOP_DIR)/6_final.def
 HOLD_SLICE_FINAL ?= $(CHECK_SLICE_DIR)/6_final.def
-HOLD_SLICE_BEFORE ?= $(CHECK_SLICE_DIR)/2_floorplan.def
 HOLD_TOP_FINAL ?= $(CHECK_TOP_DIR)/6_final.def
-HOLD_TOP_BEFORE ?= $(CHECK_TOP_DIR)/2_floorplan.def
 UTILIZATION_SLICE_DESIGN ?= $(CHECK_SLICE_DIR)/2_floorplan.def
 SCAN_SLICE_LAYOUT ?= $(CHECK_SLICE_DIR)/6_final.odb
 SCAN_SLICE_CHAINS ?= $(CHECK_SLICE_DIR)/scan_chains.txt
@@ -62,15 +58,25 @@ slvt-share-top:
 	$(PYTHON) scripts/slvt_share.py $(SLVT_TOP_DESIGN)
 
 # Hold buffers against cell area, each level on its own
+# Every step that adds hold cells lists them, and each list of a level is named here. The setup
+# repair after the clock tree adds hold cells too, and the repair at global route fixes setup and
+# hold in one call, so their lists are counted as mixed. Delay cells in no list count as well, so
+# the share judged is an upper bound.
+HOLD_SLICE_LISTS ?= $(addprefix $(CHECK_SLICE_DIR)/hold_cells/,cts_hold.txt)
+HOLD_SLICE_MIXED_LISTS ?= $(addprefix $(CHECK_SLICE_DIR)/hold_cells/,cts_setup.txt grt_repair_1.txt)
+HOLD_TOP_LISTS ?= $(addprefix $(CHECK_TOP_DIR)/hold_cells/,cts_port_hold.txt cts_hold.txt eco_hold_1.txt \
+  eco_hold_2.txt eco_mend_hold.txt eco_final_1.txt eco_final_2.txt)
+HOLD_TOP_MIXED_LISTS ?= $(addprefix $(CHECK_TOP_DIR)/hold_cells/,cts_setup.txt grt_repair_1.txt)
+
 hold-buffer-area: hold-buffer-area-slice hold-buffer-area-top
 
 hold-buffer-area-slice:
 	$(PYTHON) scripts/hold_buffer_area.py $(HOLD_SLICE_FINAL) $(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS) \
-	  --before $(HOLD_SLICE_BEFORE)
+	  --hold-lists $(HOLD_SLICE_LISTS) --mixed-lists $(HOLD_SLICE_MIXED_LISTS)
 
 hold-buffer-area-top:
 	$(PYTHON) scripts/hold_buffer_area.py $(HOLD_TOP_FINAL) $(CHECK_CELL_LEFS) $(CHECK_SRAM_LEFS) \
-	  $(CHECK_SLICE_LEF) --before $(HOLD_TOP_BEFORE)
+	  $(CHECK_SLICE_LEF) --hold-lists $(HOLD_TOP_LISTS) --mixed-lists $(HOLD_TOP_MIXED_LISTS)
 
 # Slice utilization at the floorplan
 slice-utilization:

@@ -45,7 +45,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 # repair from burying the buses into the slices under buffers that no limit asks for. Without
 # them the setup repair after it started some 300 ps down, and its end moved by tens of ps with
 # any change upstream.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROUTE_REPAIR_TCL)
+# The hook also lists the cells of the stage's repair for the hold-buffer share.
+export PRE_GLOBAL_ROUTE_TCL = flow/tbu/pre_grt.tcl
 
 # Detailed route
 # The slice's hook serves here too: it reroutes the nets that the router's report names.

@@ -17,6 +17,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 read_db $top_dir/5_route.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/tbu/layer_rc.tcl
+source flow/hold_cells.tcl
 
 define_process_corner -ext_model_index 0 X
 
@@ -131,7 +132,9 @@ puts "eco: after the hold cells"
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+hold_cells_begin
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+hold_cells_end $top_dir eco_hold_1 "hold repair of the ECO's first round"
 place_and_route_changes $block $masters_before timing
 
 extract_both $top_dir/eco_after.spef
@@ -166,7 +169,9 @@ remove_fillers
 set masters_before [cell_masters $block]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+hold_cells_begin
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+hold_cells_end $top_dir eco_hold_2 "hold repair of the ECO's second round"
 place_and_route_changes $block $masters_before second
 
 extract_both $top_dir/eco_after.spef
@@ -234,7 +239,9 @@ proc mend_hold {block hold_margin setup_margin cells} {
 remove_fillers
 set masters_before [cell_masters $block]
 global_route -start_incremental
+hold_cells_begin
 mend_hold $block $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_MEND_CELLS)
+hold_cells_end $top_dir eco_mend_hold "delay cells on the hold ends that the repairs left"
 place_and_route_changes $block $masters_before mend
 
 extract_both $top_dir/eco_after.spef

@@ -105,6 +105,8 @@ if {"trims" ni $steps} {
 source flow/tbu/eco_route.tcl
 remove_fillers
 set masters_before [cell_masters $block]
+source flow/hold_cells.tcl
+hold_cells_begin
 global_route -start_incremental
 foreach name {htree_trim spine_trim} {
   [$block findInst $name] setPlacementStatus PLACED
@@ -207,6 +209,8 @@ puts "$label: windows, $centred ports under $window_margin ps, $changed cells ch
 report_windows "$label after the windows" $window_groups
 report_worst_slack -max
 report_worst_slack -min
+
+hold_cells_end $top_dir eco_final_$round "cells that the last ECO round $round adds"
 
 if {$changed == 0 && [unchanged $slice_trim $masters_before] && [unchanged $spine_trim $masters_before]} {
   puts "$label: nothing changed, nothing to route"

@@ -184,9 +184,17 @@ estimate_parasitics -placement
 
 # Setup, then hold
 source flow/tbu/port_buffers.tcl
+# The setup repair adds some hold cells of its own, so its cells are listed too.
+source flow/hold_cells.tcl
+hold_cells_begin
 repair_timing_helper -setup
+hold_cells_end $::env(RESULTS_DIR) cts_setup "setup repair after the clock tree, with the hold cells that it adds"
+hold_cells_begin
 source flow/tbu/port_hold.tcl
+hold_cells_end $::env(RESULTS_DIR) cts_port_hold "delay cells after the frame-store input port buffers"
+hold_cells_begin
 repair_timing_helper -hold
+hold_cells_end $::env(RESULTS_DIR) cts_hold "hold repair after the clock tree"
 
 detailed_placement
 check_placement -verbose

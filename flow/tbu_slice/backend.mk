@@ -22,7 +22,9 @@ export SLICE_SKEW_CELL = BUFx2_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 6
 
 # Global route
-# The hook repairs slew once more after the stage's hold repair (percent below a limit).
+# The first hook lists the cells of the stage's repair for the hold-buffer share.
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_hold_cells.tcl
+# The second repairs slew once more after the stage's hold repair (percent below a limit).
 export POST_GLOBAL_ROUTE_TCL = flow/tbu_slice/post_grt.tcl
 export SLICE_SLEW_MARGIN = 5
 

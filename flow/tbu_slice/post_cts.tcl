@@ -1,7 +1,6 @@
 # After the clock tree: constraints by the built tree, repair and clock routing rules
 
 set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Constraints by the built tree
 # Port delays count from the mean arrival at the registers, which exists only now.
@@ -39,26 +38,14 @@ estimate_parasitics -placement
 puts "cts: [tcl::mathop::+ {*}[lmap {net pins} $skew_loads {llength $pins}]] level registers on $count leaf nets behind $::env(SLICE_SKEW_CELL)"
 
 # Setup, then hold
+# The setup repair adds some hold cells of its own, so its cells are listed too.
+source flow/hold_cells.tcl
+hold_cells_begin
 repair_timing_helper -setup
+hold_cells_end $::env(RESULTS_DIR) cts_setup "setup repair after the clock tree, with the hold cells that it adds"
+hold_cells_begin
 repair_timing_helper -hold
-
-# Hold cells
-# Hold repair names its buffers hold<N>, in setup repair too, and nothing else takes that name.
-set hold_area 0.0
-set hold_cells 0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  set area [expr {[$master getWidth] / $dbu * [$master getHeight] / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_cells
-  }
-}
-puts [format "cts: %d hold cells, %.1f um2, %.2f%% of %.0f um2 of cells" \
-  $hold_cells $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+hold_cells_end $::env(RESULTS_DIR) cts_hold "hold repair after the clock tree"
 
 detailed_placement
 check_placement -verbose
