@@ -102,6 +102,8 @@ ci-floorplan-top: ci-flow-top
 	diff -q $(CI_OUT)/tbu_power.toml signoff/tbu_power.toml
 
 # Flow slack
+# A pending row covers negative slack only up to its bound and at the endpoints that it names,
+# which each flow report lists.
 ci-slack-slice: ci-flow-slice
 	$(CI_MAKE) report-slice
 	$(PYTHON) scripts/check_flow_slack.py tbu_slice place $(SLICE_DIR)/reports/3_place_timing.rpt

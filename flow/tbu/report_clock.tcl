@@ -38,6 +38,9 @@ report_tns
 report_worst_slack -min
 report_tns -min
 
+# Endpoints below zero, for the flow-slack check
+source flow/negative_endpoints.tcl
+
 # Taps
 # Arrivals at SS with the 5% derates. The spread with OCV is the latest late arrival less the
 # earliest early one, with the common path up to the H-tree center's output credited back.

@@ -41,6 +41,9 @@ report_tns
 report_worst_slack -min
 report_tns -min
 
+# Endpoints below zero, for the flow-slack check
+source flow/negative_endpoints.tcl
+
 # Clock arrival at flops and SRAMs
 # The early and late arrivals of the rising edge at every register clock pin, each taken midway.
 set block [ord::get_db_block]
@@ -80,32 +83,45 @@ report_clock_skew
 report_clock_skew -hold
 
 # Cell mix
-# Hold repair names its buffers hold<N>, and nothing else takes that name.
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+proc cell_area {master dbu} {
+  expr {[$master getWidth] / $dbu * [$master getHeight] / $dbu}
+}
 set cell_area 0.0
-set hold_area 0.0
 set cells 0
-set hold_cells 0
 set fast_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
-  set area [expr {[$master getWidth] / $dbu * [$master getHeight] / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
+  set cell_area [expr {$cell_area + [cell_area $master $dbu]}]
   incr cells
   if {[string match *_SL $name]} {
     incr fast_cells
   }
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_cells
-  }
 }
 puts [format "cells      %d, %.1f um2" $cells $cell_area]
-puts [format "hold cells %d, %.1f um2, %.2f%% of cell area" $hold_cells $hold_area \
-  [expr {100.0 * $hold_area / $cell_area}]]
 puts [format "SLVT cells %d, %.1f%% of cells" $fast_cells [expr {100.0 * $fast_cells / $cells}]]
+
+# Hold cells
+# Each repair that adds hold cells lists them (hold_cells/), the repair at global route with the
+# setup cells of the same call. The lists name the instances, since the name hold<N> is neither
+# every hold cell's nor theirs alone.
+foreach path [lsort [glob -nocomplain $::env(SLICE_DIR)/hold_cells/*.txt]] {
+  set handle [open $path]
+  set lines [lrange [split [read -nonewline $handle] "\n"] 1 end]
+  close $handle
+  set present 0
+  set area 0.0
+  foreach line $lines {
+    set inst [$block findInst [lindex [split $line " "] 0]]
+    if {$inst eq "NULL"} continue
+    incr present
+    set area [expr {$area + [cell_area [$inst getMaster] $dbu]}]
+  }
+  puts [format "hold list  %s, %d of %d cells in the layout, %.1f um2, %.2f%% of cell area" \
+    [file rootname [file tail $path]] $present [llength $lines] $area [expr {100.0 * $area / $cell_area}]]
+}
 
 # Ports
 # Worst setup and hold slack of each port or bus against the port budgets, with the worst path's

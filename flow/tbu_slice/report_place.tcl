@@ -12,6 +12,9 @@ report_design_area
 report_wns
 report_tns
 report_worst_slack -min
+
+# Endpoints below zero, for the flow-slack check
+source flow/negative_endpoints.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}
