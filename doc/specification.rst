@@ -1115,8 +1115,15 @@ flop, as before, read it 3.7 ps early at SS.
 
 Two trim buffers set the match, both on shared paths: ``htree_trim`` on the
 trunk after the root delays all four taps, and ``spine_trim`` after the head
-delays the whole spine. Each takes one of nine cells from BUFx4f to BUFx24,
-whose delays on these loads lie 1 to 4 ps apart. After the tree is built,
+delays the whole spine. Each takes one of ten cells, BUFx4 and BUFx4f to
+BUFx24, whose delays on these loads lie 1 to 4 ps apart. The two corners move
+by different amounts for each cell (at SS about twice as far as at FF), so
+the pair that balances both corners is not the one that balances either
+alone. BUFx4, the slowest on the spine, joined the set when the spine's
+picture counts moved its mean arrival: on sign-off's extraction of run
+spine-fix-1 the best pair of the nine others left the spine 4.9 ps early at
+SS and 4.7 ps at FF, and BUFx4 on the spine brings the expected gap within
+2.8 ps at both corners. After the tree is built,
 ``flow/tbu/post_cts.tcl`` reads each cell's effect at both corners at the cells
 that the trims drive, and keeps the pair that leaves the larger of the two
 expected gaps smallest. Where no pair comes within 1.5 ps, a BUFx4 stage
