@@ -3,7 +3,7 @@
 #   make cases       regenerate tests/cases from the reference model
 #   make model-test  self-tests of the reference model
 #   make model       Murphi models of the slot protocol (outside CI)
-#   make proofs      formal proofs of the hint queue and of two mutants (outside CI)
+#   make proofs      formal proofs of the hint queue and of three mutants (outside CI)
 #   make ci          what CI runs on every landing
 #   make signoff     every level from a clean checkout to GDS, then sign-off
 

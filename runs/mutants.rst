@@ -266,3 +266,25 @@ The draw after the change holds the same mutants, with line numbers of
 caught. ``make proofs`` runs the three proofs of this record on the design and
 on their faulty copies, and fails if a proof is undecided or a faulty copy is
 not rejected. It runs outside CI.
+
+Spine repair
+------------
+
+After the spine repair (commit ``e9a3464``, ``spine-fix.rst``) the top's function checks were run
+with the two new bench runs (``signoff run signoff/tbu.toml --only lock,design,bench,mutants,coverage``
+on the work tree of ``f925192`` and ``e9a3464``): 30 of 30 mutants caught (two more proved
+equivalent by sign-off), 18 of 20 in control logic, 1,547 of 1,551 lines and 682 of 685 branches.
+The control survivors are mutant 92, the skip-marker detection above, and mutant 110, in the new
+picture counts::
+
+    survivor 110 (control): rtl/tbu_ingress.sv:260: bit 0 of a constant inverted in 'commit_port == 2'(s)', in the logic of u_ingress.picture
+
+The mutant updates port 1's count with port 0's headers and port 0's with port 1's, and likewise
+ports 2 and 3. SET_FREE compares the four counts all alike and CUR_PARITY does not read them, so no
+output can tell. ABC's sequential equivalence check (``dsec``) proves the mutated ingress equal to
+the RTL from the all-zero state for every input sequence, reset included, in 2 s, by finding the
+swapped counts equal. A faulty copy that counts a picture at every header is told apart (the
+property fails in frame 8). ``make proofs`` builds both AIGs from patched copies
+(``formal/patches/ingress_picture_mutant.patch`` and ``ingress_picture_faulty.patch``, with
+``formal/to_aig.ys``) and runs both checks. It also ran ``formal/ingress_wait_head.sby`` again on the
+repaired ``tbu_ingress``: the design task ends in a proof and the faulty copy fails, as before.

@@ -1177,6 +1177,28 @@ this table.
      - 0 router
      - 61,991 spine (synthesis); hold cells 5.86%; balance +2.6 / +2.8 ps
      - 15,573
+   * - spine-fix-1
+     - tbu
+     - ``e9a3464`` working tree (the spine repair, trims BUFx4f to BUFx24), views of release-6's slice
+     - GDS; no sign-off
+     - -10.46 placement, +6.11 flow final
+     - 0 flow final
+     - +4.36 flow final
+     - 
+     - 0 router
+     - 68,264 spine (synthesis); hold cells 5.73% (lists and delay cells); balance -4.9 / -4.7 ps on sign-off's wires
+     - 16,403
+   * - spine-fix-2
+     - tbu
+     - spine-fix-1 with BUFx4 among the trim cells (``d47a918``), from the clock tree on
+     - GDS; no sign-off
+     - -10.46 placement, +1.57 flow final
+     - 0 flow final
+     - +5.23 flow final
+     - 
+     - 0 router
+     - balance -1.8 / -2.4 ps on sign-off's wires
+     - not read
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -1187,5 +1209,5 @@ top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
 (the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
 ``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
 sign-off run), ``top-route-5.rst`` (the grid drawn again for the slices'
-current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``clock-balance.rst`` (the spine's tree against the slices', and the slice budgets derived from it), ``release-4.rst`` (the closing run of release 1.3), ``budget-model.rst`` (the top repaired against the slice's budgets, and the frame-store input windows), ``release-5.rst`` (the closing run of release 1.4), ``final-eco.rst`` (the last ECO round on sign-off's extraction, tried on release-5's and release-4's layouts), ``release-6.rst`` (the closing run of release 1.5), ``dontuse.rst`` (don't-use cells in the final
+current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``clock-balance.rst`` (the spine's tree against the slices', and the slice budgets derived from it), ``release-4.rst`` (the closing run of release 1.3), ``budget-model.rst`` (the top repaired against the slice's budgets, and the frame-store input windows), ``release-5.rst`` (the closing run of release 1.4), ``final-eco.rst`` (the last ECO round on sign-off's extraction, tried on release-5's and release-4's layouts), ``release-6.rst`` (the closing run of release 1.5), ``spine-fix.rst`` (the spine repair's first layouts and the trim cells), ``dontuse.rst`` (don't-use cells in the final
 layouts), ``mutants.rst`` (surviving mutants).

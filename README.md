@@ -134,7 +134,7 @@ machine run it alone and give the machine swap. With 32 GB of swap and
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make model-test` | self-tests of the reference model |
 | `make model` | Murphi models of the slot protocol (about 2 minutes, outside CI) |
-| `make proofs` | formal proofs of the hint queue and of two surviving mutants, each also run on a faulty copy that must fail (outside CI) |
+| `make proofs` | formal proofs of the hint queue and of three surviving mutants, each also run on a faulty copy that must fail (outside CI) |
 | `make place-slice`, `make final-slice` | the slice through placement, or to GDS |
 | `make place-top`, `make final-top` | the top through placement, or to GDS with its ECO stages |
 | `make eco-final-top` | the last ECO round: sign-off's extraction of the routed slice and top, the clock trims and the frame-store input windows set on it, read back on a second extraction |
