@@ -12,8 +12,9 @@ on the frame-store ports changed the block's boundary after RTL freeze, and
 that change had a review of its own as well (P1 to P6), and so did the
 clock balance by trim buffers and the minimum delays derived from it (K1 to
 K8), and the budget model that the top now repairs against, with the
-ECO's aim at sign-off's balance (L1 to L6), and the last ECO round on
-sign-off's extraction (E1 to E5). The table keeps
+ECO's aim at sign-off's balance (L1 to L6), the last ECO round on
+sign-off's extraction (E1 to E5), and the spine repair of the parameter-set
+status and the output flags (F1 and F2). The table keeps
 each failing case, its
 severity, what we changed (or why nothing), and the test or run that covers
 it. ``bench:NAME`` is the top bench's run ``+test=NAME`` (``tb/tbu_tb.sv``);
@@ -567,3 +568,43 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
      - ``runs/final-eco.rst`` records final-eco-1 and final-eco-2, and
        ``runs/release-6.rst`` the release.
      - none (documents)
+   * - F1
+     - (spine-repair review) Channel 7 in pictures of three steps, ports 1
+       to 3 one step behind port 0. All four ports read picture 2's headers,
+       software reads CUR_PARITY (0) and SET_FREE (1), port 0 reads picture
+       3's first header and the old set 1, ports 1 to 3 read their last
+       headers of picture 2, which set CUR_PARITY back to 0, and software's
+       second read of CUR_PARITY sees no change and writes set 1. Ports 1 to
+       3 then read the new value, so picture 3 mixes two. A write that lands
+       three cycles after the leading port's read mixes a picture the same
+       way. Over seeds 1 to 6, 2 to 6 of 10 three-step pictures were mixed
+       when software updated at random times.
+     - high
+     - Open. The interface now states that SET_FREE promises nothing past
+       its read, that the unit does not check a write against the pictures
+       in flight, the time that a picture of S steps leaves after SET_FREE
+       rises ((S - k - 1) x 128 core cycles, over 60,000 for a 2160p chroma
+       plane), that shorter pictures need their sets written while the
+       channel is idle, and that a second read of CUR_PARITY does not detect
+       the next picture. Proposed for the RTL: carry a parameter write in
+       the core domain only while SET_FREE is 1, the written set is not the
+       current count's parity and no header of the channel waits between
+       its grant and its table read, and answer ERROR otherwise; take
+       CUR_PARITY from the port furthest along.
+     - not covered: ``bench:set_free_skew`` writes only as the set frees
+       and uses one-step pictures (review bench only)
+   * - F2
+     - (spine-repair review) Channel 7 in one-step pictures, and port 1's
+       tile of picture 3 loses beat 64. The tile takes picture 4's header as
+       its beat 127, the rest of picture 4 is dropped as frame errors, and
+       picture 5's header has the parity of picture 3, so port 1's picture
+       count stays two behind. SET_FREE of channel 7 then reads 0 for good
+       (counts 16, 14, 16, 16 eight clean pictures later). The parity rule
+       before the repair read 1 again.
+     - medium
+     - Documented: a header that a framing error swallows does not count,
+       in a one-step picture the port's count falls two behind and the
+       channel's SET_FREE stays 0 until the next core reset, which software
+       applies when FRAME_ERRORS rises. No RTL change, since a gap of two
+       pictures is also a legal skew between ports.
+     - not covered (review bench only)

@@ -502,12 +502,28 @@ pictures apart, far more than the skew that the transform block keeps (see
 the alignment after a core reset, under `Ingress`_).
 
 Software writes the set that CUR_PARITY does not name while SET_FREE is 1.
-The write must land before any port reads the first header of the next
-picture, or that picture can mix the old and the new values. For example, to
-update channel 5 software reads CUR_PARITY0 (bit 5 is 0), SET_FREE0 (bit 5 is
-1) and CUR_PARITY0 again (bit 5 is still 0), and then writes set 1 of channel
-5 at 0x1160 to 0x1178. If the set reads busy or the parity has changed, it
-tries again later.
+SET_FREE tells only that no port had started the next picture when it was
+read, and every write of the set must land before any port reads the first
+header of the next picture, or that picture can mix the old and the new
+values. The unit does not check this. A leading port can read that header
+once it has passed the rest of the current picture, so where its band has a
+tile at every step the time left after SET_FREE rises is at least
+(S - k - 1) x 128 core cycles for a picture of S steps, with the leading port
+k steps ahead (k is below 32). A 2160p chroma plane has 510 steps, which
+leaves over 60,000 cycles, against about 25 core cycles a write. A picture
+of 32 steps or fewer gives no such time, and its channel's sets must be
+written while the channel carries no picture. A second read of CUR_PARITY
+does not show that the next picture has started, because a lagging port that
+reads a header of the current picture sets it back. For example, to update
+channel 5 in a picture of 510 steps, software reads CUR_PARITY0 (bit 5 is 0)
+and SET_FREE0 (bit 5 is 1) and then writes set 1 of channel 5 at 0x1160 to
+0x1178. If the set reads busy, it tries again later.
+
+A header that a framing error swallows does not count. Where that header was
+its port's only entry of a picture (a picture of one step), the port's count
+falls two pictures behind, and SET_FREE of that channel stays 0 until the
+next core reset. Software that sees FRAME_ERRORS rise and relies on SET_FREE
+resets the core.
 
 After a core reset SET_FREE reads all 1 and CUR_PARITY 0, whatever picture
 is in progress, and both describe only the headers read since the reset. The

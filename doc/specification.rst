@@ -87,9 +87,10 @@ level).
      - 60,000
      - about 25,000 registers: the parameter table of 48 channels by two sets
        of 96 bits is 9,216 flops, the frame-store exchange about 7,100 (its
-       line buffers 4,096), ingress alignment and look-ahead about 3,400 and
+       line buffers 4,096), ingress alignment and look-ahead about 3,400,
+       the ingress's picture counts of four ports by 48 channels 1,152 and
        the pipeline stages along the spine about 1,900; with their muxes and
-       the register block's decode the spine synthesizes to about 60,000
+       the register block's decode the spine synthesizes to about 68,000
 
 The estimate also chose ``LANES``, the one of 7 and 8 that brings a slice
 nearer 70,000 cells. At 7 lanes a slice would be about 52,000 cells, so
