@@ -1179,14 +1179,12 @@ the route after the pick. Sign-off's extraction put d at 1.9 ps in release-5
 and 0.2 ps after the last round on release-5's layout, so the route's 2 ps
 fits the band with room.
 
-In release-6 the gap stood at +2.6 ps (SS) and +1.7 ps (FF) on sign-off's
-extraction before the last round, already within the band, since the ECO's
-own pick now aims at no gap. The first round took the same trims as
-final-eco-1 and expected +1.4 and +1.1 ps, the route moved the gap to +2.8 and
-+2.8 ps, and the second round kept the trims. ``make clock-tree`` read +2.6
-and +2.8 ps (``runs/release-6.rst``). The first round has no band, since the
-ECO's pick on the flow's extraction can leave the gap anywhere, and here it
-changed trims that would have passed.
+In release-7 the ECO's pick on the flow's extraction left -1.2 ps (SS) and
+-0.8 ps (FF), sign-off's extraction read -1.8 and -2.4 ps before the last
+round, already within the band, and neither round changed the trims.
+``make clock-tree`` read -2.0 and -2.5 ps (``runs/release-7.rst``). The first
+round has no band, since the ECO's pick on the flow's extraction can leave
+the gap anywhere.
 
 A trim's effect at FF is not a fixed share of its effect at SS: the ECO's
 pick in balance-3 moved the gap by +3.6 ps at SS and +0.8 ps at FF, where the
@@ -1244,6 +1242,14 @@ more than the SS one.
      - the last round in the flow (expected / flat report)
      - +1.4 / +2.6
      - +1.1 / +2.8
+   * - spine-fix-1
+     - the spine's picture counts, nine trim cells (last round / flat report not run)
+     - -4.9 / -
+     - -4.7 / -
+   * - release-7
+     - as release-6, with BUFx4 among the trim cells (last round / flat report)
+     - -1.8 / -2.0
+     - -2.4 / -2.5
 
 The release-2 to release-3 drift came from the old adjustment, not from the
 tree. It added a whole BUFx4 stage on the trunk only where the estimate put
@@ -1451,12 +1457,13 @@ final-eco-1's layout sign-off itself read +4.6 ps of setup (``fs_rd_data[406]``)
 hold (``fs_rd_data[451]``), and in release-5 +0.70 and +3.49 ps. Final-eco-1 is the last round
 applied to release-5's routed top, with the spine 3.0 ps (SS) and 3.2 ps (FF) after the slices.
 
-In release-6 the round set 239 inputs and then one more, and sign-off read every frame-store input
-at +6.23 ps of setup or more and +4.47 ps of hold or more. That least hold, at ``fs_rd_data[455]``,
-is 0.03 ps under the 4.5 ps asked above, an open item: its hold cells are already the slowest of
-their kind and the round does not insert cells. Flat timing passes it by +2.71 ps at release-6's
-balance of +2.8 ps at FF. The narrowest window of release-6 is 12.3 ps (``fs_wr_ready``, in the
-round's view), so every bit could keep 4.5 ps on both sides.
+In release-7 the round set 187 inputs and then 6 more, and sign-off read every frame-store input
+at +5.3 ps of setup or more and +5.6 ps of hold or more (its worst ends over all paths, both at
+``fs_wr_ready``), so every bit keeps the 4.5 ps asked above. The round's view reads the other
+inputs 2 to 3 ps worse than sign-off, since it counts the budgets from one reference register for
+both corners, and puts the narrowest window at 6.37 ps (``fs_rdreq_ready``). Flat timing passes
+every frame-store input, by +2.53 ps of setup (``fs_wr_ready``) and +3.65 ps of hold
+(``fs_rdreq_ready``) at the least, at release-7's balance of -2.0 ps (SS) and -2.5 ps (FF).
 
 Protocol models
 ---------------

@@ -1199,6 +1199,28 @@ this table.
      - 0 router
      - balance -1.8 / -2.4 ps on sign-off's wires
      - not read
+   * - release-7
+     - tbu_slice
+     - ``d47a918``, make signoff on a clean checkout
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - -18.37 flow final (``lvl_data`` outputs and ``run_out[3]`` in the router's timer), +5.5 sign-off
+     - 0 sign-off
+     - +2.4 sign-off
+     - 
+     - 0 router
+     - 58,542 (synthesis); hold cells 4.09% (lists and delay cells)
+     - 10,043
+   * - release-7
+     - tbu
+     - ``d47a918``, make signoff on a clean checkout, views of release-7's slice, last ECO round on sign-off's extraction; final DEF that of spine-fix-2
+     - GDS; whole sign-off run, SIGNOFF PASS; every project check passes
+     - -10.46 placement, +1.57 flow final, +5.3 sign-off, +2.53 flat (sign-off's wires)
+     - 0 sign-off
+     - +5.6 sign-off, +3.65 flat
+     - 
+     - 0 router
+     - 68,260 spine (synthesis); hold cells 6.18% (lists and delay cells); balance -2.0 / -2.5 ps
+     - 16,414
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -1209,5 +1231,5 @@ top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
 (the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
 ``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
 sign-off run), ``top-route-5.rst`` (the grid drawn again for the slices'
-current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``clock-balance.rst`` (the spine's tree against the slices', and the slice budgets derived from it), ``release-4.rst`` (the closing run of release 1.3), ``budget-model.rst`` (the top repaired against the slice's budgets, and the frame-store input windows), ``release-5.rst`` (the closing run of release 1.4), ``final-eco.rst`` (the last ECO round on sign-off's extraction, tried on release-5's and release-4's layouts), ``release-6.rst`` (the closing run of release 1.5), ``spine-fix.rst`` (the spine repair's first layouts and the trim cells), ``dontuse.rst`` (don't-use cells in the final
+current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``clock-balance.rst`` (the spine's tree against the slices', and the slice budgets derived from it), ``release-4.rst`` (the closing run of release 1.3), ``budget-model.rst`` (the top repaired against the slice's budgets, and the frame-store input windows), ``release-5.rst`` (the closing run of release 1.4), ``final-eco.rst`` (the last ECO round on sign-off's extraction, tried on release-5's and release-4's layouts), ``release-6.rst`` (the closing run of release 1.5), ``spine-fix.rst`` (the spine repair's first layouts and the trim cells), ``release-7.rst`` (the closing run of release 1.6), ``dontuse.rst`` (don't-use cells in the final
 layouts), ``mutants.rst`` (surviving mutants).
