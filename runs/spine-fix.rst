@@ -92,6 +92,17 @@ the figure judged does not rest on the lists being complete. The old count by na
 4.67% on the same layouts.
 
 The flow report of the routed slice, now with its negative endpoints, showed ``run_out[3]`` at
--0.49 ps beside the 105 ``lvl_data`` outputs. The slice's pending row names both.
+-0.49 ps beside the 105 ``lvl_data`` outputs. The slice's pending row names both. With the row as it
+stood (``lvl_data`` only) the new flow-slack check failed on that report::
+
+    flow_setup_tbu_slice_final: -18.37 ps FAIL
+      ends lvl_data[*]: 105, worst -18.37 ps
+      ends that the row does not name: 1
+        run_out[3] -0.49 ps
+
+It was also seen to fail on edited copies of the report: another negative path
+(``u_writeback.lvl_skid_last`` at -3.20 ps), a worst slack 0.01 ps below the row's bound, no
+endpoint list, a list cut short, a line it could not read, and a list that did not add up to the
+report's TNS, and on a missing pending file, a missing row and a row in the old form.
 
 Neither run went through sign-off; the release build (``release-7.rst``) is the first to do so.
