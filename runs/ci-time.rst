@@ -174,3 +174,10 @@ own timing of the parasitics check). Its three rounds gave release-6's
 figures to the last digit (balance +2.8 ps at both corners in the round's
 view). The slice's extraction could run beside the top's stages instead of
 ahead of the round, which would take about 5 minutes off; that was not tried.
+
+``.ci/run`` on a fresh clone of ``df6b870`` (release 1.6's design with its review documents), with
+an empty home folder and no environment beyond ``PATH``, passed in 42.7 minutes, over the 30
+minutes that CI aims at. For its first ten minutes the hand-off of release-7 (two threads) and the
+flow report of its top (four threads) ran beside it. The flow-slack checks read the two pending
+rows as pending, with their figures and ends (-18.37 ps on the routed slice, -10.46 ps on the
+placed top), and passed the rest.

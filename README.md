@@ -145,7 +145,7 @@ machine run it alone and give the machine swap. With 32 GB of swap and
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, as CI runs it (`.ci/run`; about 37 minutes on 15 cores, `runs/ci-time.rst`) |
+| `make ci` | the test command, as CI runs it (`.ci/run`; about 43 minutes on 15 cores, `runs/ci-time.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, the whole `signoff` run of each, and the project's own checks; every check runs even after one fails, and the last line names each failure |
 | `make handoff HANDOFF_SLICE_RUN=NAME HANDOFF_TOP_RUN=NAME` | after `make signoff`, collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), budgets, the H-tree script, a one-page timing report, the pin and `hclk` tables of the integration notes and a manifest in `build/handoff`, and times the top's own LEF and Liberty in a one-instance wrapper |
 | `make cases` | regenerate `tests/cases` from the reference model |
