@@ -76,8 +76,9 @@ Tiles already taken complete. An access in flight when ``hresetn`` is
 asserted is dropped. ``hresetn`` alone does not touch the frame-store read
 epoch or any tile in flight.
 
-Both resets asserted at the same time form a unit reset, for any overlap (one
-``clk_core`` edge that samples both low is enough). A unit reset also clears
+Both resets form a unit reset when a ``clk_core`` edge samples both low. An
+overlap that no ``clk_core`` edge samples is a core reset and an ``hresetn``,
+each alone. A unit reset also clears
 the frame-store read epoch and the count of outstanding reads, and the
 release leaves the epoch at 1 in either order of the two resets. A unit reset
 is therefore allowed only while no frame-store read is outstanding, as at
@@ -212,8 +213,10 @@ of a tile, or the skip marker), discarding whole tiles or skip markers on the
 ports that are behind. From then on the ports run freely. STATUS.aligned is
 1 from that point. The step number must therefore not wrap (64 steps) within
 the largest skew between ports, which the transform block keeps below 32
-steps. Beats discarded while the ports align are not counted in
-FRAME_ERRORS.
+steps. Beats that the alignment discards, before a port's first beat with
+first = 1 and in the entries of ports that are behind, are not counted in
+FRAME_ERRORS. A beat after the entry at which a port aligns is framed and
+counted as usual, even before the other ports align.
 
 Entropy coder
 -------------
@@ -316,11 +319,7 @@ undefined (``fs_wr_last`` is 0). The unit's own ready on each port is a register
 depends only on transfers up to the previous cycle, and each port takes or
 gives one transfer a cycle without a gap. A line request or a write line is
 offered on the port in the cycle after the unit forms it, and a returned line
-can reach its slice's buffer in the cycle after its handshake. These are the
-same cycle counts as in release 1.1. The only change that the far agent can
-see is when ``fs_rd_ready`` falls: one line later than before, since a line
-that waits for its slice's buffer no longer stops the port until a second
-line arrives behind it.
+can reach its slice's buffer in the cycle after its handshake.
 
 Each slice asks for at most one line every four cycles, and the four slices
 share the request port round robin. The unit counts the reads outstanding at
