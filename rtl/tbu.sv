@@ -148,6 +148,10 @@ module tbu (
   logic         force_any;
   logic [47:0]  set_free;
   logic [47:0]  current_parity;
+  logic [95:0]  set_open;
+  logic         header_valid;
+  logic [5:0]   header_channel;
+  logic         header_parity;
   logic [3:0]   tile_delivered;
   logic [3:0]   refresh_delivered;
   logic [3:0]   frame_error;
@@ -156,6 +160,7 @@ module tbu (
   logic [15:2]  access_address;
   logic [31:0]  access_wdata;
   logic         access_done;
+  logic         access_error;
   logic [31:0]  access_rdata;
 
   // Port handshakes stop on the synchronized reset, which comes two flops
@@ -166,10 +171,16 @@ module tbu (
 
   assign port_enable = core_reset_sync_n;
 
+  // Unit reset: both resets sampled low at one core edge
+  logic unit_reset_n;
+
+  assign unit_reset_n = hreset_core_n | core_reset_sync_n;
+
   // Ingress distribution
   tbu_ingress u_ingress (
     .clk              (clk_core),
     .reset_n          (spine_reset_n),
+    .unit_reset_n     (unit_reset_n),
     .ctrl_enable      (ctrl_enable),
     .port_enable      (port_enable),
     .ing_valid        (ing_valid),
@@ -186,15 +197,16 @@ module tbu (
     .aligned          (aligned),
     .force_any        (force_any),
     .set_free         (set_free),
-    .current_parity   (current_parity)
+    .current_parity   (current_parity),
+    .set_open         (set_open),
+    .header_valid     (header_valid),
+    .header_channel   (header_channel),
+    .header_parity    (header_parity)
   );
 
   // Frame-store exchange. Its slice side and the bus stages to each slice
   // take the slice's own reset, and its read epoch is cleared only when both
   // resets are asserted together.
-  logic unit_reset_n;
-
-  assign unit_reset_n = hreset_core_n | core_reset_sync_n;
 
   tbu_fs_exchange u_fs_exchange (
     .clk            (clk_core),
@@ -339,6 +351,7 @@ module tbu (
     .access_address    (access_address),
     .access_wdata      (access_wdata),
     .access_done       (access_done),
+    .access_error      (access_error),
     .access_rdata      (access_rdata),
     .table_read_valid  (table_read_valid),
     .table_read_index  (table_read_index),
@@ -348,6 +361,10 @@ module tbu (
     .force_any         (force_any),
     .set_free          (set_free),
     .current_parity    (current_parity),
+    .set_open          (set_open),
+    .header_valid      (header_valid),
+    .header_channel    (header_channel),
+    .header_parity     (header_parity),
     .tile_delivered    (tile_delivered),
     .refresh_delivered (refresh_delivered),
     .frame_error       (frame_error),
@@ -381,6 +398,7 @@ module tbu (
     .access_address (access_address),
     .access_wdata   (access_wdata),
     .access_done    (access_done),
+    .access_error   (access_error),
     .access_rdata   (access_rdata)
   );
 

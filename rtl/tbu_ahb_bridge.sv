@@ -30,6 +30,7 @@ module tbu_ahb_bridge (
   output logic [15:2]   access_address,
   output logic [31:0]   access_wdata,
   input  logic          access_done,
+  input  logic          access_error,
   input  logic [31:0]   access_rdata
 );
 
@@ -182,7 +183,7 @@ module tbu_ahb_bridge (
       response_error <= 1'b1;
     end else if (busy && access_done) begin
       response_data  <= access_rdata;
-      response_error <= 1'b0;
+      response_error <= access_error;
     end
   end
 

@@ -12,6 +12,7 @@
 module tbu_ingress (
   input  logic           clk,
   input  logic           reset_n,
+  input  logic           unit_reset_n,
   input  logic           ctrl_enable,
   input  logic           port_enable,
 
@@ -32,7 +33,11 @@ module tbu_ingress (
   output logic           aligned,
   output logic           force_any,
   output logic [47:0]    set_free,
-  output logic [47:0]    current_parity
+  output logic [47:0]    current_parity,
+  output logic [95:0]    set_open,
+  output logic           header_valid,
+  output logic [5:0]     header_channel,
+  output logic           header_parity
 );
 
   localparam int PORTS    = 4;
@@ -265,13 +270,91 @@ module tbu_ingress (
     end
   end
 
+  logic [CHANNELS-1:0] same;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      same[c] = (picture[1][c] == picture[0][c]) & (picture[2][c] == picture[0][c])
+              & (picture[3][c] == picture[0][c]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       free_q <= '1;
     end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        free_q[c] <= (picture[1][c] == picture[0][c]) & (picture[2][c] == picture[0][c])
-                   & (picture[3][c] == picture[0][c]);
+      free_q <= same;
+    end
+  end
+
+  // Sets open to a parameter write. A set is open while the ports are on one
+  // picture whose parity is the other one, and no header of the set is
+  // between grant and read. The vector is a cycle late, so it leaves out the
+  // set of the header in the commit stage itself, and the register block
+  // checks the header granted a cycle after it. Every header granted later
+  // reads the table after the write.
+  //
+  // A channel that has read no header since a unit reset has both sets open.
+  // After a core reset alone both stay closed until the channel's first
+  // header is read, because the interrupted picture's parity is unknown
+  // until then. A beat that breaks the tile framing can hide a header from
+  // the picture counts, so it closes every set until the next core reset.
+  logic [CHANNELS-1:0]   started_q;
+  logic [CHANNELS-1:0]   fresh_q;
+  logic                  framing_lost_q;
+  logic [2*CHANNELS-1:0] open_q;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!reset_n) begin
+        started_q[c] <= 1'b0;
+      end else if (commit_valid && commit_channel == 6'(c)) begin
+        started_q[c] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!unit_reset_n) begin
+        fresh_q[c] <= 1'b1;
+      end else if (commit_valid && commit_channel == 6'(c)) begin
+        fresh_q[c] <= 1'b0;
+      end
+    end
+  end
+
+  // Framing breaks: a beat with first = 1 inside a tile, or one without
+  // first between tiles
+  logic framing_break;
+
+  always_comb begin
+    framing_break = 1'b0;
+    for (int s = 0; s < PORTS; s++) begin
+      if (move[s] && (head_data[s][SB_FIRST] != (remaining[s] == 7'd0))) begin
+        framing_break = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      framing_lost_q <= 1'b0;
+    end else if (framing_break) begin
+      framing_lost_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (!reset_n) begin
+          open_q[2*c+p] <= 1'b0;
+        end else begin
+          open_q[2*c+p] <= same[c] & ~framing_lost_q
+                         & (started_q[c] ? parity_q[c] != 1'(p) : fresh_q[c])
+                         & ~(commit_valid & commit_channel == 6'(c) & commit_parity == 1'(p));
+        end
       end
     end
   end
@@ -490,5 +573,9 @@ module tbu_ingress (
   assign force_any        = last_force[0] | last_force[1] | last_force[2] | last_force[3];
   assign set_free         = free_q;
   assign current_parity   = parity_q;
+  assign set_open         = open_q;
+  assign header_valid     = commit_valid;
+  assign header_channel   = commit_channel;
+  assign header_parity    = commit_parity;
 
 endmodule

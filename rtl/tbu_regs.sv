@@ -5,7 +5,9 @@
 // which takes the shared read port from ingress. The AHB read marks the port
 // busy one cycle ahead, so ingress grants no header in that cycle and the AHB
 // index has the table to itself in the next one. A table read takes three
-// cycles: index, entry select, data.
+// cycles: index, entry select, data. A table write is checked against the
+// sets that ingress holds open, written a cycle later, and answered with the
+// error bit where the set was not open.
 module tbu_regs (
   input  logic          clk,
   input  logic          hreset_n,
@@ -18,6 +20,7 @@ module tbu_regs (
   input  logic [31:0]   access_wdata,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic          access_done,
+  output logic          access_error,
   output logic [31:0]   access_rdata,
 
   input  logic          table_read_valid,
@@ -29,6 +32,10 @@ module tbu_regs (
   input  logic          force_any,
   input  logic [47:0]   set_free,
   input  logic [47:0]   current_parity,
+  input  logic [95:0]   set_open,
+  input  logic          header_valid,
+  input  logic [5:0]    header_channel,
+  input  logic          header_parity,
   input  logic [3:0]    tile_delivered,
   input  logic [3:0]    refresh_delivered,
   input  logic [3:0]    frame_error,
@@ -66,23 +73,57 @@ module tbu_regs (
     end
   end
 
+  // Write check. The header granted in the cycle before, now in the commit
+  // stage, is not yet in set_open but reads the table before the write lands.
+  logic        table_write;
+  logic        write_open;
+  logic        header_match;
+  logic [127:0] open_entry;
+
+  // Channels 48 to 63 have no sets and read as closed
+  assign open_entry   = {32'd0, set_open};
+  assign table_write  = access_valid & access_write & table_mapped;
+  assign header_match = header_valid & (header_channel == table_channel) & (header_parity == access_address[5]);
+  assign write_open   = open_entry[access_index] & ~header_match;
+
+  logic        write_valid_q;
+  logic        write_error_q;
+  logic [6:0]  write_index_q;
+  logic [2:0]  write_field_q;
+  logic [15:0] write_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!hreset_n) begin
+      write_valid_q <= 1'b0;
+      write_error_q <= 1'b0;
+    end else begin
+      write_valid_q <= table_write & write_open;
+      write_error_q <= table_write & ~write_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      write_index_q <= access_index;
+      write_field_q <= table_field;
+      write_data_q  <= access_wdata[15:0];
+    end
+  end
+
   // Parameter table, not reset
   logic [95:0] table_q [ENTRIES];
-  logic        table_write;
-
-  assign table_write = access_valid & access_write & table_mapped;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (table_write && access_index == 7'(e)) begin
-        case (table_field)
-          3'd0: table_q[e][11:0]  <= access_wdata[11:0];
-          3'd1: table_q[e][27:12] <= access_wdata[15:0];
-          3'd2: table_q[e][39:28] <= access_wdata[11:0];
-          3'd3: table_q[e][55:40] <= access_wdata[15:0];
-          3'd4: table_q[e][63:56] <= access_wdata[7:0];
-          3'd5: table_q[e][79:64] <= access_wdata[15:0];
-          default: table_q[e][95:80] <= access_wdata[15:0];
+      if (write_valid_q && write_index_q == 7'(e)) begin
+        case (write_field_q)
+          3'd0: table_q[e][11:0]  <= write_data_q[11:0];
+          3'd1: table_q[e][27:12] <= write_data_q[15:0];
+          3'd2: table_q[e][39:28] <= write_data_q[11:0];
+          3'd3: table_q[e][55:40] <= write_data_q[15:0];
+          3'd4: table_q[e][63:56] <= write_data_q[7:0];
+          3'd5: table_q[e][79:64] <= write_data_q[15:0];
+          default: table_q[e][95:80] <= write_data_q[15:0];
         endcase
       end
     end
@@ -252,6 +293,7 @@ module tbu_regs (
   end
 
   assign access_done     = register_done_q | ahb_done_q;
+  assign access_error    = write_error_q;
   assign access_rdata    = ahb_done_q ? field_value : register_q;
   assign table_busy      = ahb_request_q;
   assign table_read_data = read_data_q;
