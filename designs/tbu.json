@@ -65,7 +65,7 @@
       "+test=latency_jump",
       "+test=all_temporal",
       "+test=one_tile",
-      "+test=param_switch,set_free_skew,fs_wr_last",
+      "+test=param_switch,set_free_skew,fs_wr_last,param_update_skew,param_update_short,framing_lock,param_update_reset",
       "+test=core_reset",
       "+test=fetch_reset",
       "+test=reset_crossing",

@@ -224,6 +224,7 @@ module tbu_tb;
     if (wr_last_idle > 0)
       $display("fs_wr_last was 1 with fs_wr_valid 0 in %0d cycles", wr_last_idle);
     $display("FIGURE cycles %0d", cycle);
+    $display("table writes: %0d checked against the rule, %0d undecided", rule_checked, rule_undecided);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -330,6 +331,22 @@ module tbu_tb;
   int port_parity [4][48];
   bit port_seen [4][48];
   int current_parity [48];
+
+  // Parameter-table write rule. channel_used is kept from the last unit
+  // reset, the rest from the last core reset.
+  bit channel_used [48];
+  bit framing_broken;
+  int port_picture [4][48];
+  int headers_noted [48];
+  bit header_skip [4][48];
+  longint header_cycle [4][48];
+  longint header_beat1 [4][48];
+  longint header_levels [4][48];
+  longint levels_out [4];
+  longint level_cycle [4];
+  longint aligned_cycle;
+  int rule_checked;
+  int rule_undecided;
   int entries_done [4];
   int forced_tiles;
   int kept_tiles;
@@ -377,9 +394,9 @@ module tbu_tb;
   // Spine alignment after a core reset
   typedef enum int { SEEK, HEAD, DROP, PASS } spine_mode_t;
   spine_mode_t  spine_mode [4];
-  logic [227:0] spine_held [4];
+  logic [159:0] spine_held [4];
   int           drop_left [4];
-  logic [227:0] align_buffer [4][$];
+  logic [159:0] align_buffer [4][$];
   bit           first_known [4];
   logic [5:0]   first_step [4];
   bit           first_head [4];
@@ -564,6 +581,124 @@ module tbu_tb;
   bit          probe_parity [4];
   longint      probe_close_cycle = 0;
 
+  // Parameter updates of one channel under traffic. Each tile of the
+  // channel is kept with its coefficients, the buffer it was coded against
+  // and the levels and lines that the unit sent for it, so that afterwards
+  // we can tell which values of its set it was coded with. The writes are
+  // logged with their responses.
+  typedef struct packed {
+    longint      evaluated;
+    int          previous;
+    int          picture;
+    int          step;
+    logic [1:0]  band;
+    logic [1:0]  plane;
+    logic        parity;
+    logic        forced;
+    logic [19:0] tile;
+  } update_tile_t;
+
+  typedef struct packed {
+    longint      issued;
+    longint      answered;
+    int          status;
+    logic        set;
+    logic [2:0]  field;
+    logic [15:0] value;
+  } update_write_t;
+
+  // Writes to a set that a tile may have seen, counted back from the last
+  // one issued before the tile was taken
+  localparam int UPDATE_DEPTH = 14;
+
+  bit            update_armed = 0;
+  int            update_channel = 0;
+  logic [111:0]  update_base [2];
+  update_tile_t  update_tiles [$];
+  update_write_t update_writes [$];
+  logic [127:0]  update_rows [$];
+  logic [127:0]  update_old [$];
+  logic [111:0]  update_levels [$];
+  logic [511:0]  update_lines [$];
+  int            update_line_count [$];
+  int            update_order [4][$];
+  int            update_beat [4];
+  int            update_last [int];
+  int            update_picture [4];
+  int            update_step [4];
+
+  // States of its set that each tile's outputs match
+  logic [111:0]  update_match [$];
+  int            update_match_first [$];
+  int            update_match_count [$];
+
+  // Ports 1 to 3 kept this many beats behind port 0 (0 for no lead)
+  int            lead_beats = 0;
+
+  function automatic string field_name(int field);
+    case (field)
+      0: return "QSTEP_Y";
+      1: return "QRECIP_Y";
+      2: return "QSTEP_C";
+      3: return "QRECIP_C";
+      4: return "ROUNDING";
+      5: return "LAMBDA";
+      default: return "BIAS";
+    endcase
+  endfunction
+
+  // Fields that tiles of a plane are coded with
+  function automatic bit field_used(int field, int plane);
+    if (field < 2)
+      return plane == 0;
+    if (field < 4)
+      return plane != 0;
+    return 1;
+  endfunction
+
+  // A set's seven fields, field f at [16f+15:16f], as a tile of the plane reads them
+  function automatic logic [67:0] state_param(logic [111:0] state, int plane);
+    logic [15:0] qstep = plane == 0 ? state[15:0] : state[47:32];
+    logic [15:0] qrecip = plane == 0 ? state[31:16] : state[63:48];
+    return {qstep[11:0], qrecip, state[71:64], state[95:80], state[111:96]};
+  endfunction
+
+  function automatic logic [111:0] state_mask(int plane);
+    logic [111:0] mask = '0;
+    for (int field = 0; field < 7; field++)
+      if (field_used(field, plane))
+        mask[16 * field +: 16] = 16'hffff;
+    return mask;
+  endfunction
+
+  function automatic string status_name(int status);
+    case (status)
+      AHB_OKAY: return "OKAY";
+      AHB_ERROR: return "ERROR";
+      AHB_DROPPED: return "dropped";
+      default: return "pending";
+    endcase
+  endfunction
+
+  // A state's fields as the tile's plane reads them, each with the write
+  // that gave it
+  function automatic string describe_state(logic [111:0] state, int set, int plane);
+    string text = "";
+    string source;
+    logic [15:0] value;
+    for (int field = 0; field < 7; field++) begin
+      if (!field_used(field, plane))
+        continue;
+      value = state[16 * field +: 16];
+      source = "before";
+      foreach (update_writes[i])
+        if (int'(update_writes[i].set) == set && int'(update_writes[i].field) == field && update_writes[i].value == value)
+          source = $sformatf("write %0d", i + 1);
+      text = {text, $sformatf(" %s %0d (%s)", field_name(field), value, source)};
+    end
+    return text;
+  endfunction
+
   // Output handshake bookkeeping
   bit           lvl_hold [4];
   logic [112:0] lvl_prev [4];
@@ -721,6 +856,13 @@ module tbu_tb;
     return 1;
   endfunction
 
+  // Ports 1 to 3 take a beat only lead_beats behind port 0, once they have
+  // shown the step that the ports align at and until port 0 has finished
+  function automatic bit follows_lead(int s);
+    return lead_beats == 0 || s == 0 || source_next[s] < 2 || source_next[s] + lead_beats <= source_next[0]
+           || source_next[0] >= source[0].size();
+  endfunction
+
   // Outcomes of the reset sweep by reset and status
   int sweep_outcomes [3][4];
 
@@ -876,15 +1018,15 @@ module tbu_tb;
       end
     endfunction
 
-    // Evaluate one complete tile of port s and queue everything it must produce
-    function void evaluate_tile(int s, bit force_spine, bit force_with_discards);
-      int channel = int'(entry_sb0[s][25:20]);
-      int tile = int'(entry_sb0[s][19:0]);
-      bit header_forced = entry_sb1[s][26];
-      logic [67:0] param = entry_param[s];
+    // Levels, written lines and TU decisions of one tile coded with the
+    // given parameters. by_cost is the refresh that the costs ask for, and
+    // the TU decisions are those after any refresh.
+    function void code_tile(input logic [127:0] rows [TILE_ROWS], input logic [127:0] old_rows [TILE_ROWS],
+                            input logic [67:0] param, input bit forced,
+                            output logic [111:0] levels [TILE_ROWS], output logic [511:0] lines [TILE_LINES],
+                            output logic [63:0] ts, output bit by_cost);
       int lambda = int'(param[31:16]);
       longint bias = longint'(param[15:0]);
-      logic [127:0] old_rows [TILE_ROWS];
       logic [127:0] level_i [TILE_ROWS];
       logic [127:0] level_t [TILE_ROWS];
       logic [127:0] new_i [TILE_ROWS];
@@ -893,23 +1035,8 @@ module tbu_tb;
       longint j_temporal [TILE_TUS];
       longint j_ref = 0;
       longint j_keep = 0;
-      logic [63:0] ts = '0;
-      bit refresh;
-      bit by_cost;
-      bit known;
-      step_record_t record;
-      logic [111:0] level_beat;
-      logic [127:0] row;
-      logic [511:0] line;
 
-      known = tile_known.exists(tile) && tile_known[tile];
-      for (int r = 0; r < TILE_ROWS; r++) begin
-        if (known)
-          old_rows[r] = expected_store[tile * TILE_LINES + r / 4][128 * (r % 4) +: 128];
-        else
-          old_rows[r] = '0;
-      end
-
+      ts = '0;
       for (int tu = 0; tu < TILE_TUS; tu++) begin
         longint dist_i = 0;
         longint dist_t = 0;
@@ -918,7 +1045,7 @@ module tbu_tb;
         for (int k = 0; k < 16; k++) begin
           int r = 2 * tu + k / 8;
           int j = k % 8;
-          int c = sext16(entry_rows[s][r][16 * j +: 16]);
+          int c = sext16(rows[r][16 * j +: 16]);
           int b = sext16(old_rows[r][16 * j +: 16]);
           int q;
           int dq;
@@ -941,22 +1068,57 @@ module tbu_tb;
         j_ref += j_intra[tu];
         j_keep += j_intra[tu] < j_temporal[tu] ? j_intra[tu] : j_temporal[tu];
       end
+      by_cost = j_ref - j_keep <= (bias << 8);
+      if (forced || by_cost)
+        ts = '0;
+
+      for (int r = 0; r < TILE_ROWS; r++) begin
+        for (int j = 0; j < 8; j++)
+          levels[r][14 * j +: 14] = ts[r / 2] ? level_t[r][16 * j +: 14] : level_i[r][16 * j +: 14];
+        lines[r / 4][128 * (r % 4) +: 128] = ts[r / 2] ? new_t[r] : new_i[r];
+      end
+    endfunction
+
+    // Evaluate one complete tile of port s and queue everything it must produce
+    function void evaluate_tile(int s, bit force_spine, bit force_with_discards);
+      int channel = int'(entry_sb0[s][25:20]);
+      int tile = int'(entry_sb0[s][19:0]);
+      bit header_forced = entry_sb1[s][26];
+      logic [67:0] param = entry_param[s];
+      logic [127:0] rows [TILE_ROWS];
+      logic [127:0] old_rows [TILE_ROWS];
+      logic [111:0] levels [TILE_ROWS];
+      logic [511:0] lines [TILE_LINES];
+      logic [63:0] ts;
+      bit refresh;
+      bit by_cost;
+      bit known;
+      step_record_t record;
+
+      known = tile_known.exists(tile) && tile_known[tile];
+      for (int r = 0; r < TILE_ROWS; r++) begin
+        rows[r] = entry_rows[s][r];
+        if (known)
+          old_rows[r] = expected_store[tile * TILE_LINES + r / 4][128 * (r % 4) +: 128];
+        else
+          old_rows[r] = '0;
+      end
+      code_tile(rows, old_rows, param, header_forced || force_spine, levels, lines, ts, by_cost);
 
       if (probe_active && channel == probe_channel)
         probe_tile(s, int'(entry_sb1[s][25:20]), param, old_rows);
+      if (update_armed)
+        note_update_tile(s, channel, old_rows, header_forced || force_spine);
 
-      by_cost = j_ref - j_keep <= (bias << 8);
       refresh = header_forced || force_spine || by_cost;
       if (force_spine && !force_with_discards && !header_forced && !by_cost)
         discard_sensitive++;
       if (!force_spine && !header_forced)
         normal_tiles[s]++;
-      if (refresh) begin
-        ts = '0;
+      if (refresh)
         forced_tiles++;
-      end else begin
+      else
         kept_tiles++;
-      end
 
       // An unrefreshed tile needs the old buffer, which a core reset may have cut
       if (!known && !refresh)
@@ -964,19 +1126,11 @@ module tbu_tb;
       if (!known && !(header_forced || force_spine))
         fail($sformatf("port %0d tile %05x with an unknown buffer was not forced to refresh", s, tile));
 
-      for (int r = 0; r < TILE_ROWS; r++) begin
-        bit temporal = ts[r / 2];
-        for (int j = 0; j < 8; j++)
-          level_beat[14 * j +: 14] = temporal ? level_t[r][16 * j +: 14] : level_i[r][16 * j +: 14];
-        expect_lvl[s].push_back({r == TILE_ROWS - 1, level_beat});
-        row = temporal ? new_t[r] : new_i[r];
-        if (r % 4 == 0)
-          line = '0;
-        line[128 * (r % 4) +: 128] = row;
-        if (r % 4 == 3) begin
-          expect_wr[s].push_back({r == TILE_ROWS - 1, 25'(tile * TILE_LINES + r / 4), line});
-          expected_store[tile * TILE_LINES + r / 4] = line;
-        end
+      for (int r = 0; r < TILE_ROWS; r++)
+        expect_lvl[s].push_back({r == TILE_ROWS - 1, levels[r]});
+      for (int l = 0; l < TILE_LINES; l++) begin
+        expect_wr[s].push_back({l == TILE_LINES - 1, 25'(tile * TILE_LINES + l), lines[l]});
+        expected_store[tile * TILE_LINES + l] = lines[l];
       end
       tile_known[tile] = 1;
       tile_band[tile] = s;
@@ -1014,26 +1168,37 @@ module tbu_tb;
         discarded_fop[s][channel]++;
     endfunction
 
-    function void note_header(int s, int channel, int parity);
+    function void note_header(int s, int channel, int parity, bit skip);
       if (channel >= 48)
         return;
+      if (parity != port_parity[s][channel])
+        port_picture[s][channel]++;
+      channel_used[channel] = 1;
+      headers_noted[channel]++;
+      header_skip[s][channel] = skip;
+      header_cycle[s][channel] = cycle;
+      header_beat1[s][channel] = -1;
+      header_levels[s][channel] = levels_out[s] + expect_lvl[s].size();
       port_parity[s][channel] = parity;
       port_seen[s][channel] = 1;
       current_parity[channel] = parity;
     endfunction
 
     // Slice framing of one beat that the spine passed on
-    function void slice_beat(int s, logic [159:0] beat, logic [67:0] param);
+    function void slice_beat(int s, logic [159:0] beat);
       logic [31:0] sb = beat[159:128];
       step_record_t record;
       bit force_spine;
       if (frame_count[s] == 0) begin
         if (!sb[31]) begin
           model_frame_errors[s]++;
+          framing_broken = 1;
           return;
         end
         if (sb[29]) begin
-          note_header(s, int'(sb[25:20]), int'(sb[28]));
+          note_header(s, int'(sb[25:20]), int'(sb[28]), 1);
+          if (update_armed && int'(sb[25:20]) == update_channel)
+            note_update_entry(s, sb[19]);
           force_spine = spine_force(s, int'(sb[25:20]), sb[19]);
           record.ts = '0;
           record.refresh = 0;
@@ -1045,10 +1210,9 @@ module tbu_tb;
           entries_done[s]++;
           return;
         end
-        note_header(s, int'(sb[25:20]), int'(sb[28]));
+        note_header(s, int'(sb[25:20]), int'(sb[28]), 0);
         announced[s][int'(sb[19:0])] = 1;
         entry_sb0[s] = sb;
-        entry_param[s] = param;
         entry_rows[s][0] = beat[127:0];
         frame_count[s] = 1;
         return;
@@ -1056,21 +1220,32 @@ module tbu_tb;
 
       if (sb[31] || (frame_count[s] != TILE_ROWS - 1 && sb[30]) || (frame_count[s] == TILE_ROWS - 1 && !sb[30]))
         model_frame_errors[s]++;
+      if (sb[31])
+        framing_broken = 1;
       entry_rows[s][frame_count[s]] = beat[127:0];
-      if (frame_count[s] == 1)
+      if (frame_count[s] == 1) begin
         entry_sb1[s] = sb;
+        if (int'(entry_sb0[s][25:20]) < 48)
+          header_beat1[s][int'(entry_sb0[s][25:20])] = cycle;
+      end
       if (frame_count[s] <= 2 && sb[29])
         announced[s][int'(sb[19:0])] = 1;
       frame_count[s]++;
       if (frame_count[s] == TILE_ROWS) begin
         frame_count[s] = 0;
+
+        // The set is taken at the last beat, not at beat 0. The tile reads
+        // it by the sixth edge after beat 1, and a write that the unit
+        // carries out just before that read may be answered on the bus only
+        // after it. A write that the unit accepts later waits for the port's
+        // next header, which comes after this beat.
+        entry_param[s] = tile_param(int'(entry_sb0[s][25:20]), int'(entry_sb0[s][28]), int'(entry_sb0[s][27:26]));
         force_spine = spine_force(s, int'(entry_sb0[s][25:20]), entry_sb1[s][28]);
         evaluate_tile(s, force_spine, force_with_discards(s, int'(entry_sb0[s][25:20])));
       end
     endfunction
 
-    function void spine_beat(int s, logic [227:0] taken);
-      logic [159:0] beat = taken[159:0];
+    function void spine_beat(int s, logic [159:0] beat);
       logic [31:0] sb = beat[159:128];
       case (spine_mode[s])
         SEEK: begin
@@ -1079,13 +1254,13 @@ module tbu_tb;
           if (sb[29]) begin
             if (!step_behind(sb[5:0], common_step)) begin
               spine_mode[s] = PASS;
-              slice_beat(s, beat, taken[227:160]);
+              slice_beat(s, beat);
             end else begin
               note_discard(s, int'(sb[25:20]), sb[19]);
             end
             return;
           end
-          spine_held[s] = taken;
+          spine_held[s] = beat;
           spine_mode[s] = HEAD;
         end
         HEAD: begin
@@ -1095,8 +1270,8 @@ module tbu_tb;
             spine_mode[s] = DROP;
           end else begin
             spine_mode[s] = PASS;
-            slice_beat(s, spine_held[s][159:0], spine_held[s][227:160]);
-            slice_beat(s, beat, taken[227:160]);
+            slice_beat(s, spine_held[s]);
+            slice_beat(s, beat);
           end
         end
         DROP: begin
@@ -1104,24 +1279,19 @@ module tbu_tb;
           if (drop_left[s] == 0)
             spine_mode[s] = SEEK;
         end
-        default: slice_beat(s, beat, taken[227:160]);
+        default: slice_beat(s, beat);
       endcase
     endfunction
 
-    // Every beat taken at a port goes here, with the parameters it would read
+    // Every beat taken at a port goes here
     function void take_beat(int s, logic [159:0] beat);
       logic [31:0] sb = beat[159:128];
-      logic [67:0] param = '0;
-      logic [227:0] taken;
-      if (sb[31])
-        param = tile_param(int'(sb[25:20]), int'(sb[28]), int'(sb[27:26]));
-      taken = {param, beat};
       if (model_aligned) begin
-        spine_beat(s, taken);
+        spine_beat(s, beat);
         return;
       end
 
-      align_buffer[s].push_back(taken);
+      align_buffer[s].push_back(beat);
       if (!first_known[s]) begin
         if (!first_head[s] && sb[31] && sb[29]) begin
           first_step[s] = sb[5:0];
@@ -1139,6 +1309,7 @@ module tbu_tb;
           if (step_behind(common_step, first_step[p]))
             common_step = first_step[p];
         model_aligned = 1;
+        aligned_cycle = cycle;
         for (int p = 0; p < 4; p++) begin
           while (align_buffer[p].size() > 0)
             spine_beat(p, align_buffer[p].pop_front());
@@ -1170,6 +1341,7 @@ module tbu_tb;
           discarded_fop[s][ch] = 0;
           port_parity[s][ch] = 0;
           port_seen[s][ch] = 0;
+          port_picture[s][ch] = 0;
         end
         announced[s].delete();
         normal_tiles[s] = 0;
@@ -1185,6 +1357,7 @@ module tbu_tb;
       rfr_symbol = 0;
       rfr_length = 0;
       model_aligned = 0;
+      framing_broken = 0;
       file_mode = 0;
       reset_generation++;
     endfunction
@@ -1217,9 +1390,95 @@ module tbu_tb;
     task reg_write(input logic [15:0] addr, input logic [31:0] data);
       int status;
       logic [31:0] unused;
+      int channel;
+      int set;
+      int field;
+      int checked = rule_checked;
+      if (param_mapped(addr, channel, set, field)) begin
+        param_write(addr, data, status);
+
+        // Where the rule is not decided, the caller has placed the write in
+        // a window in which the set is free
+        if (rule_checked == checked && status != AHB_OKAY)
+          fail($sformatf("write of %08x to %04x ended with status %0d, outside the rule's reach", data, addr, status));
+        return;
+      end
       ahb_access(1, addr, data, 3'd2, status, unused);
       if (status != AHB_OKAY)
         fail($sformatf("write of %08x to %04x ended with status %0d", data, addr, status));
+    endtask
+
+    // A header has read its set once it cannot still be waiting in its
+    // port's input buffer. A skip marker waits behind the tile before it, so
+    // it counts as read only once that tile's levels have left the slice.
+    function bit header_settled(int s, int channel);
+      if (header_skip[s][channel])
+        return levels_out[s] >= header_levels[s][channel] && cycle >= header_cycle[s][channel] + 8
+               && cycle >= level_cycle[s] + 8;
+      return header_beat1[s][channel] >= 0 && cycle >= header_beat1[s][channel] + 8 && cycle >= aligned_cycle + 8;
+    endfunction
+
+    // Response that the rule gives a write of a set now, or AHB_PENDING
+    // while a header of the channel may be between its grant and its read
+    function int table_rule(int channel, int set);
+      bit seen = 0;
+      bit unseen = 0;
+      if (!rst_core_n || core_reset_count > 0 || core_high_cycles <= 4 || !hresetn || hreset_count > 0)
+        return AHB_PENDING;
+      if (framing_broken)
+        return AHB_ERROR;
+      if (!model_aligned)
+        for (int s = 0; s < 4; s++)
+          if (align_buffer[s].size() > 0)
+            return AHB_PENDING;
+      for (int s = 0; s < 4; s++) begin
+        if (spine_mode[s] == HEAD && int'(spine_held[s][153:148]) == channel)
+          return AHB_PENDING;
+        if (port_seen[s][channel]) begin
+          seen = 1;
+          if (!header_settled(s, channel))
+            return AHB_PENDING;
+        end else begin
+          unseen = 1;
+        end
+      end
+
+      // Closed after a core reset until the first header, open after a unit reset
+      if (!seen)
+        return channel_used[channel] ? AHB_ERROR : AHB_OKAY;
+
+      // Some ports have read no header since the core reset. Whether they
+      // are on the picture of the others is not defined, so it is not judged.
+      if (unseen)
+        return AHB_PENDING;
+      for (int s = 1; s < 4; s++)
+        if (port_picture[s][channel] != port_picture[0][channel] || port_parity[s][channel] != port_parity[0][channel])
+          return AHB_ERROR;
+      return port_parity[0][channel] == set ? AHB_ERROR : AHB_OKAY;
+    endfunction
+
+    // A table write, checked against the rule when the bench can decide it
+    task param_write(input logic [15:0] addr, input logic [31:0] data, output int status);
+      logic [31:0] unused;
+      int channel;
+      int set;
+      int field;
+      int expected;
+      int headers;
+      int generation = reset_generation;
+      void'(param_mapped(addr, channel, set, field));
+      headers = headers_noted[channel];
+      expected = table_rule(channel, set);
+      ahb_access(1, addr, data, 3'd2, status, unused);
+      if (expected == AHB_PENDING || table_rule(channel, set) != expected || headers != headers_noted[channel]
+          || generation != reset_generation) begin
+        rule_undecided++;
+        return;
+      end
+      rule_checked++;
+      if (status != expected)
+        fail($sformatf("write of %08x to %04x (channel %0d set %0d field %0d) ended with status %0d, the rule gives %0d",
+                       data, addr, channel, set, field, status, expected));
     endtask
 
     task reg_read(input logic [15:0] addr, output logic [31:0] data);
@@ -1493,8 +1752,16 @@ module tbu_tb;
     endfunction
 
     task wait_drain(int limit, string what);
+      bit drained;
+      drain(limit, what, drained);
+      if (!drained)
+        finish_run();
+    endtask
+
+    task drain(int limit, string what, output bit drained);
       int waited = 0;
       int quiet = 0;
+      drained = 0;
       while (quiet < 300) begin
         @(negedge clk_core);
         waited++;
@@ -1510,9 +1777,10 @@ module tbu_tb;
                          expect_lvl[0].size(), expect_lvl[1].size(), expect_lvl[2].size(), expect_lvl[3].size(),
                          expect_wr[0].size(), expect_wr[1].size(), expect_wr[2].size(), expect_wr[3].size(),
                          expect_tsr.size(), expect_rfr.size()));
-          finish_run();
+          return;
         end
       end
+      drained = 1;
     endtask
 
     // Counters and status against the model, with the traffic at rest
@@ -1658,6 +1926,486 @@ module tbu_tb;
       core_cycles(8);
       clear_sources();
     endtask
+
+    // Parameter updates under traffic
+
+    function void arm_update(int channel);
+      update_channel = channel;
+      for (int set = 0; set < 2; set++)
+        for (int field = 0; field < 7; field++)
+          update_base[set][16 * field +: 16] = param_shadow[channel][set][field];
+      update_tiles.delete();
+      update_writes.delete();
+      update_rows.delete();
+      update_old.delete();
+      update_levels.delete();
+      update_lines.delete();
+      update_line_count.delete();
+      update_last.delete();
+      update_match.delete();
+      update_match_first.delete();
+      update_match_count.delete();
+      for (int s = 0; s < 4; s++) begin
+        update_order[s].delete();
+        update_beat[s] = 0;
+        update_picture[s] = -1;
+        update_step[s] = 0;
+      end
+      update_armed = 1;
+    endfunction
+
+    function void note_update_entry(int s, bit first_of_picture);
+      if (first_of_picture) begin
+        update_picture[s]++;
+        update_step[s] = 0;
+      end else begin
+        update_step[s]++;
+      end
+    endfunction
+
+    // Keep a tile of the updated channel, or mark the place of another
+    // channel's tile in the slice's output
+    function void note_update_tile(int s, int channel, logic [127:0] old_rows [TILE_ROWS], bit forced);
+      update_tile_t info;
+      int tile = int'(entry_sb0[s][19:0]);
+      if (channel != update_channel) begin
+        update_order[s].push_back(-1);
+        return;
+      end
+      note_update_entry(s, entry_sb1[s][28]);
+      info.evaluated = cycle;
+      info.previous = update_last.exists(tile) ? update_last[tile] : -1;
+      info.picture = update_picture[s];
+      info.step = update_step[s];
+      info.band = 2'(s);
+      info.plane = entry_sb0[s][27:26];
+      info.parity = entry_sb0[s][28];
+      info.forced = forced;
+      info.tile = 20'(tile);
+      update_last[tile] = update_tiles.size();
+      update_order[s].push_back(update_tiles.size());
+      update_tiles.push_back(info);
+      for (int r = 0; r < TILE_ROWS; r++) begin
+        update_rows.push_back(entry_rows[s][r]);
+        update_old.push_back(old_rows[r]);
+        update_levels.push_back('0);
+      end
+      for (int l = 0; l < TILE_LINES; l++)
+        update_lines.push_back('0);
+      update_line_count.push_back(0);
+    endfunction
+
+    function void update_level(int s, logic [111:0] data);
+      int id;
+      if (update_order[s].size() == 0) begin
+        fail($sformatf("slice %0d sent a level beat of a tile taken before the update test began", s));
+        return;
+      end
+      id = update_order[s][0];
+      if (id >= 0)
+        update_levels[TILE_ROWS * id + update_beat[s]] = data;
+      update_beat[s]++;
+      if (update_beat[s] == TILE_ROWS) begin
+        update_beat[s] = 0;
+        void'(update_order[s].pop_front());
+      end
+    endfunction
+
+    // A written line belongs to the oldest use of its tile that is still
+    // being written
+    function void update_line(logic [24:0] addr, logic [511:0] data);
+      int tile = int'(addr) / TILE_LINES;
+      int line = int'(addr) % TILE_LINES;
+      int id;
+      if (!update_last.exists(tile))
+        return;
+      id = update_last[tile];
+      while (update_tiles[id].previous >= 0 && update_line_count[update_tiles[id].previous] < TILE_LINES)
+        id = update_tiles[id].previous;
+      if (update_line_count[id] < TILE_LINES) begin
+        update_lines[TILE_LINES * id + line] = data;
+        update_line_count[id]++;
+      end
+    endfunction
+
+    task update_write(int set, int field, logic [15:0] value, output int status);
+      update_write_t entry;
+      logic [31:0] unused;
+      entry.issued = cycle;
+      ahb_access(1, param_address(update_channel, set, field), {16'd0, value}, 3'd2, status, unused);
+      entry.answered = cycle;
+      entry.status = status;
+      entry.set = 1'(set);
+      entry.field = 3'(field);
+      entry.value = value & 16'((1 << field_width(field)) - 1);
+      update_writes.push_back(entry);
+      if (status != AHB_OKAY && status != AHB_ERROR)
+        fail($sformatf("write of %s of set %0d of channel %0d ended with status %0d", field_name(field), set, update_channel, status));
+    endtask
+
+    function bit value_used(int field, logic [15:0] value);
+      for (int set = 0; set < 2; set++)
+        if (update_base[set][16 * field +: 16] == value)
+          return 1;
+      foreach (update_writes[i])
+        if (int'(update_writes[i].field) == field && update_writes[i].value == value)
+          return 1;
+      return 0;
+    endfunction
+
+    // The value last written to a field of a set, whatever its response
+    function int last_written(int set, int field);
+      int value = int'(update_base[set][16 * field +: 16]);
+      foreach (update_writes[i])
+        if (int'(update_writes[i].set) == set && int'(update_writes[i].field) == field)
+          value = int'(update_writes[i].value);
+      return value;
+    endfunction
+
+    // New values for the seven fields of a set, each unlike every value that
+    // its field has had in the test and far enough from the present one to
+    // change the levels or lines of a tile. LAMBDA swings between values at
+    // which the distortion and the rate decide the TUs, because a step within
+    // either range changes too few decisions to be seen. BIAS swings between
+    // a small value and one that refreshes every tile, and goes up only when
+    // neither the set nor the last write holds a large one, so that no two
+    // large values can be told apart by LAMBDA alone.
+    function logic [111:0] new_update_state(int set);
+      logic [111:0] state;
+      int value;
+      int current;
+      for (int plane = 0; plane < 2; plane++) begin
+        do
+          value = pick(10, 60);
+        while (value_used(2 * plane, 16'(value)) || value_used(2 * plane + 1, recip(value)));
+        state[32 * plane +: 16] = 16'(value);
+        state[32 * plane + 16 +: 16] = recip(value);
+      end
+      current = int'(param_shadow[update_channel][set][4]);
+      do
+        value = pick(16, 240);
+      while (value_used(4, 16'(value)) || (value > current ? value - current : current - value) < 48);
+      state[79:64] = 16'(value);
+      current = int'(param_shadow[update_channel][set][5]);
+      do
+        value = current > 16 ? pick(4, 16) : pick(150, 500);
+      while (value_used(5, 16'(value)));
+      state[95:80] = 16'(value);
+      current = int'(param_shadow[update_channel][set][6]);
+      do
+        value = current < 1000 && last_written(set, 6) < 1000 ? pick(30000, 65000) : pick(0, 40);
+      while (value_used(6, 16'(value)));
+      state[111:96] = 16'(value);
+      return state;
+    endfunction
+
+    // The set after the first k logged writes to it: all of them, or only
+    // those that ended OKAY
+    function logic [111:0] update_state(int set, int k, bit all);
+      logic [111:0] state = update_base[set];
+      int count = 0;
+      foreach (update_writes[i]) begin
+        if (count == k)
+          break;
+        if (int'(update_writes[i].set) != set)
+          continue;
+        count++;
+        if (all || update_writes[i].status == AHB_OKAY)
+          state[16 * update_writes[i].field +: 16] = update_writes[i].value;
+      end
+      return state;
+    endfunction
+
+    // States of the set that a tile may have been coded with: the set after
+    // each of the last writes issued before the tile was taken, counting
+    // every write or only the OKAY ones. Fields that the tile's plane does
+    // not use are left out. The tile's outputs are matched against each.
+    function void identify_update_tile(int id);
+      update_tile_t info = update_tiles[id];
+      int plane = int'(info.plane);
+      int set = int'(info.parity);
+      logic [111:0] mask = state_mask(plane);
+      logic [111:0] family [$];
+      logic [111:0] state;
+      logic [127:0] rows [TILE_ROWS];
+      logic [127:0] old_rows [TILE_ROWS];
+      logic [111:0] levels [TILE_ROWS];
+      logic [511:0] lines [TILE_LINES];
+      logic [63:0] ts;
+      bit by_cost;
+      bit same;
+      bit written_before;
+      int writes = 0;
+
+      foreach (update_writes[i])
+        if (int'(update_writes[i].set) == set && update_writes[i].issued < info.evaluated)
+          writes++;
+      for (int k = writes > UPDATE_DEPTH ? writes - UPDATE_DEPTH : 0; k <= writes; k++) begin
+        for (int all = 0; all < 2; all++) begin
+          state = update_state(set, k, 1'(all)) & mask;
+          same = 0;
+          foreach (family[i])
+            if (family[i] == state)
+              same = 1;
+          if (!same)
+            family.push_back(state);
+        end
+      end
+
+      // The unit fetched what it wrote for the tile's previous use
+      written_before = info.previous >= 0 && update_line_count[info.previous] == TILE_LINES;
+      for (int r = 0; r < TILE_ROWS; r++) begin
+        rows[r] = update_rows[TILE_ROWS * id + r];
+        old_rows[r] = written_before ? update_lines[TILE_LINES * info.previous + r / 4][128 * (r % 4) +: 128]
+                                     : update_old[TILE_ROWS * id + r];
+      end
+
+      update_match_first.push_back(update_match.size());
+      foreach (family[i]) begin
+        code_tile(rows, old_rows, state_param(family[i], plane), info.forced, levels, lines, ts, by_cost);
+        same = update_line_count[id] == TILE_LINES;
+        for (int r = 0; r < TILE_ROWS && same; r++)
+          same = levels[r] == update_levels[TILE_ROWS * id + r];
+        for (int l = 0; l < TILE_LINES && same; l++)
+          same = lines[l] == update_lines[TILE_LINES * id + l];
+        if (same)
+          update_match.push_back(family[i]);
+      end
+      update_match_count.push_back(update_match.size() - update_match_first[id]);
+    endfunction
+
+    // 1 if every state that a tile matches has the value, 0 if none has, 2 if some have
+    function int tile_uses(int id, int field, logic [15:0] value);
+      int holding = 0;
+      for (int i = 0; i < update_match_count[id]; i++)
+        if (update_match[update_match_first[id] + i][16 * field +: 16] == value)
+          holding++;
+      if (holding == 0)
+        return 0;
+      return holding == update_match_count[id] ? 1 : 2;
+    endfunction
+
+    // The response that the rule gives a write, where the channel's headers
+    // leave it in no doubt: every port's most recently read header is known
+    // from before the write was issued until its response, since each header
+    // has read its set by the sixth edge after its beat 1 and none is taken
+    // in between. AHB_PENDING where a header may have been read meanwhile.
+    function int rule_response(update_write_t write);
+      int picture [4];
+      int parity [4];
+      int count;
+      int beat;
+      for (int s = 0; s < 4; s++) begin
+        picture[s] = -1;
+        parity[s] = 0;
+        count = -1;
+        beat = 0;
+        foreach (gen_list[s][i]) begin
+          if (int'(gen_list[s][i].channel) == update_channel) begin
+            if (gen_list[s][i].fop)
+              count++;
+            if (beat >= beat_cycle[s].size() || beat_cycle[s][beat] > write.answered)
+              break;
+            if (gen_list[s][i].skip || beat + 1 >= beat_cycle[s].size() || beat_cycle[s][beat + 1] + 6 >= write.issued)
+              return AHB_PENDING;
+            picture[s] = count;
+            parity[s] = int'(gen_list[s][i].parity);
+          end
+          beat += gen_list[s][i].skip ? 1 : TILE_ROWS;
+        end
+      end
+      if (picture[0] < 0 && picture[1] < 0 && picture[2] < 0 && picture[3] < 0)
+        return AHB_OKAY;
+      for (int s = 0; s < 4; s++)
+        if (picture[s] < 0)
+          return AHB_PENDING;
+      for (int s = 1; s < 4; s++)
+        if (picture[s] != picture[0])
+          return AHB_ERROR;
+      return parity[0] == int'(write.set) ? AHB_ERROR : AHB_OKAY;
+    endfunction
+
+    // Which values the tiles of the updated channel were coded with, against
+    // the responses of the writes. Every tile of a picture must have used one
+    // state of its set, a write that ended OKAY must be used by every tile of
+    // the next picture of its set that reads its field, unless a later OKAY
+    // write of the field came first, and a write that ended ERROR by no tile.
+    function void update_verdict(string what);
+      int pictures = 0;
+      int picture_parity [];
+      int picture_plane [];
+      longint picture_first [];
+      int common [$];
+      bit found;
+      string signature;
+      int group_count [string];
+      string group_place [string];
+      update_write_t write;
+      update_tile_t info;
+      int target;
+      bit replaced;
+      int tally [3];
+      int okay = 0;
+      int refused = 0;
+      int by_tiles = 0;
+      int by_reads = 0;
+      int superseded = 0;
+      int fixed = 0;
+      int expected;
+      int unmatched = 0;
+      int mixed = 0;
+      int unclear = 0;
+      int invisible = 0;
+      int field_checked [7];
+      int field_told [7];
+
+      update_armed = 0;
+      foreach (update_tiles[id]) begin
+        identify_update_tile(id);
+        info = update_tiles[id];
+        if (info.picture + 1 > pictures)
+          pictures = info.picture + 1;
+        if (update_match_count[id] == 0) begin
+          unmatched++;
+          fail($sformatf("%s: picture %0d band %0d step %0d (tile %05x): levels and lines match no state of set %0d that the writes can leave",
+                         what, info.picture + 1, info.band, info.step, info.tile, info.parity));
+        end
+      end
+      picture_parity = new[pictures];
+      picture_plane = new[pictures];
+      picture_first = new[pictures];
+      for (int p = 0; p < pictures; p++)
+        picture_first[p] = -1;
+      foreach (update_tiles[id]) begin
+        info = update_tiles[id];
+        picture_parity[info.picture] = int'(info.parity);
+        picture_plane[info.picture] = int'(info.plane);
+        if (picture_first[info.picture] < 0 || info.evaluated < picture_first[info.picture])
+          picture_first[info.picture] = info.evaluated;
+      end
+
+      // One state for every tile of a picture
+      for (int p = 0; p < pictures; p++) begin
+        common.delete();
+        found = 0;
+        group_count.delete();
+        group_place.delete();
+        foreach (update_tiles[id]) begin
+          if (update_tiles[id].picture != p)
+            continue;
+          if (!found) begin
+            for (int i = 0; i < update_match_count[id]; i++)
+              common.push_back(update_match_first[id] + i);
+            found = 1;
+          end else begin
+            for (int c = common.size() - 1; c >= 0; c--) begin
+              bit kept = 0;
+              for (int i = 0; i < update_match_count[id]; i++)
+                if (update_match[update_match_first[id] + i] == update_match[common[c]])
+                  kept = 1;
+              if (!kept)
+                common.delete(c);
+            end
+          end
+          if (update_match_count[id] == 1)
+            signature = describe_state(update_match[update_match_first[id]], picture_parity[p], picture_plane[p]);
+          else
+            signature = $sformatf(" one of %0d states", update_match_count[id]);
+          if (!group_count.exists(signature)) begin
+            group_count[signature] = 0;
+            group_place[signature] = $sformatf("band %0d step %0d", update_tiles[id].band, update_tiles[id].step);
+          end
+          group_count[signature]++;
+        end
+        if (found && common.size() == 0) begin
+          mixed++;
+          fail($sformatf("%s: picture %0d (parity %0d) was coded with more than one state of its set", what, p + 1, picture_parity[p]));
+          foreach (group_count[text])
+            $display("%s: picture %0d: %0d tiles (first %s) coded with%s", what, p + 1, group_count[text], group_place[text], text);
+        end
+      end
+
+      // Each write against the tiles. A write whose value no tile of its
+      // picture can tell from the other values that the set may hold had no
+      // effect there, which happens where every tile is refreshed (LAMBDA)
+      // or none is (BIAS). Each field must still be seen in some write.
+      for (int field = 0; field < 7; field++) begin
+        field_checked[field] = 0;
+        field_told[field] = 0;
+      end
+      foreach (update_writes[w]) begin
+        write = update_writes[w];
+        tally = '{0, 0, 0};
+        target = -1;
+        if (write.status == AHB_OKAY) begin
+          okay++;
+          for (int p = 0; p < pictures && target < 0; p++)
+            if (picture_parity[p] == int'(write.set) && field_used(int'(write.field), picture_plane[p]) && picture_first[p] > write.answered)
+              target = p;
+          replaced = 0;
+          for (int later = w + 1; later < update_writes.size() && target >= 0; later++)
+            if (update_writes[later].set == write.set && update_writes[later].field == write.field
+                && update_writes[later].status == AHB_OKAY && update_writes[later].answered < picture_first[target])
+              replaced = 1;
+          if (replaced) begin
+            superseded++;
+            continue;
+          end
+          foreach (update_tiles[id])
+            if (update_tiles[id].picture == target)
+              tally[tile_uses(id, int'(write.field), write.value)]++;
+          if (tally[0] > 0)
+            fail($sformatf("%s: write %0d (%s %0d of set %0d) ended OKAY, but %0d of the %0d tiles of picture %0d were not coded with it",
+                           what, w + 1, field_name(write.field), write.value, write.set, tally[0], tally[0] + tally[1] + tally[2], target + 1));
+        end else begin
+          refused++;
+          foreach (update_tiles[id])
+            if (update_tiles[id].parity == write.set && field_used(int'(write.field), int'(update_tiles[id].plane))
+                && update_tiles[id].evaluated > write.issued)
+              tally[tile_uses(id, int'(write.field), write.value)]++;
+          if (tally[1] > 0)
+            fail($sformatf("%s: write %0d (%s %0d of set %0d) ended %s, but %0d tiles were coded with it",
+                           what, w + 1, field_name(write.field), write.value, write.set, status_name(write.status), tally[1]));
+        end
+        if (tally[0] + tally[1] + tally[2] == 0) begin
+          by_reads++;
+          continue;
+        end
+        field_checked[write.field]++;
+        unclear += tally[2];
+        if (tally[write.status == AHB_OKAY ? 1 : 0] > 0) begin
+          field_told[write.field]++;
+          by_tiles++;
+        end else begin
+          $display("%s: write %0d (%s %0d of set %0d, %s) cannot be told from the other values of the set in any of %0d tiles",
+                   what, w + 1, field_name(write.field), write.value, write.set, status_name(write.status), tally[2]);
+        end
+      end
+      for (int field = 0; field < 7; field++)
+        invisible += field_checked[field] - field_told[field];
+      for (int field = 0; field < 7; field++)
+        if (field_checked[field] > 0 && field_told[field] == 0)
+          fail($sformatf("%s: no tile told any of the %0d writes of %s apart from the other values of its set",
+                         what, field_checked[field], field_name(field)));
+
+      // Responses against the rule, where the headers leave no doubt
+      foreach (update_writes[w]) begin
+        write = update_writes[w];
+        expected = rule_response(write);
+        if (expected == AHB_PENDING)
+          continue;
+        fixed++;
+        if (write.status != expected)
+          fail($sformatf("%s: write %0d (%s of set %0d, cycles %0d to %0d) ended %s, but the ports' headers require %s",
+                         what, w + 1, field_name(write.field), write.set, write.issued, write.answered,
+                         status_name(write.status), status_name(expected)));
+      end
+
+      $display("%s: %0d writes, %0d OKAY and %0d ERROR; %0d pictures, %0d of them coded with more than one state; %0d tiles matched no state",
+               what, update_writes.size(), okay, refused, pictures, mixed, unmatched);
+      $display("%s: writes seen in the tiles %0d, without visible effect %0d, checked by reading the table only %0d, replaced before use %0d; tiles that could not tell a write %0d; responses that the headers fix %0d",
+               what, by_tiles, invisible, by_reads, superseded, unclear, fixed);
+    endfunction
 
     // Tests
     task test_workload();
@@ -1938,8 +2686,10 @@ module tbu_tb;
     // other ports in short runs, so that port 0 runs pictures ahead of them.
     // Software reads SET_FREE between two reads of CUR_PARITY and, once each
     // time the set frees with the parity unchanged, writes QRECIP_Y of the
-    // set that the current picture does not use. Every tile of a picture
-    // must then have been quantized with one value.
+    // set that the current picture does not use. The unit may refuse the
+    // write with ERROR if port 0 has moved on meanwhile. Every tile of a
+    // picture must then have been quantized with one value, and a refused
+    // value must give other levels than the one that the set holds.
     task test_set_free_skew();
       int pictures = 24;
       int writes = 0;
@@ -1948,6 +2698,9 @@ module tbu_tb;
       int free_polls = 0;
       int apart_polls = 0;
       int used_writes = 0;
+      int refused = 0;
+      int status;
+      logic [31:0] unused;
       bit used;
       longint issued;
       int lead;
@@ -2012,7 +2765,11 @@ module tbu_tb;
           if (armed && parity_before[7] == parity_after[7]) begin
             set = parity_after[7] ? 0 : 1;
             value = new_qrecip(7);
-            reg_write(param_address(7, set, 1), value);
+            ahb_access(1, param_address(7, set, 1), value, 3'd2, status, unused);
+            if (status == AHB_ERROR)
+              refused++;
+            else if (status != AHB_OKAY)
+              fail($sformatf("set free skew: write of QRECIP_Y ended with status %0d", status));
             probe_history[set].push_back(16'(value));
             writes++;
             armed = 0;
@@ -2054,14 +2811,168 @@ module tbu_tb;
           used_writes += used;
         end
       end
-      $display("set free skew: %0d pictures, %0d writes of QRECIP_Y (%0d of them used by a tile), %0d pictures mixed, port 0 up to %0d pictures ahead",
-               pictures, writes, used_writes, mixed, lead_max);
+      $display("set free skew: %0d pictures, %0d writes of QRECIP_Y (%0d ended ERROR, %0d used by a tile), %0d pictures mixed, port 0 up to %0d pictures ahead",
+               pictures, writes, refused, used_writes, mixed, lead_max);
       $display("set free skew: SET_FREE bit 7 read 1 in %0d of %0d polls, %0d polls with the ports two or more pictures apart",
                free_polls, polls, apart_polls);
       if (writes == 0)
         fail("set free skew: software never saw the set free, so no parameter was written");
       if (apart_polls == 0)
         fail("set free skew: the ports were never two pictures apart during a poll");
+    endtask
+
+    // Channel 5 in Y pictures of 40 steps, with an update of set 0 that
+    // meets the start of picture 3, the next picture to use the set. Ports 1
+    // and 2 are held before step 37 of picture 2 and port 3 inside it, while
+    // port 0 runs on alone. About 90 beats before port 0 reaches picture 3,
+    // software reads CUR_PARITY0 and SET_FREE0, lets the other ports go and
+    // writes the seven fields of set 0, during which port 0 starts picture 3.
+    task test_param_update_skew();
+      int channel = 5;
+      int steps = 40;
+      int lead = 90;
+      int stop_entry;
+      int third_beat;
+      int status;
+      int okay = 0;
+      int ahead = 0;
+      longint started;
+      logic [31:0] data;
+      logic [111:0] values;
+      bit drained;
+      power_up(20, 4);
+
+      // A small refresh bias, so that tiles are coded against the buffer
+      write_param_set(channel, 0, pick(16, 40), pick(16, 48), pick(60, 120), pick(20, 50), pick(10, 40));
+      write_param_set(channel, 1, pick(16, 40), pick(16, 48), pick(60, 120), pick(20, 50), pick(10, 40));
+      reg_write(ADDR_CTRL, 32'd1);
+      arm_update(channel);
+      for (int p = 0; p < 3; p++)
+        gen_picture(channel, p % 2, 0, 'h05000, steps, 0, 70, -1);
+      emit_all();
+
+      stop_entry = picture_start[0][1] + 37;
+      source_limit[1] = entry_beat(1, stop_entry);
+      source_limit[2] = entry_beat(2, stop_entry);
+      source_limit[3] = entry_beat(3, stop_entry) + TILE_ROWS / 2;
+      third_beat = entry_beat(0, picture_start[0][2]);
+      wait_beats(0, third_beat - lead);
+
+      reg_read(ADDR_CUR_PARITY0, data);
+      if (data[channel] != 1'b1)
+        fail($sformatf("parameter update skew: CUR_PARITY0 bit %0d is 0 in picture 2", channel));
+      reg_read(ADDR_SET_FREE0, data);
+      if (data[channel] != 1'b1)
+        fail($sformatf("parameter update skew: SET_FREE0 bit %0d is 0 with every port in picture 2", channel));
+      for (int s = 1; s < 4; s++)
+        source_limit[s] = 1 << 30;
+      values = new_update_state(0);
+      for (int field = 0; field < 7; field++) begin
+        update_write(0, field, values[16 * field +: 16], status);
+        okay += status == AHB_OKAY;
+        if (source_next[0] <= third_beat)
+          ahead++;
+      end
+
+      drain(15000, "parameter update skew", drained);
+      update_verdict("parameter update skew");
+
+      // The update met the start of picture 3
+      started = beat_cycle[0].size() > third_beat ? beat_cycle[0][third_beat] : -1;
+      if (started <= update_writes[0].issued || started >= update_writes[6].answered)
+        fail($sformatf("parameter update skew: port 0 took the first beat of picture 3 at cycle %0d, outside the writes (cycles %0d to %0d)",
+                       started, update_writes[0].issued, update_writes[6].answered));
+      for (int field = 0; field < 7; field++)
+        reg_expect(param_address(channel, 0, field), {16'd0, param_shadow[channel][0][field]},
+                   $sformatf("%s of set 0 after the update", field_name(field)));
+      if (drained)
+        check_counters("parameter update skew");
+      $display("parameter update skew: %0d of 7 writes ended OKAY and %0d ERROR, port 0 took the first beat of picture 3 at cycle %0d, during write %0d",
+               okay, 7 - okay, started, ahead + 1);
+    endtask
+
+    // Pictures of three steps with port 0 one step ahead of the others, and
+    // software that updates the free set at random times. It reads
+    // CUR_PARITY0 and SET_FREE0 and, if the set is free, writes the seven
+    // fields of the set that CUR_PARITY does not name, reads them back, and
+    // writes two addresses of the table that map no field. The pictures take
+    // the planes in turn, so that each set serves Y and chroma tiles.
+    task test_param_update_short();
+      int channel = 11;
+      int pictures = 16;
+      int polls = 0;
+      int updates = 0;
+      int met = 0;
+      int first;
+      int set;
+      int status;
+      int okay = 0;
+      int beat;
+      bit crossed;
+      logic [31:0] parity;
+      logic [31:0] free;
+      logic [111:0] values;
+      bit drained;
+      power_up(20, 4);
+      write_param_set(channel, 0, pick(16, 40), pick(16, 48), pick(60, 120), pick(20, 50), pick(10, 40));
+      write_param_set(channel, 1, pick(16, 40), pick(16, 48), pick(60, 120), pick(20, 50), pick(10, 40));
+      reg_write(ADDR_CTRL, 32'd1);
+      arm_update(channel);
+      for (int p = 0; p < pictures; p++)
+        gen_picture(channel, p % 2, p % 3, 'h11000, 3, 0, 70, -1);
+      emit_all();
+      lead_beats = TILE_ROWS;
+
+      while (!sources_done()) begin
+        core_cycles(pick(0, 400));
+        reg_read(ADDR_CUR_PARITY0, parity);
+        reg_read(ADDR_SET_FREE0, free);
+        polls++;
+        if (!free[channel])
+          continue;
+        set = parity[channel] ? 0 : 1;
+        values = new_update_state(set);
+        first = update_writes.size();
+        for (int field = 0; field < 7; field++) begin
+          update_write(set, field, values[16 * field +: 16], status);
+          okay += status == AHB_OKAY;
+        end
+        for (int field = 0; field < 7; field++)
+          reg_expect(param_address(channel, set, field), {16'd0, param_shadow[channel][set][field]},
+                     $sformatf("%s of set %0d after update %0d", field_name(field), set, updates + 1));
+
+        // Addresses that map no field end OKAY and change nothing, also in
+        // the set that the current picture uses
+        reg_write(param_address(channel, 1 - set, 7), rnd());
+        reg_write(param_address(channel + 48, set, 0), rnd());
+        reg_expect(param_address(channel, 1 - set, 7), 32'd0, "field 7 of the set in use");
+        reg_expect(param_address(channel + 48, set, 0), 32'd0, $sformatf("channel %0d", channel + 48));
+
+        // Updates during which a port started a picture of the written set
+        crossed = 0;
+        for (int s = 0; s < 4; s++) begin
+          beat = 0;
+          foreach (gen_list[s][i]) begin
+            if (gen_list[s][i].fop && int'(gen_list[s][i].parity) == set && beat < beat_cycle[s].size()
+                && beat_cycle[s][beat] > update_writes[first].issued && beat_cycle[s][beat] < update_writes[first + 6].answered)
+              crossed = 1;
+            beat += TILE_ROWS;
+          end
+        end
+        met += crossed;
+        updates++;
+      end
+
+      drain(15000, "parameter update short", drained);
+      update_verdict("parameter update short");
+      if (drained)
+        check_counters("parameter update short");
+      $display("parameter update short: %0d pictures, %0d polls, %0d updates (%0d of them met the start of a picture of their set), %0d writes OKAY and %0d ERROR",
+               pictures, polls, updates, met, okay, update_writes.size() - okay);
+      if (updates == 0)
+        fail("parameter update short: software never saw a set free");
+      if (met == 0)
+        fail("parameter update short: no update met the start of a picture of its set");
     endtask
 
     // A QRECIP_Y at least an eighth away from both sets' values
@@ -2510,6 +3421,8 @@ module tbu_tb;
       logic [31:0] previous [12];
       logic [31:0] value;
       int rounds = 0;
+      int taken_before_break = 0;
+      int refused_after_break = 0;
       ahb_filler_pct = 25;
       power_up(20, 4);
       write_random_set(14, 0);
@@ -2542,7 +3455,12 @@ module tbu_tb;
         end
         value = rnd() & 32'hffff;
         reg_write(param_address(40, rounds % 2, rounds % 7), value);
-        reg_expect(param_address(40, rounds % 2, rounds % 7), value & ((1 << field_width(rounds % 7)) - 1), "parameter of an unused channel");
+        reg_expect(param_address(40, rounds % 2, rounds % 7), {16'd0, param_shadow[40][rounds % 2][rounds % 7]},
+                   "parameter of an unused channel");
+        if (framing_broken)
+          refused_after_break++;
+        else
+          taken_before_break++;
         reg_expect(ADDR_ID, ID_VALUE, "ID");
         reg_expect(16'h0100, 32'd0, "unmapped word");
         reg_expect(param_address(40, 0, 7), 32'd0, "parameter field 7");
@@ -2564,16 +3482,221 @@ module tbu_tb;
       $display("malformed ingress: frame errors %0d %0d %0d %0d, %0d rounds of register traffic",
                model_frame_errors[0], model_frame_errors[1], model_frame_errors[2], model_frame_errors[3], rounds);
 
-      // Every field of every parameter entry, written and read back
+      if (!framing_broken)
+        fail("malformed ingress broke no tile framing");
+      $display("malformed ingress: channel 40 written %0d times before the framing broke and %0d times after",
+               taken_before_break, refused_after_break);
+
+      // The framing errors lock the whole table until the next core reset
+      write_whole_table("after framing errors");
+
+      // After the core reset channel 14 stays locked until its next header,
+      // and once that picture has run only the set of that picture is refused
+      core_reset_between_cases();
+      for (int set = 0; set < 2; set++)
+        write_table_at_rest(14, set, 5, rnd());
+      gen_picture(14, 1, 0, 'h14000, 2, 0, 60, -1);
+      emit_all();
+      wait_drain(40000, "malformed ingress after the core reset");
+      check_counters("malformed ingress after the core reset");
+      write_whole_table("after the core reset");
+    endtask
+
+    // Every field of every parameter entry written and read back
+    task write_whole_table(string what);
       for (int channel = 0; channel < 48; channel++)
         for (int set = 0; set < 2; set++)
           for (int field = 0; field < 7; field++)
-            reg_write(param_address(channel, set, field), rnd());
+            write_table_at_rest(channel, set, field, rnd());
       for (int channel = 0; channel < 48; channel++)
         for (int set = 0; set < 2; set++)
           for (int field = 0; field < 7; field++)
             reg_expect(param_address(channel, set, field), {16'd0, param_shadow[channel][set][field]},
-                       $sformatf("channel %0d set %0d field %0d", channel, set, field));
+                       $sformatf("%s: channel %0d set %0d field %0d", what, channel, set, field));
+    endtask
+
+    // A table write with the traffic drained, where the rule must be decided
+    task write_table_at_rest(int channel, int set, int field, logic [31:0] value);
+      int status;
+      int checked = rule_checked;
+      param_write(param_address(channel, set, field), value, status);
+      if (rule_checked == checked)
+        fail($sformatf("write of channel %0d set %0d field %0d at rest was not decided by the rule", channel, set, field));
+    endtask
+
+    // Both sets of a channel at rest: the given responses, the table
+    // unchanged where refused, and every field read back
+    task expect_sets(int channel, int response0, int response1, string what);
+      int response [2];
+      logic [15:0] old_value;
+      logic [15:0] value;
+      int values [7];
+      response[0] = response0;
+      response[1] = response1;
+      for (int set = 0; set < 2; set++) begin
+        values[0] = pick(10, 48);
+        values[1] = int'(recip(values[0]));
+        values[2] = pick(12, 60);
+        values[3] = int'(recip(values[2]));
+        values[4] = pick(40, 160);
+        values[5] = pick(12, 60);
+        values[6] = pick(150, 600);
+        if (table_rule(channel, set) != response[set])
+          fail($sformatf("%s: the bench gives %0d for set %0d of channel %0d, the test expects %0d",
+                         what, table_rule(channel, set), set, channel, response[set]));
+        for (int field = 0; field < 7; field++) begin
+          old_value = param_shadow[channel][set][field];
+          value = 16'(values[field]);
+          if (value == old_value)
+            value = value + 16'd1;
+          write_table_at_rest(channel, set, field, value);
+          reg_expect(param_address(channel, set, field), {16'd0, response[set] == AHB_OKAY ? value : old_value},
+                     $sformatf("%s: channel %0d set %0d field %0d", what, channel, set, field));
+        end
+      end
+    endtask
+
+    // Outputs drained while the ports may still hold beats back
+    task wait_outputs(int limit, string what);
+      int waited = 0;
+      int quiet = 0;
+      while (quiet < 300) begin
+        @(negedge clk_core);
+        waited++;
+        if (expectations_empty() && responses.size() == 0 && idle_cycles > 0)
+          quiet++;
+        else
+          quiet = 0;
+        if (waited > limit) begin
+          fail($sformatf("%s: outputs did not drain in %0d cycles", what, limit));
+          finish_run();
+        end
+      end
+    endtask
+
+    function bit channel_bit(logic [31:0] low, logic [31:0] high, int channel);
+      return channel < 32 ? low[channel] : high[channel - 32];
+    endfunction
+
+    task expect_channel_state(int channel, bit free, bit parity, string what);
+      logic [31:0] low;
+      logic [31:0] high;
+      reg_read(ADDR_SET_FREE0, low);
+      reg_read(ADDR_SET_FREE1, high);
+      if (channel_bit(low, high, channel) != free)
+        fail($sformatf("%s: SET_FREE of channel %0d is %0d, expected %0d", what, channel, !free, free));
+      reg_read(ADDR_CUR_PARITY0, low);
+      reg_read(ADDR_CUR_PARITY1, high);
+      if (channel_bit(low, high, channel) != parity)
+        fail($sformatf("%s: CUR_PARITY of channel %0d is %0d, expected %0d", what, channel, !parity, parity));
+    endtask
+
+    // A framing break locks the table of every channel until a core reset.
+    // After the reset a channel that has run stays locked until its next
+    // header, while one that never ran is open again.
+    task test_framing_lock();
+      power_up(20, 4);
+      write_random_set(11, 0);
+      write_random_set(11, 1);
+      reg_write(ADDR_CTRL, 32'd1);
+      for (int p = 0; p < 2; p++)
+        gen_picture(11, p % 2, 0, 'h1d000, 2, 0, 60, -1);
+      emit_all();
+      wait_drain(40000, "framing lock, clean pictures");
+      check_counters("framing lock, clean pictures");
+      expect_sets(11, AHB_OKAY, AHB_ERROR, "before the framing break");
+      expect_sets(39, AHB_OKAY, AHB_OKAY, "unused channel before the framing break");
+
+      // First on beat 50 of one tile of port 2
+      clear_sources();
+      gen_picture(11, 0, 0, 'h1d000, 3, 0, 60, -1);
+      gen_list[2][1].malform = 2'd2;
+      emit_all();
+      wait_drain(40000, "framing lock, broken tile");
+      check_counters("framing lock, broken tile");
+      if (!framing_broken || model_frame_errors[2] == 0)
+        fail("framing lock: the tile framing was not broken");
+      expect_sets(11, AHB_ERROR, AHB_ERROR, "after the framing break");
+      expect_sets(39, AHB_ERROR, AHB_ERROR, "unused channel after the framing break");
+      $display("framing lock: %0d frame errors on port 2 locked the table", model_frame_errors[2]);
+
+      core_reset_between_cases();
+      expect_sets(11, AHB_ERROR, AHB_ERROR, "used channel after the core reset");
+      expect_sets(39, AHB_OKAY, AHB_OKAY, "unused channel after the core reset");
+
+      // The first picture after the reset opens the other set, which the
+      // picture after it uses
+      gen_picture(11, 1, 0, 'h1d000, 2, 0, 60, -1);
+      emit_all();
+      wait_drain(40000, "framing lock, picture after the core reset");
+      check_counters("framing lock, picture after the core reset");
+      expect_channel_state(11, 1, 1, "framing lock, picture after the core reset");
+      expect_sets(11, AHB_OKAY, AHB_ERROR, "after the first picture after the core reset");
+      clear_sources();
+      gen_picture(11, 0, 0, 'h1d000, 2, 0, 60, -1);
+      emit_all();
+      wait_drain(40000, "framing lock, last picture");
+      check_counters("framing lock, last picture");
+      expect_sets(11, AHB_ERROR, AHB_OKAY, "after the last picture");
+    endtask
+
+    // A core reset in the middle of a picture of channel 19. The rest of
+    // that picture must keep the set that its first tiles used, both sets
+    // stay locked until its first header after the reset, and a unit reset
+    // opens both.
+    task test_param_update_reset();
+      int channel = 19;
+      power_up(20, 4);
+      write_random_set(channel, 0);
+      write_random_set(channel, 1);
+      reg_write(ADDR_CTRL, 32'd1);
+      gen_picture(channel, 0, 0, 'h19000, 3, 0, 60, -1);
+      gen_picture(channel, 1, 0, 'h1b000, 4, 0, 60, -1);
+      gen_picture(channel, 0, 0, 'h19000, 3, 0, 60, -1);
+      gen_picture(channel, 1, 0, 'h1b000, 2, 0, 60, -1);
+      emit_all();
+
+      // Held after two of the four steps of the parity-1 picture
+      for (int s = 0; s < 4; s++)
+        source_limit[s] = 5 * TILE_ROWS;
+      for (int s = 0; s < 4; s++)
+        wait_beats(s, 5 * TILE_ROWS);
+      wait_outputs(40000, "parameter reset, before the core reset");
+      expect_channel_state(channel, 1, 1, "parameter reset, before the core reset");
+
+      assert_core_reset(CORE_RESET_CYCLES);
+      wait_core_reset_done();
+      core_cycles(8);
+      expect_channel_state(channel, 1, 0, "parameter reset, after the core reset");
+      expect_sets(channel, AHB_ERROR, AHB_ERROR, "interrupted picture after the core reset");
+
+      // The rest of the interrupted picture
+      for (int s = 0; s < 4; s++)
+        source_limit[s] = 7 * TILE_ROWS;
+      for (int s = 0; s < 4; s++)
+        wait_beats(s, 7 * TILE_ROWS);
+      wait_outputs(40000, "parameter reset, interrupted picture");
+      expect_channel_state(channel, 1, 1, "parameter reset, interrupted picture");
+      expect_sets(channel, AHB_OKAY, AHB_ERROR, "end of the interrupted picture");
+
+      // The next picture uses the new set 0
+      for (int s = 0; s < 4; s++)
+        source_limit[s] = 1 << 30;
+      wait_drain(40000, "parameter reset, pictures after the reset");
+      check_counters("parameter reset, pictures after the reset");
+      expect_sets(channel, AHB_OKAY, AHB_ERROR, "after the pictures that followed the core reset");
+
+      // A unit reset opens both sets until the next header
+      clear_sources();
+      power_up(CORE_RESET_CYCLES, hreset_min_cycles());
+      expect_channel_state(channel, 1, 0, "parameter reset, after the unit reset");
+      expect_sets(channel, AHB_OKAY, AHB_OKAY, "after the unit reset");
+      reg_write(ADDR_CTRL, 32'd1);
+      gen_picture(channel, 1, 0, 'h1b000, 2, 0, 60, -1);
+      emit_all();
+      wait_drain(40000, "parameter reset, picture after the unit reset");
+      check_counters("parameter reset, picture after the unit reset");
+      expect_sets(channel, AHB_OKAY, AHB_ERROR, "after the picture that followed the unit reset");
     endtask
 
     function int model_counter(int index);
@@ -3246,6 +4369,8 @@ module tbu_tb;
     if (!rst_core_n && !hresetn) begin
       epoch_expected = '0;
       epoch_valid = 1;
+      for (int ch = 0; ch < 48; ch++)
+        channel_used[ch] = 0;
     end
     if (reset_low_cycles > RESET_ASSERT_CYCLES && !core_reset_active) begin
       core_reset_active = 1;
@@ -3291,7 +4416,7 @@ module tbu_tb;
       end
       if (ing_valid[s] && !ing_ready[s]) begin
         ing_valid[s] <= 1'b1;
-      end else if (source_next[s] < source[s].size() && source_next[s] < source_limit[s] && port_offers(s)) begin
+      end else if (source_next[s] < source[s].size() && source_next[s] < source_limit[s] && port_offers(s) && follows_lead(s)) begin
         ing_valid[s] <= 1'b1;
         ing_data[160 * s +: 160] <= source[s][source_next[s]];
       end else begin
@@ -3321,10 +4446,14 @@ module tbu_tb;
       lvl_prev[s] = {ec_lvl_last[s], level_data};
       if (ec_lvl_valid[s] && ec_lvl_ready[s] && judging) begin
         activity = 1;
+        if (update_armed)
+          bench.update_level(s, level_data);
         if (expect_lvl[s].size() == 0) begin
           fail($sformatf("slice %0d unexpected level beat %028x", s, level_data));
         end else begin
           expected_level = expect_lvl[s].pop_front();
+          levels_out[s]++;
+          level_cycle[s] = cycle;
           if (expected_level != {ec_lvl_last[s], level_data})
             fail($sformatf("slice %0d level beat: expected last %0d %028x, got last %0d %028x",
                            s, expected_level[112], expected_level[111:0], ec_lvl_last[s], level_data));
@@ -3428,6 +4557,8 @@ module tbu_tb;
     if (fs_wr_valid && fs_wr_ready && judging) begin
       activity = 1;
       store[int'(fs_wr_addr)] = fs_wr_data;
+      if (update_armed)
+        bench.update_line(fs_wr_addr, fs_wr_data);
       match = -1;
       for (int s = 0; s < 4; s++)
         if (match < 0 && expect_wr[s].size() > 0 && expect_wr[s][0][536:512] == fs_wr_addr)
@@ -3731,6 +4862,8 @@ module tbu_tb;
     storm_watch = 0;
     wr_stall_pct = -1;
     probe_active = 0;
+    update_armed = 0;
+    lead_beats = 0;
     for (int s = 0; s < 4; s++)
       ing_runs[s] = 0;
     for (int port = 0; port < 3; port++)
@@ -3766,6 +4899,10 @@ module tbu_tb;
       "fs_reset_storm": bench.test_fs_reset_storm();
       "set_free_skew": bench.test_set_free_skew();
       "fs_wr_last": bench.test_fs_wr_last();
+      "param_update_skew": bench.test_param_update_skew();
+      "param_update_short": bench.test_param_update_short();
+      "framing_lock": bench.test_framing_lock();
+      "param_update_reset": bench.test_param_update_reset();
       "case": bench.test_case(case_name);
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -3810,6 +4947,8 @@ module tbu_tb;
       "fs_reset_storm": default_seed = 17;
       "set_free_skew": default_seed = 18;
       "fs_wr_last": default_seed = 19;
+      "param_update_skew": default_seed = 20;
+      "param_update_short": default_seed = 21;
       default: default_seed = 1;
     endcase
     if (!$value$plusargs("seed=%d", seed))
