@@ -3502,18 +3502,60 @@ module tbu_tb;
       write_whole_table("after the core reset");
     endtask
 
-    // Every field of every parameter entry written and read back
+    // Every field of every parameter entry written and read back, in two
+    // rounds. Each entry takes its fields in a random order in the first round
+    // and in the reverse order in the second, so a write that also changes
+    // another field of its entry is left visible in one of the two rounds.
     task write_whole_table(string what);
-      for (int channel = 0; channel < 48; channel++)
-        for (int set = 0; set < 2; set++)
-          for (int field = 0; field < 7; field++)
-            write_table_at_rest(channel, set, field, rnd());
-      for (int channel = 0; channel < 48; channel++)
-        for (int set = 0; set < 2; set++)
-          for (int field = 0; field < 7; field++)
-            reg_expect(param_address(channel, set, field), {16'd0, param_shadow[channel][set][field]},
-                       $sformatf("%s: channel %0d set %0d field %0d", what, channel, set, field));
+      int order [48][2][7];
+      int entry_order [7];
+      logic [31:0] values [7];
+      for (int round = 0; round < 2; round++) begin
+        for (int channel = 0; channel < 48; channel++)
+          for (int set = 0; set < 2; set++) begin
+            if (round == 0) begin
+              shuffle_fields(entry_order);
+              order[channel][set] = entry_order;
+            end
+            distinct_field_values(values);
+            for (int k = 0; k < 7; k++) begin
+              int field = round == 0 ? order[channel][set][k] : order[channel][set][6 - k];
+              write_table_at_rest(channel, set, field, values[field]);
+            end
+          end
+        for (int channel = 0; channel < 48; channel++)
+          for (int set = 0; set < 2; set++)
+            for (int field = 0; field < 7; field++)
+              reg_expect(param_address(channel, set, field), {16'd0, param_shadow[channel][set][field]},
+                         $sformatf("%s, round %0d: channel %0d set %0d field %0d", what, round, channel, set, field));
+      end
     endtask
+
+    function void shuffle_fields(output int order [7]);
+      for (int field = 0; field < 7; field++)
+        order[field] = field;
+      for (int k = 6; k > 0; k--) begin
+        int other = pick(0, k);
+        int held = order[k];
+        order[k] = order[other];
+        order[other] = held;
+      end
+    endfunction
+
+    // Random field values whose low bytes all differ, so a value written into
+    // the wrong field reads back wrong even in the 8-bit ROUNDING field
+    function void distinct_field_values(output logic [31:0] values [7]);
+      for (int field = 0; field < 7; field++) begin
+        bit clash;
+        do begin
+          values[field] = rnd();
+          clash = 0;
+          for (int other = 0; other < field; other++)
+            if (values[other][7:0] == values[field][7:0])
+              clash = 1;
+        end while (clash);
+      end
+    endfunction
 
     // A table write with the traffic drained, where the rule must be decided
     task write_table_at_rest(int channel, int set, int field, logic [31:0] value);
