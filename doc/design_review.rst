@@ -13,8 +13,9 @@ that change had a review of its own as well (P1 to P6), and so did the
 clock balance by trim buffers and the minimum delays derived from it (K1 to
 K8), and the budget model that the top now repairs against, with the
 ECO's aim at sign-off's balance (L1 to L6), the last ECO round on
-sign-off's extraction (E1 to E5), and the spine repair of the parameter-set
-status and the output flags (F1 and F2). The table keeps
+sign-off's extraction (E1 to E5), the spine repair of the parameter-set
+status and the output flags (F1 and F2), and the check of parameter writes
+that mends F1 (G1 to G6). The table keeps
 each failing case, its
 severity, what we changed (or why nothing), and the test or run that covers
 it. ``bench:NAME`` is the top bench's run ``+test=NAME`` (``tb/tbu_tb.sv``);
@@ -580,19 +581,21 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
        way. Over seeds 1 to 6, 2 to 6 of 10 three-step pictures were mixed
        when software updated at random times.
      - high
-     - Open. The interface now states that SET_FREE promises nothing past
-       its read, that the unit does not check a write against the pictures
-       in flight, the time that a picture of S steps leaves after SET_FREE
-       rises ((S - k - 1) x 128 core cycles, over 60,000 for a 2160p chroma
-       plane), that shorter pictures need their sets written while the
-       channel is idle, and that a second read of CUR_PARITY does not detect
-       the next picture. Proposed for the RTL: carry a parameter write in
-       the core domain only while SET_FREE is 1, the written set is not the
-       current count's parity and no header of the channel waits between
-       its grant and its table read, and answer ERROR otherwise; take
-       CUR_PARITY from the port furthest along.
-     - not covered: ``bench:set_free_skew`` writes only as the set frees
-       and uses one-step pictures (review bench only)
+     - The register block carries out a write of set P only while the
+       four ports' picture counts of the channel agree on a picture whose
+       parity is not P (or the channel has read no header since a unit
+       reset) and no header of the channel with parity P is between its
+       grant and its table read. G1 and G4 add two more conditions. Any
+       other write ends with ERROR and has no effect, so each write is used
+       by every tile of the next picture of parity P or by none. The write
+       lands a cycle after its check, and the check reads a registered
+       vector of open sets from ingress and the header in the commit stage.
+       CUR_PARITY keeps its meaning. It names the current picture whenever
+       SET_FREE is 1, and a stale read now costs an ERROR, not a mixed
+       picture.
+     - ``bench:param_update_skew`` (40-step pictures, ports 1 to 3 two or
+       three steps behind), ``bench:param_update_short`` (three-step
+       pictures, random update times)
    * - F2
      - (spine-repair review) Channel 7 in one-step pictures, and port 1's
        tile of picture 3 loses beat 64. The tile takes picture 4's header as
@@ -604,7 +607,67 @@ slice bench runs (``tb/tbu_slice_tb.sv``) are named by their plusargs.
      - medium
      - Documented: a header that a framing error swallows does not count,
        in a one-step picture the port's count falls two behind and the
-       channel's SET_FREE stays 0 until the next core reset, which software
+       channel's SET_FREE stays 0, and since the F1 check every write of
+       its sets ends with ERROR, until the next core reset, which software
        applies when FRAME_ERRORS rises. No RTL change, since a gap of two
        pictures is also a legal skew between ports.
      - not covered (review bench only)
+   * - G1
+     - (write-check review) Channel 5 in one-step pictures, port 0's
+       step-2 tile loses beat 60, so it takes step 3's header as its beat
+       127 and port 0's count stays two pictures behind. Released to step 7
+       with ports 1 to 3 at step 5, the counts read 5 5 5 5, set 0 is open,
+       port 0 has already read picture 6 with the old value, and a write
+       that ends OKAY gives ports 1 to 3 the new one.
+     - high
+     - Ingress closes every set from a beat that breaks the tile framing
+       (first = 1 inside a tile, or no first between tiles) until the next
+       core reset. The break is seen as ingress forwards the beat, before
+       any later header reaches the counts.
+     - ``bench:framing_lock``, ``bench:malformed`` (refused writes after
+       framing errors)
+   * - G2
+     - (write-check review) A channel that stops after a picture of parity
+       0 keeps set 0 closed; ``bench:malformed`` wrote set 0 of channel 14
+       at rest and expected OKAY.
+     - low
+     - Documented. The next picture has parity 1, by the alternation rule,
+       and uses the set that is open, so no update is lost. The bench
+       expects ERROR there.
+     - ``bench:malformed``
+   * - G3
+     - (write-check review) One-step pictures with port 0 a step ahead:
+       the ports are never on one picture, and 0 of 58 writes ended OKAY.
+     - medium
+     - Documented: writes take effect only in the last S - k steps of a
+       picture of S steps with the leading port k steps ahead, and a channel
+       whose pictures are no longer than the skew is updated while it
+       pauses. The interface's retry rule waits for CUR_PARITY to name the
+       other set again with SET_FREE at 1.
+     - review bench only
+   * - G4
+     - (write-check review) Picture 1 (parity 1) reads step 3 with one
+       value, then a core reset alone opens both sets, a write of set 1 ends
+       OKAY, and steps 4 and 5 read the new value.
+     - medium
+     - Only a unit reset opens both sets of a channel until its first
+       header; after a core reset alone they stay closed until the
+       channel's first header is read.
+     - ``bench:param_update_reset``
+   * - G5
+     - (write-check review) An update of seven fields that meets the start
+       of the next picture gives that picture the new values of the fields
+       written before it and the old values of the rest.
+     - medium
+     - Documented. Each write is used by every tile of the picture or by
+       none, the responses tell software which, and it writes the set again
+       for the picture after next. A staged update of the whole set would be
+       a new function.
+     - ``bench:param_update_skew``
+   * - G6
+     - (write-check review) The specification's parameter-table paragraph
+       left out that a channel fresh from a reset has both sets open.
+     - low
+     - The specification now points to the interface's rule, which gives
+       every condition once.
+     - none (documents)

@@ -371,8 +371,10 @@ no effect. IDLE and BUSY transfers get a zero-wait OKAY. HBURST and HPROT are
 ignored. Every other access waits (HREADYOUT low) while it crosses into the
 core clock domain and back. At the rated clocks a register read has 4 or 5
 wait states, and a register write, a parameter read and a parameter write
-have 5 or 6. Reads of unmapped addresses return 0 and writes to them are
-ignored, both with OKAY. Writes to read-only registers are ignored with OKAY,
+have 5 or 6. A parameter write that the unit refuses (see Parameter sets)
+has the same wait states, then a two-cycle ERROR response, and no effect.
+Reads of unmapped addresses return 0 and writes to them are ignored, both
+with OKAY. Writes to read-only registers are ignored with OKAY,
 and bits that a register does not define read 0.
 
 .. list-table::
@@ -482,8 +484,7 @@ stalled tile for as long as that tile is held, often hundreds of cycles. A
 tile reads its set once, after the handshake of beat 0 and by the sixth
 ``clk_core`` edge after that of beat 1 (or after the ports align, if that is
 later), and carries it through the unit, so a write after that read never
-affects the tile. A parameter write and a read of the same set in the same
-core cycle give the read the old value.
+affects the tile.
 
 CUR_PARITY and SET_FREE count a header when it reads its set, not at its
 handshake. CUR_PARITY counts it from the cycle of the read and SET_FREE from
@@ -493,49 +494,76 @@ previous picture sets it back. For each port and channel the unit counts
 pictures, and a header whose parity differs from that of the port's previous
 header of the channel starts the port's next picture. SET_FREE is 1 for a
 channel exactly while the four ports' most recently read headers of the
-channel belong to the same picture (the same count), so no port is still on
-the previous picture and none has started the next one. CUR_PARITY is then
-that picture's parity, and no tile reads the set of the other parity until
-the next picture starts. The count has six bits, enough for ports up to 63
+channel belong to the same picture (the same count), and CUR_PARITY is then
+that picture's parity. The count has six bits, enough for ports up to 63
 pictures apart, far more than the skew that the transform block keeps (see
 the alignment after a core reset, under `Ingress`_).
 
-Software writes the set that CUR_PARITY does not name while SET_FREE is 1.
-SET_FREE tells only that no port had started the next picture when it was
-read, and every write of the set must land before any port reads the first
-header of the next picture, or that picture can mix the old and the new
-values. The unit does not check this. A leading port can read that header
-once it has passed the rest of the current picture, so where its band has a
-tile at every step the time left after SET_FREE rises is at least
-(S - k - 1) x 128 core cycles for a picture of S steps, with the leading port
-k steps ahead (k is below 32). A 2160p chroma plane has 510 steps, which
-leaves over 60,000 cycles, against about 25 core cycles a write. A picture
-of 32 steps or fewer gives no such time, and its channel's sets must be
-written while the channel carries no picture. A second read of CUR_PARITY
-does not show that the next picture has started, because a lagging port that
-reads a header of the current picture sets it back. For example, to update
-channel 5 in a picture of 510 steps, software reads CUR_PARITY0 (bit 5 is 0)
-and SET_FREE0 (bit 5 is 1) and then writes set 1 of channel 5 at 0x1160 to
-0x1178. If the set reads busy, it tries again later.
+Software updates a channel by writing the set that CUR_PARITY does not name
+while SET_FREE is 1, and the unit checks every write of the table in the core
+cycle that carries it out. A write of set P of a channel takes effect, and
+ends OKAY, only if in that cycle all of the following hold:
 
-A header that a framing error swallows does not count. Where that header was
-its port's only entry of a picture (a picture of one step), the port's count
-falls two pictures behind, and SET_FREE of that channel stays 0 until the
-next core reset. Software that sees FRAME_ERRORS rise and relies on SET_FREE
-resets the core.
+- the four ports' most recently read headers of the channel belong to one
+  picture, as for SET_FREE,
+- that picture's parity is not P, or the channel has read no header since
+  the last unit reset,
+- no header of the channel with parity P has been granted the read port and
+  not yet read its set,
+- no beat has broken the tile framing on any port since the last core reset.
+
+Any other write of the table ends with ERROR and changes nothing. Every
+header that reads its set after a write that took effect gets the new value.
+Each write is therefore used by every tile of the next picture of parity P
+or by none of them, and no picture mixes two values of a field, whatever its
+length and the skew between the ports.
+
+Writes can take effect only while the four ports are on one picture of the
+channel. With pictures of S steps and the leading port k steps ahead, that is
+the last S - k steps of each picture, so pictures no longer than the skew
+leave no time at all while the channel runs. While SET_FREE is 0 every write
+of the channel's sets ends with ERROR. A channel that pauses after a picture
+of parity R keeps set R closed until its next picture, which has the other
+parity and uses the set that is open.
+
+An update of several fields can meet the start of the next picture. The
+fields written before it apply to that picture, and the writes after it end
+with ERROR. Software that needs the whole update in one picture checks the
+seven responses. If any ended with ERROR, it writes the set again the next
+time that CUR_PARITY names the other set with SET_FREE at 1, and the update
+then takes effect two pictures later. For example, to update channel 5,
+software reads CUR_PARITY0 (bit 5 is 0) and SET_FREE0 (bit 5 is 1) and then
+writes set 1 of channel 5 at 0x1160 to 0x1178. The next picture of channel 5
+uses each field whose write ended OKAY.
+
+A beat that breaks the framing is a beat with first = 1 inside a tile or a
+beat without first between tiles, as ingress forwards it to the slice (see
+Framing, under `Ingress`_). It can take a header out of the picture counts,
+so the ports' counts no longer show their pictures, and every write of the
+table ends with ERROR from then until the next core reset. Such a beat is
+also counted in FRAME_ERRORS, so software that sees FRAME_ERRORS rise and
+needs to write parameters resets the core. A header that a framing error
+swallows does not count. Where that header was its port's only entry of a
+picture (a picture of one step), the port's count falls two pictures behind,
+and SET_FREE of that channel no longer follows the pictures until the next
+core reset.
 
 After a core reset SET_FREE reads all 1 and CUR_PARITY 0, whatever picture
-is in progress, and both describe only the headers read since the reset. The
-ports restart at a common step, so they are on the same picture of every
-channel, but a channel whose interrupted picture has parity 1 shows set 1 as
-free until its first header after the reset is read. After a core reset
-software therefore rewrites a set of a channel on the strength of these
-registers only once it has seen the channel's first header counted
-(CUR_PARITY changed) or knows the interrupted picture's parity from its own
-records.
+is in progress, and both describe only the headers read since the reset. A
+port that has read no header of a channel since the reset counts as on a
+picture of parity 0, so its first header of parity 1 starts its next
+picture. A
+core reset alone cuts the pictures in progress without telling their
+parity, so both sets of every channel that had read a header since the last
+unit reset stay closed until the channel's first header after the core reset
+has been read. The rest of an interrupted picture therefore uses the set that
+its tiles before the reset used. After a unit reset, as at power-up, both
+sets of every channel are open until the channel's first header, which is
+how software writes both sets before it sets CTRL.enable.
 
 Register accesses and tiles in flight. An access is carried out in the core
-domain in one cycle. Counters and status bits read the value at that cycle,
+domain in one cycle, and a parameter write that takes effect lands in the
+table one cycle later. Counters and status bits read the value at that cycle,
 so a read that meets a counter's increment returns either value. CTRL.enable
 cleared during a tile stops the ports at the next beat. Tiles already taken
 complete, and the current tile's remaining beats are taken when enable is set

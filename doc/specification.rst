@@ -291,10 +291,16 @@ full. The port registers are placed beside their pins on the north edge.
 
 Parameter table. Each of the 48 channels has two parameter sets of seven
 fields, 96 bits a set, 9,216 flops in all. The picture parity in the header
-selects the set, so software writes the next picture's set once every port
-has started the current picture (SET_FREE), and every tile of a picture uses
-one set. The four ingress ports share one read port, since each needs one
-read per 128-cycle tile.
+selects the set, so software writes the next picture's set while every port
+is on the current picture (SET_FREE). Every tile of a picture uses one set,
+because the register block carries out a parameter write only where no tile
+of a picture can read both the old and the new value, and answers any other
+with ERROR (the interface gives the rule, under Parameter sets). Ingress
+keeps the rule's conditions as a registered vector of the sets open to a
+write, from the picture counts, the headers between grant and table read,
+the resets and the framing, and a write lands a cycle after its check. The
+four ingress ports share one read port, since each needs one read per
+128-cycle tile.
 
 Clocks, resets and modes
 ------------------------
