@@ -205,7 +205,141 @@ foreach {group ports} $window_groups {
     }
   }
 }
-puts "$label: windows, $centred ports under $window_margin ps, $changed cells changed"
+
+# A port with many registers can be bound on each side by a few of them. fs_wr_ready reaches
+# 547 registers, and in run write-check-1 one of them had 0.97 ps of hold where the next had
+# 2.27, and the one with the least setup sat behind a hold buffer that serves 12. Where a window
+# is too narrow for the chain alone to leave the margin on both sides, the buffers and delay cells
+# inside the port's cone, past that chain, take in the same way the cell that gives the port's
+# narrower side the most, and the chain is set again on the wider window. The score also counts
+# the least slack over all paths of the registers that the cell drives, so that no other path into
+# them falls below the port's side. A cell that drives more than one input keeps at least its
+# drive, so that its slew cannot grow.
+set cone_drives {BUFx2 1 BUFx3 2 BUFx4f 3}
+
+proc cone_cells {port chain} {
+  set cells {}
+  set names {}
+  foreach entry $chain {
+    lappend names [[lindex $entry 0] getName]
+  }
+  foreach pin [get_fanout -from $port -flat -pin_levels 100] {
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {$name in $names || ![regexp {^(BUF|HB)} [get_property $cell ref_name]]} continue
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    lappend names $name
+    lappend cells [list $inst [get_fanout -from $pin -endpoints_only -flat]]
+  }
+  return $cells
+}
+
+proc cone_score {port ends} {
+  set score [window_score $port]
+  foreach pin $ends {
+    set score [expr {min($score, [get_property $pin slack_max], [get_property $pin slack_min])}]
+  }
+  return $score
+}
+
+proc cone_choices {inst choices drives} {
+  set master [[$inst getMaster] getName]
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads <= 1} {
+    return $choices
+  }
+  if {![regexp {^(BUFx[0-9]+f?)_} $master -> kind] || ![dict exists $drives $kind]} {
+    return {}
+  }
+  set allowed {}
+  foreach choice $choices {
+    if {[regexp {^(BUFx[0-9]+f?)_} $choice -> other] && [dict exists $drives $other]
+        && [dict get $drives $other] >= [dict get $drives $kind]} {
+      lappend allowed $choice
+    }
+  }
+  return $allowed
+}
+
+set cone_list [lsort -unique [concat $delay_cells $port_cells]]
+set cone_changed 0
+set cone_start [clock seconds]
+set cone_ports 0
+foreach {group ports} $window_groups {
+  foreach port $ports {
+    lassign [port_window $port] setup hold
+    if {min($setup, $hold) >= $window_margin || $setup + $hold >= 2 * $window_margin} continue
+    incr cone_ports
+    set chain [window_cells $block $port $delay_cells $port_cells]
+    set cells [cone_cells $port $chain]
+    for {set pass 0} {$pass < 2} {incr pass} {
+      foreach entry $cells {
+        lassign $entry inst ends
+        set name [$inst getName]
+        set kept [[$inst getMaster] getName]
+        set best [cone_score $port $ends]
+        foreach master [cone_choices $inst $cone_list $cone_drives] {
+          if {$master eq $kept} continue
+          replace_cell [get_cells $name] $master
+          set score [cone_score $port $ends]
+          if {$score >= $best + 0.1} {
+            set best $score
+            set kept $master
+          }
+        }
+        if {[[$inst getMaster] getName] ne $kept} {
+          replace_cell [get_cells $name] $kept
+        }
+      }
+
+      # The port-side chain again, on the widened window
+      foreach entry $chain {
+        lassign $entry inst choices
+        set name [$inst getName]
+        set held [$inst isDoNotTouch]
+        if {$held} {
+          unset_dont_touch $name
+        }
+        set kept [[$inst getMaster] getName]
+        set best [window_score $port]
+        foreach master $choices {
+          if {$master eq $kept} continue
+          replace_cell [get_cells $name] $master
+          set score [window_score $port]
+          if {$score >= $best + 0.1} {
+            set best $score
+            set kept $master
+          }
+        }
+        if {[[$inst getMaster] getName] ne $kept} {
+          replace_cell [get_cells $name] $kept
+        }
+        if {$held} {
+          set_dont_touch $name
+        }
+      }
+    }
+    foreach entry $cells {
+      if {![unchanged [lindex $entry 0] $masters_before]} {
+        incr cone_changed
+      }
+    }
+  }
+}
+set changed 0
+foreach inst [$block getInsts] {
+  if {[$inst getName] ni {htree_trim spine_trim} && ![unchanged $inst $masters_before]} {
+    incr changed
+  }
+}
+puts "$label: windows, $centred ports under $window_margin ps, $changed cells changed ($cone_changed inside the cones of $cone_ports ports narrower than [expr {2 * $window_margin}] ps, [expr {[clock seconds] - $cone_start}] s)"
 report_windows "$label after the windows" $window_groups
 report_worst_slack -max
 report_worst_slack -min
