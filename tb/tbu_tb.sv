@@ -3425,6 +3425,14 @@ module tbu_tb;
       int refused_after_break = 0;
       ahb_filler_pct = 25;
       power_up(20, 4);
+
+      // The table is not reset, so the test starts from what it reads there
+      for (int channel = 0; channel < 48; channel++)
+        for (int set = 0; set < 2; set++)
+          for (int field = 0; field < 7; field++) begin
+            reg_read(param_address(channel, set, field), data);
+            param_shadow[channel][set][field] = data[15:0];
+          end
       write_random_set(14, 0);
       write_random_set(14, 1);
       reg_write(ADDR_CTRL, 32'd1);
