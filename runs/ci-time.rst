@@ -181,3 +181,12 @@ minutes that CI aims at. For its first ten minutes the hand-off of release-7 (tw
 flow report of its top (four threads) ran beside it. The flow-slack checks read the two pending
 rows as pending, with their figures and ends (-18.37 ps on the routed slice, -10.46 ps on the
 placed top), and passed the rest.
+
+``.ci/run`` was not run whole on release 1.7's commits. On the build of run write-check-2 (commit
+``4f97238`` checked out, the same final DEF as release-8) the top's CI steps ran one after another:
+early sign-off on the placed DEF, the floorplan and don't-use rules, the feed points against
+``signoff/tbu_power.toml``, both flow-slack checks (the routed top's -1.52 ps read as pending), the
+router's violation report and equivalence of the final netlist, and the function checks with
+mutants and coverage on the bench of ``021453a``. All passed, in 28 minutes beside the slice's
+sign-off run of release-8. The slice's CI steps, the model self-tests and the regenerated cases were
+not run again, since neither changed.

@@ -288,3 +288,28 @@ property fails in frame 8). ``make proofs`` builds both AIGs from patched copies
 (``formal/patches/ingress_picture_mutant.patch`` and ``ingress_picture_faulty.patch``, with
 ``formal/to_aig.ys``) and runs both checks. It also ran ``formal/ingress_wait_head.sby`` again on the
 repaired ``tbu_ingress``: the design task ends in a proof and the faulty copy fails, as before.
+
+Parameter-write check
+---------------------
+
+The write check (commit ``053056d``, ``write-check.rst``) added code to ``tbu_ingress`` and
+``tbu_regs``, so the top's draw moved. On the work tree of ``3fd540b`` sign-off's function checks
+caught 29 of 30 and 18 of 20 (control). The survivor outside control logic was mutant 7::
+
+    survivor 7 (all): rtl/tbu_regs.sv:119: the value after '3'd5: table_q[e][79:64] <= write_data_q[15:0];' stuck at 1 in 'case (write_field_q)', in the logic of u_regs.table_q
+
+In the mutated netlist this makes every write of channel 4, set 0 also write its data into that
+entry's BIAS field. Every whole-set write of the bench wrote BIAS last, so each read-back saw the
+right value. The malformed test's full-table write now writes each entry's fields in a shuffled
+order and then in the reverse order, with values whose low bytes differ between fields, and reads
+every field back after each round (commit ``021453a``). A scratch copy of ``tbu_regs`` with that
+mutation fails it, with the default seed and seeds 1 to 8::
+
+    ERROR cycle 91829: after the core reset, round 0: channel 4 set 0 field 6 (1118): expected 0000edea, got 000097a6
+
+On the bench of ``021453a`` (run on the build of write-check-2, ``signoff run signoff/tbu.toml
+--only lock,design,bench,mutants,coverage``) the draw gave 30 of 30 and 18 of 20, with 1,591 of
+1,595 lines and 699 of 702 branches. The control survivors are mutant 94, the skip-marker detection
+with the first bit held at 1 (92 and 93 above), and mutant 98, slice 3's level-bank chip enable (97
+and 98 above). ``formal/ingress_wait_head.sby`` was run again on the new ``tbu_ingress`` by ``make
+proofs``: the design task ends in a proof and the faulty copy fails.

@@ -1221,6 +1221,50 @@ this table.
      - 0 router
      - 68,260 spine (synthesis); hold cells 6.18% (lists and delay cells); balance -2.0 / -2.5 ps
      - 16,414
+   * - write-check-1
+     - tbu
+     - ``053056d`` (the parameter-write check), clean build of both levels, slice as release-7's
+     - GDS; sign-off's slack only, passes; flat hold fails
+     - 0.00 placement, -10.72 global route, -1.02 flow final, +3.0 sign-off, +2.87 flat (sign-off's wires)
+     - -0.07 global route, 0 sign-off
+     - +4.1 sign-off, -0.13 flat
+     - 124 gcell edges over adjusted capacity at global route, all with free tracks
+     - 0 router
+     - 69,329 spine (synthesis, flow's count); balance +1.9 / +1.2 ps
+     - not read
+   * - write-check-2
+     - tbu
+     - write-check-1's routed top with the cone step of the last ECO round (``1819651``), from that round on
+     - GDS; flat timing passes
+     - -1.52 flow final, +2.56 flat (sign-off's wires)
+     - 
+     - +1.73 flat
+     - 
+     - 0 router
+     - balance +1.8 / +1.2 ps in the round's view
+     - not read
+   * - release-8
+     - tbu_slice
+     - ``4f97238``, make signoff on a clean checkout
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - -18.37 flow final (``lvl_data`` outputs and ``run_out[3]`` in the router's timer), +5.5 sign-off
+     - 0 sign-off
+     - +2.4 sign-off
+     - 
+     - 0 router
+     - 58,542 (synthesis); hold cells 4.09% (lists and delay cells)
+     - 10,043
+   * - release-8
+     - tbu
+     - ``4f97238``, make signoff on a clean checkout; final DEF that of write-check-2
+     - GDS; whole sign-off run, SIGNOFF FAIL (gatesim, one bench test's expectation); every project check passes
+     - 0.00 placement, -1.52 flow final, +1.7 sign-off, +2.56 flat (sign-off's wires)
+     - 0 sign-off
+     - +4.3 sign-off, +1.73 flat
+     - 
+     - 0 router
+     - 69,325 spine (synthesis); hold cells 5.86% (lists and delay cells); balance +1.7 / +1.1 ps
+     - 16,570
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the
@@ -1231,5 +1275,5 @@ top), ``top-route-2.rst`` (reset bound and spine strip), ``top-route-3.rst``
 (the top routed clean), ``slice-5.rst`` (the slice on its frozen outline),
 ``top-route-4.rst`` (the frozen top, its ECO stage and its first whole
 sign-off run), ``top-route-5.rst`` (the grid drawn again for the slices'
-current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``clock-balance.rst`` (the spine's tree against the slices', and the slice budgets derived from it), ``release-4.rst`` (the closing run of release 1.3), ``budget-model.rst`` (the top repaired against the slice's budgets, and the frame-store input windows), ``release-5.rst`` (the closing run of release 1.4), ``final-eco.rst`` (the last ECO round on sign-off's extraction, tried on release-5's and release-4's layouts), ``release-6.rst`` (the closing run of release 1.5), ``spine-fix.rst`` (the spine repair's first layouts and the trim cells), ``release-7.rst`` (the closing run of release 1.6), ``dontuse.rst`` (don't-use cells in the final
+current, runs 5 to 11), ``top-htree.rst`` (the trunk and H, and the integration trials), ``release-1.rst`` (the closing run of release 1.0), ``top-portref.rst`` (where the port budgets count from, and the ECO after it), ``release-2.rst`` (the closing run of release 1.1), ``top-busrepair.rst`` (the setup repair of the buses into the slices at global route), ``top-fsports.rst`` (register slices on the frame-store ports and their strip), ``slice-6.rst`` (the slice on its own port budgets), ``release-3.rst`` (the closing run of release 1.2), ``clock-balance.rst`` (the spine's tree against the slices', and the slice budgets derived from it), ``release-4.rst`` (the closing run of release 1.3), ``budget-model.rst`` (the top repaired against the slice's budgets, and the frame-store input windows), ``release-5.rst`` (the closing run of release 1.4), ``final-eco.rst`` (the last ECO round on sign-off's extraction, tried on release-5's and release-4's layouts), ``release-6.rst`` (the closing run of release 1.5), ``spine-fix.rst`` (the spine repair's first layouts and the trim cells), ``release-7.rst`` (the closing run of release 1.6), ``write-check.rst`` (the parameter-write check and its layouts), ``release-8.rst`` (the closing run of release 1.7), ``dontuse.rst`` (don't-use cells in the final
 layouts), ``mutants.rst`` (surviving mutants).
