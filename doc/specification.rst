@@ -1256,6 +1256,10 @@ more than the SS one.
      - as release-6, with BUFx4 among the trim cells (last round / flat report)
      - -1.8 / -2.0
      - -2.4 / -2.5
+   * - release-8
+     - as release-7, on the write-checked spine (last round / flat report)
+     - +1.8 / +1.7
+     - +1.2 / +1.1
 
 The release-2 to release-3 drift came from the old adjustment, not from the
 tree. It added a whole BUFx4 stage on the trunk only where the estimate put
@@ -1424,6 +1428,15 @@ sign-off's. The second round reads that route on sign-off's extraction and sets 
 narrower side it reads under 6 ps, the 4.5 ps asked at sign-off and the view's 1.5 ps, and where it
 changes anything a third extraction reads the result.
 
+An input with many registers can be bound on each side by a few of them,
+which the port buffer cannot tell apart. ``fs_wr_ready`` reaches 547
+registers of the write stage, and its window in the round's view is about
+3 ps. Where a window is narrower than twice the margin, the buffers and delay
+cells inside the port's cone also take, one at a time, the cell that gives the
+narrower side the most, scored with the least slack of every register that
+each drives, and the port buffer is set again on the wider window. A cell with
+more than one load keeps at least its drive.
+
 .. list-table:: Frame-store inputs before and after the last ECO round, on sign-off's extraction (ps, least / median over the ports)
    :header-rows: 1
 
@@ -1463,13 +1476,14 @@ final-eco-1's layout sign-off itself read +4.6 ps of setup (``fs_rd_data[406]``)
 hold (``fs_rd_data[451]``), and in release-5 +0.70 and +3.49 ps. Final-eco-1 is the last round
 applied to release-5's routed top, with the spine 3.0 ps (SS) and 3.2 ps (FF) after the slices.
 
-In release-7 the round set 187 inputs and then 6 more, and sign-off read every frame-store input
-at +5.3 ps of setup or more and +5.6 ps of hold or more (its worst ends over all paths, both at
-``fs_wr_ready``), so every bit keeps the 4.5 ps asked above. The round's view reads the other
-inputs 2 to 3 ps worse than sign-off, since it counts the budgets from one reference register for
-both corners, and puts the narrowest window at 6.37 ps (``fs_rdreq_ready``). Flat timing passes
-every frame-store input, by +2.53 ps of setup (``fs_wr_ready``) and +3.65 ps of hold
-(``fs_rdreq_ready``) at the least, at release-7's balance of -2.0 ps (SS) and -2.5 ps (FF).
+In release-8 the round set 247 inputs and then 6 more (485 and 6 cells, 5 and 2 of them inside the
+cones of 11 ports and one). The 512 ``fs_rd_data`` bits keep at least +6.1 ps of setup and +4.8 ps
+of hold in the round's view, and flat timing reads them at +7.08 and +4.98 ps at the least.
+``fs_wr_ready`` reaches 547 registers, and its window is about 3 ps in the round's view and 4.3 ps
+flat, under the 9 ps that 4.5 ps on both sides needs. Sign-off's top timing reads it at +1.7 ps of
+setup and +4.3 ps of hold, and flat timing at +2.56 and +1.73 ps, at release-8's balance of
++1.7 ps (SS) and +1.1 ps (FF). Flat timing therefore passes at this layout's balance, but the margin asked above is not
+kept at that input, and a balance nearer the limit could take flat hold below zero there.
 
 Protocol models
 ---------------

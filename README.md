@@ -11,73 +11,82 @@ ASAP7 at 1.475 GHz.
 
 ## Status
 
-This is release 1.6. Its design is that of commit `d47a918`, which built both
-levels in one `make signoff` from a clean checkout (run release-7, record in
-`runs/release-7.rst`). The commits after it change only documents, the
-proofs of surviving mutants and the recorded figures. Against release 1.5
-(run release-6, commit `c7fb57b`) the spine counts pictures per port and
-channel, so SET_FREE no longer calls a set free while one port is two
-pictures ahead of another, and `fs_wr_last` and `ec_lvl_last` are 0 whenever
-their valid is 0 (`runs/spine-fix.rst`). BUFx4 joined the cells that the two
-clock trims may take, since the spine's mean arrival moved with the new
-counts. The hold-buffer share now counts the cells that every repair lists,
-and every delay cell, instead of instances named `hold<N>`. A pending row of
-flow slack covers only its figure and the endpoints that it names.
+This is release 1.7. Its design is that of commit `4f97238`, which built both
+levels in one `make signoff` from a clean checkout (run release-8, record in
+`runs/release-8.rst`). The commits after it change the expectation of one
+bench test (below), documents and the recorded figures. Against release 1.6
+(run release-7, commit `d47a918`) the register block carries out a parameter write only where no tile of a picture
+can read both the old and the new value, and answers any other write with
+ERROR (`runs/write-check.rst`). The top bench holds every table write to that
+rule and has four new tests for it. The last ECO round also sets the buffers
+inside the cone of a frame-store input whose window is narrow, since
+`fs_wr_ready`, which reaches 547 registers, missed flat hold by 0.13 ps
+without it. The slice did not change.
 
-The run gave SIGNOFF PASS for the slice and for the top, and every project
-check passed, so **the design is signed off**. Flat timing across both levels
-meets setup (+2.5 ps) and hold (+3.7 ps), the spine's mean flop arrival lies
-2.0 ps (SS) and 2.5 ps (FF) before the slices' (limit 5 ps), and every
-frame-store input keeps the 4.5 ps on each side at the top's sign-off that
-the specification asks (+5.3 ps setup, +5.6 ps hold at the worst ends). Every
-slice port group lies within its share and past its hold bound in all four
-placements in the hand-off report. Two items stay open in `signoff/pending`,
-both in the flow's own timing reports, not in a check of the sign-off run or
-of `make signoff`. The placed top misses setup by 10.5 ps at one end, the
-forced-refresh bit of ingress port 1's output stage, which the repair after
-the clock tree closes. The flow's report of the routed slice reads its
-`lvl_data` outputs 18.4 ps short and `run_out[3]` 0.5 ps short, where
-sign-off meets them (the router's timer counts output budgets about 33 ps
-tighter).
+The run gave SIGNOFF PASS for the slice, and every project check passed, but
+the top's sign-off failed one check, so **the design is not signed off**. The
+top's gate-level runs (gatesim) failed `+test=malformed` on the synthesized
+and the final netlists: that test compared refused parameter writes with a
+shadow that assumed a zeroed table, and the table is not reset. Every other
+gate-level run and every other check of the top passed. Commit `69a9436`
+starts the test from the table as it reads. `signoff run signoff/tbu.toml
+--only gatesim` then passed 24 of 24 on the same netlists (the build of
+run write-check-2, whose synthesized netlist and final DEF are release-8's
+byte for byte), and a whole `make signoff` of that commit has not run yet (`signoff/pending`, `tbu:gatesim`).
 
-Two faults of the parameter-set status found in the review of this release
-are open (`doc/design_review.rst`, F1 and F2). SET_FREE promises nothing past
-its read, and the unit does not check a parameter write against the pictures
-in flight, so a picture of 32 steps or fewer can mix two values if software
-writes its set while the channel runs; the interface gives the time that
-longer pictures leave (over 60,000 cycles for a 2160p chroma plane). A header
-that a framing error swallows in a one-step picture keeps its channel's
-SET_FREE at 0 until the next core reset. The hand-off views (`make handoff`)
-are collected from this run, and `doc/integration.rst` takes its tables from
+Flat timing across both levels meets setup (+2.56 ps) and hold (+1.73 ps),
+both at `fs_wr_ready`, and the spine's mean flop arrival lies 1.7 ps (SS) and
+1.1 ps (FF) after the slices' (limit 5 ps). `fs_wr_ready` reaches 547
+registers, and its window is too narrow to keep the 4.5 ps on each side that
+the specification derives for flat timing at any balance within the limit.
+Sign-off's top timing reads it at +1.7 ps of setup and +4.3 ps of hold. Two
+more items stay open in the flow's own reports: the routed top reads
+one write-stage register 1.52 ps short on the flow's extraction, and the
+routed slice its `lvl_data` outputs 18.4 ps and `run_out[3]` 0.5 ps short,
+where sign-off meets them (the router's timer counts output budgets about
+33 ps tighter).
+
+Parameter writes are now checked against the pictures in flight, so every
+tile of a picture uses one set whatever the picture's length and the skew
+between the ports (`doc/design_review.rst`, F1). A write of a set ends with
+ERROR, and changes nothing, unless every port is on one picture of the other
+parity and no header of the set waits for its table read (interface,
+Parameter sets). What remains is stated there: an update of several fields
+that meets the next picture is split by field and the responses show where
+(G5), pictures no longer than the skew leave no time for a write while the
+channel runs (G3), an idle channel keeps its last picture's set closed (G2),
+and after a beat that breaks the tile framing every write ends with ERROR
+until the next core reset (G1, F2). The hand-off views (`make handoff`) are
+collected from run release-8, and `doc/integration.rst` takes its tables from
 it.
 
-| Target | Limit | Measured (run release-7) |
+| Target | Limit | Measured (run release-8) |
 |---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: gatesim, `+test=malformed` on both netlists (a bench expectation, see above); 27 other checks pass |
 | Sustained throughput (`bench_coef_gps`) | at least 36.10 G coefficients/s | 45.16 |
 | Refresh latency (`bench_max_refresh_latency_cycles`) | at most 16 cycles | 16 (14 typical) |
 | Slice setup / hold, sign-off | no negative slack, SS and FF, both modes | +5.5 ps / +2.4 ps |
-| Top setup / hold, sign-off | no negative slack, SS and FF, both modes | +5.3 ps / +5.6 ps |
-| Flat timing across both levels | no negative slack | setup +2.5 ps at SS (`fs_wr_ready`), hold +3.7 ps at FF (`fs_rdreq_ready`) |
-| Slice port budgets in all four placements | every spine side within its share and past its hold bound, SS and FF | none over; least margin +25.4 ps of setup share (`fsl_rd_data`) and +24.0 ps past a hold bound (`ing_param`, FF) |
+| Top setup / hold, sign-off | no negative slack, SS and FF, both modes | +1.7 ps / +4.3 ps (`fs_wr_ready`) |
+| Flat timing across both levels | no negative slack | setup +2.56 ps at SS, hold +1.73 ps at FF (both `fs_wr_ready`) |
+| Slice port budgets in all four placements | every spine side within its share and past its hold bound, SS and FF | none over; least margin +61.8 ps of setup share (`fsl_rd_data`, SS) and +24.9 ps past a hold bound (`fsl_fetch_tile`) |
 | Slice static IR drop | 1% (the slice's share of 3%) | 0.76% (VDD), 0.82% (VSS) |
 | Top static IR drop | 2% (the top's share of 3%) | 1.97% (VDD), 1.97% (VSS) |
 | IR drop of both levels together | 3% per rail | 2.73% (VDD), 2.79% (VSS) |
 | DRC, LVS, routing | clean | clean at both levels (ASAP7 deck, on 69 of the slice's 342 windows and 496 of the top's 2,478, as sign-off draws them) |
 | Tap spread at SS with OCV | within 15 ps | 5.0 ps |
-| Spine's mean flop arrival against the slices' | within 5 ps at SS and FF | -2.0 ps (SS), -2.5 ps (FF) |
-| Insertion delay to any flop | at most 650 ps | 583.6 ps |
-| Skew across the hierarchy | at most 120 ps | 50.3 ps |
-| SLVT share | at most 28% of cells | 25.3% slice, 10.6% top |
-| Hold buffers | under 7% of cell area | 4.09% slice, 6.18% top (every listed repair cell and every delay cell; hold repairs alone 1.29% and 3.66%) |
+| Spine's mean flop arrival against the slices' | within 5 ps at SS and FF | +1.7 ps (SS), +1.1 ps (FF) |
+| Insertion delay to any flop | at most 650 ps | 589.2 ps |
+| Skew across the hierarchy | at most 120 ps | 50.4 ps |
+| SLVT share | at most 28% of cells | 25.3% slice, 9.7% top |
+| Hold buffers | under 7% of cell area | 4.09% slice, 5.86% top (every listed repair cell and every delay cell) |
 | Don't-use cells in the final layouts | none | none at either level |
 | Scan shift | every chain | 8 of 8 slice chains, 37 of 37 top chains |
 | Four-state reset | no control output unknown | passes at both levels |
 | Mutants caught | 85% (all), 70% (control) | slice 28 of 30, 20 of 20; top 30 of 30, 18 of 20 |
 | Line and branch coverage | 90% | slice 100%, 100%; top 99.7%, 99.6% |
 | Slice utilization at the floorplan | 62% | 60.9% |
-| Cells (synthesized) | estimate of the requirements 70,000 a slice and 30,000 for the spine; planned after first synthesis 60,000 and 60,000; locked ceiling 120,000 each | slice 58,542, spine 68,260 |
+| Cells (synthesized) | estimate of the requirements 70,000 a slice and 30,000 for the spine; planned after first synthesis 60,000 and 60,000; locked ceiling 120,000 each | slice 58,542, spine 69,325 |
 | Die area | slice at most 32,668 um2, top at most 245,200 um2 | 32,668 and 245,199 um2 |
 
 The tap spread is the late arrival at one slice's clock root less the early
@@ -90,7 +99,7 @@ with the proof or evidence for each (`make proofs`).
 ## RTL freeze
 
 The RTL was frozen at commit `cea8cd1`. Later RTL changes need a reason from
-a report, a review or a failing test. Four have been made since. Commit
+a report, a review or a failing test. Five have been made since. Commit
 `eea8a9e` removed the `flush_second` branch of slice buffer control, which no
 stimulus reaches, as a kept proof shows (`make proofs`). The frame-store ports
 then got register slices with a skid entry in place of the output FIFO and the
@@ -105,7 +114,12 @@ after a core reset. Commit `e9a3464` mended two faults of the spine against
 the interface specification, each shown by a bench run that fails on the
 RTL before it (`runs/spine-fix.rst`): SET_FREE compares picture counts in
 place of one parity bit a port, and the frame-store write port's last flag
-is 0 while its valid is 0. The outlines that 62% slice
+is 0 while its valid is 0. Commit `053056d` carries out a parameter write
+only where no picture can read both the old and the new value, and answers
+any other write with ERROR. Its reason is the top bench's `param_update_skew`
+and `param_update_short` runs, in which the RTL before it coded one picture
+of 40 steps with two states of a set and mixed 5 of 16 three-step pictures
+(`runs/write-check.rst`). The outlines that 62% slice
 utilization and the channels give, derived in the specification (Floorplan):
 
 | Level | Die (um) | Area (um2) | Derived from |
@@ -139,7 +153,7 @@ equivalence tools, whose versions and roles are in `tools/README.rst`.
 `make model` also needs Rumur (Debian package `rumur`). A whole `signoff` run
 of the top holds its routed layout in one process of over 40 GB; on a 48 GB
 machine run it alone and give the machine swap. With 32 GB of swap and
-`SIGNOFF_TOP_JOBS=8` (the default) it took 1 h 17 min in top-route-11, 1 h 36 min in release-1 with other timing sessions beside it, 1 h 23 min alone in release-2, 1 h 17 min in release-3, 1 h 11 min in release-4, 1 h 52 min in release-5 with other runs beside it, 2 h 16 min in release-6 and 2 h 5 min in release-7, and the whole `make signoff` took 1 h 45 min in release-3, 1 h 39 min in release-4, 2 h 30 min in release-5, 3 h 18 min in release-6 and 3 h 19 min in release-7, whose top flow also runs sign-off's extraction of each level (`--only parasitics`, about 6 minutes a round at the top).
+`SIGNOFF_TOP_JOBS=8` (the default) it took 1 h 17 min in top-route-11, 1 h 36 min in release-1 with other timing sessions beside it, 1 h 23 min alone in release-2, 1 h 17 min in release-3, 1 h 11 min in release-4, 1 h 52 min in release-5 with other runs beside it, 2 h 16 min in release-6, 2 h 5 min in release-7 and 1 h 39 min in release-8, and the whole `make signoff` took 1 h 45 min in release-3, 1 h 39 min in release-4, 2 h 30 min in release-5, 3 h 18 min in release-6, 3 h 19 min in release-7 and 2 h 48 min in release-8, whose top flow also runs sign-off's extraction of each level (`--only parasitics`, about 6 minutes a round at the top).
 
 ## Commands
 
