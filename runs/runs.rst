@@ -1265,6 +1265,39 @@ this table.
      - 0 router
      - 69,325 spine (synthesis); hold cells 5.86% (lists and delay cells); balance +1.7 / +1.1 ps
      - 16,570
+   * - release-9a
+     - tbu
+     - ``dd93e96``, make signoff on a clean checkout; stopped after lvs of the top's sign-off
+     - gatesim 24 of 24 items pass, check fails on the stale open item
+     - 
+     - 
+     - 
+     - 
+     - 
+     - layouts those of release-8
+     - not read
+   * - release-9
+     - tbu_slice
+     - ``b7e3015``, make signoff on a clean checkout
+     - GDS; whole sign-off run, SIGNOFF PASS
+     - -18.37 flow final, +5.5 sign-off
+     - 0 sign-off
+     - +2.4 sign-off
+     - 
+     - 0 router
+     - 58,542 (synthesis); final DEF that of release-8
+     - 10,043
+   * - release-9
+     - tbu
+     - ``b7e3015``, make signoff on a clean checkout; final DEF that of release-8
+     - GDS; whole sign-off run, SIGNOFF PASS; every project check passes
+     - -1.52 flow final, +1.7 sign-off, +2.56 flat (sign-off's wires)
+     - 0 sign-off
+     - +4.3 sign-off, +1.73 flat
+     - 
+     - 0 router
+     - 69,325 spine (synthesis); hold cells 5.86%; balance +1.7 / +1.1 ps
+     - 16,570
 
 Records: ``sizing.rst`` (first synthesis and the choice of LANES),
 ``slice-2.rst`` (slice placement timing), ``slice-route-1.rst`` (the

@@ -11,28 +11,21 @@ ASAP7 at 1.475 GHz.
 
 ## Status
 
-This is release 1.7. Its design is that of commit `4f97238`, which built both
-levels in one `make signoff` from a clean checkout (run release-8, record in
-`runs/release-8.rst`). The commits after it change the expectation of one
-bench test (below), documents and the recorded figures. Against release 1.6
-(run release-7, commit `d47a918`) the register block carries out a parameter write only where no tile of a picture
-can read both the old and the new value, and answers any other write with
-ERROR (`runs/write-check.rst`). The top bench holds every table write to that
-rule and has four new tests for it. The last ECO round also sets the buffers
-inside the cone of a frame-store input whose window is narrow, since
-`fs_wr_ready`, which reaches 547 registers, missed flat hold by 0.13 ps
-without it. The slice did not change.
-
-The run gave SIGNOFF PASS for the slice, and every project check passed, but
-the top's sign-off failed one check, so **the design is not signed off**. The
-top's gate-level runs (gatesim) failed `+test=malformed` on the synthesized
-and the final netlists: that test compared refused parameter writes with a
-shadow that assumed a zeroed table, and the table is not reset. Every other
-gate-level run and every other check of the top passed. Commit `69a9436`
-starts the test from the table as it reads. `signoff run signoff/tbu.toml
---only gatesim` then passed 24 of 24 on the same netlists (the build of
-run write-check-2, whose synthesized netlist and final DEF are release-8's
-byte for byte), and a whole `make signoff` of that commit has not run yet (`signoff/pending`, `tbu:gatesim`).
+This is release 1.7. Its design is that of commit `4f97238`, and commit
+`b7e3015` built both levels in one `make signoff` from a clean checkout (run
+release-9, record in `runs/release-9.rst`), which gave **SIGNOFF PASS for the
+slice and the top, and every project check passed**, so the design is signed
+off. Against release 1.6 (run release-7, commit `d47a918`) the register block
+carries out a parameter write only where no tile of a picture can read both
+the old and the new value, and answers any other write with ERROR
+(`runs/write-check.rst`). The top bench holds every table write to that rule
+and has four new tests for it. The last ECO round also sets the buffers inside
+the cone of a frame-store input whose window is narrow, since `fs_wr_ready`,
+which reaches 547 registers, missed flat hold by 0.13 ps without it. The slice
+did not change, and both final layouts are those of run release-8 byte for
+byte. Release-8's top sign-off had failed gate-level runs of one bench test,
+whose expectation assumed a zeroed parameter table; commit `69a9436` mended
+the test.
 
 Flat timing across both levels meets setup (+2.56 ps) and hold (+1.73 ps),
 both at `fs_wr_ready`, and the spine's mean flop arrival lies 1.7 ps (SS) and
@@ -57,13 +50,13 @@ that meets the next picture is split by field and the responses show where
 channel runs (G3), an idle channel keeps its last picture's set closed (G2),
 and after a beat that breaks the tile framing every write ends with ERROR
 until the next core reset (G1, F2). The hand-off views (`make handoff`) are
-collected from run release-8, and `doc/integration.rst` takes its tables from
+collected from run release-9, and `doc/integration.rst` takes its tables from
 it.
 
-| Target | Limit | Measured (run release-8) |
+| Target | Limit | Measured (run release-9) |
 |---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: gatesim, `+test=malformed` on both netlists (a bench expectation, see above); 27 other checks pass |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS |
 | Sustained throughput (`bench_coef_gps`) | at least 36.10 G coefficients/s | 45.16 |
 | Refresh latency (`bench_max_refresh_latency_cycles`) | at most 16 cycles | 16 (14 typical) |
 | Slice setup / hold, sign-off | no negative slack, SS and FF, both modes | +5.5 ps / +2.4 ps |
@@ -153,7 +146,7 @@ equivalence tools, whose versions and roles are in `tools/README.rst`.
 `make model` also needs Rumur (Debian package `rumur`). A whole `signoff` run
 of the top holds its routed layout in one process of over 40 GB; on a 48 GB
 machine run it alone and give the machine swap. With 32 GB of swap and
-`SIGNOFF_TOP_JOBS=8` (the default) it took 1 h 17 min in top-route-11, 1 h 36 min in release-1 with other timing sessions beside it, 1 h 23 min alone in release-2, 1 h 17 min in release-3, 1 h 11 min in release-4, 1 h 52 min in release-5 with other runs beside it, 2 h 16 min in release-6, 2 h 5 min in release-7 and 1 h 39 min in release-8, and the whole `make signoff` took 1 h 45 min in release-3, 1 h 39 min in release-4, 2 h 30 min in release-5, 3 h 18 min in release-6, 3 h 19 min in release-7 and 2 h 48 min in release-8, whose top flow also runs sign-off's extraction of each level (`--only parasitics`, about 6 minutes a round at the top).
+`SIGNOFF_TOP_JOBS=8` (the default) it took 1 h 17 min in top-route-11, 1 h 36 min in release-1 with other timing sessions beside it, 1 h 23 min alone in release-2, 1 h 17 min in release-3, 1 h 11 min in release-4, 1 h 52 min in release-5 with other runs beside it, 2 h 16 min in release-6, 2 h 5 min in release-7 and 1 h 39 min in release-8, and the whole `make signoff` took 1 h 45 min in release-3, 1 h 39 min in release-4, 2 h 30 min in release-5, 3 h 18 min in release-6, 3 h 19 min in release-7 and 2 h 48 min in release-8 and 2 h 52 min in release-9, whose top flow also runs sign-off's extraction of each level (`--only parasitics`, about 6 minutes a round at the top).
 
 ## Commands
 
